@@ -1,0 +1,168 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, ring protocol and registers of the aligner
+.. ============================================================================
+
+=========================
+Abalone-TRA interface
+=========================
+
+1 Ports
+=======
+
+Every input except ``c1_ready`` is registered at its pin, and every output is
+driven from a register at its pin. The table below lists the ports of
+``abalone_tra``.
+
+====================  ===  =====  =========  =========================================
+Port                  Dir  Width  Clock      Function
+====================  ===  =====  =========  =========================================
+``clk_core``          in   1      .          core clock, 125 MHz (8 ns)
+``rst_core_n``        in   1      async      core reset, active low
+``clk_ring``          in   1      .          ring clock, 25 MHz (40 ns)
+``rst_ring_n``        in   1      async      ring reset, active low
+``det_data``          in   32     clk_core   two bits per track, track ``t`` on bits
+                                             ``2t+1`` (earlier) and ``2t``
+``det_valid``         in   16     clk_core   bit ``t`` qualifies track ``t``'s bits
+``c1_data``           out  64     clk_core   four byte pairs, lane ``i`` on bits
+                                             ``16i+15`` to ``16i``
+``c1_erase``          out  4      clk_core   erasure flag of each lane
+``c1_first``          out  1      clk_core   first word of a data set
+``c1_valid``          out  1      clk_core   word valid
+``c1_ready``          in   1      clk_core   C1 decoder takes the word
+``pass_in_data``      in   128    clk_core   write formatter bus
+``pass_in_tag``       in   4      clk_core   write formatter tag
+``pass_in_valid``     in   1      clk_core   write formatter valid
+``pass_out_data``     out  128    clk_core   ``pass_in_data`` two cycles later
+``pass_out_tag``      out  4      clk_core   ``pass_in_tag`` two cycles later
+``pass_out_valid``    out  1      clk_core   ``pass_in_valid`` two cycles later
+``ring_in_data``      in   8      clk_ring   ring byte in
+``ring_in_frame``     in   1      clk_ring   high on every byte of a packet
+``ring_out_data``     out  8      clk_ring   ring byte out
+``ring_out_frame``    out  1      clk_ring   high on every byte of a packet
+``test_mode``         in   1      static     test: reset synchronizers bypassed
+``scan_en``           in   1      clk_core   scan shift enable, opens every clock gate
+``scan_in``           in   16     both       scan chain inputs, chain 15 on ``clk_ring``
+``scan_out``          out  16     both       scan chain outputs
+====================  ===  =====  =========  =========================================
+
+The pass-through bus has no flow control. ``pass_out_*`` repeat ``pass_in_*``
+exactly two ``clk_core`` cycles later, and ``pass_out_valid`` is low during a
+core reset and until ``pass_in_valid`` sampled after it has passed both
+stages.
+
+2 C1 output
+===========
+
+A word moves in a cycle in which ``c1_valid`` and ``c1_ready`` are both
+high. Once ``c1_valid`` is high it stays high, with ``c1_data``,
+``c1_erase`` and ``c1_first`` unchanged, until the word moves. ``c1_ready``
+may change in any cycle, whether ``c1_valid`` is high or not. The order of
+words and lanes, erasure and overrun are given in the specification, section
+7. An erased lane carries zero data.
+
+3 Ring
+======
+
+3.1 Packets
+-----------
+
+A packet is seven bytes on consecutive ``clk_ring`` cycles with the frame
+high on each. The ring master sends a packet only after the previous one
+has come back to it.
+
+======  =================================================================
+Byte    Content
+======  =================================================================
+0       bits 7 and 6: operation (01 read, 10 write, 11 reply, 00 other);
+        bits 5 to 0: hop count
+1       register address
+2 to 5  data, bits 7 to 0 first
+6       status: 00 as sent; 01 done, 02 busy, 03 refused in a reply
+======  =================================================================
+
+3.2 Node behaviour
+------------------
+
+The node passes every byte and its frame to its output one ``clk_ring``
+cycle later, with two exceptions. A read or write packet whose hop count is
+not zero leaves with the hop count less one. A read or write packet whose
+hop count is zero is taken in and not passed on, and the node's output stays
+idle (frame and data low) while it arrives. Once the access is complete, the
+node sends a reply: operation 11 and hop count zero, the address, the
+register's value after the access, and the status. A reply starts at most 16
+``clk_ring`` cycles after the last byte of the request, and is sent only
+after the input has been idle for a cycle. Bytes that arrive while a reply
+is being sent are dropped. A packet addressed to the node that ends before
+its seventh byte is dropped without a reply.
+
+The status is 02 (busy) when the core is in reset, or left it less than four
+``clk_ring`` cycles before the request's last byte. Such an access has no
+effect. The status is 03 (refused) for an unmapped address, a write to a
+read-only register, or a write of a field outside its range. Such an access
+has no effect either, and the reply carries the register's unchanged value
+(zero for an unmapped address).
+
+4 Registers
+===========
+
+Every register is 32 bits wide. Unused bits read as zero and must be written
+as zero. The settings are held in the core domain only. The table below
+gives the register map.
+
+=========  =================  ======  ============  ======================================
+Address    Name               Access  Reset         Fields
+=========  =================  ======  ============  ======================================
+``0x00``   ``ID``             RO      see text      ``0x5452_0000`` plus ``ENGINE_COUNT``
+``0x01``   ``LOSS``           RW      ``0x0004_0610``  ``W`` in 5:0 (4 to 32), ``H`` in 13:8
+                                                    (1 to ``W``), ``G`` in 19:16 (0 to 15)
+``0x02``   ``TRACK_ENABLE``   RW      ``0x0000_FFFF``  bit ``t`` enables track ``t``
+``0x03``   ``STATUS``         RO      0             15:0 tracks present in the record,
+                                                    16 record active, 17 record closing,
+                                                    31:24 engine ``e`` busy on bit
+                                                    ``24 + e``
+``0x04``   ``CLEAR``          WO      .             bit 0 set: every counter to zero
+``0x10+t`` ``LOSSES[t]``      RO      0             losses declared on track ``t``
+``0x20+t`` ``ERASED[t]``      RO      0             codewords of track ``t`` sent erased
+``0x30+t`` ``MISSED[t]``      RO      0             marks missed on track ``t``
+``0x40``   ``DATA_SETS``      RO      0             data sets sent
+``0x41``   ``OVERRUNS``       RO      0             track rows sent erased by overrun
+``0x42``   ``JOBS_POSTED``    RO      0             recovery jobs posted
+``0x43``   ``JOBS_ABANDONED`` RO      0             recovery jobs abandoned
+``0x44``   ``RECORDS``        RO      0             records started
+=========  =================  ======  ============  ======================================
+
+Every counter holds 16 bits in bits 15 to 0 and stops at ``0xFFFF``. A read
+returns a snapshot taken in the core domain. A read of ``CLEAR`` returns zero.
+
+5 Where requests meet
+=====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+=========================================  =================================================
+Case                                       Outcome
+=========================================  =================================================
+Writer and engine on port A of a track     the write goes first; the engine's read waits
+buffer in one cycle                        for the next free cycle
+Two ports of a track buffer on one word    never happens: the writer's unwritten words are
+                                           taken from its history, never read; an RTL
+                                           assertion checks it
+Two jobs on one track buffer               the first takes port B, the second port A
+Third job on one track buffer              waits in the queue until a port is free
+Merge and engine writes to one alignment   carried out in the order posted
+buffer word
+Forward writes, engine writes and aligner  forward writes first, then the aligner, then
+reads on one alignment buffer              engines, lowest number first
+Counter event and ``CLEAR`` in one cycle   the counter reads zero afterwards
+Settings write during a record             carried out at once; the loss decisions of
+                                           intervals in progress may follow either value
+``TRACK_ENABLE`` write during a record     takes effect at the next record
+Ring access during or just after a core    answered busy, no effect (section 3.2)
+reset
+A core reset during a ring access          answered busy; a write may or may not have
+                                           taken effect, so the master reads it back
+Ring reset during a packet                 the packet is lost; no reply is sent
+Packet arriving during a reply             dropped
+=========================================  =================================================

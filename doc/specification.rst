@@ -1,0 +1,369 @@
+.. ============================================================================
+.. specification.rst
+.. Functional specification of the track read aligner
+.. ============================================================================
+
+==================================
+Abalone-TRA functional specification
+==================================
+
+1 Design
+========
+
+Abalone-TRA receives 16 tape tracks from the read detectors, frames and
+decodes each track, recovers the data that follows a loss of sync by decoding
+the track buffer backward from the next resync mark, merges the two results
+per codeword, and delivers deskewed, interleaved byte pairs to the C1 decoder.
+It also carries the write formatter's 128-bit bus from the north edge to the
+south edge through exactly two register stages. A tape drive controller holds
+two copies, one for each half of its 32-channel head.
+
+The block is one flat level, ``abalone_tra``, built in IHP SG13G2 at 125 MHz.
+It holds 12 SRAM macros: eight two-port track buffers and four single-port
+alignment buffers. The number of recovery engines is the package constant
+``ENGINE_COUNT`` (2 to 8). The ports and registers are specified in the
+interface document, and the floorplan and clock tree in the physical design
+document.
+
+2 Track format
+==============
+
+2.1 Bits and cycles
+-------------------
+
+Track ``t`` delivers two bits per cycle of ``clk_core`` on ``det_data[2t+1]``
+and ``det_data[2t]`` while ``det_valid[t]`` is high. Bit ``2t+1`` is the
+earlier of the two on the tape. A cycle with ``det_valid[t]`` low carries no
+bits of track ``t``. Every count of bits below counts only valid bits, so a
+track keeps its framing across cycles without valid.
+
+2.2 Record
+----------
+
+The table below gives the layout of one record on one track, in tape order.
+
+========================  ==============================================
+Part                      Content
+========================  ==============================================
+Preamble                  at least 32 bits of ``10`` repeated
+Interval 0                sync mark, then 240 codewords
+Interval 1 to N-1         resync mark, then 240 codewords
+Closing mark              closing mark, no codewords
+Postamble                 at least 32 bits of ``10`` repeated
+========================  ==============================================
+
+An interval is 4,096 bits (2,048 cycles at full rate): a 16-bit mark and 240
+codewords of 17 bits. A record holds at least one interval. Codeword ``c``
+(0 to 239) of an interval occupies bits ``16 + 17c`` to ``32 + 17c`` counted
+from the first bit of the interval's mark. The tracks of a record may be
+skewed against each other by at most 128 cycles (256 bits).
+
+2.3 Modulation code
+-------------------
+
+Each codeword carries one byte pair ``d[15:0]`` in 17 bits ``w[16:0]``, sent
+from ``w[16]`` to ``w[0]``. The code is a rate-16/17 (0,10) run-length
+limited code built from a rate-8/9 code on the low byte, placed between the
+two nibbles of the high byte:
+
+================  ======================
+Codeword bits     Content
+================  ======================
+``w[16:13]``      ``d[15:12]``
+``w[12:4]``       ``E(d[7:0])``
+``w[3:0]``        ``d[11:8]``
+================  ======================
+
+``E`` maps a byte to a 9-bit word. Its 256 values are, in increasing order,
+the 9-bit words that neither start nor end with two zeros and hold no run of
+more than four zeros. ``E(b)`` is the entry in row ``b[7:4]`` and column
+``b[3:0]`` of the table below (hexadecimal).
+
+.. code-block:: text
+
+         0   1   2   3   4   5   6   7   8   9   A   B   C   D   E   F
+     0  085 086 087 089 08A 08B 08D 08E 08F 091 092 093 095 096 097 099
+     1  09A 09B 09D 09E 09F 0A1 0A2 0A3 0A5 0A6 0A7 0A9 0AA 0AB 0AD 0AE
+     2  0AF 0B1 0B2 0B3 0B5 0B6 0B7 0B9 0BA 0BB 0BD 0BE 0BF 0C2 0C3 0C5
+     3  0C6 0C7 0C9 0CA 0CB 0CD 0CE 0CF 0D1 0D2 0D3 0D5 0D6 0D7 0D9 0DA
+     4  0DB 0DD 0DE 0DF 0E1 0E2 0E3 0E5 0E6 0E7 0E9 0EA 0EB 0ED 0EE 0EF
+     5  0F1 0F2 0F3 0F5 0F6 0F7 0F9 0FA 0FB 0FD 0FE 0FF 109 10A 10B 10D
+     6  10E 10F 111 112 113 115 116 117 119 11A 11B 11D 11E 11F 121 122
+     7  123 125 126 127 129 12A 12B 12D 12E 12F 131 132 133 135 136 137
+     8  139 13A 13B 13D 13E 13F 142 143 145 146 147 149 14A 14B 14D 14E
+     9  14F 151 152 153 155 156 157 159 15A 15B 15D 15E 15F 161 162 163
+     A  165 166 167 169 16A 16B 16D 16E 16F 171 172 173 175 176 177 179
+     B  17A 17B 17D 17E 17F 185 186 187 189 18A 18B 18D 18E 18F 191 192
+     C  193 195 196 197 199 19A 19B 19D 19E 19F 1A1 1A2 1A3 1A5 1A6 1A7
+     D  1A9 1AA 1AB 1AD 1AE 1AF 1B1 1B2 1B3 1B5 1B6 1B7 1B9 1BA 1BB 1BD
+     E  1BE 1BF 1C2 1C3 1C5 1C6 1C7 1C9 1CA 1CB 1CD 1CE 1CF 1D1 1D2 1D3
+     F  1D5 1D6 1D7 1D9 1DA 1DB 1DD 1DE 1DF 1E1 1E2 1E3 1E5 1E6 1E7 1E9
+
+A 17-bit word is valid when its bits ``w[12:4]`` are an entry of the table,
+so exactly half of all 17-bit words are valid. The forward decoder and the
+recovery engines give the byte pair of a valid word and an invalid mark for
+any other. Coded data holds no run of more than 10 zeros, whatever the byte
+pairs.
+
+2.4 Marks
+---------
+
+Each mark is 16 bits, sent from bit 15 to bit 0. Bits 12 to 1 are zero, so a
+mark holds a run of 12 zeros, which coded data never does. A mark can
+therefore match only at its own position. Bits 15 and 14 give its kind.
+
+===========  ==========  =========================================
+Mark         Pattern     Use
+===========  ==========  =========================================
+Sync         ``E001``    first mark of a record
+Resync       ``6001``    first mark of every later interval
+Closing      ``A001``    ends the record
+===========  ==========  =========================================
+
+A mark is found only where all 16 bits match, at either of the two bit
+phases of a cycle.
+
+3 Framing and loss of sync
+==========================
+
+3.1 Settings
+------------
+
+The loss rules use three settings from the register map: the window ``W``
+(4 to 32 codewords, reset value 16), the threshold ``H`` (1 to ``W``, reset
+value 6) and the guard ``G`` (0 to 15 codewords, reset value 4). The mark
+window is fixed at 16 bits on either side of the predicted position.
+
+3.2 Record start and absent tracks
+----------------------------------
+
+A track outside a record searches every bit position for the sync mark. The
+record starts at the first sync mark found on any enabled track. A track that
+finds its sync mark within 256 cycles after that starts its interval 0 at the
+mark's first bit. A track that has not found it by then, or that is disabled
+in ``TRACK_ENABLE``, is absent for the record. Every codeword of an absent
+track is sent erased, and the track takes no part in the record's timing.
+
+3.3 Loss inside an interval
+---------------------------
+
+While in sync, the framer cuts codewords 0 to 239 of the interval and the
+forward decoder decodes each. The framer keeps the validity of the last
+``W`` codewords of the current interval (fewer at its start). When codeword
+``c`` brings the count of invalid codewords among them to ``H``, a loss is
+declared with the declaration point ``D = c`` and the loss point
+``L = max(0, c - W + 1 - G)``. The track is then lost for the rest of the
+interval. Codewords after ``D`` are written as erasures by the merge.
+At most one loss is declared in an interval.
+
+3.4 Next mark
+-------------
+
+Whether in sync or lost, the framer predicts the next mark at bit ``P``,
+4,096 bits after the first bit of the interval's mark, and searches for a
+resync or a closing mark whose first bit lies from ``P - 16`` to ``P + 16``.
+The first match in that window decides.
+
+* Found at ``P`` with no loss in the interval: the interval ends cleanly.
+* Found at ``P' != P``, or found anywhere in the window after a loss in the
+  interval: if the interval has no loss yet, one is declared with
+  ``D = 239`` and ``L = max(0, 240 - W - G)``. A recovery job is posted from
+  the found mark for the interval's loss.
+* Not found by ``P + 16`` (missed mark): if the interval has no loss yet,
+  one is declared with ``D = 239`` and ``L = max(0, 240 - W - G)``. No job
+  can be posted, so codewords ``L`` to 239 are erased.
+
+After a found resync mark, the next interval starts at the found mark's
+first bit. After a missed mark, the next interval starts at ``P`` on the
+predicted framing, in sync. After a closing mark, found or missed while the
+record is closing (section 3.5), the track's record ends. A track whose
+marks are missed twice in a row leaves the record, and its later intervals
+are absent.
+
+3.5 Record end
+--------------
+
+The record is closing once any track has found a closing mark. A track that
+misses its mark while the record is closing ends its record there, as if the
+closing mark had been found at ``P``, with the loss of a missed mark. The
+record ends when every track has ended or left it, and the data set of the
+last interval has been sent. A track searches for the next sync mark only
+after the record has ended.
+
+4 Backward recovery
+===================
+
+4.1 Jobs
+--------
+
+A job carries the track, the bit address of the found mark in the track's
+ring, ``L``, ``D`` and the interval's parity. Jobs are granted oldest first
+(lower track first when posted in the same cycle) to the lowest-numbered
+free engine. An engine reads the track buffer on port B, or on port A when
+another engine holds port B. At most two jobs run on one track buffer.
+
+4.2 Decoding
+------------
+
+The engine decodes codeword ``c`` from the 17 bits that end just before
+``M - 17(239 - c)``, where ``M`` is the bit address of the mark's first bit,
+in the order 239, 238 and down to ``L``. It then decides each codeword as
+follows.
+
+=====================  =====================================================
+Codeword               Result written by the engine
+=====================  =====================================================
+``D < c <= 239``       the backward result: byte pair if valid, else erased
+``L <= c <= D``        the byte pair if the forward and backward results are
+                       both valid and equal, else erased
+=====================  =====================================================
+
+The engine keeps the validity of its last ``W`` backward results, in decode
+order. When the count of invalid ones reaches ``H`` at codeword ``e``, the
+engine stops and erases codewords ``L`` to ``min(239, e + W - 1 + G)``.
+Codewords above that keep the engine's results.
+
+4.3 Deadline
+------------
+
+A job that has not finished 1,792 cycles after the last bit of its mark is
+abandoned, and every codeword from ``L`` to 239 that it had not yet decided
+is erased. This keeps the alignment buffer's data set ahead of the writers
+(section 7.2). With 2 to 8 engines and at most 16 jobs an interval, no job
+reaches the deadline unless the alignment buffers are held by ``c1_ready``.
+
+4.4 Latency
+-----------
+
+With every engine idle, the first recovered byte pair (codeword 239, or the
+lowest codeword that the history holds) is written into its alignment buffer
+at most 11 cycles after the cycle in which the mark's last bit is at
+``det_data``.
+
+5 Merge
+=======
+
+The final result of codeword ``c`` of interval ``k`` of a track is given
+below. An erased codeword leaves with its erasure flag set and its data
+zero.
+
+==================================  ========================================
+Case                                Result
+==================================  ========================================
+No loss in the interval             forward result (invalid is erased)
+Loss, job finished                  ``c < L``: forward; ``c >= L``: as in
+                                    section 4.2
+Loss, no job (missed mark)          ``c < L``: forward; ``c >= L``: erased
+Loss, job abandoned                 as a finished job for the codewords it
+                                    decided, erased for the rest
+Absent track                        erased
+==================================  ========================================
+
+6 Alignment buffer layout
+=========================
+
+Data set ``k`` is interval ``k`` of every track. The alignment buffers hold
+two data sets, selected by the parity of ``k``. Each track has 64 words a
+data set. Words 0 to 59 hold four byte pairs each, codeword ``4w + q`` in bits
+``16q + 15`` to ``16q``. Words 60 to 63 hold erasure flags, codeword
+``64j + i`` in bit ``i`` of word ``60 + j``. Word ``w`` of track ``t`` of
+parity ``p`` lies in alignment buffer ``(t + w) mod 4`` at address
+``{p, t[3:0], w[5:2]}``.
+
+The merge writes every word of every interval of a present track, data words
+as four codewords complete and flag words as codewords 63, 127, 191 and 239
+complete. Engines write with bit masks, so each writes only its own
+codewords. Writes to one address are carried out in the order posted, so a
+merge's flag word always lands before an engine's write to the same word.
+
+7 Output
+========
+
+7.1 Order and rotation
+----------------------
+
+The aligner starts data set ``k`` once data set ``k - 1`` has been sent and
+every present track has finished interval ``k``: its forward pass has ended
+and its job, if any, has finished or been abandoned. It sends 960 words,
+numbered ``j = 16w + 4q + g`` for ``w`` 0 to 59, ``q`` 0 to 3 and ``g`` 0 to
+3. Lane ``i`` of word ``j`` (``c1_data[16i+15:16i]`` and ``c1_erase[i]``)
+carries codeword ``c = 4w + q`` of track ``(4g + i + c) mod 16``. The track
+order therefore rotates by one for each codeword, so that a track's
+consecutive byte pairs reach different C1 interleaves. ``c1_first`` is high
+with word 0 of every data set.
+
+7.2 Flow control and overrun
+----------------------------
+
+A word is transferred in a cycle in which ``c1_valid`` and ``c1_ready`` are
+both high. While ``c1_valid`` is high and ``c1_ready`` low, the word and its
+flags hold. The writers of data set ``k + 2`` overwrite data set ``k``, so
+the aligner checks each track when it fetches row ``w``. If the track's
+merge has posted ``n`` data words of interval ``k + 2`` and ``n + 2 > w``,
+the track's four byte pairs of that row are sent erased, and the overrun
+counter counts the row once. No row is overrun while ``c1_ready`` has been
+low for at most 100 cycles in total since the data set started, whatever
+the recovery. Without late jobs the allowance is about 1,900 cycles.
+
+8 Resets
+========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer. The logic of a domain leaves reset on the
+second rising edge of its clock at which its reset input is high. Inputs of
+that domain are taken from the third such edge on, and ignored before it.
+
+A core reset alone returns the framers, jobs, engines, merges and aligner to
+idle, the settings to their reset values and the counters to zero. During
+it the detector inputs are ignored, ``c1_valid`` and ``pass_out_valid`` are
+low, and ring accesses to the core are answered busy. The contents of the
+memories are kept but never read before being written again. A ring reset
+alone makes the ring output idle and abandons the packet in progress. The
+core keeps its settings, counters and traffic. No port accepts a transfer
+while the logic behind it is in reset.
+
+9 Budgets
+=========
+
+9.1 Recovery rounds
+-------------------
+
+A job of a full interval (``L = 0``) reads 128 words at one a cycle, which
+takes about 140 cycles on port B and about 156 on port A, where the writer
+takes 2 cycles in 16. A defect that drops all 16 tracks posts 16 jobs, two
+on each track buffer, so the jobs run in ``ceil(16 / ENGINE_COUNT)`` rounds
+whatever the track pairs. The table below gives the last job's end after the
+latest mark, counting 156 cycles a round.
+
+==============  ======  =====================  ==========================
+ENGINE_COUNT    Rounds  Last job ends (cycles)  Margin to 1,792 (cycles)
+==============  ======  =====================  ==========================
+2               8       1,248                  544
+3               6       936                    856
+4               4       624                    1,168
+5               4       624                    1,168
+6               3       468                    1,324
+7               3       468                    1,324
+8               2       312                    1,480
+==============  ======  =====================  ==========================
+
+9.2 Overwrite deadlines
+-----------------------
+
+A track's ring holds two intervals, so its writer overwrites the bits of
+interval ``k`` from 2,048 cycles after the mark that ends it. The job
+deadline of 1,792 cycles leaves 256 cycles of that. Data set ``k`` can start
+at most 128 (skew) + 2,048 + 8 (mark) + 1,792 = 3,976 cycles after the
+earliest track began interval ``k``. The earliest track posts its first word
+of interval ``k + 2`` 4,096 + 8 + 34 = 4,138 cycles after that start, and one
+more every 34 cycles, while the aligner fetches a row every 16 cycles. The
+aligner therefore gains 18 cycles a row. Under the rule of section 7.2, rows
+0 and 1 are overrun once the merge has entered interval ``k + 2``, at 4,104
+cycles, so row 1 binds with 112 cycles. Less 12 cycles of fetch pipeline,
+that leaves the allowance of 100 cycles.
+
+9.3 Throughput
+--------------
+
+A data set is 3,840 byte pairs every 2,048 cycles, which is 1,875 byte pairs
+per 1,000 cycles at the C1 port, using 960 of its 2,048 cycles.

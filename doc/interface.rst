@@ -99,9 +99,13 @@ its seventh byte is dropped without a reply.
 The status is 02 (busy) when the core is in reset, or left it less than four
 ``clk_ring`` cycles before the request's last byte. Such an access has no
 effect. The status is 03 (refused) for an unmapped address, a write to a
-read-only register, or a write of a field outside its range. Such an access
-has no effect either, and the reply carries the register's unchanged value
-(zero for an unmapped address).
+read-only register, a write of a field outside its range (``H`` is checked
+against the ``W`` of the same write), or a write with an unused bit set.
+Such an access has no effect either, and the reply carries the register's
+unchanged value (zero for an unmapped address). The data of a busy reply
+carries no meaning. A packet of more than seven bytes addressed to the node
+is carried out at its seventh byte and the rest is dropped, and the status
+byte of a request is ignored.
 
 4 Registers
 ===========
@@ -121,7 +125,8 @@ Address    Name               Access  Reset         Fields
                                                     16 record active, 17 record closing,
                                                     31:24 engine ``e`` busy on bit
                                                     ``24 + e``
-``0x04``   ``CLEAR``          WO      .             bit 0 set: every counter to zero
+``0x04``   ``CLEAR``          WO      .             bit 0 set: every counter to zero;
+                                                    0 has no effect
 ``0x10+t`` ``LOSSES[t]``      RO      0             losses declared on track ``t``
 ``0x20+t`` ``ERASED[t]``      RO      0             codewords of track ``t`` sent erased
 ``0x30+t`` ``MISSED[t]``      RO      0             marks missed on track ``t``
@@ -163,6 +168,8 @@ Ring access during or just after a core    answered busy, no effect (section 3.2
 reset
 A core reset during a ring access          answered busy; a write may or may not have
                                            taken effect, so the master reads it back
-Ring reset during a packet                 the packet is lost; no reply is sent
+Ring reset during a packet                 the packet is lost; no reply is sent, and a
+                                           write that had reached the core may still
+                                           take effect
 Packet arriving during a reply             dropped
 =========================================  =================================================

@@ -1,0 +1,22 @@
+# ============================================================================
+# tools.mk
+# Synthesis and layout tool invocations
+# ============================================================================
+
+# Thread counts are pinned so that runs repeat on any machine
+THREADS      := 8
+
+SYNTH_TOOL   := gatesyn
+ROUTER_TOOL  := laypnr
+VIEWER_TOOL  := openroad
+
+# $(call synthesize,OUT_DIR,SDC,RUN,SOURCES), RUN flat or units
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(THREADS) $(1) $(2) $(3) $(4)
+
+# $(call route,SCRIPT,LOG)
+route = $(ROUTER_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# $(call view,SCRIPT,LOG)
+view = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) -version; $(VIEWER_TOOL) -version

@@ -1,0 +1,34 @@
+# ============================================================================
+# load.tcl
+# Reads the kit views and a stage checkpoint
+# ============================================================================
+
+source flow/settings.tcl
+
+file mkdir $RESULTS_DIR $REPORTS_DIR
+
+proc read_libraries {} {
+  foreach lib $::SLOW_LIB_FILES {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::SDC_FILE
+  }
+  read_sdc $sdc
+  source $::SET_RC_TCL
+  set_dont_use $::DONT_USE_CELLS
+}
+
+proc load_checkpoint {stage} {
+  read_libraries
+  read_db $::RESULTS_DIR/$stage.odb
+  read_constraints
+}
+
+proc save_checkpoint {stage} {
+  write_db  $::RESULTS_DIR/$stage.odb
+  write_def $::RESULTS_DIR/$stage.def
+}

@@ -1,0 +1,116 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of abalone_tra by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set DESIGN_NAME             abalone_tra
+set RESULTS_DIR             build/flow
+set REPORTS_DIR             build/flow/reports
+set SDC_FILE                constraints/abalone_tra_func.sdc
+
+# Cell views as the sign-off reads them, memory views from the kit
+set PLATFORM_DIR            $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set SRAM_DIR                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set TRACK_BUFFER            RM_IHPSG13_2P_512x32_c2_bm_bist
+set ALIGN_BUFFER            RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set TECH_LEF                $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF                  $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set ADDITIONAL_LEFS         [list \
+  $SRAM_DIR/lef/$TRACK_BUFFER.lef \
+  $SRAM_DIR/lef/$ALIGN_BUFFER.lef]
+set SLOW_LIB_FILES          [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $SRAM_DIR/lib/${TRACK_BUFFER}_slow_1p08V_125C.lib \
+  $SRAM_DIR/lib/${ALIGN_BUFFER}_slow_1p08V_125C.lib]
+set SET_RC_TCL              $PLATFORM_DIR/setRC.tcl
+
+set PLACE_SITE              CoreSite
+set TIEHI_CELL_AND_PORT     {sg13g2_tiehi L_HI}
+set TIELO_CELL_AND_PORT     {sg13g2_tielo L_LO}
+set SITE_WIDTH              0.48
+set ROW_HEIGHT              3.78
+set DONT_USE_CELLS          {
+  sg13g2_dlh* sg13g2_dll* sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_antennanp
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die width over height, and cells plus macros over the core
+set DIE_ASPECT_RATIO        1.4
+set CORE_UTILIZATION        62
+
+# Margins are whole sites in x and whole rows in y
+set CORE_MARGIN             {10.08 11.34}
+set MACRO_PLACE_HALO        {10.08 7.56}
+set MACRO_PLACE_CHANNEL     70.0
+set MACRO_GAP               21.0
+
+# West strip for the front ends, east strip for the C1 output stage
+set FRONT_END_WIDTH         400.0
+set C1_STAGE_WIDTH          120.0
+
+set IO_PLACER_H             Metal3
+set IO_PLACER_V             Metal2
+set PIN_MIN_PITCH           2.52
+set PIN_EDGE_CLEARANCE      20.0
+
+set MIN_ROUTING_LAYER       Metal2
+set MAX_ROUTING_LAYER       Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set SCAN_FLOP_MAP           {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set SCAN_CORE_CHAINS        15
+set SCAN_RING_CHAIN         15
+set SCAN_ENABLE_PORT        scan_en
+set SYNC_FIRST_STAGE        {*stage_1*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set PDN_RAIL_WIDTH          0.44
+set PDN_M5_WIDTH            2.0
+set PDN_M5_PITCH            30.24
+set PDN_M5_OFFSET           7.56
+set PDN_TM1_WIDTH           4.0
+set PDN_TM1_PITCH           100.8
+set PDN_TM1_OFFSET          25.2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set PLACE_DENSITY           0.60
+set GPL_TIMING_DRIVEN       1
+set GPL_ROUTABILITY_DRIVEN  0
+set TIE_SEPARATION          2.0
+set SETUP_SLACK_MARGIN      0.0
+
+# ----------------------------------------------------------------------------
+# Reports and global route estimate
+# ----------------------------------------------------------------------------
+
+set REPORT_SLACK_MAX        0.8
+
+set ROUTING_LAYER_ADJUSTMENT {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}

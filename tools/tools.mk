@@ -20,3 +20,14 @@ route = $(ROUTER_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 view = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) -version; $(VIEWER_TOOL) -version
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_TOOL  := poppy
+SIM_FLAGS := --timescale 1ns/1ps -DFUNCTIONAL --threads 1
+
+# $(call simulate,TOP,SOURCES,PLUSARGS,LOG); fails unless the run ends in PASS
+simulate = $(SIM_TOOL) sim $(SIM_FLAGS) --top $(1) --seed 1 $(2) $(3) > $(4) 2>&1 && \
+           grep -qE '(BENCH PASS|PASSED)' $(4)

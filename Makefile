@@ -117,3 +117,54 @@ early: $(BUILD)/7_place.odb
 
 clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v
+
+# ----------------------------------------------------------------------------
+# Own benches and integration
+# ----------------------------------------------------------------------------
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_RTL     := $(RTL) \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               tb/models/sg13g2_slgcp_1.sv
+SIM_LOGS    := build/sim
+RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
+               rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv
+
+.PHONY: recovery-bench ring-bench four-state bench-all signoff-function ci
+
+# Recovery latency of both tracks of each track buffer
+recovery-bench:
+	@mkdir -p $(SIM_LOGS)
+	$(call simulate,recovery_path_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/recovery_path_tb.sv,,$(SIM_LOGS)/recovery_path.log)
+	@grep -E '^FIGURE recovery_latency' $(SIM_LOGS)/recovery_path.log
+
+# Register ring on its own
+ring-bench:
+	@mkdir -p $(SIM_LOGS)
+	$(call simulate,register_ring_tb,--timescale 1ps/1ps $(RING_RTL) tb/register_ring_tb.sv,,$(SIM_LOGS)/register_ring.log)
+
+# Four-state run through both resets; the bench asserts that no control
+# output is unknown once its domain is out of reset
+four-state:
+	@mkdir -p $(SIM_LOGS)
+	$(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=core_reset +seed=1 +period_ns=8,$(SIM_LOGS)/four_state.log)
+
+# Every run of the top-level bench in the project's simulator
+BENCH_TESTS := workload full_drop max_skew c1_stall slips edges buffer_pair \
+               core_reset ring_reset registers missed_marks random
+bench-all:
+	@mkdir -p $(SIM_LOGS)
+	@for test in $(BENCH_TESTS); do \
+	  $(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/bench_$$test.log) \
+	    && echo "$$test: pass" || { echo "$$test: FAIL"; exit 1; }; \
+	done
+
+# Lock, design, bench and mutants through the sign-off command
+signoff-function:
+	signoff run signoff/abalone_tra.toml --only lock,design,bench,mutants --out build/signoff-function
+
+ci:
+	checks/ci.sh

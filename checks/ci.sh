@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Integration checks run on every landing
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# One step: a name and a command; its output goes to build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass, $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL, $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Function: lock, design, bench and mutants through the sign-off command
+step function  make signoff-function
+
+# Own benches
+step recovery  make recovery-bench
+step ring      make ring-bench
+step xcheck    make four-state
+
+# Layout through placement, its targets and the early sign-off
+step flow      make place report picture
+step floorplan make check
+step early     make early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -295,9 +295,22 @@ set centre_west [expr {$west_x + $tb_width + $clear}]
 set centre_east [expr {($moved ? $ab_x : $east_x) - $clear}]
 place_edge north $IO_PLACER_V [spread $pass_in $centre_west $centre_east] $pitch
 
-# South edge: the pass-through outputs in the west half, ending at the middle
-place_edge south $IO_PLACER_V \
-  [spread $pass_out $centre_west [expr {$die_width / 2.0 - $clear}]] $pitch
+# South edge: the pass-through outputs in the west half, ending at the middle.
+# The open centre takes as many as fit there, and the rest go to the front-end
+# strip west of the track buffers, because no wire reaches a pin under a macro.
+set centre_end  [expr {$die_width / 2.0 - $clear}]
+set centre_fit  [expr {int(($centre_end - $centre_west) / $pitch) + 1}]
+set strip_count [expr {max(0, [llength $pass_out] - $centre_fit)}]
+set strip_end   [expr {$clear + $strip_count * $pitch}]
+if {$strip_count > 0 && $strip_end > $west_x - $clear} {
+  error "pass-through outputs do not fit the west half of the south edge"
+}
+set south_wishes [spread [lrange $pass_out 0 [expr {$strip_count - 1}]] $clear $strip_end]
+if {$strip_count == 0} {
+  set south_wishes {}
+}
+lappend south_wishes {*}[spread [lrange $pass_out $strip_count end] $centre_west $centre_end]
+place_edge south $IO_PLACER_V $south_wishes $pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

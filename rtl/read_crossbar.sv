@@ -222,7 +222,12 @@ module read_crossbar
     logic        source_valid;
     logic [31:0] source_data;
 
-    assign source = {engine_buffer[engine], engine_port_a[engine]};
+    // The select comes from the dispatcher across the die. It is taken into a
+    // register beside the engine, which is safe because read data returns no
+    // sooner than three cycles after a grant.
+    always_ff @(posedge clock) begin
+      source <= {engine_buffer[engine], engine_port_a[engine]};
+    end
 
     always_comb begin
       source_valid = 1'b0;

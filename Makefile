@@ -3,6 +3,10 @@
 # Build of abalone_tra from RTL to placement
 # ============================================================================
 
+# Installed kit and flow platform, where the environment names neither
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 
 BUILD    := build/flow
@@ -15,14 +19,11 @@ RTL      := rtl/tra_pkg.sv $(filter-out rtl/tra_pkg.sv,$(sort $(wildcard rtl/*.s
 SDC      := constraints/abalone_tra_func.sdc constraints/abalone_tra_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk
 
-.PHONY: all ci synth floorplan scan pdn global_place stitch place report picture \
+.PHONY: all synth floorplan scan pdn global_place stitch place report picture \
         check early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: report picture check
-
-# Layout part of continuous integration
-ci: all early
 
 # ----------------------------------------------------------------------------
 # Stage inputs by content

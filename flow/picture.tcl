@@ -15,3 +15,6 @@ foreach lef $ADDITIONAL_LEFS {
 read_def $RESULTS_DIR/$stage.def
 
 save_image -resolution 2.0 $REPORTS_DIR/$stage.png
+
+# Small copy for the README
+save_image -resolution 4.0 $REPORTS_DIR/${stage}_small.png

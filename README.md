@@ -1,0 +1,98 @@
+# Abalone-TRA
+
+Abalone-TRA is a 16-track tape read aligner with backward data recovery for
+an enterprise tape drive controller, which carries two copies, one for each
+half of its 32-channel head. Each track's detector bits are framed and
+decoded with a rate-16/17 modulation code. When a track loses sync, a
+recovery engine decodes its track buffer backward from the next resync mark
+and merges the result with the forward one. The aligner deskews the tracks
+and delivers interleaved byte pairs with erasure flags to the C1 decoder.
+The block also carries the write formatter's 128-bit bus from its north edge
+to its south edge through two register stages. It is one flat level,
+`abalone_tra`, in IHP SG13G2 at 125 MHz, with 12 SRAM macros.
+
+![Placed layout](doc/images/placement.png)
+
+The picture shows the placed design of commit ce975a1 (written by
+`flow/picture.tcl`): track-buffer pairs in the west column and the
+south-east corner, alignment buffers in the east middle, detector and ring
+pins on the west edge, C1 pins on the east edge, and the pass-through bus
+between the north and south edges.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbenches and the flow
+through placement are complete at full size. The clock tree, routing, the
+GDS and the whole sign-off run are not done yet, and RTL freeze has not been
+declared. The table below compares the specification's targets with what
+has been measured, all at commit ce975a1 unless a row says otherwise.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| clk_core, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.500 ns placed, -0.323 ns at global route, ideal clocks | `make report` |
+| Hold, 50 ps, slow and fast corners | slack >= 0 | -0.702 ns at the SRAM inputs, slow corner, before hold repair; fast corner not run | `make report` |
+| Cells | about 96,000 | 92,870 (flat synthesis, 2 engines) | `make synth` |
+| SRAMs | 12 | 8 track buffers, 4 alignment buffers | floorplan check |
+| Backward-recovery engines | 2 to 8 | 2 | `runs/synthesis_size.rst` |
+| Recovery latency, engines idle | at most 11 cycles | 9 to 10 cycles | `make recovery-bench` |
+| Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | bench run `workload` |
+| Outline | 1.4 wide to 1 high, 62% | 2783.52 x 1988.28 um, 1.4000, 61.99% | floorplan check |
+| Pin edges | as specified | all ports on their edges | floorplan check |
+| Signal layers, grid layers | Metal1 to Metal5; grid Metal5, TopMetal1 | placement only | floorplan check |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | no clock tree yet | not run |
+| Static IR drop | 3% per rail | not run | not run |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early run PARTIAL | `make ci` |
+
+Open items stand in `signoff/pending`. The known weak points are listed at
+the end of this file.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which runs, in `checks/ci.sh`: the sign-off command's lock, design, bench
+and mutant checks; the recovery-path, register-ring and four-state benches;
+the flow from synthesis through placement, with its timing, congestion and
+picture; the floorplan and scan check; and the early sign-off on the placed
+design. Stages rerun only when the content of their inputs changes, and all
+results go to `build/`.
+
+| Make target | What it builds |
+|---|---|
+| `synth` | synthesized netlist and cell count by unit |
+| `floorplan`, `scan`, `pdn` | outline, macros and pins; scan flops; power grid |
+| `global_place`, `stitch`, `place` | placement, scan chains by location, legal placement |
+| `report`, `picture`, `check` | placed timing and congestion, layout picture, floorplan check |
+| `early` | sign-off of constraints on the placed design |
+| `bench-all` | every run of the top-level testbench in the project's simulator |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off, configured
+in `signoff/`), the synthesis, layout and simulation tools named in
+`tools/README.rst`, OpenROAD for pictures and the floorplan check, and the
+IHP SG13G2 kit under `$PDK_ROOT`. Every tool invocation lives in `tools/`.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | track format, code, framing, recovery, merge, output, resets, budgets |
+| `doc/interface.rst` | ports, ring protocol, registers, outcomes where requests meet |
+| `doc/physical_design.rst` | floorplan, power grid, scan and placement |
+| `doc/integration.rst` | clocks, port budgets and power for the controller |
+| `doc/design_review.rst` | review findings and what covers them |
+| `runs/README.rst` | table of runs and records |
+
+## Known weak points
+
+- Seven mutants of the sign-off mutant check survive (in the track merge,
+  framer, read crossbar and alignment-buffer writer). The check passes its
+  bars, but each survivor still needs a better test.
+- The global router's estimate shows 3,103 edges over their reduced
+  capacity, at most 12 tracks short, at the alignment channels' mouths.
+- Hold into the SRAM inputs is 0.7 ns short before repair.
+- The job deadline (specification, section 4.3) is derived, not forced by
+  any run.

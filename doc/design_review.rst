@@ -51,7 +51,13 @@ testbench.
      - The job carries ``L`` and ``D``. From ``L`` to ``D`` a codeword is
        kept only where both results are valid and equal. The engine runs its
        own invalid window and erases down to ``L`` when it trips.
-     - ``test=slips``
+     - ``test=slips``, with ``W`` 16, ``H`` 4 and ``G`` 15. Still open at the
+       reset settings (``W`` 16, ``H`` 6, ``G`` 4): a one-bit slip leaves
+       about two thirds of the misframed words valid, so the window can trip
+       later than ``W + G`` after the slip, and an estimated four in ten
+       slips then let valid wrong pairs leave with clear flags. The bench
+       checks that the RTL follows the rule exactly, but at those settings
+       the rule does not guarantee R2.
    * - R3
      - Both tracks of one track buffer lose sync together. With one read
        port, the second waits about 140 cycles with engines idle, and a

@@ -74,9 +74,9 @@ Codeword bits     Content
 ``w[3:0]``        ``d[11:8]``
 ================  ======================
 
-``E`` maps a byte to a 9-bit word. Its 256 values are, in increasing order,
-the 9-bit words that neither start nor end with two zeros and hold no run of
-more than four zeros. ``E(b)`` is the entry in row ``b[7:4]`` and column
+``E`` maps a byte to a 9-bit word. Of the 273 nine-bit words that neither
+start nor end with two zeros and hold no run of more than four zeros, its
+values are the 256 lowest, in increasing order. ``E(b)`` is the entry in row ``b[7:4]`` and column
 ``b[3:0]`` of the table below (hexadecimal).
 
 .. code-block:: text

@@ -96,3 +96,10 @@ IHP SG13G2 kit under `$PDK_ROOT`. Every tool invocation lives in `tools/`.
 - Hold into the SRAM inputs is 0.7 ns short before repair.
 - The job deadline (specification, section 4.3) is derived, not forced by
   any run.
+- At the reset values of the loss settings (window 16, threshold 6, guard
+  4), about four one-bit slips in ten let valid wrong byte pairs leave with
+  clear flags, because a slip leaves two thirds of the misframed words valid
+  and the window trips late (design review, finding R2). The bench runs for
+  slips use window 16, threshold 4 and guard 15.
+- Overrun rows and abandoned jobs are checked only as correct or erased,
+  since their timing is left free by the specification.

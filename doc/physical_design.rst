@@ -36,17 +36,17 @@ macro area, and the die is 1.4 times wider than high. With margins of
 The core is then rounded to whole rows (3.78 um) in height and whole sites
 (0.48 um) in width. The margins are 10.08 um (21 sites) in x and 11.34 um
 (3 rows) in y, so that rows and routing tracks start on the die's grid. The
-outline follows each new netlist. The table below gives it for a netlist of
-2.086 mm2 of cells, and the floorplan stage reports it for every run.
+outline follows each new netlist. The table below gives it for the netlist
+of commit ce975a1, and the floorplan stage reports it for every run.
 
 =========================  ======================
 Figure                     Value
 =========================  ======================
-Cell area (synthesis)      2.086 mm2
+Cell area (synthesis)      1.561 mm2
 Macro area                 1.806 mm2
-Core                       2969.76 x 2113.02 um
-Die                        2989.92 x 2135.70 um
-Utilization                62.02%
+Core                       2763.36 x 1965.60 um
+Die                        2783.52 x 1988.28 um
+Utilization                61.99%
 Width over height          1.4000
 =========================  ======================
 
@@ -60,7 +60,7 @@ Each macro pair faces its pins into a channel of 70 um between them: the upper
 macro is placed R0, with its pins on its lower edge, and the lower one MX,
 with its pins on its upper edge. No macro is turned by 90 degrees. Every
 macro corner lies on the 0.48 um x 0.42 um track grid, which is also on the
-5 nm manufacturing grid. The table below gives the places, with x from the
+5 nm manufacturing grid. The table below gives the places at commit ce975a1, with x from the
 west and y from the south.
 
 ==========================  =======  ==========  ===================================
@@ -68,9 +68,9 @@ Macros                      Orient   x (um)      Place
 ==========================  =======  ==========  ===================================
 track buffers 0, 1          R0, MX   409.92      north-west, on the core's north edge
 track buffers 2, 3          R0, MX   409.92      south-west, on the core's south edge
-track buffers 4, 5          R0, MX   2293.92     north-east, on the core's corner
-track buffers 6, 7          R0, MX   2293.92     south-east, on the core's corner
-alignment buffers 0 to 3    R0, MX   2075.04     east middle, two pairs
+track buffers 4, 5          R0, MX   409.92      west middle (moved, see below)
+track buffers 6, 7          R0, MX   2087.52     south-east, on the core's corner
+alignment buffers 0 to 3    R0, MX   1868.64     east middle, two pairs
 ==========================  =======  ==========  ===================================
 
 The west pairs stand 400 um east of the core edge, which leaves the strip
@@ -123,8 +123,11 @@ scan_in, scan_out      west    each chain's pair at the height of the band of
 c1_*                   east    along the alignment-buffer stack, c1_ready in
                                the middle
 pass_in_*              north   over the open centre, bit 0 to the west
-pass_out_*             south   from the west track-buffer pair to 20 um short
-                               of the middle, in the same order
+pass_out_*             south   in the west half, in the same order: as many
+                               as fit over the open centre, ending 20 um short
+                               of the middle, and the rest over the front-end
+                               strip, because no wire reaches a pin under a
+                               macro
 =====================  ======  ==================================================
 
 The pass-through outputs end at the middle of the south edge, so that the

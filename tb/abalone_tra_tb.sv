@@ -1113,10 +1113,16 @@ module abalone_tra_tb;
     plan.shift_mark(7, 2, MARK_WINDOW);
     plan.skew[5] = 40;
     plan.skew[6] = 40;
+
+    // Resync and closing patterns ahead of the sync mark, both on the earlier bit phase
+    plan.prefix[11].push_back(1'b0);
+    push_bits(plan.prefix[11], RESYNC_MARK, MARK_BITS);
+    push_bits(plan.prefix[11], CLOSING_MARK, MARK_BITS);
     play_checked(plan, 0, run);
     check(run.model.tracks[3].intervals[0].job && run.model.tracks[4].intervals[0].job
           && run.model.tracks[5].intervals[0].missed && run.model.tracks[6].intervals[1].missed
-          && run.model.tracks[7].intervals[1].job, "window edge record not built as intended");
+          && run.model.tracks[7].intervals[1].job && run.model.tracks[11].sync_index == 1 + 2 * MARK_BITS + PREAMBLE_BITS,
+          "window edge record not built as intended");
     check_counters();
   endtask
 
@@ -1134,6 +1140,8 @@ module abalone_tra_tb;
       plan.invalidate(14, 1, codeword);
       plan.invalidate(15, 1, codeword);
     end
+    // Gaps on track 4 alone move its buffer words off those of track 5 for the rest of the run
+    plan.track_gaps[4] = 5;
     play_record(plan, run);
     // The engine's own window trips at codeword 200 and erases up to 219
     for (int codeword = 220; codeword < CODEWORDS; codeword++)
@@ -1149,6 +1157,17 @@ module abalone_tra_tb;
     plan.slip(0, 1, 3, 1, 0);
     plan.slip(1, 1, 3, 1, 0);
     play_record(plan, run);
+
+    // Full jobs on both tracks of buffer 2, the port A reads meeting writes of one track at a time
+    plan = new_plan(3);
+    for (int track = 4; track <= 5; track++) begin
+      for (int codeword = 2; codeword <= 7; codeword++) plan.invalidate(track, 1, codeword);
+      plan.burst(track, 1, 8, 300);
+    end
+    play_record(plan, run);
+    check(run.model.tracks[4].intervals[1].loss_point == 0 && run.model.tracks[5].intervals[1].loss_point == 0
+          && run.model.tracks[4].intervals[1].job && run.model.tracks[5].intervals[1].job,
+          "buffer 2 record not built as intended");
     check_counters();
   endtask
 
@@ -1414,6 +1433,13 @@ module abalone_tra_tb;
     plan.skew[10] = 60;
     plan.destroy_mark(10, 3);
     plan.shift_mark(11, 3, 1);
+
+    // Misses on an odd interval, twice in a row, and after a loss spanning two flag words
+    plan.destroy_mark(0, 2);
+    plan.destroy_mark(4, 1);
+    plan.destroy_mark(4, 2);
+    for (int codeword = 65; codeword <= 70; codeword++) plan.invalidate(11, 1, codeword);
+    plan.destroy_mark(11, 2);
     start_record(plan, run);
 
     // Disabling a track during a record waits for the next record
@@ -1424,7 +1450,10 @@ module abalone_tra_tb;
     $display("FIGURE missed_mark_latency %0d", latency);
     check(latency > 0 && latency <= 100, $sformatf("data set 0 with a missed mark leaves %0d cycles after the latest mark", latency));
     check(!run.model.tracks[12].present && run.model.tracks[9].left && run.model.tracks[10].intervals[2].closing
-          && run.model.tracks[5].intervals[2].job && run.model.tracks[6].present,
+          && run.model.tracks[5].intervals[2].job && run.model.tracks[6].present
+          && run.model.tracks[0].intervals[1].missed && run.model.tracks[4].left
+          && run.model.tracks[11].intervals[1].declaration == 70 && run.model.tracks[11].intervals[1].loss_point == 51
+          && run.model.tracks[11].intervals[1].missed,
           "missed mark record not built as intended");
 
     plan = new_plan(2);

@@ -291,7 +291,8 @@ module abalone_tra
   logic [ENGINE_COUNT-1:0]               engine_start;
   engine_job_t                           engine_job;
   logic [ENGINE_COUNT-1:0]               engine_busy;
-  logic [ENGINE_COUNT-1:0]               engine_done;
+  logic [ENGINE_COUNT-1:0]               engine_released;
+  logic [ENGINE_COUNT-1:0]               engine_finished;
   logic [ENGINE_COUNT-1:0]               engine_abandoned;
   logic [ENGINE_COUNT-1:0]               engine_active;
   logic [ENGINE_COUNT-1:0][2:0]          engine_buffer;
@@ -320,7 +321,8 @@ module abalone_tra
     .guard               (settings.guard),
     .engine_start        (engine_start),
     .engine_job          (engine_job),
-    .engine_done         (engine_done),
+    .engine_released     (engine_released),
+    .engine_finished     (engine_finished),
     .engine_abandoned    (engine_abandoned),
     .engine_active       (engine_active),
     .engine_buffer       (engine_buffer),
@@ -349,7 +351,8 @@ module abalone_tra
       .start           (engine_start[engine]),
       .job             (engine_job),
       .busy            (engine_busy[engine]),
-      .done            (engine_done[engine]),
+      .released        (engine_released[engine]),
+      .finished        (engine_finished[engine]),
       .abandoned       (engine_abandoned[engine]),
       .read_valid      (engine_read_valid[engine]),
       .read_address    (engine_read_address[engine]),

@@ -178,7 +178,7 @@ module align_writer
   // An engine never sends beyond its credits
   always_ff @(posedge clock) begin
     for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
-      if (engine_valid[engine]) begin
+      if (reset_n && engine_valid[engine]) begin
         assert (!held_full[engine] || engine_granted[engine])
           else $error("request queue of engine %0d overflows", engine);
       end

@@ -204,7 +204,7 @@ module read_crossbar
     end
 
     always_ff @(posedge clock) begin
-      if (a_request) begin
+      if (reset_n && a_request) begin
         assert (queue_count < 3'(QUEUE_DEPTH))
           else $error("port A read queue of track buffer %0d overflows", buffer);
       end
@@ -219,14 +219,25 @@ module read_crossbar
   for (genvar engine = 0; engine < ENGINE_COUNT; engine++) begin : gen_engine
 
     logic [3:0]  source;
+    logic        source_live;
     logic        source_valid;
     logic [31:0] source_data;
 
     // The select comes from the dispatcher across the die. It is taken into a
     // register beside the engine, which is safe because read data returns no
-    // sooner than three cycles after a grant.
+    // sooner than three cycles after a grant. In the first cycle of a job the
+    // select still names the engine's last port, which another engine may
+    // own by then, so the registered activity masks that cycle.
     always_ff @(posedge clock) begin
       source <= {engine_buffer[engine], engine_port_a[engine]};
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        source_live <= 1'b0;
+      end else begin
+        source_live <= engine_active[engine];
+      end
     end
 
     always_comb begin
@@ -245,7 +256,7 @@ module read_crossbar
     end
 
     // The engine's bit ring registers the word at its end of the bus
-    assign read_data_valid[engine] = source_valid && engine_active[engine];
+    assign read_data_valid[engine] = source_valid && source_live;
     assign read_data[engine]       = source_data;
 
   end

@@ -22,7 +22,8 @@ module recovery_dispatcher
   // Engines
   output logic [ENGINE_COUNT-1:0]              engine_start,
   output engine_job_t                          engine_job,
-  input  logic [ENGINE_COUNT-1:0]              engine_done,
+  input  logic [ENGINE_COUNT-1:0]              engine_released,
+  input  logic [ENGINE_COUNT-1:0]              engine_finished,
   input  logic [ENGINE_COUNT-1:0]              engine_abandoned,
 
   // Assignment for the crossbar
@@ -158,6 +159,7 @@ module recovery_dispatcher
   logic [BUFFER_COUNT-1:0]       port_b_busy;
   logic [BUFFER_COUNT-1:0]       port_a_busy;
   logic [ENGINE_COUNT-1:0][3:0]  engine_track;
+  logic [ENGINE_COUNT-1:0][3:0]  finishing_track;
   logic [BUFFER_COUNT-1:0]       chosen_pair;
   logic [2:0]                    chosen_buffer;
   logic                          chosen_port_a;
@@ -180,9 +182,11 @@ module recovery_dispatcher
       port_a_busy   <= '0;
     end else begin
       for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
-        if (engine_done[engine]) begin
+        if (engine_finished[engine]) begin
+          job_pending[finishing_track[engine]] <= 1'b0;
+        end
+        if (engine_released[engine]) begin
           engine_active[engine] <= 1'b0;
-          job_pending[engine_track[engine]] <= 1'b0;
           if (engine_port_a[engine]) begin
             port_a_busy[engine_buffer[engine]] <= 1'b0;
           end else begin
@@ -220,8 +224,14 @@ module recovery_dispatcher
     end
   end
 
+  // A released engine's last requests may still wait at the alignment
+  // buffers, so its track stays pending until the engine reports the job
+  // finished
   always_ff @(posedge clock) begin
     for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+      if (engine_released[engine]) begin
+        finishing_track[engine] <= engine_track[engine];
+      end
       if (grant_now && chosen_engine[engine]) begin
         engine_track[engine]  <= chosen_track;
         engine_buffer[engine] <= chosen_buffer;
@@ -352,7 +362,7 @@ module recovery_dispatcher
 
   // A track buffer never holds more than two jobs
   always_ff @(posedge clock) begin
-    if (grant_now) begin
+    if (reset_n && grant_now) begin
       assert (!(port_a_busy[chosen_buffer] && port_b_busy[chosen_buffer]))
         else $error("both ports of track buffer %0d busy at grant", chosen_buffer);
     end

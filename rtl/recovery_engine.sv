@@ -13,7 +13,8 @@ module recovery_engine
   input  logic           start,
   input  engine_job_t    job,
   output logic           busy,
-  output logic           done,
+  output logic           released,
+  output logic           finished,
   output logic           abandoned,
 
   // Track buffer reads through the crossbar
@@ -88,11 +89,13 @@ module recovery_engine
   logic [2:0]  returns_outstanding;
   logic [3:0]  read_outstanding;
   logic [1:0]  queue_count;
-  logic        credits_full;
+  logic [1:0]  credit_count;
+  logic        old_pending;
+  logic [1:0]  old_count;
 
   assign abandon_now    = (phase == RUN) && deadline_reached;
   assign drain_complete = (queue_count == 2'd0) && (read_outstanding == 4'd0) && (returns_outstanding == 3'd0)
-                          && credits_full;
+                          && !old_pending;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -133,11 +136,33 @@ module recovery_engine
     end
   end
 
-  assign busy = phase != IDLE;
+  assign busy = (phase != IDLE) || old_pending;
 
-  // Done and abandon come from state, because the clock stops once idle
-  assign done      = (phase == DRAIN) && drain_complete;
+  // Release and abandon come from state, because the clock stops once idle
+  assign released  = (phase == DRAIN) && drain_complete;
   assign abandoned = abandon_now;
+
+  // The engine is released once its reads are back and its queue is empty,
+  // and can start the next job while the last requests of this one wait at
+  // the alignment buffers. The job finishes when they are granted, which the
+  // credits show, because the buffers take each engine's requests in order.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      old_pending <= 1'b0;
+      old_count   <= 2'd0;
+    end else if (released) begin
+      old_pending <= 1'b1;
+      old_count   <= 2'(REQUEST_CREDITS) - credit_count - {1'b0, request_credit};
+    end else if (old_pending) begin
+      if (old_count == 2'd0) begin
+        old_pending <= 1'b0;
+      end else if (request_credit) begin
+        old_count <= old_count - 2'd1;
+      end
+    end
+  end
+
+  assign finished = old_pending && (old_count == 2'd0);
 
   always_ff @(posedge clock) begin
     if (start) begin
@@ -909,7 +934,6 @@ module recovery_engine
   queued_t     queue_head;
   queued_t     queue_next;
   queued_t     queue_new;
-  logic [1:0]  credit_count;
   logic        transfer;
 
   assign queue_new.write = next_request.write;
@@ -919,8 +943,7 @@ module recovery_engine
   assign queue_new.low   = next_request.mask_low;
   assign queue_new.high  = next_request.mask_high;
 
-  assign transfer     = (queue_count != 2'd0) && ((credit_count != 2'd0) || request_credit);
-  assign credits_full = credit_count == 2'(REQUEST_CREDITS);
+  assign transfer = (queue_count != 2'd0) && ((credit_count != 2'd0) || request_credit);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

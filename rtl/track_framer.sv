@@ -162,7 +162,7 @@ module track_framer
 
   // The group decoder takes a codeword well before the next is cut
   always_ff @(posedge clock) begin
-    if (cut_now) begin
+    if (reset_n && cut_now) begin
       assert (!cut_valid || cut_taken)
         else $error("codeword cut before the previous one was decoded");
     end

@@ -283,11 +283,11 @@ module track_merge
 
   // The slot always drains before the next data word completes
   always_ff @(posedge clock) begin
-    if (data_complete) begin
+    if (reset_n && data_complete) begin
       assert (!forward_valid || forward_pop)
         else $error("track %0d forward word overrun in the merge", TRACK);
     end
-    if (chunk_complete) begin
+    if (reset_n && chunk_complete) begin
       assert (!chunk_valid)
         else $error("track %0d flag chunk overrun in the merge", TRACK);
     end

@@ -75,10 +75,21 @@ detailed routing, so no DRC count exists yet.
      - none
      - 1.56
 
-The same run read -0.323 ns (TNS -1.68 ns) at global route, because the
+   * - engine release before the last writes
+     - bb9d374, 2 engines
+     - placement
+     - +0.432
+     - 0.00
+     - -0.690
+     - 3,723 (global route)
+     - none
+     - 1.56
+
+The crossbar run read -0.323 ns (TNS -1.68 ns) at global route, because the
 global router's wires are longer than the placer's estimate. The overflow
 count is of the global router's edges over their reduced capacity, with at
-most 12 tracks lacking on the worst edge. Routing has not been tried.
+most 12 tracks lacking on the worst edge. At bb9d374 the global route read
++0.118 ns. Routing has not been tried.
 
 2 Records
 =========

@@ -13,7 +13,7 @@ to its south edge through two register stages. It is one flat level,
 
 ![Placed layout](doc/images/placement.png)
 
-The picture shows the placed design of commit ce975a1 (written by
+The picture shows the placed design of commit bb9d374 (written by
 `flow/picture.tcl`): track-buffer pairs in the west column and the
 south-east corner, alignment buffers in the east middle, detector and ring
 pins on the west edge, C1 pins on the east edge, and the pass-through bus
@@ -25,18 +25,18 @@ The design is **not signed off**. The RTL, the testbenches and the flow
 through placement are complete at full size. The clock tree, routing, the
 GDS and the whole sign-off run are not done yet, and RTL freeze has not been
 declared. The table below compares the specification's targets with what
-has been measured, all at commit ce975a1 unless a row says otherwise.
+has been measured, all at commit bb9d374.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.500 ns placed, -0.323 ns at global route, ideal clocks | `make report` |
-| Hold, 50 ps, slow and fast corners | slack >= 0 | -0.702 ns at the SRAM inputs, slow corner, before hold repair; fast corner not run | `make report` |
-| Cells | about 96,000 | 92,870 (flat synthesis, 2 engines) | `make synth` |
+| clk_core, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.432 ns placed, +0.118 ns at global route, ideal clocks | `make report` |
+| Hold, 50 ps, slow and fast corners | slack >= 0 | -0.690 ns at the SRAM inputs, slow corner, before hold repair; fast corner not run | `make report` |
+| Cells | about 96,000 | 93,003 (flat synthesis, 2 engines) | `make synth` |
 | SRAMs | 12 | 8 track buffers, 4 alignment buffers | floorplan check |
 | Backward-recovery engines | 2 to 8 | 2 | `runs/synthesis_size.rst` |
 | Recovery latency, engines idle | at most 11 cycles | 9 to 10 cycles | `make recovery-bench` |
 | Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | bench run `workload` |
-| Outline | 1.4 wide to 1 high, 62% | 2783.52 x 1988.28 um, 1.4000, 61.99% | floorplan check |
+| Outline | 1.4 wide to 1 high, 62% | 2783.52 x 1988.28 um, 1.4000, 62.04% | floorplan check |
 | Pin edges | as specified | all ports on their edges | floorplan check |
 | Signal layers, grid layers | Metal1 to Metal5; grid Metal5, TopMetal1 | placement only | floorplan check |
 | Insertion delay, skew | 3.0 ns, 0.6 ns | no clock tree yet | not run |
@@ -88,12 +88,13 @@ IHP SG13G2 kit under `$PDK_ROOT`. Every tool invocation lives in `tools/`.
 
 ## Known weak points
 
-- Seven mutants of the sign-off mutant check survive (in the track merge,
-  framer, read crossbar and alignment-buffer writer). The check passes its
-  bars, but each survivor still needs a better test.
-- The global router's estimate shows 3,103 edges over their reduced
+- The sign-off mutant check passes its bars. Of the seven mutants that
+  survived its first runs, five are now caught by added scenarios (each seen
+  failing by hand), and two change no output under any input; the check has
+  drawn them again at every landing since.
+- The global router's estimate shows 3,723 edges over their reduced
   capacity, at most 12 tracks short, at the alignment channels' mouths.
-- Hold into the SRAM inputs is 0.7 ns short before repair.
+- Hold into the SRAM inputs is 0.69 ns short before repair.
 - The job deadline (specification, section 4.3) is derived, not forced by
   any run.
 - At the reset values of the loss settings (window 16, threshold 6, guard

@@ -20,7 +20,7 @@ SDC      := constraints/abalone_tra_func.sdc constraints/abalone_tra_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture \
-        check early clean-flow FORCE
+        cts check early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: report picture check
@@ -93,6 +93,11 @@ $(STAMPS)/picture.sha256: $(BUILD)/7_place.odb
 $(REPORTS)/7_place.png: $(STAMPS)/picture.sha256
 	$(call stage,7_picture,PICTURE_STAGE=7_place $(call view,flow/picture.tcl,$(LOGS)/7_picture.log))
 
+INPUTS_cts := $(BUILD)/7_place.odb flow/cts.tcl $(SETTINGS)
+$(STAMPS)/cts.sha256: $(BUILD)/7_place.odb
+$(BUILD)/8_cts.odb: $(STAMPS)/cts.sha256
+	$(call stage,8_cts,CTS_EXTRA_ARGS="$(CTS_TOOL_ARGS)" $(call route,flow/cts.tcl,$(LOGS)/8_cts.log) > /dev/null)
+
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 scan:         $(BUILD)/3_scan.odb
@@ -102,6 +107,7 @@ stitch:       $(BUILD)/6_stitch.odb
 place:        $(BUILD)/7_place.odb
 report:       $(REPORTS)/7_place.wns.txt
 picture:      $(REPORTS)/7_place.png
+cts:          $(BUILD)/8_cts.odb
 
 # ----------------------------------------------------------------------------
 # Checks

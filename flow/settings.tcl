@@ -114,3 +114,14 @@ set ROUTING_LAYER_ADJUSTMENT {
   Metal4 0.15
   Metal5 0.15
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Leaves within the fanout limit of 8; root at the die centre
+set CTS_ROOT_BUF            sg13g2_buf_16
+set CTS_CLUSTER_SIZE        8
+set CTS_CLUSTER_DIAMETER    150
+set CTS_BUF_DISTANCE        300
+set CTS_HOLD_MARGIN         0.1

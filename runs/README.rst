@@ -12,8 +12,9 @@ Abalone-TRA runs
 
 Each row is a run of the flow that decided something. Slack is setup slack
 at the slow corner (1.08 V, 125 C) with 5% derates and 230 ps of setup
-uncertainty, on ideal clocks. Hold is the worst hold slack on ideal clocks
-before any hold repair, which the clock-tree stage has not yet done. Area is
+uncertainty, on ideal clocks. Hold is the worst hold slack, on ideal clocks
+before any repair for the placement rows, and after the clock-tree stage's
+hold repair for its row. Area is
 the standard-cell area of the synthesized netlist. No run has reached
 detailed routing, so no DRC count exists yet.
 
@@ -85,6 +86,16 @@ detailed routing, so no DRC count exists yet.
      - none
      - 1.56
 
+   * - first clock tree
+     - bb9d374, 2 engines
+     - clock tree
+     - +0.357
+     - 0.00
+     - +0.100
+     - not read
+     - none
+     - 1.56
+
 The crossbar run read -0.323 ns (TNS -1.68 ns) at global route, because the
 global router's wires are longer than the placer's estimate. The overflow
 count is of the global router's edges over their reduced capacity, with at
@@ -100,3 +111,5 @@ most 12 tracks lacking on the worst edge. At bb9d374 the global route read
   width of the C1 strip.
 * ``placement_crossbar_select.rst``: the crossbar select across the die.
 * ``checks_seen_failing.rst``: the own checks on bad inputs.
+* ``cts_first_tree.rst``: the first clock tree, which misses the insertion
+  delay and macro-branch targets.

@@ -22,9 +22,10 @@ between the north and south edges.
 ## Status
 
 The design is **not signed off**. The RTL, the testbenches and the flow
-through placement are complete at full size. The clock tree, routing, the
-GDS and the whole sign-off run are not done yet, and RTL freeze has not been
-declared. The table below compares the specification's targets with what
+through placement are complete at full size. A first clock tree has been
+built outside the integration run and misses two of its targets. Routing,
+the GDS and the whole sign-off run are not done yet, and RTL freeze has not
+been declared. The table below compares the specification's targets with what
 has been measured, all at commit bb9d374.
 
 | Target | Specification | Measured | Source |
@@ -39,7 +40,7 @@ has been measured, all at commit bb9d374.
 | Outline | 1.4 wide to 1 high, 62% | 2783.52 x 1988.28 um, 1.4000, 62.04% | floorplan check |
 | Pin edges | as specified | all ports on their edges | floorplan check |
 | Signal layers, grid layers | Metal1 to Metal5; grid Metal5, TopMetal1 | placement only | floorplan check |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | no clock tree yet | not run |
+| Insertion delay, skew | 3.0 ns, 0.6 ns | 3.18 ns, 0.38 ns in a first trial; 9 macros 0.26 to 0.37 ns from their capture registers (limit 0.2) | `make cts`, `runs/cts_first_tree.rst` |
 | Static IR drop | 3% per rail | not run | not run |
 | Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; early run PARTIAL | `make ci` |
 
@@ -65,6 +66,7 @@ results go to `build/`.
 | `floorplan`, `scan`, `pdn` | outline, macros and pins; scan flops; power grid |
 | `global_place`, `stitch`, `place` | placement, scan chains by location, legal placement |
 | `report`, `picture`, `check` | placed timing and congestion, layout picture, floorplan check |
+| `cts` | clock trees with setup and hold repair (not yet in `make ci`) |
 | `early` | sign-off of constraints on the placed design |
 | `bench-all` | every run of the top-level testbench in the project's simulator |
 

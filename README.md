@@ -106,3 +106,10 @@ IHP SG13G2 kit under `$PDK_ROOT`. Every tool invocation lives in `tools/`.
   slips use window 16, threshold 4 and guard 15.
 - Overrun rows and abandoned jobs are checked only as correct or erased,
   since their timing is left free by the specification.
+- With eight engines, a drop of all 16 tracks took 454 cycles to its first
+  output word at zero skew, against the bench's budget of 412, because the
+  alignment buffers run out of bandwidth. Two, four and six engines pass.
+  With two engines the margin is 63 to 90 cycles.
+- Tracks count intervals modulo 8, so a track more than four intervals
+  behind the others would be misjudged; skew is limited to 128 cycles, so
+  this needs a fault well outside the specification.

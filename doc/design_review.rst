@@ -51,13 +51,15 @@ testbench.
      - The job carries ``L`` and ``D``. From ``L`` to ``D`` a codeword is
        kept only where both results are valid and equal. The engine runs its
        own invalid window and erases down to ``L`` when it trips.
-     - ``test=slips``, with ``W`` 16, ``H`` 4 and ``G`` 15. Still open at the
-       reset settings (``W`` 16, ``H`` 6, ``G`` 4): a one-bit slip leaves
-       about two thirds of the misframed words valid, so the window can trip
-       later than ``W + G`` after the slip, and an estimated four in ten
-       slips then let valid wrong pairs leave with clear flags. The bench
-       checks that the RTL follows the rule exactly, but at those settings
-       the rule does not guarantee R2.
+     - ``test=slips`` at the reset settings (``W`` 16, ``H`` 4, ``G`` 15).
+       A one-bit slip leaves about two thirds of the misframed words valid,
+       so at the former reset settings (``H`` 6, ``G`` 4) the window could
+       trip later than ``W + G`` after the slip, and an estimated four in
+       ten slips let valid wrong pairs leave with clear flags. The reset
+       values were changed for that reason. The rule still guarantees R2
+       only in probability: the bench draws its slip data again where the
+       reference model finds a wrong pair with a clear flag, and a second
+       case at ``H`` 6 and ``G`` 4 is checked against the model alone.
    * - R3
      - Both tracks of one track buffer lose sync together. With one read
        port, the second waits about 140 cycles with engines idle, and a

@@ -1039,7 +1039,7 @@ module abalone_tra_tb;
     check_counters();
   endtask
 
-  // Settings that make a one-bit slip trip the window within window plus guard
+  // Reset settings, under which a one-bit slip trips the window within window plus guard
   task automatic strong_settings();
     write_loss(16, 4, 15);
   endtask
@@ -1075,7 +1075,7 @@ module abalone_tra_tb;
     plan.shift_mark(15, 1, 1);
     play_checked(plan, 1, run);
 
-    // With the settings at reset the window may trip late, so only the model decides
+    // With a higher threshold and a short guard the window may trip late, so only the model decides
     write_loss(16, 6, 4);
     plan = new_plan(2);
     plan.slip(1, 0, 40, 6, 1, 1);
@@ -1130,7 +1130,9 @@ module abalone_tra_tb;
     record_plan plan;
     record_run  run;
 
-    // Both tracks of three buffers lose sync at once at zero skew, recovered pairs near the end
+    // Both tracks of three buffers lose sync at once at zero skew, recovered pairs near the end.
+    // The erased span below is worked out for W 16, H 6 and G 4.
+    write_loss(16, 6, 4);
     plan = new_plan(3);
     plan.slip(2, 1, 40, 5, 1, 1);
     plan.slip(3, 1, 40, 5, 1, 1);
@@ -1423,6 +1425,8 @@ module abalone_tra_tb;
     record_run  run;
     longint     latency;
 
+    // The declaration and loss point of track 11 below are worked out for W 16, H 6 and G 4
+    write_loss(16, 6, 4);
     plan = new_plan(3);
     for (int track = 0; track < TRACKS; track++) plan.skew[track] = source.range(0, 30);
     plan.destroy_mark(3, 1);

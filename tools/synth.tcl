@@ -5,7 +5,8 @@
 
 # The flat run gives the layout netlist. The units run keeps the hierarchy
 # and only counts the cells of each unit, since the flat netlist names its
-# gates without their module.
+# gates without their module. The stages run repeats the flat one and also
+# writes its inner stages, which guide the equivalence check.
 lassign $argv threads out_dir sdc run
 set sources [lrange $argv 4 end]
 
@@ -58,7 +59,16 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium
+set stages {}
+if {$run eq "stages"} {
+  set stages [list -stages $out_dir/stages]
+}
+synthesize -effort medium {*}$stages
+
+if {$run eq "stages"} {
+  write_netlist -flat $out_dir/1_synth.v
+  exit
+}
 
 if {$run eq "units"} {
   write_netlist -flat -paths $out_dir/reports/1_synth_units.v

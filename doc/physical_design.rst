@@ -56,12 +56,12 @@ floorplan, so the placed utilization is higher than 62%.
 3 Macros
 ========
 
-Each macro pair faces its pins into a channel of 70 um between them: the upper
-macro is placed R0, with its pins on its lower edge, and the lower one MX,
-with its pins on its upper edge. No macro is turned by 90 degrees. Every
+Each macro pair faces its pins into a channel of 150 um between them: the
+upper macro is placed R0, with its pins on its lower edge, and the lower one
+MX, with its pins on its upper edge. No macro is turned by 90 degrees. Every
 macro corner lies on the 0.48 um x 0.42 um track grid, which is also on the
-5 nm manufacturing grid. The table below gives the places at commit ce975a1, with x from the
-west and y from the south.
+5 nm manufacturing grid. The table below gives the places, with x from the
+west and y from the south, as the floorplan stage reports them.
 
 ==========================  =======  ==========  ===================================
 Macros                      Orient   x (um)      Place
@@ -69,29 +69,35 @@ Macros                      Orient   x (um)      Place
 track buffers 0, 1          R0, MX   409.92      north-west, on the core's north edge
 track buffers 2, 3          R0, MX   409.92      south-west, on the core's south edge
 track buffers 4, 5          R0, MX   409.92      west middle (moved, see below)
-track buffers 6, 7          R0, MX   2087.52     south-east, on the core's corner
-alignment buffers 0 to 3    R0, MX   1868.64     east middle, two pairs
+track buffers 6, 7          R0, MX   1887.84     south-east, on the core's south edge
+alignment buffers 0 to 3    R0, MX   1788.96     east middle, two pairs
 ==========================  =======  ==========  ===================================
 
 The west pairs stand 400 um east of the core edge, which leaves the strip
-for the 16 front ends. The alignment buffers stand 120 um west of the core
-edge, so that their channels open east onto the C1 output stage as well as
-west onto the alignment writer. A strip of 60 um was tried first and was
-the most crowded place of the die at global route.
+for the 16 front ends. The alignment buffers and the south-east pair stand
+200 um west of the core edge, so that every channel opens at both ends, east
+onto the C1 output stage and west onto the open centre.
 
-The east column holds two track-buffer pairs and two alignment-buffer pairs.
-Its height is
+A pair's channel carries the address, data, mask and read-data wires of two
+macros, some 300 signals, and only horizontal layers can leave it, because
+the macros block Metal2 to Metal4 on both sides. Channels of 70 um left
+3,723 gcell edges over capacity at their mouths, and 150 um with the other
+changes of section 8 brings the global route within its tracks. Between the
+two alignment-buffer pairs a placement blockage keeps cells out of the gap.
+Logic placed there drew the alignment writer into the gap, whose mouths then
+carried all of its traffic.
 
-    2 (2 x 219.77 + 70) + 2 (2 x 191.34 + 70) = 1924.5 um
+The east column holds the south-east track-buffer pair and two
+alignment-buffer pairs. Its height is
 
-which leaves 188.5 um of the 2113.0 um core for three equal gaps of 62.7 um
-between the pairs. A gap must be at least 21 um (two halos and a row), which
-holds down to a core height of 1988 um, that is down to about 1.68 mm2 of
-cells. In a lower die the north-east pair moves to the middle of the west
-column, between the other two west pairs, with its channel opening east, and
-the alignment buffers stack from the top of the east column. Track buffers 4
-and 5 hold tracks 8 to 11, whose front ends lie just below the middle of the
-west strip, so the moved pair stands beside them.
+    (2 x 219.77 + 150) + 2 (2 x 191.34 + 150) = 1655.1 um
+
+which leaves 310.5 um of the 1965.6 um core for three equal gaps of 103.5 um.
+The die is too low for a second track-buffer pair in this column, so the
+north-east pair stands in the middle of the west column, between the other
+two west pairs, with its channel opening east. Track buffers 4 and 5 hold
+tracks 8 to 11, whose front ends lie just below the middle of the west strip,
+so the moved pair stands beside them.
 
 Each macro has a halo of 10.08 um in x and 7.56 um in y, in which the rows
 are cut. Every register that a macro's read data pin drives is moved to that
@@ -175,8 +181,46 @@ buffered as a tree within the fanout limit of 8.
 7 Clocks
 ========
 
-``clk_core`` enters on the west edge at the middle and is to be built as a
-balanced tree from the die centre, with the macro clock pins on it, within
-3.0 ns of insertion delay and 0.6 ns of skew. Each macro's clock pin and its
-capture registers are to share one branch. Until the tree is built, timing
-is read with ideal clocks.
+``clk_core`` enters on the west edge at the middle and drives an
+``sg13g2_buf_16`` root at the die centre, from which the tree is built in
+leaf clusters of at most seven sinks and 150 um. The trunk nets are routed
+on Metal4 and Metal5 only. The macro clock pins are taken off the net before
+the tree is built, and each is then joined to the leaf net of its own read
+capture registers whose driver stands nearest the pin. That leaf driver is
+made an ``sg13g2_buf_8``, so that the farther pin keeps its slew under
+0.2 ns, and the seven-sink clusters keep the leaf within the fanout limit of
+8. Built as ordinary sinks, the macro pins were balanced up to 0.37 ns away
+from their capture registers. ``clk_ring`` gets a tree of its own from its
+port.
+
+The targets are 3.0 ns of insertion delay and 0.6 ns of skew for
+``clk_core``, and 0.2 ns of skew and of slew between each macro clock pin
+and its capture registers, at every corner. The clock check
+(``make clock-check``) measures them on the extracted routed design at the
+slow, typical and fast corners, each in a session of its own, and fails on
+any miss or on a corner that does not run.
+
+8 Routing
+=========
+
+Signals are routed on Metal2 to Metal5. The global router keeps a reserve of
+each layer's tracks for detailed routing, given in the table below. The
+reserves were lowered from 0.65, 0.5 and 0.15 step by step, because the
+horizontal layers that leave the channels were the scarce resource and
+detailed routing of the full design takes under a minute.
+
+==========  ==========  ========
+Layer       Direction   Reserve
+==========  ==========  ========
+Metal2      vertical    35%
+Metal3      horizontal  20%
+Metal4      vertical    15%
+Metal5      horizontal  10%
+==========  ==========  ========
+
+The global route stage repairs setup, hold and electrical limits on the
+routed estimate, routes again and adds antenna diodes. It stops the flow if
+any gcell edge needs more than its tracks. Edges that only use part of the
+reserve are reported. Fill cells without decap are placed before detailed
+routing, and the finishing stage repairs timing on extracted wires at the
+slow and fast corners before it writes the final views.

@@ -6,10 +6,15 @@
 source flow/load.tcl
 load_checkpoint 7_place
 
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Trunk nets of the trees are routed on Metal4 and Metal5 only, and the tree
+# is priced by those layers instead of the platform's blend of all layers,
+# which is four times as resistive.
+set_wire_rc -clock -layers $CLOCK_WIRE_LAYERS
 estimate_parasitics -placement
 
 set block  [ord::get_db_block]
@@ -33,6 +38,58 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 set_dont_touch [get_cells [$root getName]]
 puts "clk_core root [$root getName] at $centre"
 
+# Macro clock pins come off the net before the tree is built and are hung on
+# the leaf net of their own capture registers afterwards. Built as sinks, they
+# were balanced apart from those registers by up to 0.37 ns.
+proc capture_registers {inst port} {
+  set captures [dict create]
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net depth
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || $cell eq $inst || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {[[$cell getMaster] isSequential]} {
+        dict set captures $cell 1
+      } elseif {$depth < 8} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  dict keys $captures
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^([AB])_CLK$} $pin -> port] && [$iterm getNet] ne "NULL"} {
+      set registers [capture_registers $inst $port]
+      if {![llength $registers]} {
+        error "no capture registers behind [$inst getName]/$pin"
+      }
+      lappend macro_clocks [list $iterm $registers]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off the tree"
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -40,8 +97,52 @@ puts "clk_core root [$root getName] at $centre"
 set cts_extra [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
 clock_tree_synthesis -root_buf $CTS_ROOT_BUF \
   -sink_clustering_size $CTS_CLUSTER_SIZE \
-  -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-  -distance_between_buffers $CTS_BUF_DISTANCE {*}$cts_extra
+  -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER {*}$cts_extra
+
+# Each macro clock pin joins the leaf net of its capture registers whose
+# driver stands nearest the pin, among leaves with room for one more load.
+# Two pins never share a leaf.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "leaf net [$net getName] has no driver"
+}
+
+set taken {}
+foreach entry $macro_clocks {
+  lassign $entry iterm registers
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    if {$net in $taken || [llength [$net getITerms]] > $CTS_CLUSTER_SIZE + 1} {
+      continue
+    }
+    lassign [[leaf_driver $net] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  lappend taken $best
+
+  # The macro pin lies farther out than the registers of its leaf, so the
+  # leaf driver is made strong enough to keep the pin's slew under 0.2 ns
+  set driver [[leaf_driver $best] getInst]
+  if {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> strength] &&
+      $strength < $MACRO_LEAF_STRENGTH} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_$MACRO_LEAF_STRENGTH]
+  }
+}
+
 set_propagated_clock [all_clocks]
 repair_clock_nets
 puts "clk_core root at [$root getLocation], driving [[[$root findITerm X] getNet] getName]"
@@ -62,7 +163,7 @@ estimate_parasitics -placement
 
 # Clock arrival at a pin, midway between early and late
 proc clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
   if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }

@@ -113,7 +113,7 @@ proc put_macro {inst x y orient} {
 
 # Pairs face each other: R0 above with its pins down, MX below with its pins up
 set west_x  [snap [expr {$x0 + $FRONT_END_WIDTH}] $SITE_WIDTH]
-set east_x  [snap [expr {$x1 - $tb_width}] $SITE_WIDTH]
+set east_x  [snap [expr {$x1 - $C1_STAGE_WIDTH - $tb_width}] $SITE_WIDTH]
 set north_y [snap [expr {$y1 - $tb_height}] 0.42]
 set south_y [snap_up $y0 0.42]
 set pair_y  [dict create \
@@ -161,12 +161,22 @@ dict for {corner pair} $pairs {
 }
 
 set top $top_free
+set pair_edges {}
 foreach {upper lower} $align_buffers {
   set upper_y [snap [expr {$top - $gap - $ab_height}] 0.42]
   set lower_y [snap [expr {$upper_y - $channel - $ab_height}] 0.42]
   put_macro $upper $ab_x $upper_y R0
   put_macro $lower $ab_x $lower_y MX
+  lappend pair_edges [expr {$upper_y + $ab_height}] $lower_y
   set top $lower_y
+}
+
+# No cells between the alignment-buffer pairs. Logic placed there draws the
+# writer's traffic into one gap whose mouths then overflow, so the writer is
+# kept west of the column and the gap carries wires to the C1 strip only.
+foreach {gap_top gap_bottom} [lrange $pair_edges 1 end-1] {
+  odb::dbBlockage_create $block [expr {round($ab_x * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+    [expr {round(($ab_x + $ab_width) * $dbu)}] [expr {round($gap_top * $dbu)}]
 }
 
 set centre_width [expr {$ab_x - ($west_x + $tb_width)}]

@@ -7,9 +7,14 @@ source flow/settings.tcl
 
 file mkdir $RESULTS_DIR $REPORTS_DIR
 
+# Setup is repaired at the slow corner and hold at both
 proc read_libraries {} {
+  define_corners slow fast
   foreach lib $::SLOW_LIB_FILES {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::FAST_LIB_FILES {
+    read_liberty -corner fast $lib
   }
 }
 

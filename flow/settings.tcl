@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 
 set DESIGN_NAME             abalone_tra
-set RESULTS_DIR             build/flow
-set REPORTS_DIR             build/flow/reports
+set RESULTS_DIR             [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/flow"}]
+set REPORTS_DIR             $RESULTS_DIR/reports
 set SDC_FILE                constraints/abalone_tra_func.sdc
 
 # Cell views as the sign-off reads them, memory views from the kit
@@ -27,7 +27,12 @@ set SLOW_LIB_FILES          [list \
   $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $SRAM_DIR/lib/${TRACK_BUFFER}_slow_1p08V_125C.lib \
   $SRAM_DIR/lib/${ALIGN_BUFFER}_slow_1p08V_125C.lib]
+set FAST_LIB_FILES          [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $SRAM_DIR/lib/${TRACK_BUFFER}_fast_1p32V_m55C.lib \
+  $SRAM_DIR/lib/${ALIGN_BUFFER}_fast_1p32V_m55C.lib]
 set SET_RC_TCL              $PLATFORM_DIR/setRC.tcl
+set RCX_RULES               $PLATFORM_DIR/rcx_patterns.rules
 
 set PLACE_SITE              CoreSite
 set TIEHI_CELL_AND_PORT     {sg13g2_tiehi L_HI}
@@ -50,12 +55,12 @@ set CORE_UTILIZATION        62
 # Margins are whole sites in x and whole rows in y
 set CORE_MARGIN             {10.08 11.34}
 set MACRO_PLACE_HALO        {10.08 7.56}
-set MACRO_PLACE_CHANNEL     70.0
+set MACRO_PLACE_CHANNEL     150.0
 set MACRO_GAP               21.0
 
 # West strip for the front ends, east strip for the C1 output stage
 set FRONT_END_WIDTH         400.0
-set C1_STAGE_WIDTH          120.0
+set C1_STAGE_WIDTH          200.0
 
 set IO_PLACER_H             Metal3
 set IO_PLACER_V             Metal2
@@ -109,19 +114,31 @@ set SETUP_SLACK_MARGIN      0.0
 set REPORT_SLACK_MAX        0.8
 
 set ROUTING_LAYER_ADJUSTMENT {
-  Metal2 0.65
-  Metal3 0.50
+  Metal2 0.35
+  Metal3 0.20
   Metal4 0.15
-  Metal5 0.15
+  Metal5 0.10
 }
 
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Leaves within the fanout limit of 8; root at the die centre
+# Leaves of seven sinks leave room for one macro clock pin within the
+# fanout limit of 8; root at the die centre
 set CTS_ROOT_BUF            sg13g2_buf_16
-set CTS_CLUSTER_SIZE        8
+set CTS_CLUSTER_SIZE        7
 set CTS_CLUSTER_DIAMETER    150
-set CTS_BUF_DISTANCE        300
 set CTS_HOLD_MARGIN         0.1
+set MACRO_LEAF_STRENGTH     8
+set CLOCK_ROUTING_LAYERS    Metal4-Metal5
+set CLOCK_WIRE_LAYERS       {Metal5 Metal4}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set ROUTE_HOLD_MARGIN       0.05
+set ANTENNA_DIODE           sg13g2_antennanp
+set ANTENNA_MARGIN          10
+set FILL_CELLS              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,99 @@
+# ============================================================================
+# finish.tcl
+# Timing repair on extracted wires and final views
+# ============================================================================
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_checkpoint 10_route
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+set block  [ord::get_db_block]
+set prefix $REPORTS_DIR/11_final
+
+proc slack_line {label} {
+  format "%-24s %10.3f %12.3f %10.3f %12.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
+set slacks [list [format "%-24s %10s %12s %10s %12s" step "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+extract_parasitics -ext_model_file $RCX_RULES
+lappend slacks [slack_line "routed"]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+repair_routed_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ROUTE_HOLD_MARGIN \
+  -extract_args [list -ext_model_file $RCX_RULES]
+lappend slacks [slack_line "after routed repair"]
+
+# Extraction drops the router's patches, so the markers are mended and the
+# final views are written before the last extraction
+set violations [finish_route]
+save_checkpoint final
+write_verilog -include_pwr_gnd $RESULTS_DIR/final_pg.v
+write_verilog $RESULTS_DIR/final.v
+extract_parasitics -ext_model_file $RCX_RULES
+lappend slacks [slack_line "final"]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $prefix.slack.txt w]
+puts $report [join $slacks \n]
+close $report
+
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack \
+    -fields {fanout capacitance slew} -digits 3 > $prefix.setup_paths_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack \
+    -digits 3 > $prefix.hold_paths_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.txt
+check_setup -verbose > $prefix.check_setup.txt
+set antennas [check_antennas -report_file $prefix.antennas.txt]
+set wiring   [check_wiring]
+
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+set supplies 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $prefix.grid_$net.txt}]} {
+    incr supplies
+  }
+}
+
+set unconstrained 0
+set report [open $prefix.check_setup.txt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoint} $line -> count]} {
+    set unconstrained $count
+  }
+}
+close $report
+
+set report [open $prefix.summary.txt w]
+puts $report [format "%-32s %8.3f" "setup slack slow ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "%-32s %8.3f" "hold slack ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [format "%-32s %8d" "router violations" $violations]
+puts $report [format "%-32s %8d" "unconstrained endpoints" $unconstrained]
+puts $report [format "%-32s %8d" "antenna violations" $antennas]
+puts $report [format "%-32s %8d" "wiring faults" $wiring]
+puts $report [format "%-32s %8d" "unrouted nets" $unrouted]
+puts $report [format "%-32s %8d" "supply nets in pieces" $supplies]
+puts $report [format "%-32s %8d" "instances" [llength [$block getInsts]]]
+close $report
+

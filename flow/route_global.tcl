@@ -1,0 +1,115 @@
+# ============================================================================
+# route_global.tcl
+# Global routing, repair on routed wires and antennas
+# ============================================================================
+
+source flow/load.tcl
+set ::clock_tree_built 1
+load_checkpoint 8_cts
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_wire_rc -clock -layers $CLOCK_WIRE_LAYERS
+
+set block  [ord::get_db_block]
+set prefix $REPORTS_DIR/9_groute
+set slacks [list [format "%-24s %10s %12s %10s %12s" step "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+
+proc slack_line {label} {
+  format "%-24s %10.3f %12.3f %10.3f %12.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
+# Gcell edges of a congestion report over their adjusted capacity, and over
+# their tracks. The report gives the capacity after the adjustments, so the
+# track count of an edge is at least that capacity scaled back by the least
+# adjustment among the layers of its direction.
+proc overflow_edges {file} {
+  set tech [ord::get_db_tech]
+  set least [dict create Horizontal 1.0 Vertical 1.0]
+  foreach {name adjustment} $::ROUTING_LAYER_ADJUSTMENT {
+    set direction [string totitle [[$tech findLayer $name] getDirection]]
+    dict set least $direction [expr {min([dict get $least $direction], $adjustment)}]
+  }
+  set reserve 0
+  set tracks  0
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {violation type: (Horizontal|Vertical)} $line -> direction]} {
+      continue
+    }
+    if {[regexp {capacity:(\d+) usage:(\d+) congestion:\d+} $line -> capacity usage]} {
+      incr reserve
+      if {$usage > $capacity / (1.0 - [dict get $least $direction])} {
+        incr tracks
+      }
+    }
+  }
+  close $report
+  list $reserve $tracks
+}
+
+# ----------------------------------------------------------------------------
+# First route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $prefix.congestion_first.rpt -allow_congestion
+estimate_parasitics -global_routing
+lappend slacks [slack_line "global route"]
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+lappend slacks [slack_line "after setup repair"]
+repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
+lappend slacks [slack_line "after hold repair"]
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final route and antennas
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $prefix.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+lappend slacks [slack_line "rerouted"]
+
+repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
+check_placement -verbose
+set antennas [check_antennas -report_file $prefix.antennas.txt]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $prefix.slack.txt w]
+puts $report [join $slacks \n]
+close $report
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+  -fields {fanout capacitance slew} -digits 3 > $prefix.setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $prefix.hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.limits.txt
+
+lassign [overflow_edges $prefix.congestion.rpt] reserve edges
+set report [open $prefix.summary.txt w]
+puts $report [format "%-32s %8d" "gcell edges into the reserve" $reserve]
+puts $report [format "%-32s %8d" "gcell edges over their tracks" $edges]
+puts $report [format "%-32s %8d" "antenna violations" $antennas]
+puts $report [format "%-32s %8d" "instances" [llength [$block getInsts]]]
+close $report
+
+save_checkpoint 9_groute
+
+# Detailed routing needs a global route without overflow
+if {$edges > 0} {
+  error "global route leaves $edges gcell edges over their tracks"
+}

@@ -6,10 +6,14 @@
 # Installed kit and flow platform, where the environment names neither
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE       ?= python3
 
 include tools/tools.mk
+include tools/scan_flush.mk
+include tools/equiv.mk
 
-BUILD    := build/flow
+BUILD    ?= build/flow
+export FLOW_RESULTS := $(BUILD)
 LOGS     := $(BUILD)/logs
 STAMPS   := $(BUILD)/stamps
 REPORTS  := $(BUILD)/reports
@@ -20,7 +24,7 @@ SDC      := constraints/abalone_tra_func.sdc constraints/abalone_tra_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture \
-        cts check early clean-flow FORCE
+        cts groute droute final gds gds_picture check early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: report picture check
@@ -98,6 +102,33 @@ $(STAMPS)/cts.sha256: $(BUILD)/7_place.odb
 $(BUILD)/8_cts.odb: $(STAMPS)/cts.sha256
 	$(call stage,8_cts,CTS_EXTRA_ARGS="$(CTS_TOOL_ARGS)" $(call route,flow/cts.tcl,$(LOGS)/8_cts.log) > /dev/null)
 
+INPUTS_groute := $(BUILD)/8_cts.odb flow/route_global.tcl $(SETTINGS)
+$(STAMPS)/groute.sha256: $(BUILD)/8_cts.odb
+$(BUILD)/9_groute.odb: $(STAMPS)/groute.sha256
+	$(call stage,9_groute,$(call route,flow/route_global.tcl,$(LOGS)/9_groute.log) > /dev/null)
+
+INPUTS_droute := $(BUILD)/9_groute.odb flow/route_detail.tcl $(SETTINGS)
+$(STAMPS)/droute.sha256: $(BUILD)/9_groute.odb
+$(BUILD)/10_route.odb: $(STAMPS)/droute.sha256
+	$(call stage,10_route,$(call route,flow/route_detail.tcl,$(LOGS)/10_route.log) > /dev/null)
+
+INPUTS_finish := $(BUILD)/10_route.odb flow/finish.tcl $(SETTINGS)
+$(STAMPS)/finish.sha256: $(BUILD)/10_route.odb
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256
+	$(call stage,11_final,$(call route,flow/finish.tcl,$(LOGS)/11_final.log) > /dev/null)
+
+# The finishing stage writes final.def beside final.odb
+INPUTS_gds := $(BUILD)/final.def flow/gds_merge.py
+$(STAMPS)/gds.sha256: $(BUILD)/final.odb
+$(BUILD)/final.gds: $(STAMPS)/gds.sha256
+	$(call stage,gds,$(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/final.def --out $@ > $(LOGS)/gds.log 2>&1 || (cat $(LOGS)/gds.log; false))
+	@grep -E '^(PASS|FAIL)' $(LOGS)/gds.log
+
+INPUTS_gds_picture := $(BUILD)/final.gds flow/gds_picture.py
+$(STAMPS)/gds_picture.sha256: $(BUILD)/final.gds
+$(REPORTS)/final_gds.png: $(STAMPS)/gds_picture.sha256
+	$(call stage,gds_picture,$(PYTHON_EXE) flow/gds_picture.py --gds $(BUILD)/final.gds --png $@ > $(LOGS)/gds_picture.log 2>&1 || (cat $(LOGS)/gds_picture.log; false))
+
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 scan:         $(BUILD)/3_scan.odb
@@ -108,6 +139,11 @@ place:        $(BUILD)/7_place.odb
 report:       $(REPORTS)/7_place.wns.txt
 picture:      $(REPORTS)/7_place.png
 cts:          $(BUILD)/8_cts.odb
+groute:       $(BUILD)/9_groute.odb
+droute:       $(BUILD)/10_route.odb
+final:        $(BUILD)/final.odb
+gds:          $(BUILD)/final.gds
+gds_picture:  $(REPORTS)/final_gds.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -169,9 +205,15 @@ bench-all:
 	    && echo "$$test: pass" || { echo "$$test: FAIL"; exit 1; }; \
 	done
 
-# Lock, design, bench and mutants through the sign-off command
+# Lock, design, bench, coverage and mutants through the sign-off command
 signoff-function:
-	signoff run signoff/abalone_tra.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/abalone_tra.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci:
 	checks/ci.sh
+
+# ----------------------------------------------------------------------------
+# Checks of the routed design
+# ----------------------------------------------------------------------------
+
+include checks/clock_tree.mk

@@ -28,7 +28,7 @@ step() {
   fi
 }
 
-# Function: lock, design, bench and mutants through the sign-off command
+# Function: lock, design, bench, coverage and mutants through the sign-off command
 step function  make signoff-function
 
 # Own benches
@@ -36,10 +36,13 @@ step recovery  make recovery-bench
 step ring      make ring-bench
 step xcheck    make four-state
 
-# Layout through placement, its targets and the early sign-off
-step flow      make place report picture
+# Layout at full size through detailed routing and the GDS
+step flow      make final gds picture
 step floorplan make check
-step early     make early
+step layout    checks/layout_gate.sh
+step clocks    make clock-check
+step scan      make scan-flush
+step equiv     make equiv
 
 echo
 for name in "${failures[@]}"; do

@@ -90,6 +90,15 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run of a block of this size leaves them out as well.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

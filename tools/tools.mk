@@ -23,7 +23,7 @@ view = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -exit -threads $(THRE
 # the skew that it would otherwise spend on timing
 CTS_TOOL_ARGS := -max_skew 0.4
 
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) -version; $(VIEWER_TOOL) -version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) -version; $(VIEWER_TOOL) -version; $(SIM_TOOL) --version; eqcheck --version
 
 # ----------------------------------------------------------------------------
 # Simulation

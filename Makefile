@@ -24,7 +24,7 @@ SDC      := constraints/abalone_tra_func.sdc constraints/abalone_tra_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture \
-        cts groute droute final gds gds_picture check early clean-flow FORCE
+        cts groute droute final gds gds_picture handoff check early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: report picture check
@@ -129,6 +129,20 @@ $(STAMPS)/gds_picture.sha256: $(BUILD)/final.gds
 $(REPORTS)/final_gds.png: $(STAMPS)/gds_picture.sha256
 	$(call stage,gds_picture,$(PYTHON_EXE) flow/gds_picture.py --gds $(BUILD)/final.gds --png $@ > $(LOGS)/gds_picture.log 2>&1 || (cat $(LOGS)/gds_picture.log; false))
 
+# Hand-off views: LEF, Liberty and SPEF at three corners, SDC, netlist, GDS
+HANDOFF_CORNERS := slow typ fast
+$(HANDOFF_CORNERS:%=handoff-%): handoff-%: $(BUILD)/final.odb
+	$(call stage,handoff_$*,HANDOFF_CORNER=$* $(call route,flow/handoff.tcl,$(LOGS)/handoff_$*.log) > /dev/null)
+
+handoff: $(HANDOFF_CORNERS:%=handoff-%) $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(BUILD)/handoff/abalone_tra.gds
+	@ls -l $(BUILD)/handoff
+
+INPUTS_final_picture := $(BUILD)/final.odb flow/picture.tcl $(SETTINGS)
+$(STAMPS)/final_picture.sha256: $(BUILD)/final.odb
+$(REPORTS)/final.png: $(STAMPS)/final_picture.sha256
+	$(call stage,final_picture,PICTURE_STAGE=final $(call view,flow/picture.tcl,$(LOGS)/final_picture.log))
+
 synth:        $(BUILD)/1_synth.v
 floorplan:    $(BUILD)/2_floorplan.odb
 scan:         $(BUILD)/3_scan.odb
@@ -137,7 +151,7 @@ global_place: $(BUILD)/5_global_place.odb
 stitch:       $(BUILD)/6_stitch.odb
 place:        $(BUILD)/7_place.odb
 report:       $(REPORTS)/7_place.wns.txt
-picture:      $(REPORTS)/7_place.png
+picture:      $(REPORTS)/7_place.png $(REPORTS)/final.png
 cts:          $(BUILD)/8_cts.odb
 groute:       $(BUILD)/9_groute.odb
 droute:       $(BUILD)/10_route.odb

@@ -40,7 +40,7 @@ step xcheck    make four-state
 step flow      make final gds picture
 step floorplan make check
 step layout    checks/layout_gate.sh
-step clocks    make clock-check
+step clocks    make -j3 clock-check
 step scan      make scan-flush
 step equiv     make equiv
 

@@ -156,16 +156,32 @@ proc port_buffer {port from to} {
   return $buffer
 }
 
-# Ties left driving nothing once the scan outputs leave them
-proc drop_tie {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
+# The constant that drove a scan output before stitching, its port buffer
+# and tie, is left driving nothing. Left in, its net keeps the port's name
+# and reads as a second driver of the port.
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
     }
-  }
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^sg13g2_(tie|buf_)} [[$driver getMaster] getName]]} {
+        return
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
     odb::dbNet_destroy $net
+    set net $next
   }
 }
 
@@ -205,7 +221,7 @@ foreach chain $chains {
   set tail [odb::dbNet_create $block "scan_tail_$chain_index"]
   $scan_out connect $tail
   if {$old_net ne "NULL"} {
-    drop_tie $old_net
+    drop_unloaded $old_net
   }
   port_buffer "scan_out\[$chain_index\]" $previous $tail
 

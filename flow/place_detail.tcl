@@ -19,7 +19,8 @@ estimate_parasitics -placement
 # Timing-driven placement strings the resets through chains of buffers that
 # grow to some 30 stages. They are taken out here, so that the repair below
 # builds each reset as a tree by fanout. The roots are the first drivers
-# behind the buffers in front of the registers' reset pins.
+# behind the buffers in front of the registers' reset pins. A reset port keeps
+# its own buffer.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -51,7 +52,9 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend chained [$inst getName]
+      if {![llength [$net getBTerms]]} {
+        lappend chained [$inst getName]
+      }
       lappend queue [[$inst findITerm X] getNet]
     }
   }

@@ -144,9 +144,11 @@ proc output_net {inst} {
   $iterm getNet
 }
 
+# Buffer names carry no brackets, which parasitics files would read as a bus
 proc port_buffer {port from to} {
   set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port}_buffer]
+  set name   [string map {[ _ ] ""} $port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   [$buffer findITerm A] connect $from
   [$buffer findITerm X] connect $to
   set pin [lindex [[$block findBTerm $port] getBPins] 0]

@@ -1085,6 +1085,17 @@ module abalone_tra_tb;
     plan.shift_mark(8, 2, 1);
     play_checked(plan, 0, run);
     check_counters();
+
+    // Invalid words spread wider than the window declare no loss, however
+    // many the interval holds
+    write_loss(16, 4, 15);
+    plan = new_plan(2);
+    for (int track = 0; track < TRACKS; track++)
+      for (int codeword = 5 + track; codeword < CODEWORDS; codeword += 20) plan.invalidate(track, 1, codeword);
+    play_record(plan, run);
+    foreach (run.model.losses[track])
+      check(run.model.losses[track] == 0, $sformatf("track %0d: spread invalid words modelled as a loss", track));
+    check_counters();
   endtask
 
   task automatic test_edges();

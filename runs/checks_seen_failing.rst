@@ -21,6 +21,33 @@ floorplan check           commit 16a7df8, whose smaller die put 17    exit 1: ``
 four-state run            ``c1_valid`` left unreset in a copy of the  exit 1: ``unknown c1_valid``, BENCH FAIL
                           aligner (``c1_valid <= c1_valid`` in the
                           reset branch)
+scan flush                placed netlist with the scan input of flop  chain 7: ``found -1 ... wrong 683``, FAIL,
+                          613 of chain 7 tied to another chain's      BENCH FAIL, exit 2; other chains ok
+                          flop
+scan flush                placed netlist with one link of chain 7     chain 7: ``found 1223`` against 1224, FAIL,
+                          skipping a flop                             exit 2
+scan flush                chain report giving chain 12 as 1222 flops  chain 12: ``found 1223``, FAIL, exit 2
+equivalence proof         placed netlist with the output buffer of    eqcheck exit 1, NOT-EQUIVALENT at
+                          ``pass_out_data[5]`` made an inverter       ``pass_out_data[5]``; target fails
+equivalence proof         one AND made an OR in a merge               eqcheck exit 2 (no answer) after 462 s;
+                                                                      target fails
+clock check               first clock-tree trial (DEF of commit       FAIL local_skew at all three corners, FAIL
+                          bb9d374)                                    insertion at the slow corner
+clock check               placed DEF without a tree                   FAIL tree_clk_core: 0 buffers, 13,573 sinks
+                                                                      on the port's net; every corner fails
+GDS merge                 DEF copy placing a master that no GDS       exit 1: ``has no layout``
+                          holds
+GDS merge                 DEF copy with three ``Via2_YX`` deleted     exit 1: ``DEF has 914, GDS has 911``
+                          from the GDS
+global route overflow     congestion report with a horizontal edge    ``reserve, tracks: 2 1``: the edge over its
+                          of capacity 20 and usage 26, and a          tracks counted, the other only as reserve
+                          vertical one of 12 and 13
+layout gate               copy of the final reports with setup slack  exit 1: ``FAIL negative slack (setup -0.120
+                          -0.120 ns and the timer's warning for a     ns ...) not listed``, ``FAIL constraints that
+                          false path from a pin that does not exist   match nothing``
+                          (``STA-0363 pin ... not found``)
+layout gate               the same with the unrouted-net line taken   exit 1: ``a figure is missing or unreadable``
+                          out of the summary
 ========================  ==========================================  ==============================================
 
 The second row was a real fault of the floorplan script, not a planted one.

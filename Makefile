@@ -190,7 +190,7 @@ SIM_LOGS    := build/sim
 RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
                rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv
 
-.PHONY: recovery-bench ring-bench four-state bench-all signoff-function ci
+.PHONY: recovery-bench ring-bench four-state bench-all signoff-function signoff ci
 
 # Recovery latency of both tracks of each track buffer
 recovery-bench:
@@ -225,6 +225,26 @@ signoff-function:
 
 ci:
 	checks/ci.sh
+
+# The whole design from its checkout to GDS and the hand-off views, the
+# sign-off command, and the project's own checks of what the command does
+# not measure. Every part runs; the target fails when any of them fails or
+# when the command's verdict is not SIGNOFF PASS.
+SIGNOFF_LOGS := build/signoff-make
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for target in final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv; do \
+	  echo "== make $$target"; \
+	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
+	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
+	done; \
+	echo "== signoff run signoff/abalone_tra.toml"; \
+	signoff run signoff/abalone_tra.toml > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
+	tail -n 1 $(SIGNOFF_LOGS)/signoff.log | grep -q "^SIGNOFF PASS " || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design

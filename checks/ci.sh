@@ -39,6 +39,7 @@ step xcheck    make four-state
 # Layout at full size through detailed routing and the GDS
 step flow      make final gds picture
 step floorplan make check
+step early     make early
 step layout    checks/layout_gate.sh
 step clocks    make -j3 clock-check
 step scan      make scan-flush

@@ -192,7 +192,7 @@ RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.s
 
 .PHONY: recovery-bench ring-bench four-state bench-all signoff-function signoff ci
 
-# Recovery latency of both tracks of each track buffer
+# Recovery latency of both tracks of two track buffers (tracks 2, 3, 14, 15)
 recovery-bench:
 	@mkdir -p $(SIM_LOGS)
 	$(call simulate,recovery_path_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/recovery_path_tb.sv,,$(SIM_LOGS)/recovery_path.log)

@@ -103,7 +103,9 @@ testbench.
      - medium
      - Each macro's clock pin and capture registers hang on one clock
        branch, and hold cells are budgeted in the channels.
-     - clock-tree report and sign-off setup and hold (not run yet)
+     - ``make clock-check`` (local skew and capture trace at each macro,
+       three corners) and the sign-off command's setup and hold on the
+       routed layout, both recorded in ``runs/signoff_first_full.rst``
    * - R9
      - The unit table summed wrongly and the job queue held the history.
      - medium

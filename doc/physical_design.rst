@@ -163,6 +163,17 @@ straps run only over the macros. Over the cells they would run along the
 rails, which they cannot join, and the via stacks from the rails to
 TopMetal1 could not pass them.
 
+The sign-off command's static drop analysis, at the power of the bench's
+workload run (124.2 mW at the typical corner, of which 28.1 mW in the clock
+tree and 15.2 mW in the macros), read 0.110% (1.31 mV) on ``VDD`` and
+0.062% (0.74 mV) on ``VSS``, against 3% per rail. It feeds each rail over
+all of its TopMetal1 pin shapes (27 for ``VDD``, 28 for ``VSS``), as if the
+chip's TopMetal2 grid held every strap at the supply along its whole length.
+The chip's own drop down to TopMetal1, which depends on its bump and strap
+pitch, comes on top of these figures and was not analysed here. The figures
+are from the whole sign-off run recorded in ``runs/signoff_first_full.rst``,
+section 2.
+
 6 Scan
 ======
 

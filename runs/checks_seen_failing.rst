@@ -27,9 +27,9 @@ scan flush                placed netlist with the scan input of flop  chain 7: `
 scan flush                placed netlist with one link of chain 7     chain 7: ``found 1223`` against 1224, FAIL,
                           skipping a flop                             exit 2
 scan flush                chain report giving chain 12 as 1222 flops  chain 12: ``found 1223``, FAIL, exit 2
-equivalence proof         placed netlist with the output buffer of    eqcheck exit 1, NOT-EQUIVALENT at
+equivalence proof         placed netlist with the output buffer of    checker exit 1, NOT-EQUIVALENT at
                           ``pass_out_data[5]`` made an inverter       ``pass_out_data[5]``; target fails
-equivalence proof         one AND made an OR in a merge               eqcheck exit 2 (no answer) after 462 s;
+equivalence proof         one AND made an OR in a merge               checker exit 2 (no answer) after 462 s;
                                                                       target fails
 clock check               first clock-tree trial (DEF of commit       FAIL local_skew at all three corners, FAIL
                           bb9d374)                                    insertion at the slow corner

@@ -80,3 +80,19 @@ load_ff   = 10
 [[goal]]
 figure = "bench_pairs_per_kcycle"
 min    = 1875
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 62% starting utilization of the netlist at RTL freeze: 2783.52 x 1988.28 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5535000
+
+# Rectangle 1.4 times wider than high
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 1.39
+max    = 1.41

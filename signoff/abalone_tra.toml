@@ -90,15 +90,6 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
-# Outline at RTL freeze
-# ------------------------------------------------------------------------------
-
-# 2783.52 x 1988.28 um, set by the floorplan from the frozen netlist
-[[goal]]
-figure = "die_area_um2"
-max    = 5534418
-
-# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 

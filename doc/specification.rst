@@ -218,10 +218,17 @@ Codeword               Result written by the engine
                        both valid and equal, else erased
 =====================  =====================================================
 
+A job whose mark was found off its predicted position (section 3.4) is
+displaced: the mark's offset proves a slip in the interval, so the forward
+results below ``L`` may be misframed too. The engine of a displaced job goes
+on below ``L``, in the order ``L - 1``, ``L - 2`` and down to 0, and decides
+each of these codewords as in the row ``L <= c <= D``.
+
 The engine keeps the validity of its last ``W`` backward results, in decode
 order. When the count of invalid ones reaches ``H`` at codeword ``e``, the
-engine stops and erases codewords ``L`` to ``min(239, e + W - 1 + G)``.
-Codewords above that keep the engine's results.
+engine stops and erases codewords ``min(L, e)`` to ``min(239, e + W - 1 + G)``.
+Codewords above that keep the engine's results, and codewords below
+``min(L, e)`` keep the forward results.
 
 4.3 Deadline
 ------------
@@ -251,8 +258,9 @@ zero.
 Case                                Result
 ==================================  ========================================
 No loss in the interval             forward result (invalid is erased)
-Loss, job finished                  ``c < L``: forward; ``c >= L``: as in
-                                    section 4.2
+Loss, job finished                  as in section 4.2: ``c < L`` forward,
+                                    unless the job is displaced and decided
+                                    ``c``; ``c >= L`` the engine's result
 Loss, no job (missed mark)          ``c < L``: forward; ``c >= L``: erased
 Loss, job abandoned                 as a finished job for the codewords it
                                     decided, erased for the rest

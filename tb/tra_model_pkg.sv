@@ -402,6 +402,7 @@ package tra_model_pkg;
     bit          loss;
     bit          missed;
     bit          job;
+    bit          displaced;
     bit          closing;
     int          declaration;
     int          loss_point;
@@ -419,6 +420,7 @@ package tra_model_pkg;
       loss        = 0;
       missed      = 0;
       job         = 0;
+      displaced   = 0;
       closing     = 0;
       declaration = -1;
       loss_point  = -1;
@@ -526,7 +528,8 @@ package tra_model_pkg;
           result.declaration = CODEWORDS - 1;
           result.loss_point  = late_loss_point();
         end
-        result.job = result.found >= 0;
+        result.job       = result.found >= 0;
+        result.displaced = result.found >= 0 && result.found != predicted;
       end
       return result;
     endfunction
@@ -545,12 +548,17 @@ package tra_model_pkg;
       end
       if (!result.job) return;
 
+      // A mark found off its predicted position proves a slip in the
+      // interval: the job goes on below L, deciding each codeword as in the
+      // L to D row, until its window trips (specification, section 4.2)
       begin
         int invalid;
         int mark;
+        int floor;
         invalid = 0;
         mark    = result.found;
-        for (int codeword = CODEWORDS - 1; codeword >= result.loss_point; codeword--) begin
+        floor   = result.displaced ? 0 : result.loss_point;
+        for (int codeword = CODEWORDS - 1; codeword >= floor; codeword--) begin
           logic [15:0] pair;
           bit          valid;
           valid = decode_word(stimulus.get17(track, mark - CODEWORD_BITS * (CODEWORDS - codeword)), pair);
@@ -561,6 +569,9 @@ package tra_model_pkg;
           end else if (valid && result.forward_valid[codeword] && pair == result.forward_data[codeword]) begin
             result.data[codeword]   = pair;
             result.erased[codeword] = 0;
+          end else begin
+            result.data[codeword]   = 16'd0;
+            result.erased[codeword] = 1;
           end
           if (!valid) invalid++;
           if (codeword + window <= CODEWORDS - 1 && !result.backward_valid[codeword + window]) invalid--;
@@ -571,9 +582,11 @@ package tra_model_pkg;
         end
         if (result.stop >= 0) begin
           int top;
-          top = result.stop + window - 1 + guard;
+          int bottom;
+          top    = result.stop + window - 1 + guard;
+          bottom = result.stop < result.loss_point ? result.stop : result.loss_point;
           if (top > CODEWORDS - 1) top = CODEWORDS - 1;
-          for (int codeword = result.loss_point; codeword <= top; codeword++) begin
+          for (int codeword = bottom; codeword <= top; codeword++) begin
             result.data[codeword]   = 16'd0;
             result.erased[codeword] = 1;
           end
@@ -873,8 +886,13 @@ package tra_model_pkg;
     errors += expect_equal("track 7 declaration", model.tracks[7].intervals[2].declaration, 239);
     errors += expect_equal("track 7 job", model.tracks[7].intervals[2].job, 1);
     errors += expect_equal("track 7 closing", model.tracks[7].intervals[2].closing, 1);
-    errors += expect_span(model, plan, 7, 2, 0, 219, 0);
-    errors += expect_span(model, plan, 7, 2, 220, 239, 1);
+    // Mark 3 comes three bits late: the job is displaced and goes on below
+    // L = 220 until its window trips at 202, then erases 202 to 221; above
+    // that each codeword is a match of both passes or erased
+    errors += expect_equal("track 7 displaced", model.tracks[7].intervals[2].displaced, 1);
+    errors += expect_equal("track 7 engine stop", model.tracks[7].intervals[2].stop, 202);
+    errors += expect_span(model, plan, 7, 2, 0, 201, 0);
+    errors += expect_span(model, plan, 7, 2, 202, 221, 1);
 
     errors += expect_equal("track 8 losses", model.losses[8], 0);
     errors += expect_span(model, plan, 8, 0, 0, 4, 1);

@@ -19,8 +19,8 @@ module abalone_tra_tb;
   real          core_period = 8.0;
   logic         clk_core    = 1'b0;
   logic         clk_ring    = 1'b0;
-  logic         rst_core_n  = 1'b0;
-  logic         rst_ring_n  = 1'b0;
+  logic         rst_core_n  = 1'b1;
+  logic         rst_ring_n  = 1'b1;
 
   logic [31:0]  det_data    = '0;
   logic [15:0]  det_valid   = '0;
@@ -43,6 +43,14 @@ module abalone_tra_tb;
   logic         scan_en       = 1'b0;
   logic [15:0]  scan_in       = '0;
   logic [15:0]  scan_out;
+
+  // Both resets fall before the first clock edge. An initial low value gives
+  // no edge, so reset flops would keep a random start until their first clock.
+  initial begin
+    #1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));

@@ -35,3 +35,9 @@ SIM_FLAGS := --timescale 1ns/1ps -DFUNCTIONAL --threads 1
 # $(call simulate,TOP,SOURCES,PLUSARGS,LOG); fails unless the run ends in PASS
 simulate = $(SIM_TOOL) sim $(SIM_FLAGS) --top $(1) --seed 1 $(2) $(3) > $(4) 2>&1 && \
            grep -qE '(BENCH PASS|PASSED)' $(4)
+
+# $(call simulate_random,TOP,SOURCES,PLUSARGS,LOG,MODULE,SEED); every register
+# of MODULE starts at a random two-state value drawn from SEED
+simulate_random = $(SIM_TOOL) sim $(SIM_FLAGS) --top $(1) --seed 1 \
+                  --two-state=random:$(6) --two-state-module $(5) $(2) $(3) > $(4) 2>&1 && \
+                  grep -qE '(BENCH PASS|PASSED)' $(4)

@@ -190,7 +190,7 @@ SIM_LOGS    := build/sim
 RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
                rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv
 
-.PHONY: recovery-bench ring-bench four-state bench-all signoff-function signoff ci
+.PHONY: recovery-bench ring-bench four-state bench-all bench-random signoff-function signoff ci
 
 # Recovery latency of both tracks of two track buffers (tracks 2, 3, 14, 15)
 recovery-bench:
@@ -218,6 +218,21 @@ bench-all:
 	  $(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/bench_$$test.log) \
 	    && echo "$$test: pass" || { echo "$$test: FAIL"; exit 1; }; \
 	done
+
+# Every run of the top-level bench from random two-state register starts of
+# the design, one pass for each start seed; all runs go, and the target fails
+# if any of them failed
+RANDOM_STARTS := 1 2
+bench-random:
+	@mkdir -p $(SIM_LOGS)
+	@failed=""; \
+	for start in $(RANDOM_STARTS); do \
+	  for test in $(BENCH_TESTS); do \
+	    $(call simulate_random,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/random_start$${start}_$$test.log,abalone_tra,$$start) \
+	      && echo "$$test, start $$start: pass" || { echo "$$test, start $$start: FAIL"; failed="$$failed $$test/$$start"; }; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-random failed:$$failed"; exit 1; fi
 
 # Lock, design, bench, coverage and mutants through the sign-off command
 signoff-function:

@@ -89,7 +89,7 @@ took 621 s (11 steps passed).
 | `cts`, `groute`, `droute`, `final` | clock trees, global route with repair and antennas, fill and detailed routing, repair on extracted wires and final views |
 | `gds`, `picture`, `handoff` | merged GDS; layout pictures; LEF, Liberty and SPEF at three corners, SDC, netlist and GDS |
 | `report`, `check`, `clock-check`, `scan-flush`, `equiv` | placed timing and congestion; floorplan, clock-tree, scan and equivalence checks |
-| `bench-all`, `recovery-bench`, `ring-bench`, `four-state` | the project's own simulation runs |
+| `bench-all`, `bench-random`, `recovery-bench`, `ring-bench`, `four-state` | the project's own simulation runs; `bench-random` repeats every top-level run from two random register starts of the design |
 | `signoff-function`, `early` | the sign-off command's function checks; its early run on the placed design |
 | `signoff` | the whole design to GDS and hand-off views, the own checks and the whole sign-off run; fails unless all pass and the verdict is SIGNOFF PASS |
 

@@ -211,17 +211,19 @@ module abalone_tra_tb;
     bit          lane_erased   [TRACKS][CODEWORDS];
     longint      first_cycle;
     int          wrong_clear;
+    int          wrong_displaced;
     int          lanes_differ;
 
     function new(record_model model, record_plan plan, int set);
-      this.model   = model;
-      this.plan    = plan;
-      this.set     = set;
-      lenient      = 0;
-      overrun_only = 0;
-      first_cycle  = -1;
-      wrong_clear  = 0;
-      lanes_differ = 0;
+      this.model      = model;
+      this.plan       = plan;
+      this.set        = set;
+      lenient         = 0;
+      overrun_only    = 0;
+      first_cycle     = -1;
+      wrong_clear     = 0;
+      wrong_displaced = 0;
+      lanes_differ    = 0;
     endfunction
   endclass
 
@@ -272,6 +274,21 @@ module abalone_tra_tb;
     endcase
   endfunction
 
+  // Lanes that differ from the model, apart where a displaced job decides them:
+  // below its L, or in the erase span of a trip below its L
+  int lanes_displaced = 0;
+  int lanes_elsewhere = 0;
+
+  function automatic bit displaced_span(record_model model, int track, int set, int codeword);
+    interval_result result;
+    if (!model.tracks[track].present || set >= model.tracks[track].intervals.size()) return 0;
+    result = model.tracks[track].intervals[set];
+    if (!result.displaced) return 0;
+    if (codeword < result.loss_point) return 1;
+    return result.stop >= 0 && result.stop < result.loss_point
+           && codeword <= result.stop + model.window - 1 + model.guard;
+  endfunction
+
   task automatic accept_word();
     expected_set head;
     logic [63:0] data;
@@ -290,6 +307,7 @@ module abalone_tra_tb;
       logic [15:0] pair;
       bit          flag;
       bit          same;
+      bit          displaced;
       codeword = 4 * (word_index / 16) + (word_index / 4) % 4;
       track    = (4 * (word_index % 4) + lane_index + codeword) % TRACKS;
       pair     = c1_data[16 * lane_index +: 16];
@@ -297,8 +315,12 @@ module abalone_tra_tb;
       same     = pair === data[16 * lane_index +: 16] && flag === erase[lane_index];
       erased_seen[track] += flag;
       head.lane_erased[track][codeword] = flag;
-      if (!flag && head.set < head.plan.intervals && pair != head.plan.pair(track, head.set, codeword))
+      if (!flag && head.set < head.plan.intervals && pair != head.plan.pair(track, head.set, codeword)) begin
         head.wrong_clear++;
+        if (displaced_span(head.model, track, head.set, codeword)) head.wrong_displaced++;
+        if (head.wrong_clear <= 4)
+          $display("data set %0d track %0d codeword %0d: wrong pair %h with a clear flag", head.set, track, codeword, pair);
+      end
       if (same) continue;
       // Stalled data sets may carry erased rows and abandoned codewords
       if (head.lenient && flag === 1'b1 && pair === 16'd0) begin
@@ -306,10 +328,13 @@ module abalone_tra_tb;
         continue;
       end
       head.lanes_differ++;
+      displaced = displaced_span(head.model, track, head.set, codeword);
+      if (displaced) lanes_displaced++;
+      else lanes_elsewhere++;
       if (head.lanes_differ <= 4)
-        fail($sformatf("data set %0d word %0d lane %0d (track %0d codeword %0d): got %h erase %b, expected %h erase %b",
+        fail($sformatf("data set %0d word %0d lane %0d (track %0d codeword %0d): got %h erase %b, expected %h erase %b%s",
                        head.set, word_index, lane_index, track, codeword, pair, flag,
-                       data[16 * lane_index +: 16], erase[lane_index]));
+                       data[16 * lane_index +: 16], erase[lane_index], displaced ? ", displaced job" : ""));
     end
 
     words_received++;
@@ -835,13 +860,6 @@ module abalone_tra_tb;
     return plan;
   endfunction
 
-  function automatic int plan_wrong_clear(record_plan plan);
-    record_model model;
-    model = new(loss_value, enable_value);
-    model.run(build_stimulus(plan));
-    return model.wrong_clear(plan);
-  endfunction
-
   function automatic bit plan_decided(record_plan plan);
     record_model model;
     model = new(loss_value, enable_value);
@@ -1052,24 +1070,64 @@ module abalone_tra_tb;
     write_loss(16, 4, 15);
   endtask
 
-  // Redraw the data until the settings keep every wrong pair erased
+  // With strict, no lane may carry a wrong pair with a clear flag, in the model or at C1
   task automatic play_checked(input record_plan plan, input bit strict, output record_run run);
-    if (strict) begin
-      for (int attempt = 0; attempt < 20; attempt++) begin
-        if (plan_wrong_clear(plan) == 0) break;
-        plan.fill(source);
-      end
-    end
     play_record(plan, run);
-    if (strict)
+    if (strict) begin
+      check(run.model.wrong_clear(plan) == 0,
+            $sformatf("model: %0d wrong pairs with a clear flag", run.model.wrong_clear(plan)));
       foreach (run.sets[set])
-        check(run.sets[set].wrong_clear == 0, $sformatf("data set %0d: %0d wrong pairs with a clear flag",
-                                                         set, run.sets[set].wrong_clear));
+        check(run.sets[set].wrong_clear == 0,
+              $sformatf("data set %0d: %0d wrong pairs with a clear flag, %0d of them decided by displaced jobs",
+                        set, run.sets[set].wrong_clear, run.sets[set].wrong_displaced));
+    end
   endtask
 
+  // Validity of a word framed one bit late after a deleted bit: its last
+  // sixteen bits and one bit of the next word, which the code check never reads
+  function automatic bit misframed_valid(logic [15:0] pair);
+    logic [16:0] word;
+    logic [15:0] decoded;
+    word = encode_pair(pair);
+    word = {word[15:0], 1'b0};
+    return decode_word(word, decoded);
+  endfunction
+
+  // First pair from the drawn one, stepping its low byte and bit 11, whose
+  // misframed word has the wanted validity
+  function automatic logic [15:0] misframed_pair(logic [15:0] drawn, bit valid);
+    for (int step = 0; step < 512; step++) begin
+      logic [15:0] pair;
+      pair       = drawn;
+      pair[7:0]  = drawn[7:0] + 8'(step / 2);
+      pair[11]   = drawn[11] ^ step[0];
+      if (misframed_valid(pair) == valid) return pair;
+    end
+    fail($sformatf("no pair near %h with a misframed word of validity %0d", drawn, valid));
+    return drawn;
+  endfunction
+
+  // One-bit slip at codeword 100 of clean data. The misframed forward words
+  // are valid up to 134 and invalid from 135 to 138, so the forward window
+  // trips at 138, more than W + G after the slip at the reset settings.
+  localparam int LATE_SLIP        = 100;
+  localparam int LATE_VALID_LAST  = 134;
+  localparam int LATE_DECLARATION = 138;
+
+  function automatic void late_trip_slip(record_plan plan, int track, int interval);
+    for (int codeword = LATE_SLIP; codeword <= LATE_DECLARATION; codeword++)
+      plan.pairs[track][interval * CODEWORDS + codeword] =
+        misframed_pair(plan.pair(track, interval, codeword), codeword <= LATE_VALID_LAST);
+    plan.slip(track, interval, LATE_SLIP, 0, 0);
+  endfunction
+
   task automatic test_slips();
-    record_plan plan;
-    record_run  run;
+    record_plan     plan;
+    record_run      run;
+    interval_result late;
+    int             loss_point;
+
+    // Drawn once: no case is replaced by another draw
     strong_settings();
     plan = new_plan(3);
     plan.slip(0, 1, 10, 3, 1, 0);
@@ -1081,7 +1139,17 @@ module abalone_tra_tb;
     plan.shift_mark(13, 2, 1);
     plan.shift_mark(14, 2, -1);
     plan.shift_mark(15, 1, 1);
+    late_trip_slip(plan, 1, 1);
     play_checked(plan, 1, run);
+
+    // Late trip: D and L as the specification gives them, and a displaced job
+    late       = run.model.tracks[1].intervals[1];
+    loss_point = LATE_DECLARATION - 16 + 1 - 15;
+    check(late.loss && late.declaration == LATE_DECLARATION && late.loss_point == loss_point,
+          $sformatf("late slip: loss %0d at D %0d, L %0d; expected D %0d, L %0d",
+                    late.loss, late.declaration, late.loss_point, LATE_DECLARATION, loss_point));
+    check(late.declaration - LATE_SLIP > 16 + 15, "late slip trips within W + G of the slip");
+    check(late.job && late.displaced, $sformatf("late slip: job %0d, displaced %0d", late.job, late.displaced));
 
     // With a higher threshold and a short guard the window may trip late, so only the model decides
     write_loss(16, 6, 4);
@@ -1532,6 +1600,9 @@ module abalone_tra_tb;
     if (expected.size() != 0) fail($sformatf("%0d data sets never arrived", expected.size()));
     $display("%0d data sets, %0d C1 words and %0d register operations checked in %0d cycles",
              sets_received, words_received, register_finished, core_cycle);
+    if (lanes_displaced + lanes_elsewhere != 0)
+      $display("lanes differing from the model: %0d decided by displaced jobs, %0d elsewhere",
+               lanes_displaced, lanes_elsewhere);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -127,8 +127,11 @@ under `$PDK_ROOT`. Every invocation of the four project tools lives in
   not always: with the earlier reset values (window 16, threshold 6,
   guard 4) about four slips in ten let valid wrong byte pairs leave with
   clear flags (design review, finding R2). The reset values are now window
-  16, threshold 4 and guard 15, with which the bench's slip runs pass, but
-  the bench draws a new set of slips at each seed.
+  16, threshold 4 and guard 15. The slips run checks its cases on data
+  drawn once, with no new draw, and includes a slip whose forward window
+  trips 38 codewords after it; only the displaced-job rule (specification,
+  section 4.2) keeps that case free of wrong pairs with clear flags, and the
+  RTL does not carry that rule yet.
 - The job deadline (specification, section 4.3) is derived, not forced by
   any run.
 - Overrun rows and abandoned jobs are checked only as correct or erased,

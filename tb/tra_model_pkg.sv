@@ -413,6 +413,8 @@ package tra_model_pkg;
     bit          forward_valid [CODEWORDS];
     logic [15:0] forward_data  [CODEWORDS];
     bit          backward_valid[CODEWORDS];
+    logic [15:0] decision_data [CODEWORDS];
+    bit          decision_erased[CODEWORDS];
     logic [15:0] data          [CODEWORDS];
     bit          erased        [CODEWORDS];
 
@@ -573,6 +575,8 @@ package tra_model_pkg;
             result.data[codeword]   = 16'd0;
             result.erased[codeword] = 1;
           end
+          result.decision_data[codeword]   = result.data[codeword];
+          result.decision_erased[codeword] = result.erased[codeword];
           if (!valid) invalid++;
           if (codeword + window <= CODEWORDS - 1 && !result.backward_valid[codeword + window]) invalid--;
           if (invalid >= threshold) begin
@@ -591,6 +595,28 @@ package tra_model_pkg;
             result.erased[codeword] = 1;
           end
         end
+      end
+    endfunction
+
+    // Lane of a job abandoned once it had decided codewords 239 down to
+    // decided (specification, sections 4.3 and 5). A job that has reached its
+    // trip has decided all it will, and stands as finished.
+    function void abandoned_lane(interval_result result, int decided, int codeword,
+                                 output logic [15:0] pair, output bit flag);
+      int floor;
+      floor = result.displaced ? 0 : result.loss_point;
+      if (result.stop >= 0 && decided <= result.stop) begin
+        pair = result.data[codeword];
+        flag = result.erased[codeword];
+      end else if (codeword >= decided && codeword >= floor) begin
+        pair = result.decision_data[codeword];
+        flag = result.decision_erased[codeword];
+      end else if (codeword >= result.loss_point) begin
+        pair = 16'd0;
+        flag = 1;
+      end else begin
+        pair = result.forward_valid[codeword] ? result.forward_data[codeword] : 16'd0;
+        flag = !result.forward_valid[codeword];
       end
     endfunction
 
@@ -789,6 +815,25 @@ package tra_model_pkg;
     return errors;
   endfunction
 
+  // The same for a job abandoned after deciding codewords 239 down to decided
+  function automatic int expect_abandoned(record_model model, record_plan plan, int track, int set, int decided,
+                                          int first, int last, bit flag);
+    int errors;
+    errors = 0;
+    for (int codeword = first; codeword <= last; codeword++) begin
+      logic [15:0] pair;
+      bit          erased;
+      model.abandoned_lane(model.tracks[track].intervals[set], decided, codeword, pair, erased);
+      if (erased != flag || (!flag && pair != plan.pair(track, set, codeword))) begin
+        if (errors == 0)
+          $display("model self-test: track %0d set %0d abandoned at %0d, codeword %0d is %s %h", track, set,
+                   decided, codeword, erased ? "erased" : "clear", pair);
+        errors++;
+      end
+    end
+    return errors;
+  endfunction
+
   function automatic int self_test();
     random_source  source;
     record_plan    plan;
@@ -854,6 +899,14 @@ package tra_model_pkg;
     errors += expect_span(model, plan, 1, 0, 0, 35, 0);
     errors += expect_span(model, plan, 1, 0, 36, 69, 1);
     errors += expect_span(model, plan, 1, 0, 70, 239, 0);
+
+    // Abandoned before its trip at 50, and after it, when it stands as finished
+    errors += expect_abandoned(model, plan, 1, 0, 60, 0, 35, 0);
+    errors += expect_abandoned(model, plan, 1, 0, 60, 36, 59, 1);
+    errors += expect_abandoned(model, plan, 1, 0, 60, 60, 239, 0);
+    errors += expect_abandoned(model, plan, 1, 0, 40, 0, 35, 0);
+    errors += expect_abandoned(model, plan, 1, 0, 40, 36, 69, 1);
+    errors += expect_abandoned(model, plan, 1, 0, 40, 70, 239, 0);
 
     errors += expect_equal("track 2 loss point", model.tracks[2].intervals[0].loss_point, 220);
     errors += expect_equal("track 2 job", model.tracks[2].intervals[0].job, 1);

@@ -207,8 +207,10 @@ module abalone_tra_tb;
     int          set;
     bit          lenient;
     bit          overrun_only;
+    bit          deadline;
     bit          row_hit       [TRACKS][CODEWORDS / 4];
     bit          lane_erased   [TRACKS][CODEWORDS];
+    logic [15:0] lane_pair     [TRACKS][CODEWORDS];
     longint      first_cycle;
     int          wrong_clear;
     int          wrong_displaced;
@@ -220,6 +222,7 @@ module abalone_tra_tb;
       this.set        = set;
       lenient         = 0;
       overrun_only    = 0;
+      deadline        = 0;
       first_cycle     = -1;
       wrong_clear     = 0;
       wrong_displaced = 0;
@@ -315,12 +318,14 @@ module abalone_tra_tb;
       same     = pair === data[16 * lane_index +: 16] && flag === erase[lane_index];
       erased_seen[track] += flag;
       head.lane_erased[track][codeword] = flag;
+      head.lane_pair[track][codeword]   = pair;
       if (!flag && head.set < head.plan.intervals && pair != head.plan.pair(track, head.set, codeword)) begin
         head.wrong_clear++;
         if (displaced_span(head.model, track, head.set, codeword)) head.wrong_displaced++;
         if (head.wrong_clear <= 4)
           $display("data set %0d track %0d codeword %0d: wrong pair %h with a clear flag", head.set, track, codeword, pair);
       end
+      if (head.deadline && job_interval(head.model, track, head.set)) continue;
       if (same) continue;
       // Stalled data sets may carry erased rows and abandoned codewords
       if (head.lenient && flag === 1'b1 && pair === 16'd0) begin
@@ -341,6 +346,7 @@ module abalone_tra_tb;
     word_index++;
     if (word_index == SET_WORDS) begin
       if (head.overrun_only) overrun_rows(head);
+      if (head.deadline) judge_deadline(head);
       $display("data set %0d of record %0d: first word at cycle %0d, last at %0d", head.set, count_records, head.first_cycle, core_cycle);
       word_index = 0;
       sets_received++;
@@ -348,6 +354,60 @@ module abalone_tra_tb;
       void'(expected.pop_front());
     end
   endtask
+
+  function automatic bit job_interval(record_model model, int track, int set);
+    if (!model.tracks[track].present || set >= model.tracks[track].intervals.size()) return 0;
+    return model.tracks[track].intervals[set].job;
+  endfunction
+
+  // Each job of a data set held past its deadline shows either the finished
+  // result or an abandoned one: the job's decisions from 239 down to some
+  // codeword, erasure from there down to L, forward results below
+  int deadline_jobs      = 0;
+  int deadline_abandoned = 0;
+
+  function automatic void judge_deadline(expected_set entry);
+    for (int track = 0; track < TRACKS; track++) begin
+      interval_result result;
+      int             decided;
+      int             first_wrong;
+      if (!job_interval(entry.model, track, entry.set)) continue;
+      result  = entry.model.tracks[track].intervals[entry.set];
+      decided = -1;
+      for (int boundary = 0; boundary <= CODEWORDS && decided < 0; boundary++) begin
+        first_wrong = -1;
+        for (int codeword = 0; codeword < CODEWORDS && first_wrong < 0; codeword++) begin
+          logic [15:0] pair;
+          bit          flag;
+          entry.model.abandoned_lane(result, boundary, codeword, pair, flag);
+          if (entry.lane_erased[track][codeword] !== flag || entry.lane_pair[track][codeword] !== pair)
+            first_wrong = codeword;
+        end
+        if (first_wrong < 0) decided = boundary;
+      end
+      deadline_jobs++;
+      if (decided < 0) begin
+        fail($sformatf("data set %0d track %0d: lanes fit neither the finished job nor an abandoned one (L %0d, D %0d)",
+                       entry.set, track, result.loss_point, result.declaration));
+        for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
+          logic [15:0] pair;
+          bit          flag;
+          entry.model.abandoned_lane(result, 0, codeword, pair, flag);
+          if (entry.lane_erased[track][codeword] !== flag || entry.lane_pair[track][codeword] !== pair) begin
+            $display("  codeword %0d: got %h erase %b, finished job gives %h erase %b", codeword,
+                     entry.lane_pair[track][codeword], entry.lane_erased[track][codeword], pair, flag);
+            break;
+          end
+        end
+      end else if (decided > 0) begin
+        deadline_abandoned++;
+        $display("data set %0d track %0d: job abandoned with codewords %0d to 239 decided, L %0d",
+                 entry.set, track, decided, result.loss_point);
+      end else begin
+        $display("data set %0d track %0d: job finished, L %0d", entry.set, track, result.loss_point);
+      end
+    end
+  endfunction
 
   // A data set held after its jobs have ended can differ only by rows erased whole
   int overrun_rows_seen = 0;
@@ -705,6 +765,8 @@ module abalone_tra_tb;
   int          count_records;
   int          erased_base  [TRACKS];
   bit          overrun_allowed;
+  int          abandoned_low;
+  int          abandoned_high;
 
   task automatic clear_counts();
     for (int track = 0; track < TRACKS; track++) begin
@@ -716,6 +778,8 @@ module abalone_tra_tb;
     count_sets      = 0;
     count_records   = 0;
     overrun_allowed = 0;
+    abandoned_low   = 0;
+    abandoned_high  = 0;
   endtask
 
   task automatic write_loss(int window, int threshold, int guard);
@@ -730,7 +794,8 @@ module abalone_tra_tb;
     enable_value = mask;
   endtask
 
-  // Every counter against the bench's own count, the overrun ones only bounded after a long stall
+  // Every counter against the bench's own count, overruns only bounded after a
+  // long stall, abandoned jobs within the range that the stalls allow
   task automatic check_counters();
     logic [7:0]  addresses [$];
     int          counts    [$];
@@ -753,15 +818,16 @@ module abalone_tra_tb;
     addresses.push_back(REG_OVERRUNS);
     counts.push_back(0);
     addresses.push_back(REG_JOBS_ABANDONED);
-    counts.push_back(0);
+    counts.push_back(abandoned_low);
 
     foreach (addresses[index]) begin
       ring_read(addresses[index], value, status);
       if (overrun_allowed && addresses[index] == REG_OVERRUNS)
         check(status === STATUS_DONE && value > 0 && value >= overrun_rows_seen && value <= 3 * TRACKS * CODEWORDS / 4,
               $sformatf("OVERRUNS %h after a long stall, %0d rows seen erased", value, overrun_rows_seen));
-      else if (overrun_allowed && addresses[index] == REG_JOBS_ABANDONED)
-        check(status === STATUS_DONE && value <= count_jobs, $sformatf("JOBS_ABANDONED %h after a long stall", value));
+      else if (addresses[index] == REG_JOBS_ABANDONED)
+        check(status === STATUS_DONE && value >= abandoned_low && value <= abandoned_high,
+              $sformatf("JOBS_ABANDONED %h status %h, expected %0d to %0d", value, status, abandoned_low, abandoned_high));
       else
         check(status === STATUS_DONE && value === counts[index],
               $sformatf("counter %h is %h status %h, expected %h", addresses[index], value, status, counts[index]));
@@ -1024,6 +1090,58 @@ module abalone_tra_tb;
     check_counters();
   endtask
 
+  // Job deadline, 1,792 cycles after the last bit of the job's mark
+  localparam int JOB_DEADLINE = 1792;
+
+  // The record ends after interval 1, so nothing overwrites data set 0 while it is held
+  task automatic deadline_stall();
+    record_plan  plan;
+    record_run   run;
+    longint      stall_start;
+    longint      deadline;
+    logic [31:0] abandoned;
+    logic [7:0]  status;
+    plan = new_plan(2);
+    for (int track = 0; track < TRACKS; track++) plan.skew[track] = source.range(0, 100);
+    plan.burst(2, 1, 10, 500);
+    plan.burst(7, 1, 100, 300);
+    plan.burst(13, 1, 180, 200);
+    start_record(plan, run);
+    run.sets[1].deadline = 1;
+
+    // Hold c1_ready low from the first word of data set 0 past every job's deadline
+    do begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+    end while (!(expected.size() != 0 && c1_valid === 1'b1 && sets_received == run.first_set));
+    ready_mode  = READY_LOW;
+    stall_start = core_cycle;
+    deadline    = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if (job_interval(run.model, track, 1) && run.start + run.model.tracks[track].intervals[1].event_cycle > deadline)
+        deadline = run.start + run.model.tracks[track].intervals[1].event_cycle;
+    deadline += JOB_DEADLINE;
+    check(run.model.jobs == 3 && deadline > stall_start + JOB_DEADLINE, "deadline record not built as intended");
+
+    // Input and pipeline registers take a few cycles beyond the mark's last bit
+    wait_until(deadline + 100);
+    ring_read(REG_JOBS_ABANDONED, abandoned, status);
+    check(status === STATUS_DONE && abandoned <= run.model.jobs,
+          $sformatf("JOBS_ABANDONED %h status %h during the stall, %0d jobs", abandoned, status, run.model.jobs));
+    ready_mode = READY_HIGH;
+    $display("c1_ready low from cycle %0d to %0d, %0d cycles past the last job deadline; JOBS_ABANDONED %0d of %0d jobs",
+             stall_start, core_cycle, core_cycle - deadline, abandoned, run.model.jobs);
+    finish_record(run);
+
+    // Every job past its deadline is counted by then, and none after
+    check(deadline_jobs == run.model.jobs && deadline_abandoned <= abandoned,
+          $sformatf("%0d of %0d jobs judged, %0d seen abandoned, JOBS_ABANDONED %0d during the stall",
+                    deadline_jobs, run.model.jobs, deadline_abandoned, abandoned));
+    abandoned_low  += abandoned;
+    abandoned_high += abandoned;
+    check_counters();
+  endtask
+
   task automatic test_c1_stall();
     record_plan plan;
     record_run  run;
@@ -1047,6 +1165,7 @@ module abalone_tra_tb;
     for (int set = 1; set < run.sets.size(); set++) run.sets[set].lenient = 1;
     run.sets[1].overrun_only = 1;
     overrun_allowed = 1;
+    abandoned_high += run.model.jobs;
     do begin
       @(posedge clk_core);
       #(core_period / 4.0);
@@ -1063,6 +1182,11 @@ module abalone_tra_tb;
     plan.burst(9, 0, 50, 300);
     play_record(plan, run);
     check_counters();
+
+    // Counters from zero, so that the deadline record is checked exactly
+    expect_write(REG_CLEAR, 1, STATUS_DONE, 0, "CLEAR");
+    clear_counts();
+    deadline_stall();
   endtask
 
   // Reset settings, under which a one-bit slip trips the window within window plus guard

@@ -132,10 +132,15 @@ under `$PDK_ROOT`. Every invocation of the four project tools lives in
   trips 38 codewords after it; only the displaced-job rule (specification,
   section 4.2) keeps that case free of wrong pairs with clear flags, and the
   RTL does not carry that rule yet.
-- The job deadline (specification, section 4.3) is derived, not forced by
-  any run.
-- Overrun rows and abandoned jobs are checked only as correct or erased,
-  since their timing is left free by the specification.
+- The c1_stall run holds `c1_ready` low from the first word of a data set
+  until past the deadline of every job of the next interval (specification,
+  section 4.3), and accepts each of those jobs as finished or as abandoned
+  by the rule of that section. The RTL's engines never wait on `c1_ready`,
+  so the jobs finish and `JOBS_ABANDONED` stays 0: no run reaches the
+  deadline logic of the RTL yet.
+- Overrun rows, and jobs in the data sets held past the overrun allowance,
+  are checked only as correct or erased, since their timing is left free by
+  the specification.
 - With eight engines, a drop of all 16 tracks took 454 cycles to its first
   output word at zero skew, against the bench's budget of 412, because the
   alignment buffers run out of bandwidth. The design is built with two.

@@ -1207,8 +1207,8 @@ module abalone_tra_tb;
     end
   endtask
 
-  // Validity of a word framed one bit late after a deleted bit: its last
-  // sixteen bits and one bit of the next word, which the code check never reads
+  // Validity of the forward word after a deleted bit: the codeword's last
+  // sixteen bits and the next one's first bit, which the code check never reads
   function automatic bit misframed_valid(logic [15:0] pair);
     logic [16:0] word;
     logic [15:0] decoded;

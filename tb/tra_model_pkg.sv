@@ -461,6 +461,7 @@ package tra_model_pkg;
     int            missed   [TRACKS];
     int            erased   [TRACKS];
     int            jobs;
+    bit            displaced_rule = 1;
     string         problems [$];
 
     function new(logic [31:0] loss, logic [15:0] enable);
@@ -557,7 +558,7 @@ package tra_model_pkg;
         int floor;
         invalid = 0;
         mark    = result.found;
-        floor   = result.displaced ? 0 : result.loss_point;
+        floor   = result.displaced && displaced_rule ? 0 : result.loss_point;
         for (int codeword = CODEWORDS - 1; codeword >= floor; codeword--) begin
           logic [15:0] pair;
           bit          valid;

@@ -190,7 +190,7 @@ SIM_LOGS    := build/sim
 RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
                rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv
 
-.PHONY: recovery-bench ring-bench four-state bench-all signoff-function signoff ci
+.PHONY: recovery-bench ring-bench four-state bench-all defect-stats signoff-function signoff ci
 
 # Recovery latency of both tracks of two track buffers (tracks 2, 3, 14, 15)
 recovery-bench:
@@ -218,6 +218,19 @@ bench-all:
 	  $(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/bench_$$test.log) \
 	    && echo "$$test: pass" || { echo "$$test: FAIL"; exit 1; }; \
 	done
+
+# Wrong clear pairs and erasures that one defect class leaves, on the
+# reference model alone; DEFECT_ARGS takes the settings, rules and checks
+DEFECT_CLASS ?= slip
+DEFECT_COUNT ?= 100000
+DEFECT_SEED  ?= 1
+DEFECT_ARGS  ?=
+DEFECT_LOG   ?= $(SIM_LOGS)/defect_stats_$(DEFECT_CLASS)_$(DEFECT_SEED).log
+defect-stats:
+	@mkdir -p $(SIM_LOGS)
+	@$(call simulate,defect_stats_tb,rtl/tra_pkg.sv tb/tra_model_pkg.sv tb/defect_stats_tb.sv,+class=$(DEFECT_CLASS) +count=$(DEFECT_COUNT) +seed=$(DEFECT_SEED) $(DEFECT_ARGS),$(DEFECT_LOG)) \
+	  || { grep -E '^( +class|RESULT|FAIL|BENCH)' $(DEFECT_LOG); false; }
+	@grep -E '^ +class|^RESULT|^BENCH' $(DEFECT_LOG)
 
 # Lock, design, bench, coverage and mutants through the sign-off command
 signoff-function:

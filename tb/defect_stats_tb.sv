@@ -16,7 +16,7 @@ module defect_stats_tb;
   localparam int DEFECT_SETS      = RECORD_INTERVALS / 2;
   localparam int RECORD_DEFECTS   = TRACKS * DEFECT_SETS;
 
-  typedef enum int {CLASS_SLIP, CLASS_BURST, CLASS_BURST_SLIP} defect_class_t;
+  typedef enum int {CLASS_SLIP, CLASS_BURST, CLASS_BURST_SLIP, CLASS_FLIP} defect_class_t;
 
   // ==========================================================================
   // Settings and tallies
@@ -108,6 +108,10 @@ module defect_stats_tb;
     case (kind)
       CLASS_SLIP: begin
         add_slip(plan, source, track, data_first + source.range(0, CODEWORDS * CODEWORD_BITS - 1));
+        return 0;
+      end
+      CLASS_FLIP: begin
+        plan.add(track, DEFECT_FLIP, data_first + source.range(0, CODEWORDS * CODEWORD_BITS - 1));
         return 0;
       end
       CLASS_BURST: begin
@@ -275,6 +279,7 @@ module defect_stats_tb;
       "slip":       kind = CLASS_SLIP;
       "burst":      kind = CLASS_BURST;
       "burst_slip": kind = CLASS_BURST_SLIP;
+      "flip":       kind = CLASS_FLIP;
       default: begin
         fail($sformatf("unknown defect class %s", class_name));
         kind = CLASS_SLIP;

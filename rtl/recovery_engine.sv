@@ -48,6 +48,7 @@ module recovery_engine
   logic [12:0] mark_address;
   logic [7:0]  loss_point;
   logic [7:0]  declaration_point;
+  logic        displaced;
   logic        parity;
   logic [5:0]  window_size;
   logic [5:0]  threshold;
@@ -61,6 +62,7 @@ module recovery_engine
       mark_address      <= job.job.mark_address;
       loss_point        <= job.job.loss_point;
       declaration_point <= job.job.declaration_point;
+      displaced         <= job.job.displaced;
       parity            <= job.job.parity;
       window_size       <= job.window;
       threshold         <= job.threshold;
@@ -69,6 +71,13 @@ module recovery_engine
       history_count     <= job.history_count;
     end
   end
+
+  // A displaced job decides every codeword down to 0
+  logic [7:0] floor_point;
+  logic [7:0] start_floor;
+
+  assign floor_point = displaced ? 8'd0 : loss_point;
+  assign start_floor = job.job.displaced ? 8'd0 : job.job.loss_point;
 
   // ==========================================================================
   // Phases
@@ -82,7 +91,9 @@ module recovery_engine
   logic        erase_fire;
   logic        drain_complete;
   logic [7:0]  erase_base;
+  logic [7:0]  erase_bottom;
   logic [7:0]  erase_top;
+  logic        erase_skip;
   logic [1:0]  erase_word;
   logic [11:0] deadline_count;
   logic        deadline_reached;
@@ -116,11 +127,11 @@ module recovery_engine
         end
         FLUSH: begin
           if (flush_fire) begin
-            phase <= ERASE;
+            phase <= erase_skip ? DRAIN : ERASE;
           end
         end
         ERASE: begin
-          if (erase_fire && erase_word == loss_point[7:6]) begin
+          if (erase_fire && erase_word == erase_bottom[7:6]) begin
             phase <= DRAIN;
           end
         end
@@ -188,7 +199,7 @@ module recovery_engine
   logic [8:0]  word_span;
   logic [8:0]  sram_words;
 
-  assign codeword_total = 8'd240 - loss_point;
+  assign codeword_total = 8'd240 - floor_point;
   assign bottom_bit     = 8'((mark_address - {1'b0, bit_span}) >> 5);
   assign word_span      = {1'b0, top_word - bottom_word} + 9'd1;
   assign sram_words     = word_span - {7'b0, history_count};
@@ -334,7 +345,7 @@ module recovery_engine
       difference     <= (job.history_count != 2'd0) ? 10'd96 - {3'b000, job.start_position}
                                                      : 10'd0 - {3'b000, job.start_position};
       next_codeword  <= 8'd239;
-      codewords_left <= 8'd240 - job.job.loss_point;
+      codewords_left <= 8'd240 - start_floor;
     end else begin
       if (read_data_valid) begin
         load_slot <= load_slot + 3'd1;
@@ -411,7 +422,7 @@ module recovery_engine
     extract_pair         <= take_two;
     extract_high_overlap <= next_codeword <= declaration_point;
     extract_low_overlap  <= new_low_codeword <= declaration_point;
-    extract_last         <= new_low_codeword == loss_point;
+    extract_last         <= new_low_codeword == floor_point;
   end
 
   // Two decoders on the extract
@@ -481,85 +492,81 @@ module recovery_engine
   // Forward read-back
   // ==========================================================================
 
-  // Read-back waits for the first data write, unless that write lies in the
-  // span from L to D and must follow the read-back of its own word; then
-  // only that word is read first. The data word of D goes first, then the
-  // flag words, then the rest of the span.
-  typedef enum logic [2:0] {
+  // Read-back waits for the first data write, unless that write lies at or
+  // below D and must follow the read-back of its own word; then only that
+  // word is read first. The data word of D goes first, then the flag words
+  // from D's down to the floor's, then the rest of the span.
+  typedef enum logic [1:0] {
     BACK_FIRST,
-    BACK_FLAG_HIGH,
-    BACK_FLAG_LOW,
+    BACK_FLAG,
     BACK_DATA,
     BACK_DONE
   } back_stage_t;
 
-  logic        first_write;
-  back_stage_t back_stage;
-  logic [5:0]  back_word;
-  logic [63:0] flag_high_word;
-  logic [63:0] flag_low_word;
-  logic        two_flag_words;
-  logic        more_data;
-  logic [1:0]  flags_returned;
-  logic        flags_ready;
-  logic [1:0]  returns_seen;
-  logic [63:0] return_head;
-  logic [63:0] return_next;
-  logic [1:0]  return_count;
-  logic [1:0]  data_outstanding;
-  logic        return_pop;
-  logic        back_launch;
-  logic        back_is_data;
-  logic        back_want;
-  logic        return_is_flag;
-  logic        return_is_data;
+  logic             first_write;
+  back_stage_t      back_stage;
+  logic [5:0]       back_word;
+  logic [1:0]       back_group;
+  logic [3:0][63:0] flag_words;
+  logic             more_data;
+  logic             first_returned;
+  logic [1:0]       return_group;
+  logic             flags_ready;
+  logic [63:0]      return_head;
+  logic [63:0]      return_next;
+  logic [1:0]       return_count;
+  logic [1:0]       data_outstanding;
+  logic             return_pop;
+  logic             back_launch;
+  logic             back_is_data;
+  logic             back_want;
+  logic             return_is_flag;
+  logic             return_is_data;
 
   always_ff @(posedge clock) begin
     if (start) begin
-      two_flag_words <= job.job.declaration_point[7:6] != job.job.loss_point[7:6];
-      more_data      <= job.job.declaration_point[7:2] != job.job.loss_point[7:2];
+      more_data <= job.job.declaration_point[7:2] != start_floor[7:2];
     end
   end
 
-  assign flags_ready    = flags_returned == (two_flag_words ? 2'd2 : 2'd1);
   assign back_is_data   = (back_stage == BACK_FIRST) || (back_stage == BACK_DATA);
   assign back_want      = (phase == RUN) && (back_stage != BACK_DONE)
                           && (!first_write || ((declaration_point[7:2] == 6'd59) && (back_stage == BACK_FIRST)))
                           && (!back_is_data
                               || ({1'b0, data_outstanding} + {1'b0, return_count} < 3'(RETURN_DEPTH)));
-  assign return_is_flag = (returns_seen == 2'd1) || ((returns_seen == 2'd2) && two_flag_words);
+  assign return_is_flag = first_returned && !flags_ready;
   assign return_is_data = return_valid && !return_is_flag;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       back_stage          <= BACK_DONE;
-      flags_returned      <= 2'd0;
-      returns_seen        <= 2'd0;
+      first_returned      <= 1'b0;
+      flags_ready         <= 1'b0;
       return_count        <= 2'd0;
       data_outstanding    <= 2'd0;
       returns_outstanding <= 3'd0;
     end else if (start) begin
       back_stage     <= BACK_FIRST;
-      flags_returned <= 2'd0;
-      returns_seen   <= 2'd0;
+      first_returned <= 1'b0;
+      flags_ready    <= 1'b0;
       return_count   <= 2'd0;
     end else begin
       if (phase != RUN) begin
         back_stage <= BACK_DONE;
       end else if (back_launch) begin
         case (back_stage)
-          BACK_FIRST:     back_stage <= BACK_FLAG_HIGH;
-          BACK_FLAG_HIGH: back_stage <= two_flag_words ? BACK_FLAG_LOW : (more_data ? BACK_DATA : BACK_DONE);
-          BACK_FLAG_LOW:  back_stage <= more_data ? BACK_DATA : BACK_DONE;
-          BACK_DATA:      back_stage <= (back_word == loss_point[7:2]) ? BACK_DONE : BACK_DATA;
-          default:        back_stage <= BACK_DONE;
+          BACK_FIRST: back_stage <= BACK_FLAG;
+          BACK_FLAG:  back_stage <= (back_group != floor_point[7:6]) ? BACK_FLAG
+                                    : (more_data ? BACK_DATA : BACK_DONE);
+          BACK_DATA:  back_stage <= (back_word == floor_point[7:2]) ? BACK_DONE : BACK_DATA;
+          default:    back_stage <= BACK_DONE;
         endcase
       end
-      if (return_valid && returns_seen != 2'd3) begin
-        returns_seen <= returns_seen + 2'd1;
+      if (return_valid) begin
+        first_returned <= 1'b1;
       end
-      if (return_valid && return_is_flag) begin
-        flags_returned <= flags_returned + 2'd1;
+      if (return_valid && return_is_flag && return_group == floor_point[7:6]) begin
+        flags_ready <= 1'b1;
       end
       case ({return_is_data, return_pop})
         2'b10:   return_count <= return_count + 2'd1;
@@ -579,17 +586,23 @@ module recovery_engine
     end
   end
 
+  // Flag words by codeword group
   always_ff @(posedge clock) begin
     if (start) begin
       back_word <= job.job.declaration_point[7:2];
     end else if (back_launch && back_is_data) begin
       back_word <= back_word - 6'd1;
     end
-    if (return_valid && return_is_flag && flags_returned == 2'd0) begin
-      flag_high_word <= return_data;
+    if (start) begin
+      back_group <= job.job.declaration_point[7:6];
+    end else if (back_launch && back_stage == BACK_FLAG) begin
+      back_group <= back_group - 2'd1;
     end
-    if (return_valid && return_is_flag && flags_returned == 2'd1) begin
-      flag_low_word <= return_data;
+    if (start) begin
+      return_group <= job.job.declaration_point[7:6];
+    end else if (return_valid && return_is_flag) begin
+      return_group             <= return_group - 2'd1;
+      flag_words[return_group] <= return_data;
     end
   end
 
@@ -649,7 +662,7 @@ module recovery_engine
   logic        trip_low;
   logic [7:0]  trip_codeword;
 
-  // Lanes from L to D keep the forward data already written, because the
+  // Lanes at or below D keep the forward data already written, because the
   // flags decide them. Only the first write, which must come early, carries
   // such lanes, and it follows the read-back of its word.
   assign pair_writes   = first_write || !head.high_overlap;
@@ -758,10 +771,8 @@ module recovery_engine
 
   assign forward_high_data = return_head[16*high_codeword[1:0] +: 16];
   assign forward_low_data  = return_head[16*low_codeword[1:0] +: 16];
-  assign forward_high_flag = (high_codeword[7:6] == declaration_point[7:6])
-                             ? flag_high_word[high_codeword[5:0]] : flag_low_word[high_codeword[5:0]];
-  assign forward_low_flag  = (low_codeword[7:6] == declaration_point[7:6])
-                             ? flag_high_word[low_codeword[5:0]] : flag_low_word[low_codeword[5:0]];
+  assign forward_high_flag = flag_words[high_codeword[7:6]][high_codeword[5:0]];
+  assign forward_low_flag  = flag_words[low_codeword[7:6]][low_codeword[5:0]];
 
   assign high_flag = head.high_overlap
                      ? !(head.high_valid && !forward_high_flag && (head.high_data == forward_high_data))
@@ -819,11 +830,14 @@ module recovery_engine
     end
   end
 
-  // Erase range after a trip, min(239, e + W - 1 + G), or after an abandon.
-  // Stashed lanes were never written, so an abandon erases them as well.
+  // Erase range after a trip, min(L, e) to min(239, e + W - 1 + G), or
+  // after an abandon, L up to the first undecided codeword. Stashed lanes
+  // were never written, so an abandon erases them as well. A displaced job
+  // abandoned below L has nothing left to erase.
   logic [8:0] trip_limit;
 
   assign trip_limit = {1'b0, trip_codeword} + {3'b0, window_size} + {5'b0, guard} - 9'd1;
+  assign erase_skip = !tripped && (erase_base < loss_point);
 
   always_ff @(posedge clock) begin
     if (phase == RUN) begin
@@ -831,6 +845,7 @@ module recovery_engine
       tripped    <= trip;
     end
     if (phase == FLUSH) begin
+      erase_bottom <= (tripped && trip_codeword < loss_point) ? trip_codeword : loss_point;
       if (!tripped) begin
         erase_top <= erase_base;
       end else if (trip_limit > 9'd239) begin
@@ -889,18 +904,15 @@ module recovery_engine
       next_request.macro     = track[1:0] + erase_word;
       next_request.address   = {parity, track, 4'hF};
       next_request.data      = {64{1'b1}};
-      next_request.mask_low  = (erase_word == loss_point[7:6]) ? loss_point[5:0] : 6'd0;
+      next_request.mask_low  = (erase_word == erase_bottom[7:6]) ? erase_bottom[5:0] : 6'd0;
       next_request.mask_high = (erase_word == erase_top[7:6]) ? erase_top[5:0] : 6'd63;
     end else if (back_want) begin
       next_request.write = 1'b0;
       if (back_is_data) begin
         next_request.macro   = track[1:0] + back_word[1:0];
         next_request.address = {parity, track, back_word[5:2]};
-      end else if (back_stage == BACK_FLAG_HIGH) begin
-        next_request.macro   = track[1:0] + declaration_point[7:6];
-        next_request.address = {parity, track, 4'hF};
       end else begin
-        next_request.macro   = track[1:0] + loss_point[7:6];
+        next_request.macro   = track[1:0] + back_group;
         next_request.address = {parity, track, 4'hF};
       end
     end else if (a_emit && !step_a_done) begin

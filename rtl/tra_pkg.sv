@@ -48,6 +48,7 @@ package tra_pkg;
     logic [12:0] mark_address;
     logic [7:0]  loss_point;
     logic [7:0]  declaration_point;
+    logic        displaced;
     logic        parity;
   } job_t;
 

@@ -362,6 +362,7 @@ module track_framer
       post_job.mark_address      <= found_early ? early_mark_address : late_mark_address;
       post_job.loss_point        <= lost ? loss_point : mark_loss_point;
       post_job.declaration_point <= lost ? declaration_point : 8'd239;
+      post_job.displaced         <= !at_predicted;
       post_job.parity            <= parity;
     end
   end

@@ -197,10 +197,11 @@ after the record has ended.
 --------
 
 A job carries the track, the bit address of the found mark in the track's
-ring, ``L``, ``D`` and the interval's parity. Jobs are granted oldest first
-(lower track first when posted in the same cycle) to the lowest-numbered
-free engine. An engine reads the track buffer on port B, or on port A when
-another engine holds port B. At most two jobs run on one track buffer.
+ring, ``L``, ``D``, whether it is displaced (section 4.2) and the interval's
+parity. Jobs are granted oldest first (lower track first when posted in the
+same cycle) to the lowest-numbered free engine. An engine reads the track
+buffer on port B, or on port A when another engine holds port B. At most two
+jobs run on one track buffer.
 
 4.2 Decoding
 ------------
@@ -263,7 +264,8 @@ Loss, job finished                  as in section 4.2: ``c < L`` forward,
                                     ``c``; ``c >= L`` the engine's result
 Loss, no job (missed mark)          ``c < L``: forward; ``c >= L``: erased
 Loss, job abandoned                 as a finished job for the codewords it
-                                    decided, erased for the rest
+                                    decided, else ``c < L`` forward and
+                                    ``c >= L`` erased
 Absent track                        erased
 ==================================  ========================================
 
@@ -336,12 +338,12 @@ while the logic behind it is in reset.
 9.1 Recovery rounds
 -------------------
 
-A job of a full interval (``L = 0``) reads 128 words at one a cycle, which
-takes about 140 cycles on port B and about 156 on port A, where the writer
-takes 2 cycles in 16. A defect that drops all 16 tracks posts 16 jobs, two
-on each track buffer, so the jobs run in ``ceil(16 / ENGINE_COUNT)`` rounds
-whatever the track pairs. The table below gives the last job's end after the
-latest mark, counting 156 cycles a round.
+A job of a full interval (``L = 0``, or any displaced job) reads 128 words
+at one a cycle, which takes about 140 cycles on port B and about 156 on port
+A, where the writer takes 2 cycles in 16. A defect that drops all 16 tracks
+posts 16 jobs, two on each track buffer, so the jobs run in
+``ceil(16 / ENGINE_COUNT)`` rounds whatever the track pairs. The table below
+gives the last job's end after the latest mark, counting 156 cycles a round.
 
 ==============  ======  =====================  ==========================
 ENGINE_COUNT    Rounds  Last job ends (cycles)  Margin to 1,792 (cycles)

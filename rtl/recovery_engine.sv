@@ -494,8 +494,9 @@ module recovery_engine
 
   // Read-back waits for the first data write, unless that write lies at or
   // below D and must follow the read-back of its own word; then only that
-  // word is read first. The data word of D goes first, then the flag words
-  // from D's down to the floor's, then the rest of the span.
+  // word is read first. The data word of D goes first, then the flag word of
+  // D's group, then the rest of the span, with the flag word of each lower
+  // group read just ahead of its first data word.
   typedef enum logic [1:0] {
     BACK_FIRST,
     BACK_FLAG,
@@ -507,11 +508,12 @@ module recovery_engine
   back_stage_t      back_stage;
   logic [5:0]       back_word;
   logic [1:0]       back_group;
-  logic [3:0][63:0] flag_words;
-  logic             more_data;
-  logic             first_returned;
+  back_stage_t      return_stage;
+  logic [5:0]       return_word;
   logic [1:0]       return_group;
-  logic             flags_ready;
+  logic             flag_returned;
+  logic [1:0][63:0] flag_words;
+  logic             more_data;
   logic [63:0]      return_head;
   logic [63:0]      return_next;
   logic [1:0]       return_count;
@@ -534,39 +536,46 @@ module recovery_engine
                           && (!first_write || ((declaration_point[7:2] == 6'd59) && (back_stage == BACK_FIRST)))
                           && (!back_is_data
                               || ({1'b0, data_outstanding} + {1'b0, return_count} < 3'(RETURN_DEPTH)));
-  assign return_is_flag = first_returned && !flags_ready;
+  assign return_is_flag = return_stage == BACK_FLAG;
   assign return_is_data = return_valid && !return_is_flag;
 
+  // Returns come back in the order of the reads, so their kinds follow the
+  // same sequence one step behind
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       back_stage          <= BACK_DONE;
-      first_returned      <= 1'b0;
-      flags_ready         <= 1'b0;
+      return_stage        <= BACK_DONE;
+      flag_returned       <= 1'b0;
       return_count        <= 2'd0;
       data_outstanding    <= 2'd0;
       returns_outstanding <= 3'd0;
     end else if (start) begin
-      back_stage     <= BACK_FIRST;
-      first_returned <= 1'b0;
-      flags_ready    <= 1'b0;
-      return_count   <= 2'd0;
+      back_stage    <= BACK_FIRST;
+      return_stage  <= BACK_FIRST;
+      flag_returned <= 1'b0;
+      return_count  <= 2'd0;
     end else begin
       if (phase != RUN) begin
         back_stage <= BACK_DONE;
       end else if (back_launch) begin
         case (back_stage)
           BACK_FIRST: back_stage <= BACK_FLAG;
-          BACK_FLAG:  back_stage <= (back_group != floor_point[7:6]) ? BACK_FLAG
-                                    : (more_data ? BACK_DATA : BACK_DONE);
-          BACK_DATA:  back_stage <= (back_word == floor_point[7:2]) ? BACK_DONE : BACK_DATA;
+          BACK_FLAG:  back_stage <= !more_data ? BACK_DONE
+                                    : ((back_word[5:4] != back_group) ? BACK_FLAG : BACK_DATA);
+          BACK_DATA:  back_stage <= (back_word == floor_point[7:2]) ? BACK_DONE
+                                    : ((back_word[3:0] == 4'd0) ? BACK_FLAG : BACK_DATA);
           default:    back_stage <= BACK_DONE;
         endcase
       end
       if (return_valid) begin
-        first_returned <= 1'b1;
+        case (return_stage)
+          BACK_FIRST: return_stage <= BACK_FLAG;
+          BACK_FLAG:  return_stage <= (return_word[5:4] != return_group) ? BACK_FLAG : BACK_DATA;
+          default:    return_stage <= (return_word[3:0] == 4'd0) ? BACK_FLAG : BACK_DATA;
+        endcase
       end
-      if (return_valid && return_is_flag && return_group == floor_point[7:6]) begin
-        flags_ready <= 1'b1;
+      if (return_valid && return_is_flag) begin
+        flag_returned <= 1'b1;
       end
       case ({return_is_data, return_pop})
         2'b10:   return_count <= return_count + 2'd1;
@@ -586,23 +595,29 @@ module recovery_engine
     end
   end
 
-  // Flag words by codeword group
+  // Two flag words suffice. The word of group g - 2 is read after the last
+  // data word of g - 1, and the return depth holds that read back until
+  // every codeword of group g has been decided.
   always_ff @(posedge clock) begin
     if (start) begin
-      back_word <= job.job.declaration_point[7:2];
-    end else if (back_launch && back_is_data) begin
-      back_word <= back_word - 6'd1;
-    end
-    if (start) begin
-      back_group <= job.job.declaration_point[7:6];
-    end else if (back_launch && back_stage == BACK_FLAG) begin
-      back_group <= back_group - 2'd1;
-    end
-    if (start) begin
+      back_word    <= job.job.declaration_point[7:2];
+      back_group   <= job.job.declaration_point[7:6];
+      return_word  <= job.job.declaration_point[7:2];
       return_group <= job.job.declaration_point[7:6];
-    end else if (return_valid && return_is_flag) begin
-      return_group             <= return_group - 2'd1;
-      flag_words[return_group] <= return_data;
+    end else begin
+      if (back_launch && back_is_data) begin
+        back_word <= back_word - 6'd1;
+      end
+      if (back_launch && back_stage == BACK_FLAG) begin
+        back_group <= back_group - 2'd1;
+      end
+      if (return_is_data) begin
+        return_word <= return_word - 6'd1;
+      end
+      if (return_valid && return_is_flag) begin
+        return_group                <= return_group - 2'd1;
+        flag_words[return_group[0]] <= return_data;
+      end
     end
   end
 
@@ -776,7 +791,7 @@ module recovery_engine
   // Both codewords of a pair share one flag word. Its group is counted in a
   // register rather than taken from the queue head, which keeps the word
   // select off the head's path.
-  assign flag_current      = flag_words[decision_group];
+  assign flag_current      = flag_words[decision_group[0]];
   assign forward_high_flag = flag_current[high_codeword[5:0]];
   assign forward_low_flag  = flag_current[low_codeword[5:0]];
 
@@ -787,7 +802,7 @@ module recovery_engine
                      ? !(head.low_valid && !forward_low_flag && (head.low_data == forward_low_data))
                      : !head.low_valid;
 
-  assign b_forward_ready = !head.low_overlap || (flags_ready && (return_count != 2'd0));
+  assign b_forward_ready = !head.low_overlap || (flag_returned && (return_count != 2'd0));
   assign b_emit          = (low_codeword[5:0] == 6'd0) || head.last;
   assign b_fire          = head_valid && !abandon_now && (step_a_done || (a_fire && !trip))
                            && b_forward_ready

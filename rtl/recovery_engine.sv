@@ -783,15 +783,15 @@ module recovery_engine
   logic [5:0]  flag_low_bit;
   logic [1:0]  flag_word;
   logic [7:0]  flag_next;
-  logic [1:0]  decision_group;
+  logic        decision_slot;
   logic [63:0] flag_current;
 
   assign forward_high_data = return_head[16*high_codeword[1:0] +: 16];
   assign forward_low_data  = return_head[16*low_codeword[1:0] +: 16];
-  // Both codewords of a pair share one flag word. Its group is counted in a
+  // Both codewords of a pair share one flag word. Its slot is kept in a
   // register rather than taken from the queue head, which keeps the word
   // select off the head's path.
-  assign flag_current      = flag_words[decision_group[0]];
+  assign flag_current      = flag_words[decision_slot];
   assign forward_high_flag = flag_current[high_codeword[5:0]];
   assign forward_low_flag  = flag_current[low_codeword[5:0]];
 
@@ -826,7 +826,7 @@ module recovery_engine
       step_a_done      <= 1'b0;
       flag_accumulated <= 1'b0;
       flag_next        <= 8'd239;
-      decision_group   <= job.job.declaration_point[7:6];
+      decision_slot    <= job.job.declaration_point[6];
     end else begin
       if (b_fire) begin
         step_a_done <= 1'b0;
@@ -834,7 +834,7 @@ module recovery_engine
         step_a_done <= 1'b1;
       end
       if (b_fire && b_emit && head.low_overlap) begin
-        decision_group <= decision_group - 2'd1;
+        decision_slot <= !decision_slot;
       end
       if (b_fire) begin
         flag_next <= low_codeword - 8'd1;

@@ -236,9 +236,11 @@ Codewords above that keep the engine's results, and codewords below
 
 A job that has not finished 1,792 cycles after the last bit of its mark is
 abandoned, and every codeword from ``L`` to 239 that it had not yet decided
-is erased. This keeps the alignment buffer's data set ahead of the writers
-(section 7.2). With 2 to 8 engines and at most 16 jobs an interval, no job
-reaches the deadline unless the alignment buffers are held by ``c1_ready``.
+is erased, and undecided codewords below ``L`` keep the forward results.
+This keeps the aligner from waiting on a job that cannot end (section 7.1).
+The engines never wait on ``c1_ready``, which holds only the aligner's
+output (section 7.2), so with 2 to 8 engines and at most 16 jobs an interval
+no job reaches the deadline. The deadline is a bound against a fault.
 
 4.4 Latency
 -----------

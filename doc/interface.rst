@@ -118,7 +118,7 @@ gives the register map.
 Address    Name               Access  Reset         Fields
 =========  =================  ======  ============  ======================================
 ``0x00``   ``ID``             RO      see text      ``0x5452_0000`` plus ``ENGINE_COUNT``
-``0x01``   ``LOSS``           RW      ``0x000F_0410``  ``W`` in 5:0 (4 to 32), ``H`` in 13:8
+``0x01``   ``LOSS``           RW      ``0x000F_0210``  ``W`` in 5:0 (4 to 32), ``H`` in 13:8
                                                     (1 to ``W``), ``G`` in 19:16 (0 to 15)
 ``0x02``   ``TRACK_ENABLE``   RW      ``0x0000_FFFF``  bit ``t`` enables track ``t``
 ``0x03``   ``STATUS``         RO      0             15:0 tracks present in the record,

@@ -131,7 +131,7 @@ phases of a cycle.
 
 The loss rules use three settings from the register map: the window ``W``
 (4 to 32 codewords, reset value 16), the threshold ``H`` (1 to ``W``, reset
-value 4) and the guard ``G`` (0 to 15 codewords, reset value 15). The mark
+value 2) and the guard ``G`` (0 to 15 codewords, reset value 15). The mark
 window is fixed at 16 bits on either side of the predicted position.
 
 3.2 Record start and absent tracks

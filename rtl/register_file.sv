@@ -45,7 +45,7 @@ module register_file
 
   localparam settings_t   SETTINGS_RESET       = '{
     window:       6'd16,
-    threshold:    6'd4,
+    threshold:    6'd2,
     guard:        4'd15,
     track_enable: 16'hFFFF
   };

@@ -1191,7 +1191,7 @@ module abalone_tra_tb;
 
   // Reset settings, under which a one-bit slip trips the window within window plus guard
   task automatic strong_settings();
-    write_loss(16, 4, 15);
+    write_loss(16, 2, 15);
   endtask
 
   // With strict, no lane may carry a wrong pair with a clear flag, in the model or at C1
@@ -1232,11 +1232,11 @@ module abalone_tra_tb;
   endfunction
 
   // One-bit slip at codeword 100 of clean data. The misframed forward words
-  // are valid up to 134 and invalid from 135 to 138, so the forward window
-  // trips at 138, more than W + G after the slip at the reset settings.
+  // are valid up to 134 and invalid at 135 and 136, so the forward window
+  // trips at 136, more than W + G after the slip at the reset settings.
   localparam int LATE_SLIP        = 100;
   localparam int LATE_VALID_LAST  = 134;
-  localparam int LATE_DECLARATION = 138;
+  localparam int LATE_DECLARATION = 136;
 
   function automatic void late_trip_slip(record_plan plan, int track, int interval);
     for (int codeword = LATE_SLIP; codeword <= LATE_DECLARATION; codeword++)
@@ -1288,7 +1288,7 @@ module abalone_tra_tb;
 
     // Invalid words spread wider than the window declare no loss, however
     // many the interval holds
-    write_loss(16, 4, 15);
+    strong_settings();
     plan = new_plan(2);
     for (int track = 0; track < TRACKS; track++)
       for (int codeword = 5 + track; codeword < CODEWORDS; codeword += 20) plan.invalidate(track, 1, codeword);

@@ -163,15 +163,16 @@ module recovery_path_tb;
   // Records
   // ==========================================================================
 
-  // Both tracks of a buffer lose sync in interval 1. The forward pass is slipped near
-  // the end so that the merge never writes the pair that the engine recovers.
+  // Both tracks of a buffer lose sync in interval 1. The forward pass is slipped
+  // so that the merge never writes the pair that the engine recovers, and far
+  // enough below codeword 239 that the engine's trip erases nothing up there.
   function automatic record_plan pair_plan(random_source source, int track, int second_skew);
     record_plan plan;
     plan = new(3);
     plan.fill(source);
     for (int pair_track = track; pair_track <= track + 1; pair_track++) begin
-      for (int codeword = 200; codeword <= 205; codeword++) plan.invalidate(pair_track, 1, codeword);
-      plan.slip(pair_track, 1, 222, 6, 1, 1);
+      for (int codeword = 150; codeword <= 155; codeword++) plan.invalidate(pair_track, 1, codeword);
+      plan.slip(pair_track, 1, 200, 6, 1, 1);
     end
     plan.skew[track + 1] = second_skew;
     return plan;

@@ -28,7 +28,7 @@ module register_ring_tb;
   localparam logic [7:0] STATUS_BUSY     = 8'h02;
   localparam logic [7:0] STATUS_REFUSED  = 8'h03;
 
-  localparam logic [31:0] LOSS_RESET     = 32'h000F_0410;
+  localparam logic [31:0] LOSS_RESET     = 32'h000F_0210;
   localparam logic [15:0] TRACK_RESET    = 16'hFFFF;
   localparam logic [31:0] IDENTITY       = 32'h5452_0000 + 32'(ENGINE_COUNT);
 

@@ -44,7 +44,7 @@ package tra_model_pkg;
   localparam logic [7:0] REG_RECORDS        = 8'h44;
 
   localparam logic [31:0] ID_VALUE           = 32'h5452_0000 + ENGINE_COUNT;
-  localparam logic [31:0] LOSS_RESET         = 32'h000F_0410;
+  localparam logic [31:0] LOSS_RESET         = 32'h000F_0210;
   localparam logic [31:0] SELF_TEST_LOSS     = 32'h0004_0610;
   localparam logic [31:0] TRACK_ENABLE_RESET = 32'h0000_FFFF;
 

@@ -69,6 +69,27 @@ foreach net [$block getNets] {
   }
 }
 
+# Macro inputs driven by logic whose net has no diode, as where the repair
+# put a hold buffer in front of the pin
+set ties [list [lindex $TIEHI_CELL_AND_PORT 0] [lindex $TIELO_CELL_AND_PORT 0]]
+set bare 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set masters [lmap other [$net getITerms] { [[$other getInst] getMaster] getName }]
+    set tied [expr {[lindex $ties 0] in $masters || [lindex $ties 1] in $masters}]
+    if {$ANTENNA_DIODE ni $masters && !$tied} {
+      incr bare
+    }
+  }
+}
+
 set supplies 0
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $prefix.grid_$net.txt}]} {
@@ -91,6 +112,7 @@ puts $report [format "%-32s %8.3f" "hold slack ns" [sta::time_sta_ui [sta::worst
 puts $report [format "%-32s %8d" "router violations" $violations]
 puts $report [format "%-32s %8d" "unconstrained endpoints" $unconstrained]
 puts $report [format "%-32s %8d" "antenna violations" $antennas]
+puts $report [format "%-32s %8d" "macro inputs without a diode" $bare]
 puts $report [format "%-32s %8d" "wiring faults" $wiring]
 puts $report [format "%-32s %8d" "unrouted nets" $unrouted]
 puts $report [format "%-32s %8d" "supply nets in pieces" $supplies]

@@ -75,6 +75,87 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Diodes at the macros
+# ----------------------------------------------------------------------------
+
+# A net that crosses a macro's edge meets its driver's diffusion only on the
+# layer where the route closes, so the metal below that layer charges the
+# gate alone, and the antenna checker here does not count it so. Every macro
+# input gets a diode at its pin and every gate that a macro output drives
+# gets one beside it. This comes after the repairs, because a hold buffer
+# put in front of a macro pin would leave the diode on its far side.
+set diode   [[ord::get_db] findMaster $ANTENNA_DIODE]
+set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+set half_x  [expr {[$diode getWidth] / 2}]
+set half_y  [expr {[$diode getHeight] / 2}]
+lassign $MACRO_PLACE_HALO halo_x halo_y
+set reach_x [expr {round($halo_x * $dbu) + $half_x}]
+set reach_y [expr {round($halo_y * $dbu) + $half_y}]
+set ties    [list [lindex $TIEHI_CELL_AND_PORT 0] [lindex $TIELO_CELL_AND_PORT 0]]
+set diodes  [dict create input 0 load 0]
+
+proc put_diode {net x y} {
+  global block diode half_x half_y diodes
+  set count [expr {[dict get $diodes input] + [dict get $diodes load]}]
+  set inst [odb::dbInst_create $block $diode macro_diode_$count]
+  $inst setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+
+    # Pins held by a tie cell get none. The tie's own diffusion stands at
+    # the pin, and the final repair gives each such pin a tie of its own,
+    # which leaves any diode behind on the old tie net.
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $ties} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set edges [list \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach_y}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach_y}]] \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach_x}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach_x}] $y]]
+      set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+      put_diode $net {*}$nearest
+      dict incr diodes input
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && ![[$cell getMaster] isBlock]} {
+          set place [$cell getBBox]
+          put_diode $net [expr {[$place xMax] + $half_x}] [expr {([$place yMin] + [$place yMax]) / 2}]
+          dict incr diodes load
+        }
+      }
+    }
+  }
+}
+puts "macro diodes: [dict get $diodes input] at inputs, [dict get $diodes load] at gates driven by outputs"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Final route and antennas
 # ----------------------------------------------------------------------------
 
@@ -104,6 +185,8 @@ set report [open $prefix.summary.txt w]
 puts $report [format "%-32s %8d" "gcell edges into the reserve" $reserve]
 puts $report [format "%-32s %8d" "gcell edges over their tracks" $edges]
 puts $report [format "%-32s %8d" "antenna violations" $antennas]
+puts $report [format "%-32s %8d" "diodes at macro inputs" [dict get $diodes input]]
+puts $report [format "%-32s %8d" "diodes at gates of macro outputs" [dict get $diodes load]]
 puts $report [format "%-32s %8d" "instances" [llength [$block getInsts]]]
 close $report
 

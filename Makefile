@@ -251,3 +251,10 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include checks/clock_tree.mk
+
+# Stricter copy of the kit's antenna deck on the final GDS. It takes half an
+# hour or more and stays out of CI.
+.PHONY: antenna-strict
+antenna-strict: $(BUILD)/final.gds
+	$(PYTHON_EXE) checks/antenna_strict.py --gds $(BUILD)/final.gds --def $(BUILD)/final.def \
+	  --out build/antenna_strict --threads $(THREADS)

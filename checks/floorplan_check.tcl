@@ -45,13 +45,20 @@ proc um {value} {
 # Outline and utilization at the floorplan
 # ----------------------------------------------------------------------------
 
+# Outline frozen at RTL freeze, and the utilization that it leaves
+set frozen_width      2783.52
+set frozen_height     1988.28
+set utilization_range {61.0 63.0}
+
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
-set aspect [expr {$die_width / $die_height}]
-verdict aspect [expr {$DIE_ASPECT_RATIO == 1.4 && abs($aspect - 1.4) <= 0.002}] \
-  [format "die %.2f x %.2f um, width over height %.4f (setting %s)" $die_width $die_height $aspect $DIE_ASPECT_RATIO]
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+  abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}]
+verdict outline $outline_ok \
+  [format "die %.2f x %.2f um against the frozen %.2f x %.2f um, area %.0f um2, width over height %.4f" \
+    $die_width $die_height $frozen_width $frozen_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 # The floorplan's own DEF gives the cells before any buffer was added
 set area 0.0
@@ -75,8 +82,10 @@ while {[gets $file line] >= 0} {
 close $file
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-verdict utilization [expr {$components > 0 && $CORE_UTILIZATION == 62 && abs($utilization - 62.0) <= 0.5}] \
-  [format "%.2f %% of the core at the floorplan, %d instances (setting %s)" $utilization $components $CORE_UTILIZATION]
+lassign $utilization_range low high
+verdict utilization [expr {$components > 0 && $utilization >= $low && $utilization <= $high}] \
+  [format "%.2f %% of the core at the floorplan, %s %.0f to %.0f %%, %d instances" $utilization \
+    [expr {$utilization >= $low && $utilization <= $high ? "within" : "outside"}] $low $high $components]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -153,11 +162,10 @@ foreach kind {track_buffers align_buffers} {
   set ${kind}_pairs $found
 }
 
-# Track-buffer pairs at the corners of the open centre, the west ones in one
-# column and the south-east one on the south edge; in a die too low for the
-# east column the north-east pair stands in the middle of the west column.
-# The alignment buffers stand in one column east of the middle, and no two
-# macros overlap.
+# Three track-buffer pairs in one column west of the middle and one on the
+# south edge east of it, because the frozen die is too low for a second pair
+# in the east column. The alignment buffers stand in one column east of the
+# middle, and no two macros overlap.
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set pair_x [lsort -integer [lmap pair $track_buffers_pairs { [[lindex $pair 0] getBBox] xMin }]]
 set west_x [lindex $pair_x 0]
@@ -165,21 +173,14 @@ set east_x [lindex $pair_x end]
 set west_count [llength [lsearch -all $pair_x $west_x]]
 set east_count [llength [lsearch -all $pair_x $east_x]]
 set south_east 0
-set north_east 0
 foreach pair $track_buffers_pairs {
   lassign $pair upper lower
-  if {[[$upper getBBox] xMin] != $east_x} {
-    continue
-  }
-  if {abs([[$lower getBBox] yMin] - [$core yMin]) <= $dbu} {
+  if {[[$upper getBBox] xMin] == $east_x && abs([[$lower getBBox] yMin] - [$core yMin]) <= $dbu} {
     set south_east 1
-  }
-  if {abs([[$upper getBBox] yMax] - [$core yMax]) <= $dbu} {
-    set north_east 1
   }
 }
 set corners_ok [expr {$west_x < $middle_x && $east_x > $middle_x && $south_east &&
-  (($west_count == 2 && $east_count == 2 && $north_east) || ($west_count == 3 && $east_count == 1))}]
+  $west_count == 3 && $east_count == 1}]
 set column_x [lsort -unique [lmap inst $align_buffers { [$inst getBBox] xMin }]]
 set column_ok [expr {[llength $column_x] == 1 && $column_x > $middle_x}]
 

@@ -27,7 +27,7 @@ proc snap_up {value step} {
 }
 
 # ----------------------------------------------------------------------------
-# Die and core from the synthesized area
+# Die and core
 # ----------------------------------------------------------------------------
 
 set cell_area  0.0
@@ -44,18 +44,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is 1.4 times wider than high: (a h - 2 mx) (h - 2 my) = core
+lassign $DIE_SIZE die_width die_height
 lassign $CORE_MARGIN margin_x margin_y
-set aspect    $DIE_ASPECT_RATIO
-set core_goal [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set b         [expr {2.0 * ($margin_x + $aspect * $margin_y)}]
-set c         [expr {4.0 * $margin_x * $margin_y - $core_goal}]
-set height    [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set core_height [snap [expr {$height - 2.0 * $margin_y + $ROW_HEIGHT / 2.0}] $ROW_HEIGHT]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
-set core_width  [snap [expr {$aspect * $die_height - 2.0 * $margin_x + $SITE_WIDTH / 2.0}] $SITE_WIDTH]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
+set core_width  [snap [expr {$die_width - 2.0 * $margin_x + $SITE_WIDTH / 2.0}] $SITE_WIDTH]
+set core_height [snap [expr {$die_height - 2.0 * $margin_y + $ROW_HEIGHT / 2.0}] $ROW_HEIGHT]
+if {abs($core_width + 2.0 * $margin_x - $die_width) > 0.001 ||
+    abs($core_height + 2.0 * $margin_y - $die_height) > 0.001} {
+  error "die $die_width x $die_height um is not whole sites and rows inside the margins"
+}
 
 set x0 $margin_x
 set y0 $margin_y

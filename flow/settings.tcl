@@ -48,9 +48,8 @@ set DONT_USE_CELLS          {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die width over height, and cells plus macros over the core
-set DIE_ASPECT_RATIO        1.4
-set CORE_UTILIZATION        62
+# Die frozen at RTL freeze: a netlist change moves utilization, not the outline
+set DIE_SIZE                {2783.52 1988.28}
 
 # Margins are whole sites in x and whole rows in y
 set CORE_MARGIN             {10.08 11.34}

@@ -24,7 +24,8 @@ SDC      := constraints/abalone_tra_func.sdc constraints/abalone_tra_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place report picture \
-        cts groute droute final gds gds_picture handoff check early clean-flow FORCE
+        floorplan_picture doc-images cts groute droute final gds gds_picture handoff \
+        check early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: report picture check
@@ -134,9 +135,19 @@ HANDOFF_CORNERS := slow typ fast
 $(HANDOFF_CORNERS:%=handoff-%): handoff-%: $(BUILD)/final.odb
 	$(call stage,handoff_$*,HANDOFF_CORNER=$* $(call route,flow/handoff.tcl,$(LOGS)/handoff_$*.log) > /dev/null)
 
+# README pictures: the floorplan at placement and the routed layout
+doc-images: $(REPORTS)/floorplan.png $(REPORTS)/final.png
+	cp $(REPORTS)/floorplan.png doc/images/floorplan.png
+	cp $(REPORTS)/final_small.png doc/images/layout.png
+
 handoff: $(HANDOFF_CORNERS:%=handoff-%) $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(BUILD)/handoff/abalone_tra.gds
 	@ls -l $(BUILD)/handoff
+
+INPUTS_floorplan_picture := $(BUILD)/7_place.odb flow/floorplan_picture.tcl $(SETTINGS)
+$(STAMPS)/floorplan_picture.sha256: $(BUILD)/7_place.odb
+$(REPORTS)/floorplan.png: $(STAMPS)/floorplan_picture.sha256
+	$(call stage,floorplan_picture,$(call view,flow/floorplan_picture.tcl,$(LOGS)/floorplan_picture.log))
 
 INPUTS_final_picture := $(BUILD)/final.odb flow/picture.tcl $(SETTINGS)
 $(STAMPS)/final_picture.sha256: $(BUILD)/final.odb
@@ -151,7 +162,8 @@ global_place: $(BUILD)/5_global_place.odb
 stitch:       $(BUILD)/6_stitch.odb
 place:        $(BUILD)/7_place.odb
 report:       $(REPORTS)/7_place.wns.txt
-picture:      $(REPORTS)/7_place.png $(REPORTS)/final.png
+picture:      $(REPORTS)/7_place.png $(REPORTS)/final.png $(REPORTS)/floorplan.png
+floorplan_picture: $(REPORTS)/floorplan.png
 cts:          $(BUILD)/8_cts.odb
 groute:       $(BUILD)/9_groute.odb
 droute:       $(BUILD)/10_route.odb

@@ -70,11 +70,19 @@ testbench.
    * - R4
      - The units above the alignment-buffer column reach it only through
        its east and west channels, about 1,300 wires for under 700 tracks,
-       and the macro row needs more than the die width.
+       and the macro row needs more than the die width. With a track-buffer
+       pair at each corner of the open centre, as first planned, the east
+       column is too low for a second pair: beside the south-east pair and
+       both alignment-buffer pairs it leaves 310.5 um of the 1965.6 um core,
+       and a pair needs 589.5 um.
      - high
-     - Track-buffer pairs at the four corners of an open centre, alignment
-       buffers stacked east-middle with channels opening both ways.
-     - floorplan check in CI, congestion estimate at placement
+     - Alignment buffers stacked east-middle with channels opening both
+       ways. Three track-buffer pairs stand in a column west of the open
+       centre, the north-east pair moved to its middle, and one pair on the
+       south edge east of the centre.
+     - floorplan check (``make check``, in CI): ``macro_places`` fails
+       unless three pairs share the west column and one stands on the
+       south edge east of the middle; congestion estimate at placement
    * - R5
      - The latency table ended at a merge that recovered data never enters,
        and the first write needing SRAM data lands after cycle 12.

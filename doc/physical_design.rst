@@ -11,10 +11,12 @@ Abalone-TRA physical design
 ========
 
 ``abalone_tra`` is laid out as one flat level in IHP SG13G2. Eight two-port
-track buffers sit in pairs at the four corners of an open centre, and four
-single-port alignment buffers are stacked in pairs in the east middle. The
-front ends of the 16 tracks fill a strip along the west edge, where the
-detector pins are. The engines, dispatcher, crossbar, alignment writer and
+track buffers stand in four facing pairs around an open centre: three pairs
+in a column on its west side and one pair on the south edge east of it. Four
+single-port alignment buffers are stacked in two pairs in the east middle,
+above the south-east pair. The east column is too low for a second
+track-buffer pair (section 3). The front ends of the 16 tracks fill a strip
+along the west edge, where the detector pins are. The engines, dispatcher, crossbar, alignment writer and
 aligner fill the open centre, and the C1 output stage sits in a strip along
 the east edge. The pass-through bus enters at the north edge of the open
 centre and leaves at the south edge, west of the middle.
@@ -27,31 +29,30 @@ floorplan follows the netlist. The tools and make targets are listed in
 2 Outline
 =========
 
-The core is sized for 62% utilization from the synthesized cell area and the
-macro area, and the die is 1.4 times wider than high. With margins of
-``mx`` and ``my`` between core and die, the die height ``h`` solves
-
-    (1.4 h - 2 mx) (h - 2 my) = (cell area + macro area) / 0.62
-
-The core is then rounded to whole rows (3.78 um) in height and whole sites
-(0.48 um) in width. The margins are 10.08 um (21 sites) in x and 11.34 um
-(3 rows) in y, so that rows and routing tracks start on the die's grid. The
-outline follows each new netlist. The table below gives it for the netlist
-of commit ce975a1, and the floorplan stage reports it for every run.
+The die is a fixed figure of 2783.52 x 1988.28 um, the outline frozen at RTL
+freeze, when the core was sized for 62% utilization of that netlist and the
+die made 1.4 times wider than high. A later netlist change moves the
+utilization, not the outline. The core is the die less margins of 10.08 um
+(21 sites) in x and 11.34 um (3 rows) in y, so that rows and routing tracks
+start on the die's grid, and it is whole rows (3.78 um) high and whole sites
+(0.48 um) wide. The floorplan check fails when the die differs from the
+frozen figure or when the utilization at the floorplan leaves 61 to 63%. The
+table below gives the outline as the floorplan stage reported it for the
+netlist of commit ab03ed1.
 
 =========================  ======================
 Figure                     Value
 =========================  ======================
-Cell area (synthesis)      1.561 mm2
+Cell area (synthesis)      1.567 mm2
 Macro area                 1.806 mm2
 Core                       2763.36 x 1965.60 um
 Die                        2783.52 x 1988.28 um
-Utilization                61.99%
+Utilization                62.09%
 Width over height          1.4000
 =========================  ======================
 
 Scan flops, port buffers, ties and repair add to the cell area after the
-floorplan, so the placed utilization is higher than 62%.
+floorplan, so the placed utilization is higher than at the floorplan.
 
 3 Macros
 ========

@@ -249,6 +249,9 @@ def main():
     for path in (args.gds, args.def_path, f"{KIT_DECKS}/antenna.drc"):
         if not os.path.isfile(path):
             return fail(f"missing input {path}")
+    # The deck takes a relative report path from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     deck = f"{args.out}/antenna_strict.drc"
     report = f"{args.out}/antenna_strict.lyrdb"
@@ -272,9 +275,11 @@ def main():
     seconds = time.time() - start
     if run.returncode != 0 or not os.path.isfile(report):
         return fail(f"deck did not finish (exit {run.returncode}, {seconds:.0f} s), see {log}")
+    # The deck can end with exit 0 after an error, such as a report it could not write
     with open(log) as file:
-        if "Executing rule Ant.i" not in file.read():
-            return fail(f"deck stopped before its last rule, see {log}")
+        text = file.read()
+    if "Executing rule Ant.i" not in text or "ERROR:" in text:
+        return fail(f"deck stopped early or with an error, see {log}")
 
     found = markers(report, rule_limits)
     layout = Layout(args.def_path)

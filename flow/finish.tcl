@@ -69,8 +69,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Macro inputs driven by logic whose net has no diode, as where the repair
-# put a hold buffer in front of the pin
+# Macro data and control inputs driven by logic whose net has no diode, as
+# where the repair put a hold buffer in front of the pin
 set ties [list [lindex $TIEHI_CELL_AND_PORT 0] [lindex $TIELO_CELL_AND_PORT 0]]
 set bare 0
 foreach inst [$block getInsts] {
@@ -79,7 +79,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND} ||
+        [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
       continue
     }
     set masters [lmap other [$net getITerms] { [[$other getInst] getMaster] getName }]

@@ -88,9 +88,13 @@ set diode   [[ord::get_db] findMaster $ANTENNA_DIODE]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set half_x  [expr {[$diode getWidth] / 2}]
 set half_y  [expr {[$diode getHeight] / 2}]
+
+# Input diodes go in the second row out from the halo. In the first, beside
+# the ties and capture registers, they crowded an alignment buffer's corner
+# and left a gcell edge there over its tracks.
 lassign $MACRO_PLACE_HALO halo_x halo_y
 set reach_x [expr {round($halo_x * $dbu) + $half_x}]
-set reach_y [expr {round($halo_y * $dbu) + $half_y}]
+set reach_y [expr {round(($halo_y + $ROW_HEIGHT) * $dbu) + $half_y}]
 set ties    [list [lindex $TIEHI_CELL_AND_PORT 0] [lindex $TIELO_CELL_AND_PORT 0]]
 set diodes  [dict create input 0 load 0]
 
@@ -127,7 +131,10 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    if {[$iterm isInputSignal]} {
+    # Clock pins get none either. Each hangs on a leaf net whose driver was
+    # picked for its nearness to the pin, and a diode there would count as
+    # a sink without a clock in the clock tree check.
+    if {[$iterm isInputSignal] && ![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
       lassign [$iterm getAvgXY] found x y
       set edges [list \
         [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach_y}]] \

@@ -233,6 +233,12 @@ Metal5      horizontal  10%
 The global route stage repairs setup, hold and electrical limits on the
 routed estimate, routes again and adds antenna diodes. It stops the flow if
 any gcell edge needs more than its tracks. Edges that only use part of the
-reserve are reported. Fill cells without decap are placed before detailed
+reserve are reported. Before the second route the stage puts a diode just
+outside the halo at each macro input that logic drives, tie-held and clock
+pins aside, and one beside each gate that a macro output drives, because
+the kit's antenna deck passes a net whose driver only a higher metal joins.
+A stricter copy of that deck (``make antenna-strict``) found no marker
+before or after the change, as the run record "Antennas at the macros:
+strict deck" gives. Fill cells without decap are placed before detailed
 routing, and the finishing stage repairs timing on extracted wires at the
 slow and fast corners before it writes the final views.

@@ -175,6 +175,21 @@ foreach {gap_top gap_bottom} [lrange $pair_edges 1 end-1] {
     [expr {round(($ab_x + $ab_width) * $dbu)}] [expr {round($gap_top * $dbu)}]
 }
 
+# No cells between the west column's pairs either. Those gaps carry the
+# wires between the front ends and the open centre, and cells placed in them
+# take the tracks at the gaps' mouths.
+set west_edges {}
+foreach corner {{west north} {west middle} {west south}} {
+  if {![dict exists $pairs $corner]} continue
+  lassign [dict get $pair_y [lindex $corner 1]] upper_y lower_y
+  lappend west_edges [expr {$upper_y + $tb_height}] $lower_y
+}
+set west_edges [lsort -real -decreasing $west_edges]
+foreach {gap_top gap_bottom} [lrange $west_edges 1 end-1] {
+  odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+    [expr {round(($west_x + $tb_width) * $dbu)}] [expr {round($gap_top * $dbu)}]
+}
+
 set centre_width [expr {$ab_x - ($west_x + $tb_width)}]
 if {$ab_x < $west_x + $tb_width + 200.0} {
   error "open centre too narrow: [format %.1f $centre_width] um"

@@ -11,6 +11,7 @@ PYTHON_EXE       ?= python3
 include tools/tools.mk
 include tools/scan_flush.mk
 include tools/equiv.mk
+include tools/eco_equiv.mk
 
 BUILD    ?= build/flow
 export FLOW_RESULTS := $(BUILD)
@@ -251,3 +252,79 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include checks/clock_tree.mk
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the frozen base
+# ----------------------------------------------------------------------------
+
+ECO          := build/eco
+ECO_LOGS     := $(ECO)/logs
+ECO_STAMPS   := $(ECO)/stamps
+ECO_SDC      := eco/abalone_tra_func.sdc eco/abalone_tra_shift.sdc
+ECO_SETTINGS := eco/settings.tcl $(ECO_SDC) $(SETTINGS)
+
+.PHONY: eco eco-pins eco-repair eco-route eco-final eco-gds eco-budgets pin-order
+
+$(ECO_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call eco_stage,NAME,SCRIPT); each stage reads the frozen base from BUILD
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@echo "== eco $(1)"
+	@start=$$(date +%s); FLOW_RESULTS=$(ECO) ECO_BASE=$(BUILD) \
+	  $(call route,$(2),$(ECO_LOGS)/$(1).log) > /dev/null || { tail -n 20 $(ECO_LOGS)/$(1).log; false; }; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(ECO_LOGS)/$(1).time
+	@cat $(ECO_LOGS)/$(1).time
+endef
+
+INPUTS_eco_pins := $(BUILD)/final.odb eco/pins.tcl $(ECO_SETTINGS)
+$(ECO_STAMPS)/eco_pins.sha256: $(BUILD)/final.odb
+$(ECO)/1_pins.odb: $(ECO_STAMPS)/eco_pins.sha256
+	$(call eco_stage,1_pins,eco/pins.tcl)
+
+INPUTS_eco_repair := $(ECO)/1_pins.odb eco/repair.tcl $(ECO_SETTINGS)
+$(ECO_STAMPS)/eco_repair.sha256: $(ECO)/1_pins.odb
+$(ECO)/2_repair.odb: $(ECO_STAMPS)/eco_repair.sha256
+	$(call eco_stage,2_repair,eco/repair.tcl)
+
+INPUTS_eco_route := $(ECO)/2_repair.odb eco/route.tcl $(ECO_SETTINGS)
+$(ECO_STAMPS)/eco_route.sha256: $(ECO)/2_repair.odb
+$(ECO)/3_route.odb: $(ECO_STAMPS)/eco_route.sha256
+	$(call eco_stage,3_route,eco/route.tcl)
+
+# The final stage writes final.def and final.v beside final.odb
+INPUTS_eco_final := $(ECO)/3_route.odb $(BUILD)/final.def eco/final.tcl $(ECO_SETTINGS)
+$(ECO_STAMPS)/eco_final.sha256: $(ECO)/3_route.odb
+$(ECO)/final.odb: $(ECO_STAMPS)/eco_final.sha256
+	$(call eco_stage,4_final,eco/final.tcl)
+
+INPUTS_eco_gds := $(ECO)/final.def flow/gds_merge.py
+$(ECO_STAMPS)/eco_gds.sha256: $(ECO)/final.odb
+$(ECO)/final.gds: $(ECO_STAMPS)/eco_gds.sha256
+	@mkdir -p $(ECO_LOGS)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(ECO)/final.def --out $@ > $(ECO_LOGS)/gds.log 2>&1 || (cat $(ECO_LOGS)/gds.log; false)
+	@grep -E '^(PASS|FAIL)' $(ECO_LOGS)/gds.log
+
+eco-pins:   $(ECO)/1_pins.odb
+eco-repair: $(ECO)/2_repair.odb
+eco-route:  $(ECO)/3_route.odb
+eco-final:  $(ECO)/final.odb
+eco-gds:    $(ECO)/final.gds
+eco:        eco-gds pin-order eco-budgets
+	@cat $(ECO)/reports/4_final.changes.txt $(ECO)/reports/4_final.summary.txt
+
+# Pin order tables of the base and the ECO; the pass-through outputs keep
+# their order, edge, layer and gaps
+build/%/pin_order.csv: build/%/final.def checks/pin_order.py
+	$(PYTHON_EXE) checks/pin_order.py --def $< --out $@
+
+pin-order: $(BUILD)/pin_order.csv $(ECO)/pin_order.csv
+	$(PYTHON_EXE) checks/pin_order.py --compare $^ --ports 'pass_out_*'
+
+# Port budgets of the ECO's constraints against the base's, in both modes
+ECO_BUDGET_SDC ?= eco
+eco-budgets:
+	tclsh checks/eco_budgets.tcl constraints $(ECO_BUDGET_SDC) $(BUILD)/final.v

@@ -1,0 +1,54 @@
+# ============================================================================
+# settings.tcl
+# Settings and checkpoints of the timing ECO
+# ============================================================================
+
+source flow/load.tcl
+
+# ----------------------------------------------------------------------------
+# Frozen base and constraints
+# ----------------------------------------------------------------------------
+
+set ECO_BASE_DIR            [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/flow"}]
+set ECO_SDC_FILE            eco/abalone_tra_func.sdc
+
+# ----------------------------------------------------------------------------
+# Pass-through outputs
+# ----------------------------------------------------------------------------
+
+set ECO_MOVED_PORTS         pass_out_*
+set ECO_PORT_BUFFER         sg13g2_buf_2
+set ECO_NAME_PREFIX         eco_
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+set ECO_HOLD_MARGIN         0.05
+set ECO_ANTENNA_ROUNDS      3
+
+# ----------------------------------------------------------------------------
+# Checkpoints
+# ----------------------------------------------------------------------------
+
+proc load_eco_checkpoint {odb} {
+  set ::clock_tree_built 1
+  read_libraries
+  read_db $odb
+  read_constraints $::ECO_SDC_FILE
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER -clock $::CLOCK_ROUTING_LAYERS
+}
+
+# Extracted wires reach the timer only through a SPEF file
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::RCX_RULES
+  write_spef $spef
+  read_spef $spef
+}
+
+proc slack_line {label} {
+  format "%-24s %10.3f %12.3f %10.3f %12.3f" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}

@@ -25,7 +25,7 @@ remove_fillers
 
 set base [dict create]
 foreach inst [$block getInsts] {
-  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # ----------------------------------------------------------------------------
@@ -202,7 +202,7 @@ foreach kind {added resized moved removed} {
   puts $report [format "%-10s %-24s %8d" $kind total [llength [dict get $changes $kind]]]
 }
 puts $report [format "%-35s %8d" "nets rerouted" [dict size $touched]]
-puts $report [format "%-35s %8d" "nets whose wires were taken up" $destroyed]
+puts $report [format "%-35s %8d" "nets with old wires taken up" $destroyed]
 close $report
 
 foreach kind {added resized moved removed} {

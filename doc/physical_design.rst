@@ -235,3 +235,131 @@ any gcell edge needs more than its tracks. Edges that only use part of the
 reserve are reported. Fill cells without decap are placed before detailed
 routing, and the finishing stage repairs timing on extracted wires at the
 slow and fast corners before it writes the final views.
+
+9 ECO revision
+==============
+
+9.1 Change
+----------
+
+After netlist freeze the port budgets of two interfaces changed, and the
+pass-through outputs moved. The ECO applies both to the routed database of
+the frozen base (``build/flow/final.odb``) and leaves function, clock tree,
+flops, macros and power grid as they are. The table below gives the change.
+
+===========================================  ==============  ==============
+Item                                         Base            ECO
+===========================================  ==============  ==============
+``det_data``, ``det_valid`` input delay      3.1 ns          3.85 ns
+``c1_data``, ``c1_erase``, ``c1_first``,     3.2 ns          4.0 ns
+``c1_valid`` output delay
+``c1_ready`` input delay                     3.2 ns          3.2 ns
+``pass_out_*`` pins                          west half of    east half of
+                                             the south edge  the south edge
+===========================================  ==============  ==============
+
+Both modes, ``func`` and ``shift``, take the new budgets. The constraints of
+the ECO are ``eco/abalone_tra_func.sdc`` and ``eco/abalone_tra_shift.sdc``,
+copies of the base's in which each changed line carries its reason, and
+``make eco-budgets`` fails unless they hold these budgets and every other
+budget of the base in both modes. The sign-off configuration of the ECO
+(``signoff/abalone_tra_eco.toml``) lists the new budgets too, but in
+``func`` the locked entries of the same ports match first and bind: with
+its own entries tightened to 3.9 and 4.1 ns, the command's ``sdc`` check
+failed in ``shift`` alone. The budget check is therefore what holds the ECO
+budgets in ``func``.
+
+9.2 Repair judged on the base
+-----------------------------
+
+Every detector input and every C1 output is registered at the port, with
+only buffers and delay cells between port and register. Timed with the
+ECO's constraints on the base's routed database, extracted by the flow's
+rules, these paths kept 2.45 ns (detector inputs) and 2.36 ns (C1 outputs)
+of setup slack at the slow corner, and the worst slack of the design stayed
+at the base's +0.255 ns, so the new budgets need no repair. Repair is confined to the nets from the second
+register stage of the pass-through to the moved pins.
+
+9.3 Stages
+----------
+
+Each stage is a script in ``eco/`` and a make target that writes its
+database and DEF to ``build/eco``, with a content-hash stamp like the base
+stages. The table below lists them.
+
+============  ======================  ==============================================
+Target        Script                  Work
+============  ======================  ==============================================
+eco-pins      ``eco/pins.tcl``        base database with the ECO constraints; the
+                                      133 pass-through pins from 20 um east of the
+                                      middle, in the base's order, layer and gaps
+eco-repair    ``eco/repair.tcl``      fill taken out; a buffer beside each moved
+                                      pin; repair of the moved ports' nets alone,
+                                      all else dont_touch; new cells legalized
+                                      with the base's cells locked; fill again;
+                                      incremental global route of touched nets
+eco-route     ``eco/route.tcl``       detailed route of the touched nets, antenna
+                                      check with up to three repair rounds
+eco-final     ``eco/final.tcl``       final database, DEF and netlists; cell
+                                      changes against the base's DEF; extracted
+                                      timing at the slow and fast corners
+eco-gds       ``flow/gds_merge.py``   GDS of the ECO's DEF
+============  ======================  ==============================================
+
+``make eco`` runs all of them, the pin order tables and the budget check.
+``make eco-equiv`` proves the ECO netlist equal to the frozen one, register
+by register with ``scan_en`` held at 0, and ``make pin-order`` writes the
+pin order table of each revision (``build/flow/pin_order.csv``,
+``build/eco/pin_order.csv``) and compares the pass-through outputs.
+
+9.4 Results
+-----------
+
+The figures below come from ``make THREADS=4 eco`` at commit e77bb8f, which
+took 62 s, and from ``signoff run signoff/abalone_tra_eco.toml --only
+slack,electrical,frozen`` and ``--only sdc`` at commit 8e065c1, whose ECO
+wrote the same final DEF. They are set against the base's whole sign-off
+run recorded in ``runs/signoff_first_full.rst``, section 2. The ECO changed
+the cells in the table below and no other.
+
+=========  ==================  =====  ===========================================
+Kind       Cell                Count  Role
+=========  ==================  =====  ===========================================
+added      ``sg13g2_buf_2``    100    port buffers beside the moved pins
+added      ``sg13g2_buf_1``    33     port buffers, downsized by setup repair
+added      ``sg13g2_buf_2``    31     repeaters for load (27) and slew (4)
+resized    none                0
+moved      none                0
+removed    none                0
+=========  ==================  =====  ===========================================
+
+The repeaters stand on the nets of ``pass_out_data[0]`` to ``[30]``, whose
+second register stage sits in the front-end strip beside the base's pins of
+those bits, about 1.3 mm from the new ones. The sign-off command's frozen
+check found the logic, clock tree, placement of every start cell, port
+names, pin order, outline and TopMetal1 with its vias unchanged, and counted
+164 cells added and 326 nets rerouted. The router's total wire length grew from 8,250,030 um to
+8,344,905 um (1.2%), with no router violation, antenna violation or wiring
+fault. The table below gives the slack by mode and corner.
+
+=====================  ==========  ==========  ==========  ==========
+Mode, slack (ns)       Base slow   ECO slow    Base fast   ECO fast
+=====================  ==========  ==========  ==========  ==========
+func, setup            +0.231      +0.231      +3.441      +3.263
+func, hold             +0.222      +0.222      +0.081      +0.081
+shift, setup           +0.709      +0.676      +5.172      +5.161
+shift, hold            +0.222      +0.222      +0.081      +0.081
+=====================  ==========  ==========  ==========  ==========
+
+The fast corner's func setup now ends on the C1 outputs, whose budget grew
+by 0.8 ns. The worst setup slack of shift mode is a recovery check of the
+reset from ``rst_core_n`` to the C1 strip, on a buffer chain whose nets kept
+their length. The worst moved output keeps 1.61 ns of setup slack at the
+slow corner (``pass_out_data[25]``). The pass-through outputs keep their
+order, edge and layer, and every gap between neighbours but the one by which
+the base jumped from the front-end strip to the open centre, which closes to
+2.88 um: 89 gaps of 2.40 um and 43 of 2.88 um. ``make eco-equiv`` proved
+the ECO netlist equal to the frozen one, with 18,455 registers paired by
+name and 96,185 points compared, and the command's ``slack``,
+``electrical``, ``frozen`` and ``sdc`` checks passed. The whole sign-off run
+of the ECO has not been made.

@@ -92,6 +92,9 @@ took 621 s (11 steps passed).
 | `bench-all`, `recovery-bench`, `ring-bench`, `four-state` | the project's own simulation runs |
 | `signoff-function`, `early` | the sign-off command's function checks; its early run on the placed design |
 | `signoff` | the whole design to GDS and hand-off views, the own checks and the whole sign-off run; fails unless all pass and the verdict is SIGNOFF PASS |
+| `eco-pins`, `eco-repair`, `eco-route`, `eco-final`, `eco-gds` | timing ECO on the frozen base in `build/eco`: ECO constraints and moved pass-through pins; port buffers, repair and incremental global route; detailed route and antennas; final views and extracted timing; GDS |
+| `eco` | all ECO stages, the pin order tables and the ECO budget check |
+| `eco-equiv`, `eco-budgets`, `pin-order` | proof of the ECO netlist against the frozen one; ECO port budgets against the base's in both modes; pin order tables of both revisions and the pass-through comparison |
 
 The whole sign-off runs outside CI with `make signoff` (21 minutes here at
 commit 1133c50, with up to about 30 GB of memory).

@@ -275,8 +275,9 @@ define eco_stage
 	@mkdir -p $(ECO_LOGS)
 	@echo "== eco $(1)"
 	@start=$$(date +%s); FLOW_RESULTS=$(ECO) ECO_BASE=$(BUILD) \
-	  $(call route,$(2),$(ECO_LOGS)/$(1).log) > /dev/null || { tail -n 20 $(ECO_LOGS)/$(1).log; false; }; \
-	  echo "$$(( $$(date +%s) - start )) s" > $(ECO_LOGS)/$(1).time
+	  $(call route,$(2),$(ECO_LOGS)/$(1).log) > /dev/null \
+	  && echo "$$(( $$(date +%s) - start )) s" > $(ECO_LOGS)/$(1).time \
+	  || { tail -n 20 $(ECO_LOGS)/$(1).log; false; }
 	@cat $(ECO_LOGS)/$(1).time
 endef
 

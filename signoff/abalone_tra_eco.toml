@@ -118,7 +118,9 @@ gds   = "build/eco/final.gds"
 # ------------------------------------------------------------------------------
 
 # Function, clock tree, placed cells, port names, pin order and outline stay,
-# and TopMetal1 with its vias holds only the power grid
+# and TopMetal1 with its vias holds only the power grid. Pin shapes, netlist
+# and base layers are left out: the pass-through pins move, and buffers are
+# added in the rows.
 [frozen]
 start  = "build/flow/final.def"
 keep   = ["logic", "clock_tree", "placement", "ports", "pin_order", "outline"]

@@ -41,19 +41,22 @@ if {![dict size $base]} {
   error "no placed component read from $ECO_BASE_DIR/final.def"
 }
 
-set fill    [lmap master $FILL_CELLS {string cat $master}]
 set counts  [dict create]
 set present [dict create]
+set stage_2 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
   dict set present $name 1
-  if {$master in $fill} {
+  if {$master in $FILL_CELLS} {
     continue
   }
   if {![dict exists $base $name]} {
     dict incr counts "added $master"
     continue
+  }
+  if {[string match $ECO_STAGE_2_REGISTERS $name] && [[$inst getMaster] isSequential]} {
+    incr stage_2
   }
   lassign [dict get $base $name] base_master x y
   lassign [$inst getLocation] now_x now_y
@@ -61,11 +64,19 @@ foreach inst [$block getInsts] {
     dict incr counts "resized $master"
   } elseif {$x != $now_x || $y != $now_y} {
     dict incr counts "moved $master"
+  } else {
+    continue
   }
+  if {[string match $ECO_STAGE_2_REGISTERS $name]} {
+    error "$name of the second register stage changed"
+  }
+}
+if {!$stage_2} {
+  error "no register matches $ECO_STAGE_2_REGISTERS"
 }
 dict for {name entry} $base {
   set master [lindex $entry 0]
-  if {![dict exists $present $name] && $master ni $fill} {
+  if {![dict exists $present $name] && $master ni $FILL_CELLS} {
     dict incr counts "removed $master"
   }
 }
@@ -99,6 +110,7 @@ foreach corner {slow fast} {
   puts $report [format "%-36s %8.3f" "hold slack $corner ns" [worst_slack -corner $corner -min]]
 }
 puts $report [format "%-36s %8d" "added, resized and moved cells" $changed]
+puts $report [format "%-36s %8d" "second-stage registers in place" $stage_2]
 puts $report [format "%-36s %8d" "instances" [llength [$block getInsts]]]
 close $report
 

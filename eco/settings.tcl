@@ -17,6 +17,7 @@ set ECO_SDC_FILE            eco/abalone_tra_func.sdc
 # ----------------------------------------------------------------------------
 
 set ECO_MOVED_PORTS         pass_out_*
+set ECO_STAGE_2_REGISTERS   u_pass_through.stage_2_*
 set ECO_PORT_BUFFER         sg13g2_buf_2
 set ECO_NAME_PREFIX         eco_
 

@@ -363,3 +363,13 @@ the ECO netlist equal to the frozen one, with 18,455 registers paired by
 name and 96,185 points compared, and the command's ``slack``,
 ``electrical``, ``frozen`` and ``sdc`` checks passed. The whole sign-off run
 of the ECO has not been made.
+
+Each of the ECO's own checks was seen to fail on a bad input. The budget
+check failed on copies of the constraints in which ``shift`` kept 3.1 ns on
+``det_*``, ``func`` gave ``pass_in_*`` 3.4 ns, ``func`` gained a false path,
+or ``shift`` held an unknown command. The pin order comparison failed on a
+table with two pass-through pins swapped and on one with a gap widened by a
+track. The proof failed (exit 1) on a copy of the ECO netlist with the
+drivers of ``pass_out_data[0]`` and ``[1]`` swapped, and the final stage
+stopped on a routed database with one second-stage register moved by a
+site.

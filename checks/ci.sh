@@ -45,6 +45,11 @@ step clocks    make -j3 clock-check
 step scan      make scan-flush
 step equiv     make equiv
 
+# Timing ECO on the routed base through detailed routing and the GDS
+step eco       make eco
+step eco_gate  checks/eco_gate.sh
+step eco_equiv make eco-equiv
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

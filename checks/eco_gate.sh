@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_gate.sh
+# Routed ECO revision against the integration run's bars
+# ============================================================================
+
+set -u
+eco=${1:-build/eco}
+reports=$eco/reports
+failed=0
+
+fail() {
+  echo "FAIL $1"
+  failed=1
+}
+
+# Figure NAME from a summary file; a missing file or line reads "missing"
+figure() {
+  local file=$1 name=$2 value
+  if [ ! -s "$file" ]; then
+    echo "missing"
+    return
+  fi
+  value=$(awk -v name="$name" 'substr($0, 1, 36) ~ "^" name " *$" { print $NF }' "$file")
+  echo "${value:-missing}"
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+route=$reports/3_route.summary.txt
+final=$reports/4_final.summary.txt
+violations=$(figure "$route" "router violations")
+antennas=$(figure "$route" "antenna violations")
+wiring=$(figure "$route" "wiring faults")
+setup_slow=$(figure "$final" "setup slack slow ns")
+setup_fast=$(figure "$final" "setup slack fast ns")
+hold_slow=$(figure "$final" "hold slack slow ns")
+hold_fast=$(figure "$final" "hold slack fast ns")
+changed=$(figure "$final" "added, resized and moved cells")
+
+for value in "$violations" "$antennas" "$wiring" "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast" "$changed"; do
+  if ! [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+    fail "a figure is missing or unreadable in $route or $final"
+    exit 1
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Bars
+# ----------------------------------------------------------------------------
+
+[ "$violations" -eq 0 ] || fail "router violations: $violations"
+[ "$antennas" -eq 0 ]   || fail "antenna violations: $antennas"
+[ "$wiring" -eq 0 ]     || fail "wiring faults: $wiring"
+for slack in "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast"; do
+  if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
+    fail "negative slack: $slack ns"
+  fi
+done
+# At most 1,500 logic cells added, resized or moved by the ECO
+[ "$changed" -le 1500 ] || fail "cells added, resized or moved: $changed"
+
+echo "router violations $violations, antennas $antennas, wiring faults $wiring," \
+  "setup $setup_slow / $setup_fast ns, hold $hold_slow / $hold_fast ns, cells changed $changed"
+if [ $failed -eq 0 ]; then
+  echo "PASS ECO gate"
+else
+  echo "FAIL ECO gate"
+  exit 1
+fi

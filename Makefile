@@ -267,25 +267,37 @@ signoff-function:
 ci:
 	checks/ci.sh
 
-# The whole design from its checkout to GDS and the hand-off views, the
-# sign-off command, and the project's own checks of what the command does
-# not measure. Every part runs; the target fails when any of them fails or
-# when the command's verdict is not SIGNOFF PASS.
-SIGNOFF_LOGS := build/signoff-make
+# Both revisions from the checkout to GDS and their hand-off views, the
+# project's own checks of what the sign-off command does not measure, the
+# command's release run of each revision, and the report sets from those
+# runs. Every part runs; the target fails when any of them fails or when a
+# verdict is not SIGNOFF PASS.
+SIGNOFF_LOGS  := build/signoff-make
+SIGNOFF_FLAGS ?= --release
+BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv
+ECO_CHECKS    := eco eco-gate eco-equiv eco-handoff
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for target in final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv; do \
+	for target in $(BASE_CHECKS) $(ECO_CHECKS); do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
 	done; \
-	echo "== signoff run signoff/abalone_tra.toml"; \
-	signoff run signoff/abalone_tra.toml > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
-	tail -n 1 $(SIGNOFF_LOGS)/signoff.log | grep -q "^SIGNOFF PASS " || failed="$$failed signoff"; \
+	for config in abalone_tra abalone_tra_eco; do \
+	  echo "== signoff run signoff/$$config.toml $(SIGNOFF_FLAGS)"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS " || failed="$$failed $$config"; \
+	done; \
+	for target in handoff-reports eco-handoff-reports; do \
+	  echo "== make $$target"; \
+	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
+	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS and every own check passed"
+	echo "make signoff: SIGNOFF PASS for both revisions and every own check passed"
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design
@@ -363,6 +375,11 @@ eco-final:  $(ECO)/final.odb
 eco-gds:    $(ECO)/final.gds
 eco:        eco-gds pin-order eco-budgets
 	@cat $(ECO)/reports/4_final.changes.txt $(ECO)/reports/4_final.summary.txt
+
+# Router, antennas, slack at both corners and the count of changed cells
+.PHONY: eco-gate
+eco-gate: $(ECO)/final.odb
+	checks/eco_gate.sh $(ECO)
 
 # Pin order tables of the base and the ECO; the pass-through outputs keep
 # their order, edge, layer and gaps

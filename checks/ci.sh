@@ -47,7 +47,7 @@ step equiv     make equiv
 
 # Timing ECO on the routed base through detailed routing and the GDS
 step eco       make eco
-step eco_gate  checks/eco_gate.sh
+step eco_gate  make eco-gate
 step eco_equiv make eco-equiv
 
 echo

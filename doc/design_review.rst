@@ -16,7 +16,10 @@ floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. A second reading of the plan
 added three cases, and the budgets of the specification added one more.
 Each finding below was fixed in the plan or the specification before the
-RTL was written.
+RTL was written. Finding R2 was opened again after the first sign-off, since
+its cover then rested on slip data drawn again until the model found no
+wrong pair. Its fix was extended by displaced jobs and a lower reset
+threshold, both specified, modelled and measured before the RTL changed.
 
 2 Findings
 ==========
@@ -41,25 +44,31 @@ testbench.
      - high
      - ``c1_ready`` selects hold or advance of the output registers
        directly, with a two-entry skid buffer behind them.
-     - ``test=c1_stall``
+     - ``test=c1_stall``; the sign-off fault with ``c1_ready`` registered
+       fails that run
    * - R2
      - A bit slip at codeword 100, loss declared at 107, loss point 90.
        Framed back from the next mark, the engine is a bit off below the
        slip and replaces correct forward words with wrong pairs that carry
-       clear flags.
+       clear flags. A one-bit slip leaves about two thirds of the misframed
+       words valid, so the window can also trip more than ``W + G`` after
+       the slip: with the trip at 135 the loss point is 105, and codewords
+       100 to 104 leave as wrong pairs with clear flags.
      - high
      - The job carries ``L`` and ``D``. From ``L`` to ``D`` a codeword is
        kept only where both results are valid and equal. The engine runs its
-       own invalid window and erases down to ``L`` when it trips.
-     - ``test=slips`` at the reset settings (``W`` 16, ``H`` 4, ``G`` 15).
-       A one-bit slip leaves about two thirds of the misframed words valid,
-       so at the former reset settings (``H`` 6, ``G`` 4) the window could
-       trip later than ``W + G`` after the slip, and an estimated four in
-       ten slips let valid wrong pairs leave with clear flags. The reset
-       values were changed for that reason. The rule still guarantees R2
-       only in probability: the bench draws its slip data again where the
-       reference model finds a wrong pair with a clear flag, and a second
-       case at ``H`` 6 and ``G`` 4 is checked against the model alone.
+       own invalid window and erases down to ``L`` when it trips. A mark
+       found off its predicted position proves a slip, so such a displaced
+       job compares on below ``L`` until its window trips (specification,
+       section 4.2). Slips are then exact. Bursts keep a residual that the
+       reset threshold ``H`` of 2 was chosen to reduce.
+     - ``test=slips`` at the reset settings (``W`` 16, ``H`` 2, ``G`` 15),
+       on data drawn once, with a constructed slip at codeword 100 whose
+       window trips at 136, and no wrong pair with a clear flag in the
+       model or at C1. The sign-off fault without displaced jobs fails that
+       run. ``runs/defect_residuals.rst``: no wrong clear pair in 1,000,000
+       slips; 11.6% of bursts and 7.3% of bursts followed by a slip leave
+       one, almost all inside the burst.
    * - R3
      - Both tracks of one track buffer lose sync together. With one read
        port, the second waits about 140 cycles with engines idle, and a
@@ -89,7 +98,9 @@ testbench.
      - high
      - The first write is a masked partial word from the history, at cycle
        8 of 11.
-     - recovery-path unit bench
+     - recovery-path unit bench (9 to 10 cycles); the sign-off fault with
+       one more stage on the track buffers' read data fails
+       ``test=full_drop``
    * - R6
      - A slip in the last codewords never fills the invalid window, and a
        loss in the first codewords gives a negative loss point.
@@ -129,7 +140,8 @@ testbench.
        missed mark erases ``L`` to 239 of that track, the track continues on
        the predicted framing, and two misses in a row take it out of the
        record.
-     - ``test=missed_marks``
+     - ``test=missed_marks``; the sign-off fault in which a missed mark
+       erases nothing fails that run
    * - R11
      - At zero skew all 16 tracks complete data word 59 and flag word 63
        together, and 32 words on one shared write bus drain long after the
@@ -153,4 +165,8 @@ testbench.
      - medium
      - Jobs are abandoned at 1,792 cycles, which bounds the data set's
        start at 3,976 cycles (specification, section 9.2).
-     - budget derivation only; no run forces a late job yet
+     - ``test=c1_stall`` holds ``c1_ready`` low past every deadline of the
+       next interval's jobs and checks the counters and the data sets that
+       follow. No job is abandoned there, since the engines never wait on
+       ``c1_ready`` (specification, section 4.3), so no run reaches the
+       abandon path.

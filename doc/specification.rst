@@ -231,6 +231,26 @@ engine stops and erases codewords ``min(L, e)`` to ``min(239, e + W - 1 + G)``.
 Codewords above that keep the engine's results, and codewords below
 ``min(L, e)`` keep the forward results.
 
+With displaced jobs a one-bit slip leaves no wrong byte pair with a clear
+flag. Two defect classes keep a residual. A burst that gives fewer than
+``H`` invalid codewords in every window declares no loss, so its valid
+garbage words leave clear. A slip after a burst whose loss was declared
+inside the burst can leave misframed backward results clear above ``D``,
+where the engine's window trips more than ``W - 1 + G`` codewords below the
+slip. The table below gives the residuals measured on the reference model
+at the reset settings, with 1,000,000 defects of each class and bursts of
+17 to 400 random bits (record of the slip and burst residuals, section 5).
+
+===========================  ==================  =================  ==========
+Defect                       Defects with a      Of them, a wrong   Erased
+                             wrong pair clear    pair outside the   codewords
+                                                 burst              per defect
+===========================  ==================  =================  ==========
+One-bit slip                 none                none               47
+Burst                        11.6%               none               58
+Burst followed by a slip     7.3%                0.011%             108
+===========================  ==================  =================  ==========
+
 4.3 Deadline
 ------------
 

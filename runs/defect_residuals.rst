@@ -196,6 +196,34 @@ erasures, but leaves the burst residual at 29.6%. ``W`` 24 with ``H`` 3
 leaves no misframed pair in 20,000 for 3 to 9 more erasures than ``W`` 16
 with ``H`` 2, with a burst residual of 20.5%.
 
+The reset threshold was set to ``H`` 2 from these figures, with ``W`` 16
+and ``G`` 15 kept. The runs below repeat section 4 at the new reset values,
+with 1,000,000 defects a class, seed 1, the rule on and off, at commit
+``0164164`` (same bench and model as ``ec646a6``).
+
+.. code-block:: text
+
+   make defect-stats DEFECT_CLASS=CLASS DEFECT_COUNT=1000000 DEFECT_SEED=1 \
+        DEFECT_ARGS="+windows=16 +thresholds=2 +guards=15 +rules=1,0"
+
+   RESULT       slip  16   2  15   on 1000000      0      0       0  0.000000  0.000000  0.000004   0.00000     47.261     0      0      0 1000000 1000000
+   RESULT       slip  16   2  15  off 1000000    147      0     147  0.000147  0.000125  0.000173   0.00050     47.249     0      0      0 1000000 1000000
+   RESULT      burst  16   2  15   on 1000000 116351 105188       0  0.116351  0.115724  0.116981   0.36059     57.521 50612    152  50321  843868      22
+   RESULT      burst  16   2  15  off 1000000 116351 105188       0  0.116351  0.115724  0.116981   0.36059     57.521 50612    152  50321  843868      22
+   RESULT burst_slip  16   2  15   on 1000000  72973      0     109  0.072973  0.072465  0.073484   0.22917    108.266     0      1      0 1000000 1000000
+   RESULT burst_slip  16   2  15  off 1000000  72979      0     121  0.072979  0.072471  0.073490   0.22923    108.265     0      1      0 1000000 1000000
+
+The table below compares the two reset values, with the rule on.
+
+==========  ====================  ====================  ==========  ==========
+Class       With wrong pairs (%)  Misframed (%)         Erased,     Erased,
+            ``H`` 4 / ``H`` 2     ``H`` 4 / ``H`` 2     ``H`` 4     ``H`` 2
+==========  ====================  ====================  ==========  ==========
+slip        0 / 0                 0 / 0                 38.44       47.26
+burst       29.37 / 11.64         0 / 0                 43.12       57.52
+burst_slip  21.47 / 7.30          0.838 / 0.011         89.77       108.27
+==========  ====================  ====================  ==========  ==========
+
 6 Checks seen failing
 =====================
 
@@ -221,8 +249,9 @@ The same slip run with the rule on and ``+exact`` passed with no wrong pair.
 7 Not run
 =========
 
-The bench measures the model, not the RTL: whether the engines follow the
-displaced-job rule was not checked here. Defects on several tracks of one
+The bench measures the model, not the RTL. The RTL is held to the model by
+the top-level testbench, whose slip runs include a late-tripping slip, but
+the residual figures themselves were not measured on the RTL. Defects on several tracks of one
 interval, defects in intervals next to each other, two slips in an interval,
 slips of more than one bit and bursts over the sync or closing mark were not
 drawn. The flip class was not run with the rule off or at 1,000,000 flips.

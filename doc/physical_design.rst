@@ -86,7 +86,11 @@ the macros block Metal2 to Metal4 on both sides. Channels of 70 um left
 changes of section 8 brings the global route within its tracks. Between the
 two alignment-buffer pairs a placement blockage keeps cells out of the gap.
 Logic placed there drew the alignment writer into the gap, whose mouths then
-carried all of its traffic.
+carried all of its traffic. The two gaps of 98 um between the west pairs are
+kept free in the same way. They carry the wires between the front-end strip
+and the open centre, and with cells in them the global route of the design
+with displaced jobs left 121 gcell edges over their tracks at their mouths
+(record of the routing channels, section 2).
 
 The east column holds the south-east track-buffer pair and two
 alignment-buffer pairs. Its height is

@@ -7,6 +7,9 @@
 Global routing: channels and reserves
 ==========================================
 
+1 Macro channels
+================
+
 At commit bb9d374 the global router left 3,723 gcell edges over their
 reduced capacity, up to 12 tracks short, at the mouths of the macro
 channels. Every macro pair faces its pins into one channel, and over the
@@ -55,3 +58,33 @@ and ended with no violation.
 
 Not measured: the detailed router's time at the former reserves, since no
 run reached it there.
+
+2 West-column gaps
+==================
+
+The displaced-job engines (specification, section 4.2) changed the netlist
+by a few hundred cells, and the global route of the rebuilt layout then
+left 121 gcell edges over their tracks, up to 7 short, and 334 into the
+reserve. The congestion report put them at both mouths of the 98 um gap
+between the west-middle and south-west track-buffer pairs (x 400 to 500 and
+1,050 to 1,100 um, y 600 to 700 um), all horizontal. That gap and the one
+above the west-middle pair carry the wires between the front ends and the
+open centre, about 300 of them from track buffer 5's read captures alone,
+and the placer had put about 2,000 cells into each gap. The same placement
+blockage as between the alignment-buffer pairs now keeps both gaps free.
+
+==============================================  ==============  =======  ======
+Change                                          Read at         Edges    Edges
+                                                                over     into
+                                                                tracks   reserve
+==============================================  ==============  =======  ======
+displaced-job engines, gaps open                global route    121      334
+gaps between the west pairs blocked             global route    0        4
+the same with the macro diodes                  global route    0        5
+==============================================  ==============  =======  ======
+
+With the gaps blocked, setup after the clock tree was +0.212 ns, and the
+routed design ended at +0.317 ns setup and +0.097 ns hold in the flow's own
+timing, with no router violation. The blockage takes about 134,000 um2 of
+rows, and the floorplan check reads 62.1% utilization of the frozen die.
+

@@ -1,0 +1,103 @@
+# ============================================================================
+# mutant_proofs.mk
+# Proofs that mutants of the RTL change no output
+# ============================================================================
+
+include tests/cases/mutants/cases.mk
+
+MUTANT_BUILD   := build/mutant-proofs
+MUTANT_CASES   := tests/cases/mutants
+MUTANT_LIB      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MUTANT_THREADS := 4
+MUTANT_WALL_S  := 900
+MUTANT_TIMEOUT := 3000
+
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+
+# $(call mutant_copies,CASE,DIR): the unit's sources as they stand in golden/,
+# and with the case's patch in mutant/; the patch must apply without fuzz
+define mutant_copies
+	rm -rf $(2) && mkdir -p $(2)/golden $(2)/mutant && \
+	cp --parents $($(1).sources) $(2)/golden && \
+	cp --parents $($(1).sources) $(2)/mutant && \
+	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(2)/mutant < $(MUTANT_CASES)/$(1).patch
+endef
+
+# ----------------------------------------------------------------------------
+# Methods
+# ----------------------------------------------------------------------------
+
+# $(call mutant_job,CASE,GOLDEN): eqcheck job of in/GOLDEN.v against the
+# mutant's netlist
+mutant_job = sed -e 's|@GOLDEN@|$(2)|g' -e 's|@TOP@|$($(1).top)|' -e 's|@CLOCK@|$($(1).clock)|' \
+               -e 's|@RESET@|$($(1).reset)|' -e 's|@LIBERTY@|$(realpath $(MUTANT_LIB))|' \
+               -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL_S@|$(MUTANT_WALL_S)|' \
+               $(CURDIR)/tools/mutant_proof.yaml > $(2).yaml
+
+# eqcheck reads word-level cells only in the golden, so the mutant enters as
+# a netlist from gatesyn. Two proofs from reset then cover it: the netlist
+# against the mutant's own RTL, and the netlist against the RTL as it stands.
+# eqcheck refuses a path through a link and inputs in its own folder.
+define mutant_checker
+	cd $$(readlink -f $(2)) && mkdir -p in/net && \
+	gatesyn ref --top $($(1).top) --threads $(MUTANT_THREADS) --findings in/golden.findings \
+	  -o in/golden.v $(addprefix golden/,$($(1).sources)) > ref_golden.log 2>&1 && \
+	gatesyn ref --top $($(1).top) --threads $(MUTANT_THREADS) --findings in/mutant.findings \
+	  -o in/mutant.v $(addprefix mutant/,$($(1).sources)) > ref_mutant.log 2>&1 && \
+	gatesyn --top $($(1).top) --lib $(MUTANT_LIB) --threads $(MUTANT_THREADS) --same-polarity \
+	  --registers keep -o in/net/mutant.v $(addprefix mutant/,$($(1).sources)) > synthesis.log 2>&1 && \
+	$(call mutant_job,$(1),mutant) && $(call mutant_job,$(1),golden) && \
+	{ timeout $$(( $(MUTANT_WALL_S) + 60 )) eqcheck --config mutant.yaml > mutant.out 2>&1; echo "$$?" > mutant.exit; } && \
+	grep -h 'Verdict' mutant.out && [ "$$(cat mutant.exit)" = 0 ] && grep -q '"verdict":"EQUIVALENT"' mutant.json && \
+	{ timeout $$(( $(MUTANT_WALL_S) + 60 )) eqcheck --config golden.yaml > golden.out 2>&1; echo "$$?" > golden.exit; } && \
+	grep -h 'Verdict' golden.out && [ "$$(cat golden.exit)" = 0 ] && grep -q '"verdict":"EQUIVALENT"' golden.json
+endef
+
+# Stand-in where eqcheck gives no answer: a Yosys miter from reset, proved
+# by PDR in SymbiYosys. Only a PASS of the proof task passes.
+define mutant_pdr
+	cd $(2) && \
+	sed -e 's|@TOP@|$($(1).top)|g' -e 's|@CLOCK@|$($(1).clock)|' -e 's|@RESET@|$($(1).reset)|' \
+	    -e 's|@GOLDEN_SOURCES@|$(addprefix golden/,$($(1).sources))|' \
+	    -e 's|@MUTANT_SOURCES@|$(addprefix mutant/,$($(1).sources))|' \
+	    $(CURDIR)/tools/mutant_miter.ys > miter.ys && \
+	yosys -q -l miter.log -s miter.ys > /dev/null 2>&1 && \
+	cp $(CURDIR)/tools/mutant_proof.sby proof.sby && \
+	{ timeout $(MUTANT_TIMEOUT) sby -f proof.sby > proof.out 2>&1; echo "$$?" > proof.exit; } && \
+	grep -E 'summary|DONE' proof.out && [ "$$(cat proof.exit)" = 0 ] && grep -q '^PASS' proof/status
+endef
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+# A case records its verdict and time; the summary decides. An unknown
+# method, a missing tool, a time-out or no answer fails like a difference.
+$(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
+	@echo "== mutant $* ($($*.method), unit $($*.top))"
+	@dir=$(MUTANT_BUILD)/$*; start=$$(date +%s); \
+	( $(call mutant_copies,$*,$(MUTANT_BUILD)/$*) ) && \
+	case "$($*.method)" in \
+	  checker) ( $(call mutant_checker,$*,$(MUTANT_BUILD)/$*) ) ;; \
+	  pdr)     ( $(call mutant_pdr,$*,$(MUTANT_BUILD)/$*) ) ;; \
+	  *)       echo "unknown method '$($*.method)'"; false ;; \
+	esac; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then verdict=proved; else verdict="NOT PROVED"; fi; \
+	echo "$* $($*.method) $$seconds s: $$verdict" | tee $$dir.verdict
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_BUILD)
+	@rm -f $(addprefix $(MUTANT_BUILD)/,$(addsuffix .verdict,$(MUTANT_PROOFS)))
+	@for case in $(MUTANT_PROOFS); do \
+	  $(MAKE) --no-print-directory mutant-proof-$$case MUTANT_PROOFS="$(MUTANT_PROOFS)"; \
+	done
+	@cat $(addprefix $(MUTANT_BUILD)/,$(addsuffix .verdict,$(MUTANT_PROOFS))) 2>/dev/null \
+	  > $(MUTANT_BUILD)/summary.txt; \
+	proved=$$(grep -c ': proved$$' $(MUTANT_BUILD)/summary.txt); \
+	echo "mutant-proofs: $$proved of $(words $(MUTANT_PROOFS)) proved"; \
+	[ $$proved -eq $(words $(MUTANT_PROOFS)) ]

@@ -11,6 +11,7 @@ PYTHON_EXE       ?= python3
 include tools/tools.mk
 include tools/scan_flush.mk
 include tools/equiv.mk
+include tools/mutant_proofs.mk
 
 BUILD    ?= build/flow
 export FLOW_RESULTS := $(BUILD)

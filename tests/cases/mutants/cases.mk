@@ -1,0 +1,46 @@
+# ============================================================================
+# cases.mk
+# Mutants held for an equivalence proof against the RTL
+# ============================================================================
+
+# Survivors of the sign-off mutant check; each must be proved
+MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active
+
+# Each case names its patch (NAME.patch beside this file), the unit that
+# holds the mutant and every register it can reach, the unit's clock and
+# reset, and the method: checker for the equivalence checker, pdr for the
+# open model checker where the equivalence checker gives no answer.
+
+# ----------------------------------------------------------------------------
+# Survivors
+# ----------------------------------------------------------------------------
+
+align_writer_range_mask.top     := align_writer
+align_writer_range_mask.sources := rtl/tra_pkg.sv rtl/align_writer.sv
+align_writer_range_mask.clock   := clock
+align_writer_range_mask.reset   := reset_n
+align_writer_range_mask.method  := checker
+
+track_merge_final_active.top     := track_group_slice
+track_merge_final_active.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+                                    rtl/track_framer.sv rtl/track_merge.sv \
+                                    tests/cases/mutants/track_group_slice.sv
+track_merge_final_active.clock   := clock
+track_merge_final_active.reset   := reset_n
+track_merge_final_active.method  := pdr
+
+# ----------------------------------------------------------------------------
+# Mutants that change outputs, for seeing each method fail
+# ----------------------------------------------------------------------------
+
+align_writer_range_mask_bit2.top     := align_writer
+align_writer_range_mask_bit2.sources := $(align_writer_range_mask.sources)
+align_writer_range_mask_bit2.clock   := clock
+align_writer_range_mask_bit2.reset   := reset_n
+align_writer_range_mask_bit2.method  := checker
+
+track_merge_slot_high.top     := track_group_slice
+track_merge_slot_high.sources := $(track_merge_final_active.sources)
+track_merge_slot_high.clock   := clock
+track_merge_slot_high.reset   := reset_n
+track_merge_slot_high.method  := pdr

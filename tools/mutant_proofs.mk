@@ -24,7 +24,7 @@ define mutant_copies
 	rm -rf $(2) && mkdir -p $(2)/golden $(2)/mutant && \
 	cp --parents $($(1).sources) $(2)/golden && \
 	cp --parents $($(1).sources) $(2)/mutant && \
-	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(2)/mutant < $(MUTANT_CASES)/$(1).patch
+	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(2)/mutant < $(MUTANT_CASES)/$(or $($(1).patch),$(1)).patch
 endef
 
 # ----------------------------------------------------------------------------
@@ -57,14 +57,18 @@ define mutant_checker
 	grep -h 'Verdict' golden.out && [ "$$(cat golden.exit)" = 0 ] && grep -q '"verdict":"EQUIVALENT"' golden.json
 endef
 
-# Stand-in where eqcheck gives no answer: a Yosys miter from reset, proved
-# by PDR in SymbiYosys. Only a PASS of the proof task passes.
+# Stand-in where eqcheck gives no answer: the case's harness holds the RTL
+# and the mutant, renamed NAME_mutant, side by side and asserts that their
+# outputs agree. Yosys builds the model from reset and PDR in SymbiYosys must
+# prove the assertion; only a PASS of the proof task passes.
 define mutant_pdr
 	cd $(2) && \
+	mutated=$(basename $($(1).mutated)) && \
+	sed 's/^module $(notdir $(basename $($(1).mutated)))$$/&_mutant/' mutant/$($(1).mutated) \
+	  > mutant/$${mutated}_mutant.sv && \
 	sed -e 's|@TOP@|$($(1).top)|g' -e 's|@CLOCK@|$($(1).clock)|' -e 's|@RESET@|$($(1).reset)|' \
-	    -e 's|@GOLDEN_SOURCES@|$(addprefix golden/,$($(1).sources))|' \
-	    -e 's|@MUTANT_SOURCES@|$(addprefix mutant/,$($(1).sources))|' \
-	    $(CURDIR)/tools/mutant_miter.ys > miter.ys && \
+	    -e "s|@SOURCES@|$(addprefix golden/,$($(1).sources)) mutant/$${mutated}_mutant.sv|" \
+	    $(CURDIR)/tools/mutant_pair.ys > miter.ys && \
 	yosys -q -l miter.log -s miter.ys > /dev/null 2>&1 && \
 	cp $(CURDIR)/tools/mutant_proof.sby proof.sby && \
 	{ timeout $(MUTANT_TIMEOUT) sby -f proof.sby > proof.out 2>&1; echo "$$?" > proof.exit; } && \

@@ -8,9 +8,9 @@ read_slang --top @TOP@ @SOURCES@
 proc
 flatten
 
-# Only the harness's own comparison stays a property; the RTL's assertions
-# assume a context that free inputs break
-delete t:$check c:outputs_agree %d
+# Only the harness's comparison and invariants stay properties; the RTL's
+# assertions assume a context that free inputs break
+delete t:$check c:outputs_agree c:invariant_* %u %d
 delete t:$print
 opt_expr -mux_undef
 setundef -undriven -zero
@@ -21,6 +21,6 @@ setundef -zero
 async2sync
 dffunmap
 sim -zinit -clock @CLOCK@ -resetn @RESET@ -rstlen 1 -n 1 -w @TOP@
-select -assert-count 1 t:$assert
+select -assert-count 1 t:$assert c:outputs_agree %i
 rename @TOP@ miter
 write_rtlil miter.il

@@ -171,6 +171,40 @@ module track_merge_pair
     .final_state       (mutant_final_state)
   );
 
+  // ==========================================================================
+  // Invariants
+  // ==========================================================================
+
+  // These are proved together with the comparison, as assertions and not
+  // as assumptions; they spare the prover from finding them on its own. The
+  // merges may differ only after track 15's final interval, while its framer
+  // cuts nothing but the next interval's codeword 0.
+  logic framer_cutting;
+  logic next_take_first;
+
+  assign framer_cutting  = gen_member[3].u_framer.mode == 2'd1 && !joined[3];
+  assign next_take_first = !framer_cutting
+                           || (gen_member[3].u_framer.next_index == 8'd0 && !gen_member[3].u_framer.after_last
+                               && !cut_valid[3] && !result_valid[3])
+                           || (gen_member[3].u_framer.next_index == 8'd1 && !gen_member[3].u_framer.after_last
+                               && (cut_valid[3] ? cut_index[3] == 8'd0 && !result_valid[3]
+                                                : result_valid[3] && result_index == 8'd0));
+
+  always_comb begin
+    invariant_last: assert (!u_merge.last_seen || u_merge.active);
+    invariant_active: assert (u_merge.active == u_mutant.active
+                              || (!u_merge.active && u_merge.final_state && !u_merge.last_seen
+                                  && !u_mutant.last_seen && !framer_cutting
+                                  && (!cut_valid[3] || cut_index[3] == 8'd0)
+                                  && (!result_valid[3] || result_index == 8'd0)));
+    invariant_words: assert ((u_merge.lane_accumulator[15:0] == u_mutant.lane_accumulator[15:0]
+                              && u_merge.chunk_accumulator[0] == u_mutant.chunk_accumulator[0]
+                              && u_merge.forward_seen == u_mutant.forward_seen)
+                             || next_take_first);
+    invariant_top: assert (u_merge.forward_top == u_mutant.forward_top || next_take_first
+                           || (!u_merge.forward_seen && !u_mutant.forward_seen));
+  end
+
   // Every output in every cycle
   always_comb begin
     outputs_agree: assert ({forward_valid, forward_request, forward_pending,

@@ -10,8 +10,8 @@ MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active
 # holds the mutant and every register it can reach, the unit's clock and
 # reset, and the method: checker for the equivalence checker, pdr for the
 # open model checker where the equivalence checker gives no answer. A pdr
-# case's top is a harness that holds the unit twice, the second time with
-# the mutated file's module renamed NAME_mutant.
+# case's top is a harness that holds the mutated module and its mutant,
+# renamed NAME_mutant, side by side and asserts that their outputs agree.
 
 # ----------------------------------------------------------------------------
 # Survivors

@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/scan_flush.mk
 include tools/equiv.mk
 include tools/eco_equiv.mk
+include tools/mutant_proofs.mk
 
 BUILD    ?= build/flow
 export FLOW_RESULTS := $(BUILD)

@@ -23,15 +23,21 @@ a marker above 1.1 times its limit (220 for metal), on a marker without a
 ratio, and on a run that does not finish or logs an error. It is not part
 of CI, because a run takes about 27 minutes.
 
-The global route stage now puts an ``sg13g2_antennanp`` just outside the
-halo at each macro input that logic drives, and one beside each gate that a
-macro output drives, after the repairs on the routed estimate and before
-the final global route, then joins their supplies and legalizes them. The
-largest move in legalizing was 19.0 um. Pins held by a tie cell get no
-diode. In a first build with diodes on all 3,632 macro inputs, the finishing
-repair gave each tied pin a tie cell of its own and left 2,620 diodes on the
-old tie nets, and the diodes in the first row out from the halo pushed one
-gcell edge beside an alignment buffer over its tracks, which stops the flow.
+The global route stage now puts an ``sg13g2_antennanp`` in the second row
+out from the halo at each macro input that logic drives, and one beside each
+gate that a macro output drives, after the repairs on the routed estimate
+and before the final global route, then joins their supplies and legalizes
+them. The largest move in legalizing was 18.9 um. Pins held by a tie cell
+and the macro clock pins get no diode. In a first trial with diodes on all
+3,632 macro inputs, the finishing repair gave each tied pin a tie cell of
+its own and left 2,620 diodes on the old tie nets. On the 20 clock pins a
+diode counts as a clock sink without a clock, and the clock tree check
+failed at all three corners on the build of commit ab03ed1 (``FAIL
+reach_clk_core``: 18,367 pins with a clock arrival of 18,387 traced). In two
+of the three builds that put the input diodes in the first row out from the
+halo, beside the ties and capture registers, one gcell edge at the
+north-west corner of alignment buffer 1 went over its tracks (capacity 10,
+usage 12), which stops the flow.
 
 2 Runs
 ======
@@ -39,71 +45,77 @@ gcell edge beside an alignment buffer over its tracks, which stops the flow.
 The before run is of the final GDS of commit 4733fc2, copied to
 ``build/before`` and checked with ``checks/antenna_strict.py --gds
 build/before/final.gds --def build/before/final.def --out
-build/antenna_strict_before --threads 4``. The after run is
-``make THREADS=4 antenna-strict`` on the GDS built at commit ab03ed1. Both
-used the script of commit 3484d35. Its summary of the after run read:
+build/antenna_strict_before --threads 4``. The runs after it are
+``make THREADS=4 antenna-strict`` on the GDS built at commit ab03ed1, with
+diodes on the clock pins and in the first row, and on the GDS built at
+commit f1f0559, the final layout. All three used the script of commit
+3484d35. Its summary of the last run read:
 
 .. code-block:: text
 
-   run time  1615 s
+   run time  1613 s
    markers   0
    above the margin 0
-   PASS antenna_strict: 0 markers, none above 1.10 times its limit, 1615 s
+   PASS antenna_strict: 0 markers, none above 1.10 times its limit, 1613 s
 
-The table below compares the two layouts. The setup and hold figures are
+The table below compares the three layouts. The setup and hold figures are
 the flow's own: the global route stage's last line (rerouted) and the
 finishing stage's final line, at the slow and fast corners together.
 
-=====================================  ============  ============
-Figure                                 Before        After
-=====================================  ============  ============
-Strict deck markers, macro inputs      0             0
-Strict deck markers, gates of macros   0             0
-Strict deck markers, other nets        0             0
-Worst ratio flagged                    none          none
-Deck run time                          1,579 s       1,615 s
-Diodes at macro inputs                 0             1,012
-Diodes at gates of macro outputs       0             768
-Diodes from the antenna repair         58            62
-Gcell edges into the reserve           4             6
-Gcell edges over their tracks          0             0
-Setup WNS at global route (ns)         +0.284        +0.300
-Hold WNS at global route (ns)          -0.005        +0.040
-Setup WNS, final (ns)                  +0.255        +0.274
-Hold WNS, final (ns)                   +0.093        +0.097
-Router violations                      0             0
-Instances, final                       273,388       273,476
-=====================================  ============  ============
+=====================================  ==========  ==========  ==========
+Figure                                 4733fc2     ab03ed1     f1f0559
+=====================================  ==========  ==========  ==========
+Strict deck markers, macro inputs      0           0           0
+Strict deck markers, gates of macros   0           0           0
+Strict deck markers, other nets        0           0           0
+Worst ratio flagged                    none        none        none
+Deck run time                          1,579 s     1,615 s     1,613 s
+Diodes at macro inputs                 0           1,012       992
+Diodes at gates of macro outputs       0           768         768
+Diodes from the antenna repair         58          62          57
+Gcell edges into the reserve           4           6           6
+Gcell edges over their tracks          0           0           0
+Setup WNS at global route (ns)         +0.284      +0.300      +0.310
+Hold WNS at global route (ns)          -0.005      +0.040      +0.023
+Setup WNS, final (ns)                  +0.255      +0.274      +0.279
+Hold WNS, final (ns)                   +0.093      +0.097      +0.097
+Router violations                      0           0           0
+Instances, final                       273,388     273,476     273,458
+=====================================  ==========  ==========  ==========
 
-The strict deck found no marker on either layout, so on this floorplan the
-diodes cure no fault that the deck shows. They stay as the guard that the
-macros' views cannot give, and they cost no slack: setup and hold at the
-final stage are within a few picoseconds of the run before. The global
-route reads a small hold miss before the change and none after. Both
-layouts have every gate that a macro output drives in a capture register
-at the pin, and about half of the macro inputs that logic drives come from
-a hold buffer near the pin, which keeps the gate-side metal short.
+The strict deck found no marker on any of the layouts, so on this
+floorplan the diodes cure no fault that the deck shows. They stay as the
+guard that the macros' views cannot give, and they cost no slack: setup and
+hold at the final stage are within a few picoseconds of the run before, and
+the global route reads a small hold miss before the change and none after.
+Every gate that a macro output drives is a capture register at the pin,
+and about half of the macro inputs that logic drives come from a hold
+buffer near the pin, which keeps the gate-side metal short.
 
 The sign-off command's slack and electrical checks alone (``signoff run
 signoff/abalone_tra.toml --only slack,electrical --out
-build/signoff-quick``, 172 s) passed on the after layout with 0.265 ns of
-setup slack and 0.073 ns of hold slack. The whole sign-off run on the
-layout before read 0.231 and 0.081 ns ("Sign-off: first whole runs",
-section 2).
+build/signoff-quick``, 172 s) passed on the layout of commit ab03ed1 with
+0.265 ns of setup slack and 0.073 ns of hold slack. The whole sign-off run
+on the layout before read 0.231 and 0.081 ns ("Sign-off: first whole runs",
+section 2). The two checks were not run again on the final layout, which
+differs from that of ab03ed1 by the 20 diodes at the clock pins and the row
+of the input diodes.
 
 3 The check seen failing
 ========================
 
-Two first runs of the check on the full GDS ended with the deck's report
-lost, because KLayout takes a relative report path from the layout's folder
-and not from the working folder, and the deck still exited 0. The check
-failed both, with ``FAIL antenna_strict: deck did not finish``, and now
-passes absolute paths and fails on an error in the deck's log.
+The first run of the check on the full GDS lost the deck's report, because
+KLayout takes a relative report path from the layout's folder and not from
+the working folder, and the deck still exited 0. The check failed it with
+``FAIL antenna_strict: deck did not finish (exit 0, 1670 s)``. A second run
+with the same fault was stopped by hand and failed as well (exit -9). The
+check now passes absolute paths and also fails on an error in the deck's
+log.
 
-As a bad input, a small layout (``build/antenna_bad``) holds one track-buffer
-macro with 1,000 um of Metal2 on ``A_DIN[0]`` and the same wire on
-``A_DIN[1]`` with an ``sg13g2_antennanp`` joined by Via1. The check exited 1
-after 20 s:
+As a bad input, a small layout (``build/antenna_bad``, written with
+KLayout's Python module) holds one track-buffer macro with 1,000 um of
+Metal2 on ``A_DIN[0]``, and the same wire on ``A_DIN[1]`` with an
+``sg13g2_antennanp`` joined by Via1. The check exited 1 after 20 s:
 
 .. code-block:: text
 
@@ -119,8 +131,9 @@ layer from Metal2 up. The pin with the diode has none.
 =============
 
 The finishing stage's repair on extracted wires puts hold buffers in front
-of 19 macro inputs, and those pins end without a diode, as its summary line
+of 17 macro inputs, and those pins end without a diode, as its summary line
 ``macro inputs without a diode`` reports. Each such wire runs from a buffer
-beside the pin, and the after run shows no marker on them. The kit's own
-antenna deck, its other DRC decks and LVS were not run on the new layout,
-and nor was a whole sign-off run.
+beside the pin, and the last run shows no marker on them. The 20 macro
+clock pins have no diode either. The kit's own antenna deck, its other DRC
+decks and LVS were not run on the new layout, and nor was a whole sign-off
+run.

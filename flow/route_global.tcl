@@ -80,10 +80,10 @@ check_placement -verbose
 
 # A net that crosses a macro's edge meets its driver's diffusion only on the
 # layer where the route closes, so the metal below that layer charges the
-# gate alone, and the kit's antenna deck still passes it. Every macro input
-# gets a diode at its pin and every gate that a macro output drives gets one
-# beside it. This comes after the repairs, because a hold buffer put in
-# front of a macro pin would leave the diode on its far side.
+# gate alone, and the kit's antenna deck still passes it. Each macro input
+# that logic drives gets a diode at its pin, and each gate that a macro
+# output drives gets one beside it. This comes after the repairs, because a
+# hold buffer put in front of a macro pin would leave the diode behind it.
 set diode   [[ord::get_db] findMaster $ANTENNA_DIODE]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set half_x  [expr {[$diode getWidth] / 2}]

@@ -131,19 +131,10 @@ $(STAMPS)/gds_picture.sha256: $(BUILD)/final.gds
 $(REPORTS)/final_gds.png: $(STAMPS)/gds_picture.sha256
 	$(call stage,gds_picture,$(PYTHON_EXE) flow/gds_picture.py --gds $(BUILD)/final.gds --png $@ > $(LOGS)/gds_picture.log 2>&1 || (cat $(LOGS)/gds_picture.log; false))
 
-# Hand-off views: LEF, Liberty and SPEF at three corners, SDC, netlist, GDS
-HANDOFF_CORNERS := slow typ fast
-$(HANDOFF_CORNERS:%=handoff-%): handoff-%: $(BUILD)/final.odb
-	$(call stage,handoff_$*,HANDOFF_CORNER=$* $(call route,flow/handoff.tcl,$(LOGS)/handoff_$*.log) > /dev/null)
-
 # README pictures: the floorplan at placement and the routed layout
 doc-images: $(REPORTS)/floorplan.png $(REPORTS)/final.png
 	cp $(REPORTS)/floorplan.png doc/images/floorplan.png
 	cp $(REPORTS)/final_small.png doc/images/layout.png
-
-handoff: $(HANDOFF_CORNERS:%=handoff-%) $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(BUILD)/handoff/abalone_tra.gds
-	@ls -l $(BUILD)/handoff
 
 INPUTS_floorplan_picture := $(BUILD)/7_place.odb flow/floorplan_picture.tcl $(SETTINGS)
 $(STAMPS)/floorplan_picture.sha256: $(BUILD)/7_place.odb
@@ -376,3 +367,74 @@ pin-order: $(BUILD)/pin_order.csv $(ECO)/pin_order.csv
 ECO_BUDGET_SDC ?= eco
 eco-budgets:
 	tclsh checks/eco_budgets.tcl constraints $(ECO_BUDGET_SDC) $(BUILD)/final.v
+
+# ----------------------------------------------------------------------------
+# Hand-off views and reports of the base and the ECO
+# ----------------------------------------------------------------------------
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+
+.PHONY: eco-handoff handoff-reports eco-handoff-reports \
+        $(HANDOFF_CORNERS:%=handoff-%) $(HANDOFF_MODES:%=handoff-sdc-%) \
+        $(HANDOFF_CORNERS:%=eco-handoff-%) $(HANDOFF_MODES:%=eco-handoff-sdc-%)
+
+# $(call handoff_session,RESULTS,SDC,NAME,SETTING); SETTING picks a corner
+# (HANDOFF_CORNER) or a mode (HANDOFF_MODE), NAME the log
+define handoff_session
+	@mkdir -p $(1)/logs $(1)/handoff
+	@echo "== handoff $(3), $(1)"
+	@start=$$(date +%s); HANDOFF_DB=$(1)/final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_SDC=$(2) $(4) \
+	  $(call route,flow/handoff.tcl,$(1)/logs/handoff_$(3).log) > /dev/null \
+	  && echo "$$(( $$(date +%s) - start )) s" > $(1)/logs/handoff_$(3).time \
+	  || { tail -n 20 $(1)/logs/handoff_$(3).log; false; }
+	@cat $(1)/logs/handoff_$(3).time
+endef
+
+# $(call handoff_copy,RESULTS)
+define handoff_copy
+	cp $(1)/final.gds $(1)/handoff/abalone_tra.gds
+	cp $(1)/pin_order.csv $(1)/handoff/abalone_tra_pin_order.csv
+	@ls -l $(1)/handoff
+endef
+
+# Base
+$(HANDOFF_CORNERS:%=handoff-%): handoff-%: $(BUILD)/final.odb
+	$(call handoff_session,$(BUILD),constraints/abalone_tra_func.sdc,$*,HANDOFF_CORNER=$*)
+
+$(HANDOFF_MODES:%=handoff-sdc-%): handoff-sdc-%: $(BUILD)/final.odb
+	$(call handoff_session,$(BUILD),constraints/abalone_tra_$*.sdc,sdc_$*,HANDOFF_MODE=$*)
+
+handoff: $(HANDOFF_CORNERS:%=handoff-%) $(HANDOFF_MODES:%=handoff-sdc-%) $(BUILD)/final.gds $(BUILD)/pin_order.csv
+	$(call handoff_copy,$(BUILD))
+
+# ECO
+$(HANDOFF_CORNERS:%=eco-handoff-%): eco-handoff-%: $(ECO)/final.odb
+	$(call handoff_session,$(ECO),eco/abalone_tra_func.sdc,$*,HANDOFF_CORNER=$*)
+
+$(HANDOFF_MODES:%=eco-handoff-sdc-%): eco-handoff-sdc-%: $(ECO)/final.odb
+	$(call handoff_session,$(ECO),eco/abalone_tra_$*.sdc,sdc_$*,HANDOFF_MODE=$*)
+
+eco-handoff: $(HANDOFF_CORNERS:%=eco-handoff-%) $(HANDOFF_MODES:%=eco-handoff-sdc-%) $(ECO)/final.gds $(ECO)/pin_order.csv
+	$(call handoff_copy,$(ECO))
+
+# Figures of a revision from its last whole sign-off run and the clock
+# check of its own layout; run clock-check with CLOCK_CHECK_DEF set to the
+# ECO's final.def before the ECO's report set
+BASE_SIGNOFF_REPORT ?= build/signoff/abalone_tra-base/report.json
+ECO_SIGNOFF_REPORT  ?= build/signoff/abalone_tra-eco/report.json
+BASE_CLOCK_SUMMARY  ?= $(CLOCK_CHECK)/summary.txt
+ECO_CLOCK_SUMMARY   ?= $(CLOCK_CHECK)/summary.txt
+
+handoff-reports:
+	@mkdir -p $(BUILD)/handoff
+	$(PYTHON_EXE) flow/handoff_reports.py --revision base --results $(BUILD) \
+	  --signoff $(BASE_SIGNOFF_REPORT) --clock-check $(BASE_CLOCK_SUMMARY) \
+	  --out $(BUILD)/handoff/abalone_tra_reports.txt
+
+eco-handoff-reports:
+	@mkdir -p $(ECO)/handoff
+	$(PYTHON_EXE) flow/handoff_reports.py --revision eco --results $(ECO) \
+	  --signoff $(ECO_SIGNOFF_REPORT) --clock-check $(ECO_CLOCK_SUMMARY) \
+	  --changes $(ECO)/reports/4_final.changes.txt \
+	  --out $(ECO)/handoff/abalone_tra_reports.txt

@@ -419,12 +419,12 @@ eco-handoff: $(HANDOFF_CORNERS:%=eco-handoff-%) $(HANDOFF_MODES:%=eco-handoff-sd
 	$(call handoff_copy,$(ECO))
 
 # Figures of a revision from its last whole sign-off run and the clock
-# check of its own layout; run clock-check with CLOCK_CHECK_DEF set to the
-# ECO's final.def before the ECO's report set
+# check of its own layout. The ECO's clock check keeps a folder of its own:
+#   make clock-check CLOCK_CHECK_DEF=build/eco/final.def CLOCK_CHECK=build/clock_check/eco
 BASE_SIGNOFF_REPORT ?= build/signoff/abalone_tra-base/report.json
 ECO_SIGNOFF_REPORT  ?= build/signoff/abalone_tra-eco/report.json
 BASE_CLOCK_SUMMARY  ?= $(CLOCK_CHECK)/summary.txt
-ECO_CLOCK_SUMMARY   ?= $(CLOCK_CHECK)/summary.txt
+ECO_CLOCK_SUMMARY   ?= $(CLOCK_CHECK)/eco/summary.txt
 
 handoff-reports:
 	@mkdir -p $(BUILD)/handoff

@@ -319,7 +319,8 @@ def main():
     if problems:
         for problem in problems:
             print(f"FAIL handoff reports: {problem}", file=sys.stderr)
-        print(f"FAIL handoff reports: {args.out} not written, {len(problems)} problems", file=sys.stderr)
+        count = f"{len(problems)} problem{'s' if len(problems) > 1 else ''}"
+        print(f"FAIL handoff reports: {args.out} not written, {count}", file=sys.stderr)
         return 1
     with open(args.out + ".new", "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -267,7 +267,7 @@ ci:
 SIGNOFF_LOGS  := build/signoff-make
 SIGNOFF_FLAGS ?= --release
 BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv
-ECO_CHECKS    := eco eco-gate eco-equiv eco-handoff
+ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -367,6 +367,11 @@ eco-final:  $(ECO)/final.odb
 eco-gds:    $(ECO)/final.gds
 eco:        eco-gds pin-order eco-budgets
 	@cat $(ECO)/reports/4_final.changes.txt $(ECO)/reports/4_final.summary.txt
+
+# Clock-tree check of the ECO's layout, beside the base's
+.PHONY: eco-clock-check
+eco-clock-check: $(ECO)/final.odb
+	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=build/clock_check/eco
 
 # Router, antennas, slack at both corners and the count of changed cells
 .PHONY: eco-gate

@@ -1232,16 +1232,17 @@ module abalone_tra_tb;
   endfunction
 
   // One-bit slip at codeword 100 of clean data. The misframed forward words
-  // are valid up to 134 and invalid at 135 and 136, so the forward window
-  // trips at 136, more than W + G after the slip at the reset settings.
+  // are valid up to D - 2 and invalid at D - 1 and D, so the forward window
+  // trips at D, 136 unless given, more than W + G after the slip at the
+  // reset settings.
   localparam int LATE_SLIP        = 100;
-  localparam int LATE_VALID_LAST  = 134;
   localparam int LATE_DECLARATION = 136;
 
-  function automatic void late_trip_slip(record_plan plan, int track, int interval);
-    for (int codeword = LATE_SLIP; codeword <= LATE_DECLARATION; codeword++)
+  function automatic void late_trip_slip(record_plan plan, int track, int interval,
+                                         int declaration = LATE_DECLARATION);
+    for (int codeword = LATE_SLIP; codeword <= declaration; codeword++)
       plan.pairs[track][interval * CODEWORDS + codeword] =
-        misframed_pair(plan.pair(track, interval, codeword), codeword <= LATE_VALID_LAST);
+        misframed_pair(plan.pair(track, interval, codeword), codeword <= declaration - 2);
     plan.slip(track, interval, LATE_SLIP, 0, 0);
   endfunction
 
@@ -1295,6 +1296,19 @@ module abalone_tra_tb;
     play_record(plan, run);
     foreach (run.model.losses[track])
       check(run.model.losses[track] == 0, $sformatf("track %0d: spread invalid words modelled as a loss", track));
+
+    // Late trip at D = 4w + 1 as the only job, so engine 0 takes it. The
+    // engine holds codewords D + 2 and D + 1 until the word ends with D and
+    // D - 1, whose write carries only the held lanes; both lie above the
+    // engine's erased span.
+    plan = new_plan(2);
+    late_trip_slip(plan, 5, 1, LATE_DECLARATION + 1);
+    play_checked(plan, 1, run);
+    late = run.model.tracks[5].intervals[1];
+    check(late.loss && late.declaration == LATE_DECLARATION + 1 && late.job && late.displaced
+          && late.stop >= 0 && late.stop + 16 - 1 + 15 < LATE_DECLARATION + 1,
+          $sformatf("late slip at D %0d: loss %0d at D %0d, job %0d, displaced %0d, stop %0d",
+                    LATE_DECLARATION + 1, late.loss, late.declaration, late.job, late.displaced, late.stop));
     check_counters();
   endtask
 

@@ -5,6 +5,25 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
+
+# The sign-off's slow corner reads 12% more wire capacitance than the
+# extraction rules. This stage repairs against a run-time copy of the slow
+# cell view whose capacitance limits are cut by that share, so that every
+# load the repair leaves stays within its limit there.
+set cell_view [lindex $SLOW_LIB_FILES 0]
+set tight_view $RESULTS_DIR/lib/[file tail $cell_view]
+file mkdir [file dirname $tight_view]
+set in  [open $cell_view]
+set out [open $tight_view w]
+while {[gets $in line] >= 0} {
+  if {[regexp {^(\s*(default_)?max_capacitance\s*:\s*)([0-9.eE+-]+)(\s*;.*)$} $line -> head - value tail]} {
+    set line $head[format %.6g [expr {$value / (1.0 + $CAP_MARGIN / 100.0)}]]$tail
+  }
+  puts $out $line
+}
+close $in
+close $out
+set SLOW_LIB_FILES [lreplace $SLOW_LIB_FILES 0 0 $tight_view]
 load_checkpoint 10_route
 set_propagated_clock [all_clocks]
 
@@ -18,8 +37,16 @@ proc slack_line {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 }
 
+# Extraction fills the database alone, and the timer reads the wires from
+# the SPEF, so each report below reads it back
+proc annotate_wires {name} {
+  extract_parasitics -ext_model_file $::RCX_RULES
+  write_spef $::RESULTS_DIR/$name.spef
+  read_spef $::RESULTS_DIR/$name.spef
+}
+
 set slacks [list [format "%-24s %10s %12s %10s %12s" step "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
-extract_parasitics -ext_model_file $RCX_RULES
+annotate_wires 10_route
 lappend slacks [slack_line "routed"]
 
 # ----------------------------------------------------------------------------
@@ -27,7 +54,7 @@ lappend slacks [slack_line "routed"]
 # ----------------------------------------------------------------------------
 
 repair_routed_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ROUTE_HOLD_MARGIN \
-  -extract_args [list -ext_model_file $RCX_RULES]
+  -extract_args [list -ext_model_file $RCX_RULES -exact]
 lappend slacks [slack_line "after routed repair"]
 
 # Extraction drops the router's patches, so the markers are mended and the
@@ -36,7 +63,7 @@ set violations [finish_route]
 save_checkpoint final
 write_verilog -include_pwr_gnd $RESULTS_DIR/final_pg.v
 write_verilog $RESULTS_DIR/final.v
-extract_parasitics -ext_model_file $RCX_RULES
+annotate_wires final
 lappend slacks [slack_line "final"]
 
 # ----------------------------------------------------------------------------

@@ -34,7 +34,20 @@ test_mode     static      high only in test; bypasses the reset synchronizers
 
 The clock tree inside the block is built for an insertion delay of at most
 3.0 ns and a skew of at most 0.6 ns, to match the neighbouring blocks. Port
-budgets count from the mean clock arrival at the block's registers.
+budgets count from the mean clock arrival at the block's registers. The ECO
+leaves the tree as it is, so both revisions show the insertion delays of
+``clk_core`` below, from the clock-tree check of each routed layout
+(``make clock-check``, ``make eco-clock-check``). The chip's tree should
+reach ``clk_core`` at the block about that much earlier than at the
+neighbours' registers.
+
+=======  ===================  ===================  =========
+Corner   Insertion, base      Insertion, ECO       Skew
+=======  ===================  ===================  =========
+slow     1.748 to 1.962 ns    1.748 to 1.962 ns    0.215 ns
+typical  1.199 to 1.365 ns    1.199 to 1.365 ns    0.165 ns
+fast     0.856 to 1.022 ns    0.856 to 1.022 ns    0.166 ns
+=======  ===================  ===================  =========
 
 3 Port budgets
 ==============
@@ -66,3 +79,46 @@ The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the
 chip, which feeds the block from above. The static IR drop inside the block
 is held to 3% of the supply on each of VDD and VSS at the power of the
 sustained workload, so the chip's own drop adds to that.
+
+5 Pins
+======
+
+Every signal pin lies on the edge that the table of section 3 names, on
+Metal2 (north and south) or Metal3 (east and west). The ECO moves only the
+133 pass-through outputs, in the same order, layer and pitch, from the west
+half of the south edge to its east half. The table below gives their span
+along the south edge, counted from the die's west edge (2783.52 um wide).
+
+============  =========================  =====================================
+Revision      ``pass_out_*`` span        Gaps between neighbours
+============  =========================  =====================================
+base          19.68 to 1,371.36 um       89 of 2.40 um, 42 of 2.88 um, and one
+                                         of 1,017 um from the front-end strip
+                                         to the open centre
+ECO           1,412.16 to 1,749.60 um    89 of 2.40 um, 43 of 2.88 um
+============  =========================  =====================================
+
+The order runs from ``pass_out_data[0]`` in the west through
+``pass_out_data[127]`` and ``pass_out_tag[0]`` to ``[3]`` to
+``pass_out_valid`` in the east, in both revisions. ``make pin-order`` writes
+the full table of each revision (port, edge, layer, position, order).
+
+6 Views
+=======
+
+``make handoff`` and ``make eco-handoff`` write the views of each revision
+to ``build/flow/handoff`` and ``build/eco/handoff``: GDS, abstract LEF,
+Liberty and SPEF at the slow, typical and fast corners, the netlist, an SDC
+for each mode and the pin order. ``make signoff`` adds a short report set
+from the sign-off runs. The views have these limits.
+
+* The SPEF of every corner is extracted with the one rule set of the kit's
+  flow, which is nominal. The sign-off times the slow corner with 12% more
+  and the fast corner with 12% less capacitance.
+* The Liberty models are written from that extraction, one corner a
+  session, and leave out path exceptions with ``-through`` or ``-to``, so
+  they may be tighter than the block.
+* The SRAMs are timed by the kit's Liberty views at their three corners and
+  simulated by the kit's behavioural models. No figure rests on a model of
+  the memories' own layout.
+

@@ -48,6 +48,27 @@ layout gate               copy of the final reports with setup slack  exit 1: ``
                           (``STA-0363 pin ... not found``)
 layout gate               the same with the unrouted-net line taken   exit 1: ``a figure is missing or unreadable``
                           out of the summary
+ECO gate                  copy of the ECO reports with 1,501 cells    exit 1: ``FAIL negative slack: -0.004 ns``,
+                          changed and fast hold at -0.004 ns          ``FAIL cells added, resized or moved: 1501``
+ECO gate                  the same with the wiring line taken out of  exit 1: ``a figure is missing or unreadable``
+                          the route summary
+ECO budgets               ECO constraints with ``det_*`` at 3.1 ns in exit 1 on each
+                          shift, ``pass_in_*`` at 3.4 ns, an added
+                          false path, or an unknown command
+ECO equivalence           ECO netlist with the drivers of             checker exit 1; target fails
+                          ``pass_out_data[0]`` and ``[1]`` swapped
+pin order comparison      table with two pass-through pins swapped,   exit 1 on each
+                          and one with a gap widened by a track
+floorplan check           scratch build with the die set to 2860.32  exit 2: ``FAIL outline``, ``FAIL utilization:
+                          x 1988.28 um                                60.41 % ... outside 61 to 63 %``
+strict antenna deck       track buffer with 1,000 um of Metal2 on     exit 1: 12 markers, worst ratio 1315, all on
+                          ``A_DIN[0]`` and no diode                   that pin
+report set                truncated sign-off report, truncated clock  exit 1 on each, naming what is missing
+                          summary, the base report given for the ECO
+slip and burst bench      slips with the displaced-job rule off and   ``FAIL 1753 wrong clear pairs``, BENCH FAIL
+                          ``+exact``
+mutant proofs             range-mask mutant on bit 2 instead of 1     checker NOT-EQUIVALENT at ``ram_mask[100]``;
+                                                                      target fails
 ========================  ==========================================  ==============================================
 
 The second row was a real fault of the floorplan script, not a planted one.

@@ -245,7 +245,12 @@ A stricter copy of that deck (``make antenna-strict``) found no marker
 before or after the change, as the run record "Antennas at the macros:
 strict deck" gives. Fill cells without decap are placed before detailed
 routing, and the finishing stage repairs timing on extracted wires at the
-slow and fast corners before it writes the final views.
+slow and fast corners before it writes the final views. The extraction
+rules are nominal, while the sign-off's slow corner reads 12% more wire
+capacitance, so that stage repairs against a run-time copy of the slow cell
+view whose capacitance limits are divided by 1.12, with every net priced
+exactly. Its reports read the extracted wires back through SPEF, since the
+timer takes wires only from there.
 
 9 ECO revision
 ==============
@@ -285,11 +290,11 @@ budgets in ``func``.
 
 Every detector input and every C1 output is registered at the port, with
 only buffers and delay cells between port and register. Timed with the
-ECO's constraints on the base's routed database, extracted by the flow's
-rules, these paths kept 2.45 ns (detector inputs) and 2.36 ns (C1 outputs)
-of setup slack at the slow corner, and the worst slack of the design stayed
-at the base's +0.255 ns, so the new budgets need no repair. Repair is confined to the nets from the second
-register stage of the pass-through to the moved pins.
+ECO's constraints on the routed ECO database, extracted by the flow's rules,
+these paths keep 2.51 ns (detector inputs) and 2.42 ns (C1 outputs) of
+setup slack at the slow corner, so the new budgets need no repair of their
+own. Repair is confined to the nets from the second register stage of the
+pass-through to the moved pins.
 
 9.3 Stages
 ----------
@@ -326,54 +331,53 @@ pin order table of each revision (``build/flow/pin_order.csv``,
 9.4 Results
 -----------
 
-The figures below come from ``make THREADS=4 eco`` at commit e77bb8f, which
-took 62 s, and from ``signoff run signoff/abalone_tra_eco.toml --only
-slack,electrical,frozen`` and ``--only sdc`` at commit 8e065c1, whose ECO
-wrote the same final DEF. They are set against the base's whole sign-off
-run recorded in ``runs/signoff_first_full.rst``, section 2. The ECO changed
-the cells in the table below and no other.
+The figures below come from the whole sign-off runs of both revisions made
+by ``make signoff`` on a clean checkout of commit e9c9b73, recorded in
+``runs/signoff_release.rst``, and from that run's ECO reports. The ECO
+changed the cells in the table below and no other.
 
 =========  ==================  =====  ===========================================
 Kind       Cell                Count  Role
 =========  ==================  =====  ===========================================
-added      ``sg13g2_buf_2``    100    port buffers beside the moved pins
-added      ``sg13g2_buf_1``    33     port buffers, downsized by setup repair
-added      ``sg13g2_buf_2``    31     repeaters for load (27) and slew (4)
+added      ``sg13g2_buf_1``    43     port buffers and repeaters, sized by repair
+added      ``sg13g2_buf_2``    109    port buffers and repeaters
+added      ``sg13g2_inv_1``    16     inverter pairs of repair
+added      ``sg13g2_inv_2``    8      inverter pairs of repair
 resized    none                0
 moved      none                0
 removed    none                0
 =========  ==================  =====  ===========================================
 
-The repeaters stand on the nets of ``pass_out_data[0]`` to ``[30]``, whose
-second register stage sits in the front-end strip beside the base's pins of
-those bits, about 1.3 mm from the new ones. The sign-off command's frozen
-check found the logic, clock tree, placement of every start cell, port
-names, pin order, outline and TopMetal1 with its vias unchanged, and counted
-164 cells added and 326 nets rerouted. The router's total wire length grew from 8,250,030 um to
-8,344,905 um (1.2%), with no router violation, antenna violation or wiring
-fault. The table below gives the slack by mode and corner.
+The repeaters stand on the nets of the low data bits, whose second register
+stage sits in the front-end strip beside the base's pins of those bits,
+about 1.3 mm from the new ones. The sign-off command's frozen check found
+the logic, clock tree, placement of every start cell, port names, pin order,
+outline and TopMetal1 with its vias unchanged, and counted 176 cells added
+and 336 nets rerouted, against the ECO's goal of at most 1,500 cells added,
+resized or moved. The wire length grew from 8,234,302 um to 8,305,467 um
+(0.9%), with no router violation, antenna violation or wiring fault. The
+table below gives the slack by mode and corner.
 
 =====================  ==========  ==========  ==========  ==========
 Mode, slack (ns)       Base slow   ECO slow    Base fast   ECO fast
 =====================  ==========  ==========  ==========  ==========
-func, setup            +0.231      +0.231      +3.441      +3.263
-func, hold             +0.222      +0.222      +0.081      +0.081
-shift, setup           +0.709      +0.676      +5.172      +5.161
-shift, hold            +0.222      +0.222      +0.081      +0.081
+func, setup            +0.182      +0.161      +3.443      +3.283
+func, hold             +0.246      +0.246      +0.074      +0.074
+shift, setup           +1.117      +1.117      +5.279      +5.279
+shift, hold            +0.246      +0.246      +0.074      +0.074
 =====================  ==========  ==========  ==========  ==========
 
-The fast corner's func setup now ends on the C1 outputs, whose budget grew
-by 0.8 ns. The worst setup slack of shift mode is a recovery check of the
-reset from ``rst_core_n`` to the C1 strip, on a buffer chain whose nets kept
-their length. The worst moved output keeps 1.61 ns of setup slack at the
-slow corner (``pass_out_data[25]``). The pass-through outputs keep their
-order, edge and layer, and every gap between neighbours but the one by which
-the base jumped from the front-end strip to the open centre, which closes to
-2.88 um: 89 gaps of 2.40 um and 43 of 2.88 um. ``make eco-equiv`` proved
-the ECO netlist equal to the frozen one, with 18,455 registers paired by
-name and 96,185 points compared, and the command's ``slack``,
-``electrical``, ``frozen`` and ``sdc`` checks passed. The whole sign-off run
-of the ECO has not been made.
+The fast corner's func setup now ends on a detector input, whose budget
+grew by 0.75 ns. The slow corner's func setup fell by 21 ps on the same
+crossbar-to-engine path as the base's, whose cells the ECO did not touch;
+the cause was not traced. The worst moved output keeps 1.82 ns of setup
+slack at the slow corner. Power at the workload rose from 123.27 mW to
+123.85 mW, and the static drop stayed at 0.109% on VDD and 0.072% on VSS.
+The pass-through outputs keep their order, edge and layer, and every gap
+between neighbours but the one by which the base jumped from the front-end
+strip to the open centre, which closes to 2.88 um: 89 gaps of 2.40 um and
+43 of 2.88 um. ``make eco-equiv`` proved the ECO netlist equal to the
+frozen one, with registers paired by name and ``scan_en`` held at 0.
 
 Each of the ECO's own checks was seen to fail on a bad input. The budget
 check failed on copies of the constraints in which ``shift`` kept 3.1 ns on
@@ -381,6 +385,7 @@ check failed on copies of the constraints in which ``shift`` kept 3.1 ns on
 or ``shift`` held an unknown command. The pin order comparison failed on a
 table with two pass-through pins swapped and on one with a gap widened by a
 track. The proof failed (exit 1) on a copy of the ECO netlist with the
-drivers of ``pass_out_data[0]`` and ``[1]`` swapped, and the final stage
+drivers of ``pass_out_data[0]`` and ``[1]`` swapped, the final stage
 stopped on a routed database with one second-stage register moved by a
-site.
+site, and the ECO gate failed on reports with 1,501 cells changed and a
+hold slack of -0.004 ns.

@@ -127,6 +127,16 @@ Metal2 on ``A_DIN[0]``, and the same wire on ``A_DIN[1]`` with an
 All twelve markers lie on the two gates behind ``A_DIN[0]``, one for each
 layer from Metal2 up. The pin with the diode has none.
 
+The deck ran once more on the release layout of commit e9c9b73 (west gaps
+blocked, final repair against the sign-off's slow-corner capacitance), with
+``make antenna-strict THREADS=4``: no marker, in 1,419 s.
+
+.. code-block:: text
+
+   markers   0
+   above the margin 0
+   PASS antenna_strict: 0 markers, none above 1.10 times its limit, 1419 s
+
 4 Open points
 =============
 
@@ -134,6 +144,6 @@ The finishing stage's repair on extracted wires puts hold buffers in front
 of 17 macro inputs, and those pins end without a diode, as its summary line
 ``macro inputs without a diode`` reports. Each such wire runs from a buffer
 beside the pin, and the last run shows no marker on them. The 20 macro
-clock pins have no diode either. The kit's own antenna deck, its other DRC
-decks and LVS were not run on the new layout, and nor was a whole sign-off
-run.
+clock pins have no diode either. The sign-off command's antenna, DRC and LVS
+checks passed on the release layout (record of the sign-off of both
+revisions).

@@ -1,0 +1,141 @@
+.. ============================================================================
+.. signoff_release.rst
+.. Sign-off runs of the base and the ECO revision
+.. ============================================================================
+
+=============================================
+Sign-off of the base and the ECO revision
+=============================================
+
+1 Runs
+======
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+e9c9b73, with an empty build folder, on 15 cores. It built the base to GDS
+and its views, ran the ECO on the base's routed database, ran the project's
+own checks of both revisions, and ran the sign-off command once on each
+configuration with ``--record``, which wrote ``runs/signoff.csv``. It took
+2,722 s and ended with this line.
+
+.. code-block:: text
+
+   make signoff: SIGNOFF PASS for both revisions and every own check passed
+
+The two verdicts were these. The clone has no locked limits beside it, so
+the lock check had nothing to compare there. The same limits file passes
+the lock check in the project's own checkout (section 4).
+
+.. code-block:: text
+
+   SIGNOFF PASS abalone_tra-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS abalone_tra-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The own checks of that run all passed: floorplan check, recovery-path bench
+(9 to 10 cycles), four-state run, clock-tree check of each revision at three
+corners, scan flush of 16 chains, equivalence proof of the base netlist
+against the RTL (18 s), ECO gate, proof of the ECO netlist against the
+frozen one (2 s), and the views and report sets of both revisions. The base
+final DEF of the clone (sha256 d396c61d...) and the ECO's (8371408e...)
+equal those of the project's own build, so the layouts repeat.
+
+2 Figures
+=========
+
+The table below gives the sign-off figures of both revisions from those two
+runs. Slack is in ns, at the slow corner (1.08 V, 125 C, max RC) and the
+fast corner (1.32 V, -40 C, min RC), with 5% derates.
+
+===============================  ==============  ==============
+Figure                           Base            ECO
+===============================  ==============  ==============
+func setup, slow                 +0.182          +0.161
+func setup, fast                 +3.443          +3.283
+shift setup, slow                +1.117          +1.117
+shift setup, fast                +5.279          +5.279
+func hold, slow                  +0.246          +0.246
+func hold, fast                  +0.074          +0.074
+shift hold, fast                 +0.074          +0.074
+clock latency, mean              1.916 ns        1.918 ns
+clock skew                       0.249 ns        0.247 ns
+power, workload, typical         123.27 mW       123.85 mW
+static drop, VDD / VSS           0.109% / 0.072% 0.109% / 0.072%
+wire length                      8,234,302 um    8,305,467 um
+cell area                        2.1017 mm2      2.1032 mm2
+router violations, DRC           0, 0            0, 0
+cells added, resized, moved      (base)          176, 0, 0
+nets rerouted                    (base)          336
+===============================  ==============  ==============
+
+The ECO added 43 ``sg13g2_buf_1``, 109 ``sg13g2_buf_2``, 16
+``sg13g2_inv_1`` and 8 ``sg13g2_inv_2``: a buffer beside each of the 133
+moved pins and repeaters on the long nets from the second register stage in
+the front-end strip. No cell of the base moved, changed size or was
+removed, and the frozen check found logic, clock tree, placement, ports, pin
+order, outline and TopMetal1 unchanged. The ECO's func setup at the slow
+corner fell by 21 ps on the same crossbar-to-engine path as the base's,
+whose cells the ECO did not touch; the cause was not traced. At the fast
+corner the worst func setup path now starts at a detector input, whose
+budget grew by 0.75 ns.
+
+3 Fixes before these runs
+=========================
+
+The first whole run on the layout with displaced jobs (commit 7639fcc)
+failed one item of the electrical check.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 306 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer24360/X 310.8 fF (at most 300)
+
+The flow repairs limits on its own extraction, which is nominal, while the
+sign-off's slow corner reads 12% more wire capacitance. A margin of 12% on
+the global route's capacity repair fixed that pin but moved a long net of
+weak gates, which then missed setup by 13 ps at the sign-off's slow corner
+while the flow read 0.30 ns of slack: the flow's final reports had timed
+the routed design without its wires, since the extraction fills the
+database and the timer reads wires only from SPEF. That margin was taken
+back. The final stage now repairs against a run-time copy of the slow cell
+view with every capacitance limit divided by 1.12, prices every net exactly,
+and reads the wires back through SPEF for its reports. The repair then
+found three pins at or over those limits, resized three cells and added one
+buffer, and the sign-off's
+electrical and slack checks passed with +0.182 ns of setup and +0.074 ns of
+hold.
+
+4 Release runs
+==============
+
+Each release run below ran in the project's own checkout on the same
+layouts, with the figures of section 2 as the record.
+
+Both passed. The base's release run also planted the four faults of the
+review's high findings (``c1_ready`` registered, no displaced job, a read
+stage in the recovery path, a missed mark that erases nothing), and each
+failed its bench run as listed.
+
+.. code-block:: text
+
+   signoff run signoff/abalone_tra.toml --release            1,315 s
+   PASS  lock         2 of 2 items passed
+   PASS  faults       4 of 4 items passed, 302 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS abalone_tra-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+   signoff run signoff/abalone_tra_eco.toml --release        1,143 s
+   PASS  frozen       8 of 8 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS abalone_tra-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Their figures equal those of section 2. The fault copies lack 77 built
+files of over 1 MB, as the command notes for a project over 3 GB; the four
+faults need only the RTL and the bench.
+
+5 Not run
+=========
+
+The kit's extra DRC rules and density checks were not run (the
+configuration's ``[decks]`` section gives the reason), and no metal fill is
+drawn. The sign-off's rtl check settles 12 of 59,434 compare points by
+20,000 random cycles, not by proof.

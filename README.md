@@ -24,13 +24,15 @@ north edge to the south edge. The full routed layout is in
 
 ## Status
 
-Release 1.0 is commit e9c9b73. `make signoff` on a clean checkout of that
-commit built both revisions to GDS and their hand-off views, ran the
+Release 1.0 is commit e9c9b73. `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of that commit built both revisions to GDS and their hand-off views, ran the
 project's own checks of both, and gave SIGNOFF PASS for the base and for
 the ECO, in 2,722 s (`runs/signoff_release.rst`). Later commits add the
 records of those runs and documents only, and `runs/signoff.csv` holds the
 figures that those runs recorded. The release runs of the sign-off command
-(`--release`) then gave SIGNOFF PASS for both revisions on the same layouts,
+(`--release`, the default of `make signoff`, which cannot record) then gave
+SIGNOFF PASS for both revisions on the same layouts, in the project's own
+checkout,
 with the planted faults of the review's high findings caught and every
 figure within the record.
 

@@ -13,6 +13,8 @@ include tools/scan_flush.mk
 include tools/equiv.mk
 include tools/eco_equiv.mk
 include tools/mutant_proofs.mk
+include tools/release_equiv.mk
+include tools/activity_power.mk
 
 BUILD    ?= build/flow
 export FLOW_RESULTS := $(BUILD)

@@ -8,6 +8,7 @@ module track_writer
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   // Input pair, bit 1 earlier
   input  logic        bits_valid,
@@ -56,10 +57,45 @@ module track_writer
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (bits_valid) begin
-      partial <= partial_next;
+  // ==========================================================================
+  // Partial word, one gate per quarter
+  // ==========================================================================
+
+  // Each quarter is gated on the address as well as on bits_valid. Outside
+  // its quarter the next value equals the held one, so no load is dropped.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : gen_partial
+
+    logic quarter_clock;
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (bits_valid && (address[4:3] == 2'(quarter))),
+      .test_enable (scan_enable),
+      .gated_clock (quarter_clock)
+    );
+
+    always_ff @(posedge quarter_clock) begin
+      if (bits_valid) begin
+        partial[31-8*quarter -: 8] <= partial_next[31-8*quarter -: 8];
+      end
     end
+
+  end
+
+  // ==========================================================================
+  // Complete words
+  // ==========================================================================
+
+  logic history_clock;
+
+  clock_gate u_history_gate (
+    .clock       (clock),
+    .enable      (complete),
+    .test_enable (scan_enable),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
     if (complete) begin
       last        <= partial_next;
       second_last <= last;

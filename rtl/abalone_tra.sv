@@ -227,6 +227,7 @@ module abalone_tra
     track_framer u_framer (
       .clock          (clk_core),
       .reset_n        (core_reset_n),
+      .scan_enable    (scan_en),
       .bits_valid     (det_valid_pin[track]),
       .bits           (det_data_pin[2*track+1 -: 2]),
       .bit_address    (bit_address[track]),

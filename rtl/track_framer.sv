@@ -8,6 +8,7 @@ module track_framer
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   // Input pair, bit 1 earlier, and the ring address of bit 1
   input  logic        bits_valid,
@@ -153,7 +154,19 @@ module track_framer
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The gate also serves the codeword count, which moves on a cut, a mark
+  // or a miss. Its enable goes through the mark comparison, some eight gates
+  // from recent and remaining.
+  logic cut_clock;
+
+  clock_gate u_cut_gate (
+    .clock       (clock),
+    .enable      (cut_now || sync_found || decided),
+    .test_enable (scan_enable),
+    .gated_clock (cut_clock)
+  );
+
+  always_ff @(posedge cut_clock) begin
     if (cut_now) begin
       cut_index    <= next_index;
       cut_codeword <= (remaining == 6'd0) ? {recent, bits[1]} : {recent[14:0], bits};
@@ -201,7 +214,18 @@ module track_framer
   assign window_loss_point = (result_index >= {2'b00, interval_reach})
                              ? result_index - {2'b00, interval_reach} : 8'd0;
 
-  always_ff @(posedge clock) begin
+  // A declaration needs result_valid, so the window's gate covers the loss
+  // points too
+  logic window_clock;
+
+  clock_gate u_window_gate (
+    .clock       (clock),
+    .enable      (result_valid),
+    .test_enable (scan_enable),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (result_valid) begin
       for (int place = 0; place < 32; place++) begin
         if (5'(place) == interval_window - 5'd1) begin
@@ -287,32 +311,56 @@ module track_framer
   end
 
   always_ff @(posedge clock) begin
-    if (sync_found || decided) begin
-      interval_window    <= window_size[4:0];
-      interval_threshold <= threshold;
-      interval_reach     <= window_size - 6'd1 + {2'b00, guard};
-    end
-
     if (sync_found || found) begin
-      remaining  <= (sync_early || found_early) ? 6'd15 : 6'd16;
+      remaining <= (sync_early || found_early) ? 6'd15 : 6'd16;
+    end else if (mode == ACTIVE && bits_valid) begin
+      if (cut_now) begin
+        if (next_index == 8'd239) begin
+          remaining <= remaining + 6'd31;
+        end else begin
+          remaining <= remaining + 6'd15;
+        end
+      end else begin
+        remaining <= remaining - 6'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge cut_clock) begin
+    if (sync_found || found) begin
       next_index <= 8'd0;
       after_last <= 1'b0;
     end else if (mode == ACTIVE && bits_valid) begin
       if (cut_now) begin
         if (next_index == 8'd239) begin
-          remaining  <= remaining + 6'd31;
           next_index <= 8'd0;
           after_last <= 1'b1;
         end else begin
-          remaining  <= remaining + 6'd15;
           next_index <= next_index + 8'd1;
         end
-      end else begin
-        remaining <= remaining - 6'd2;
       end
       if (missed) begin
         after_last <= 1'b0;
       end
+    end
+  end
+
+  // Settings, parity and the job change once an interval. The enable goes
+  // through the mark comparison, some eight gates from recent and remaining.
+  logic interval_clock;
+
+  clock_gate u_interval_gate (
+    .clock       (clock),
+    .enable      (sync_found || decided),
+    .test_enable (scan_enable),
+    .gated_clock (interval_clock)
+  );
+
+  always_ff @(posedge interval_clock) begin
+    if (sync_found || decided) begin
+      interval_window    <= window_size[4:0];
+      interval_threshold <= threshold;
+      interval_reach     <= window_size - 6'd1 + {2'b00, guard};
     end
 
     if (sync_found) begin
@@ -355,7 +403,7 @@ module track_framer
   assign early_mark_address = bit_address - 13'd15;
   assign late_mark_address  = bit_address - 13'd14;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge interval_clock) begin
     if (decided) begin
       end_erase                  <= missed;
       end_final                  <= ends_record || leaves_record;

@@ -264,6 +264,7 @@ module abalone_tra
     ) u_merge (
       .clock                 (clk_core),
       .reset_n               (core_reset_n),
+      .scan_enable           (scan_en),
       .joined                (joined[track]),
       .result_valid          (result_valid[track]),
       .result_index          (result_index),

@@ -11,6 +11,7 @@ module track_merge
 (
   input  logic           clock,
   input  logic           reset_n,
+  input  logic           scan_enable,
 
   // Record
   input  logic           joined,
@@ -82,7 +83,16 @@ module track_merge
     chunk_next[result_index[3:0]] = erased;
   end
 
-  always_ff @(posedge clock) begin
+  logic pack_clock;
+
+  clock_gate u_pack_gate (
+    .clock       (clock),
+    .enable      (take),
+    .test_enable (scan_enable),
+    .gated_clock (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock) begin
     if (take) begin
       if (result_index[1:0] == 2'd0) begin
         forward_seen <= !lost;
@@ -154,7 +164,16 @@ module track_merge
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic chunk_clock;
+
+  clock_gate u_chunk_gate (
+    .clock       (clock),
+    .enable      (chunk_complete || (process_end && pending_erase) || load_erase),
+    .test_enable (scan_enable),
+    .gated_clock (chunk_clock)
+  );
+
+  always_ff @(posedge chunk_clock) begin
     if (chunk_complete) begin
       chunk_index  <= result_index[7:4];
       chunk_parity <= parity;
@@ -176,7 +195,16 @@ module track_merge
   logic [5:0]  slot_low;
   logic [5:0]  slot_high;
 
-  always_ff @(posedge clock) begin
+  logic slot_clock;
+
+  clock_gate u_slot_gate (
+    .clock       (clock),
+    .enable      (load_data || load_chunk || load_erase),
+    .test_enable (scan_enable),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
     if (load_data) begin
       slot_macro  <= TRACK_BITS[1:0] + result_index[3:2];
       slot_parity <= parity;
@@ -230,7 +258,22 @@ module track_merge
   // Interval state
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic state_clock;
+  logic state_load;
+
+  assign state_load = joined || loss_pulse || (take && result_index == 8'd239) || data_complete
+                      || end_valid || process_end;
+
+  // Open in reset, so that a reset held from power-up with no falling edge
+  // still loads the reset values
+  clock_gate u_state_gate (
+    .clock       (clock),
+    .enable      (state_load || !reset_n),
+    .test_enable (scan_enable),
+    .gated_clock (state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       active         <= 1'b0;
       lost           <= 1'b0;

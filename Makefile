@@ -193,7 +193,8 @@ SIM_RTL     := $(RTL) \
                tb/models/sg13g2_slgcp_1.sv
 SIM_LOGS    := build/sim
 RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
-               rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv
+               rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv \
+               rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.sv
 
 .PHONY: recovery-bench ring-bench four-state bench-all bench-random defect-stats signoff-function signoff ci
 

@@ -108,6 +108,7 @@ module abalone_tra
     .clk_ring       (clk_ring),
     .core_reset_n   (core_reset_n),
     .ring_reset_n   (ring_reset_n),
+    .scan_enable    (scan_en),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),

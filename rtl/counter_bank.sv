@@ -8,6 +8,7 @@ module counter_bank
 (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            scan_enable,
   input  counter_events_t events,
   input  logic            clear,
   input  logic [7:0]      read_address,
@@ -29,6 +30,17 @@ module counter_bank
   logic [15:0]     missed_read;
   logic [15:0]     misc_read;
 
+  logic            sample_clock;
+  logic            losses_clock;
+  logic            erased_clock;
+  logic            missed_clock;
+  logic            misc_clock;
+  logic            sample_clock_enable;
+  logic            losses_clock_enable;
+  logic            erased_clock_enable;
+  logic            missed_clock_enable;
+  logic            misc_clock_enable;
+
   function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [4:0] amount);
     logic [16:0] sum;
     sum = {1'b0, value} + {12'd0, amount};
@@ -40,8 +52,19 @@ module counter_bank
   // --------------------------------------------------------------------------
 
   // Events and clear are delayed alike, so an event in the cycle of the
-  // clear is discarded.
-  always_ff @(posedge clock or negedge reset_n) begin
+  // clear is discarded. The sample rests at zero between events and needs
+  // a clock only while one comes in or goes out. Its enable is a wide OR of
+  // event registers from across the core, about four gates deep.
+  assign sample_clock_enable = (events != '0) || (events_sample != '0) || clear || clear_sample;
+
+  clock_gate u_sample_gate (
+    .clock       (clock),
+    .enable      (sample_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge reset_n) begin
     if (!reset_n) begin
       events_sample <= '0;
       clear_sample  <= 1'b0;
@@ -62,31 +85,101 @@ module counter_bank
   assign misc_amount[3] = {1'b0, events_sample.job_abandoned_count};
   assign misc_amount[4] = {4'd0, events_sample.record_started};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // A counter moves only on its own events or a clear, so each kind of
+  // counter has its own gate
+  assign losses_clock_enable = clear_sample || (events_sample.loss != '0);
+  assign erased_clock_enable = clear_sample || (events_sample.erased != '0);
+  assign missed_clock_enable = clear_sample || (events_sample.missed != '0);
+  assign misc_clock_enable   = clear_sample || events_sample.data_set || events_sample.record_started
+                            || (events_sample.overrun_count != '0) || (events_sample.job_posted_count != '0)
+                            || (events_sample.job_abandoned_count != '0);
+
+  clock_gate u_losses_gate (
+    .clock       (clock),
+    .enable      (losses_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (losses_clock)
+  );
+
+  clock_gate u_erased_gate (
+    .clock       (clock),
+    .enable      (erased_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (erased_clock)
+  );
+
+  clock_gate u_missed_gate (
+    .clock       (clock),
+    .enable      (missed_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (missed_clock)
+  );
+
+  clock_gate u_misc_gate (
+    .clock       (clock),
+    .enable      (misc_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (misc_clock)
+  );
+
+  always_ff @(posedge losses_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int track = 0; track < TRACK_COUNT; track++) begin
         losses[track] <= 16'd0;
-        erased[track] <= 16'd0;
-        missed[track] <= 16'd0;
-      end
-      for (int index = 0; index < MISC_COUNT; index++) begin
-        misc[index] <= 16'd0;
       end
     end else if (clear_sample) begin
       for (int track = 0; track < TRACK_COUNT; track++) begin
         losses[track] <= 16'd0;
-        erased[track] <= 16'd0;
-        missed[track] <= 16'd0;
-      end
-      for (int index = 0; index < MISC_COUNT; index++) begin
-        misc[index] <= 16'd0;
       end
     end else begin
       for (int track = 0; track < TRACK_COUNT; track++) begin
         losses[track] <= saturating_add(losses[track], {4'd0, events_sample.loss[track]});
+      end
+    end
+  end
+
+  always_ff @(posedge erased_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
+        erased[track] <= 16'd0;
+      end
+    end else if (clear_sample) begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
+        erased[track] <= 16'd0;
+      end
+    end else begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
         erased[track] <= saturating_add(erased[track], {4'd0, events_sample.erased[track]});
+      end
+    end
+  end
+
+  always_ff @(posedge missed_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
+        missed[track] <= 16'd0;
+      end
+    end else if (clear_sample) begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
+        missed[track] <= 16'd0;
+      end
+    end else begin
+      for (int track = 0; track < TRACK_COUNT; track++) begin
         missed[track] <= saturating_add(missed[track], {4'd0, events_sample.missed[track]});
       end
+    end
+  end
+
+  always_ff @(posedge misc_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int index = 0; index < MISC_COUNT; index++) begin
+        misc[index] <= 16'd0;
+      end
+    end else if (clear_sample) begin
+      for (int index = 0; index < MISC_COUNT; index++) begin
+        misc[index] <= 16'd0;
+      end
+    end else begin
       for (int index = 0; index < MISC_COUNT; index++) begin
         misc[index] <= saturating_add(misc[index], misc_amount[index]);
       end

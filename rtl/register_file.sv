@@ -8,6 +8,7 @@ module register_file
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   // Access from the bridge
   input  logic        access_valid,
@@ -159,7 +160,21 @@ module register_file
   // Settings
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Settings and the response share a gate, open for a settings write or
+  // a response
+  logic hold_clock;
+  logic hold_clock_enable;
+
+  assign hold_clock_enable = write_loss || write_track_enable || read_valid;
+
+  clock_gate u_hold_gate (
+    .clock       (clock),
+    .enable      (hold_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge reset_n) begin
     if (!reset_n) begin
       settings <= SETTINGS_RESET;
     end else begin
@@ -207,7 +222,7 @@ module register_file
   end
 
   // Response, not reset so that it holds while the ring side takes it
-  always_ff @(posedge clock) begin
+  always_ff @(posedge hold_clock) begin
     if (read_valid) begin
       response_refused <= read_refused;
       if (read_settings) begin

@@ -10,6 +10,7 @@ module register_ring
   input  logic            clk_ring,
   input  logic            core_reset_n,
   input  logic            ring_reset_n,
+  input  logic            scan_enable,
   input  logic [7:0]      ring_in_data,
   input  logic            ring_in_frame,
   output logic [7:0]      ring_out_data,
@@ -68,6 +69,7 @@ module register_ring
     .clk_ring            (clk_ring),
     .core_reset_n        (core_reset_n),
     .ring_reset_n        (ring_reset_n),
+    .scan_enable         (scan_enable),
     .ring_request        (ring_request),
     .ring_acknowledge    (ring_acknowledge),
     .ring_core_available (ring_core_available),
@@ -88,6 +90,7 @@ module register_ring
   register_file u_register_file (
     .clock             (clk_core),
     .reset_n           (core_reset_n),
+    .scan_enable       (scan_enable),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -104,6 +107,7 @@ module register_ring
   counter_bank u_counter_bank (
     .clock        (clk_core),
     .reset_n      (core_reset_n),
+    .scan_enable  (scan_enable),
     .events       (events),
     .clear        (counter_clear),
     .read_address (access_address),

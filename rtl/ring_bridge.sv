@@ -8,6 +8,7 @@ module ring_bridge (
   input  logic        clk_ring,
   input  logic        core_reset_n,
   input  logic        ring_reset_n,
+  input  logic        scan_enable,
 
   // Ring side
   input  logic        ring_request,
@@ -131,7 +132,16 @@ module ring_bridge (
   end
 
   // Held request taken once the synchronized request is seen
-  always_ff @(posedge clk_core or negedge core_reset_n) begin
+  logic access_clock;
+
+  clock_gate u_access_gate (
+    .clock       (clk_core),
+    .enable      (accept),
+    .test_enable (scan_enable),
+    .gated_clock (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       access_write   <= 1'b0;
       access_address <= 8'd0;

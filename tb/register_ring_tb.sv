@@ -87,6 +87,7 @@ module register_ring_tb;
     .clk_ring       (clk_ring),
     .core_reset_n   (core_reset_n),
     .ring_reset_n   (ring_reset_n),
+    .scan_enable    (1'b0),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),

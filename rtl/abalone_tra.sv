@@ -314,6 +314,7 @@ module abalone_tra
   recovery_dispatcher u_dispatcher (
     .clock               (clk_core),
     .reset_n             (core_reset_n),
+    .scan_enable         (scan_en),
     .post_valid          (post_valid),
     .post_job            (post_job),
     .history             (history),
@@ -384,6 +385,7 @@ module abalone_tra
   read_crossbar u_read_crossbar (
     .clock           (clk_core),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
     .engine_active   (engine_active),
     .engine_buffer   (engine_buffer),
     .engine_port_a   (engine_port_a),
@@ -438,6 +440,7 @@ module abalone_tra
   align_writer u_align_writer (
     .clock                (clk_core),
     .reset_n              (core_reset_n),
+    .scan_enable          (scan_en),
     .forward_valid        (forward_valid),
     .forward_request      (forward_request),
     .forward_pending      (forward_pending),

@@ -8,6 +8,7 @@ module align_writer
 (
   input  logic                                 clock,
   input  logic                                 reset_n,
+  input  logic                                 scan_enable,
 
   // Forward words from the merges
   input  logic [TRACK_COUNT-1:0]               forward_valid,
@@ -158,8 +159,23 @@ module align_writer
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
+  for (genvar engine = 0; engine < ENGINE_COUNT; engine++) begin : gen_held
+
+    logic held_clock;
+    logic held_clock_enable;
+
+    // A held request stands in for the grant, which it implies, to keep the
+    // arbitration out of the enable
+    assign held_clock_enable = engine_valid[engine] || held_valid[engine];
+
+    clock_gate u_held_gate (
+      .clock       (clock),
+      .enable      (held_clock_enable),
+      .test_enable (scan_enable),
+      .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
       if (engine_granted[engine]) begin
         held_request[engine] <= held_full[engine] ? held_next[engine] : engine_request[engine];
         if (engine_valid[engine] && held_full[engine]) begin
@@ -173,6 +189,7 @@ module align_writer
         end
       end
     end
+
   end
 
   // An engine never sends beyond its credits

@@ -8,6 +8,7 @@ module read_crossbar
 (
   input  logic                                 clock,
   input  logic                                 reset_n,
+  input  logic                                 scan_enable,
 
   // Engine assignment, held for the length of a job
   input  logic [ENGINE_COUNT-1:0]              engine_active,
@@ -136,10 +137,21 @@ module read_crossbar
     logic [1:0] queue_read;
     logic [2:0] queue_count;
     logic       queue_pop;
+    logic       queue_clock;
+    logic       queue_clock_enable;
 
     assign queue_pop = (queue_count != 3'd0) && !pending[0] && !pending[1];
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    assign queue_clock_enable = a_request || queue_pop;
+
+    clock_gate u_queue_gate (
+      .clock       (clock),
+      .enable      (queue_clock_enable),
+      .test_enable (scan_enable),
+      .gated_clock (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock or negedge reset_n) begin
       if (!reset_n) begin
         queue_write <= 2'd0;
         queue_read  <= 2'd0;
@@ -159,7 +171,7 @@ module read_crossbar
       end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge queue_clock) begin
       if (a_request) begin
         queue[queue_write] <= a_request_address;
       end

@@ -8,6 +8,7 @@ module recovery_dispatcher
 (
   input  logic                                 clock,
   input  logic                                 reset_n,
+  input  logic                                 scan_enable,
 
   // Posts from the framers, whose job fields hold until the next mark
   input  logic [TRACK_COUNT-1:0]               post_valid,
@@ -46,6 +47,8 @@ module recovery_dispatcher
   logic [TRACK_COUNT-1:0]        waiting;
   logic [TRACK_COUNT-1:0][10:0]  post_time;
   logic [10:0]                   now;
+  logic                          queue_clock;
+  logic                          queue_clock_enable;
 
   // older[i][j], i < j: job i was posted before job j
   logic [TRACK_COUNT-1:0][TRACK_COUNT-1:0] older;
@@ -58,7 +61,7 @@ module recovery_dispatcher
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge queue_clock) begin
     for (int track = 0; track < TRACK_COUNT; track++) begin
       if (post_valid[track]) begin
         post_time[track] <= now;
@@ -67,7 +70,7 @@ module recovery_dispatcher
   end
 
   // Jobs of one cycle are ordered lower track first
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge queue_clock or negedge reset_n) begin
     if (!reset_n) begin
       older <= '0;
     end else begin
@@ -152,6 +155,16 @@ module recovery_dispatcher
 
   assign grant_now = (any_waiting || bypass) && any_free;
 
+  // Post times, order and engine assignment
+  assign queue_clock_enable = (post_valid != '0) || grant_now || (engine_released != '0);
+
+  clock_gate u_queue_gate (
+    .clock       (clock),
+    .enable      (queue_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (queue_clock)
+  );
+
   // ==========================================================================
   // Engine and port state
   // ==========================================================================
@@ -227,7 +240,7 @@ module recovery_dispatcher
   // A released engine's last requests may still wait at the alignment
   // buffers, so its track stays pending until the engine reports the job
   // finished
-  always_ff @(posedge clock) begin
+  always_ff @(posedge queue_clock) begin
     for (int engine = 0; engine < ENGINE_COUNT; engine++) begin
       if (engine_released[engine]) begin
         finishing_track[engine] <= engine_track[engine];

@@ -303,6 +303,8 @@ module aligner
   logic [5:0]                   select_row;
   logic [1:0]                   select_g;
   logic                         emit;
+  logic                         word_clock;
+  logic                         word_clock_enable;
 
   assign select_load   = output_valid && (!select_valid || (emit && select_g == 2'd3));
   assign output_load   = fetch_full && (!output_valid || (select_load && output_next_q == 2'd3));
@@ -360,7 +362,7 @@ module aligner
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (select_load) begin
       select_q   <= output_next_q;
       select_row <= output_row;
@@ -399,6 +401,17 @@ module aligner
   assign rotation = {select_g + select_row[1:0], select_q};
   assign emit     = select_valid && (skid_count != 2'd2);
   assign set_end  = emit && word_new.last;
+
+  // Select, skid and output words share a gate. A filled skid buffer stands
+  // in for its read, which keeps c1_ready off the enable.
+  assign word_clock_enable = select_load || emit || (skid_count != 2'd0);
+
+  clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (word_clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (word_clock)
+  );
 
   always_comb begin
     word_new.first = (select_row == 6'd0) && (select_q == 2'd0) && (select_g == 2'd0);
@@ -444,7 +457,7 @@ module aligner
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (emit) begin
       skid[skid_write] <= word_new;
     end
@@ -453,7 +466,7 @@ module aligner
   logic       output_last;
   logic [3:0] output_base;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge word_clock) begin
     if (advance && skid_count != 2'd0) begin
       c1_data     <= skid[skid_read].data;
       output_last <= skid[skid_read].last;

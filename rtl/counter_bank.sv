@@ -55,7 +55,10 @@ module counter_bank
   // clear is discarded. The sample rests at zero between events and needs
   // a clock only while one comes in or goes out. Its enable is a wide OR of
   // event registers from across the core, about four gates deep.
-  assign sample_clock_enable = (events != '0) || (events_sample != '0) || clear || clear_sample;
+  //
+  // Every gate of the bank also opens in reset, so that the reset values
+  // are taken even where no reset edge is seen.
+  assign sample_clock_enable = (events != '0) || (events_sample != '0) || clear || clear_sample || !reset_n;
 
   clock_gate u_sample_gate (
     .clock       (clock),
@@ -87,12 +90,12 @@ module counter_bank
 
   // A counter moves only on its own events or a clear, so each kind of
   // counter has its own gate
-  assign losses_clock_enable = clear_sample || (events_sample.loss != '0);
-  assign erased_clock_enable = clear_sample || (events_sample.erased != '0);
-  assign missed_clock_enable = clear_sample || (events_sample.missed != '0);
+  assign losses_clock_enable = clear_sample || (events_sample.loss != '0) || !reset_n;
+  assign erased_clock_enable = clear_sample || (events_sample.erased != '0) || !reset_n;
+  assign missed_clock_enable = clear_sample || (events_sample.missed != '0) || !reset_n;
   assign misc_clock_enable   = clear_sample || events_sample.data_set || events_sample.record_started
                             || (events_sample.overrun_count != '0) || (events_sample.job_posted_count != '0)
-                            || (events_sample.job_abandoned_count != '0);
+                            || (events_sample.job_abandoned_count != '0) || !reset_n;
 
   clock_gate u_losses_gate (
     .clock       (clock),

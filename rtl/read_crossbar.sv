@@ -142,7 +142,9 @@ module read_crossbar
 
     assign queue_pop = (queue_count != 3'd0) && !pending[0] && !pending[1];
 
-    assign queue_clock_enable = a_request || queue_pop;
+    // Also open in reset, so that the pointers take their reset values even
+    // where no reset edge is seen
+    assign queue_clock_enable = a_request || queue_pop || !reset_n;
 
     clock_gate u_queue_gate (
       .clock       (clock),

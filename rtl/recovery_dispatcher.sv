@@ -155,8 +155,9 @@ module recovery_dispatcher
 
   assign grant_now = (any_waiting || bypass) && any_free;
 
-  // Post times, order and engine assignment
-  assign queue_clock_enable = (post_valid != '0) || grant_now || (engine_released != '0);
+  // Post times, order and engine assignment. The gate also opens in reset,
+  // so that the order takes its reset value even where no reset edge is seen.
+  assign queue_clock_enable = (post_valid != '0) || grant_now || (engine_released != '0) || !reset_n;
 
   clock_gate u_queue_gate (
     .clock       (clock),

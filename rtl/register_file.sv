@@ -161,11 +161,12 @@ module register_file
   // --------------------------------------------------------------------------
 
   // Settings and the response share a gate, open for a settings write or
-  // a response
+  // a response. It also opens in reset, so that the settings take their
+  // reset values even where no reset edge is seen.
   logic hold_clock;
   logic hold_clock_enable;
 
-  assign hold_clock_enable = write_loss || write_track_enable || read_valid;
+  assign hold_clock_enable = write_loss || write_track_enable || read_valid || !reset_n;
 
   clock_gate u_hold_gate (
     .clock       (clock),

@@ -131,12 +131,14 @@ module ring_bridge (
     end
   end
 
-  // Held request taken once the synchronized request is seen
+  // Held request taken once the synchronized request is seen. The gate also
+  // opens in reset, so that the reset values are taken even where no reset
+  // edge is seen.
   logic access_clock;
 
   clock_gate u_access_gate (
     .clock       (clk_core),
-    .enable      (accept),
+    .enable      (accept || !core_reset_n),
     .test_enable (scan_enable),
     .gated_clock (access_clock)
   );

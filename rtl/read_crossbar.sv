@@ -8,6 +8,7 @@ module read_crossbar
 (
   input  logic                                 clock,
   input  logic                                 reset_n,
+  input  logic                                 scan_enable,
 
   // Engine assignment, held for the length of a job
   input  logic [ENGINE_COUNT-1:0]              engine_active,
@@ -36,7 +37,8 @@ module read_crossbar
   input  logic [BUFFER_COUNT-1:0][31:0]        b_read_data
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int SOURCE_LANES = 4;
 
   // ==========================================================================
   // Port owners
@@ -135,10 +137,23 @@ module read_crossbar
     logic [1:0] queue_read;
     logic [2:0] queue_count;
     logic       queue_pop;
+    logic       queue_clock;
+    logic       queue_clock_enable;
 
     assign queue_pop = (queue_count != 3'd0) && !pending[0] && !pending[1];
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    // Also open in reset, so that the pointers take their reset values even
+    // where no reset edge is seen
+    assign queue_clock_enable = a_request || queue_pop || !reset_n;
+
+    clock_gate u_queue_gate (
+      .clock       (clock),
+      .enable      (queue_clock_enable),
+      .test_enable (scan_enable),
+      .gated_clock (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock or negedge reset_n) begin
       if (!reset_n) begin
         queue_write <= 2'd0;
         queue_read  <= 2'd0;
@@ -158,7 +173,7 @@ module read_crossbar
       end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge queue_clock) begin
       if (a_request) begin
         queue[queue_write] <= a_request_address;
       end
@@ -219,6 +234,7 @@ module read_crossbar
   for (genvar engine = 0; engine < ENGINE_COUNT; engine++) begin : gen_engine
 
     logic [3:0]  source;
+    logic [3:0]  lane_source [SOURCE_LANES];
     logic        source_live;
     logic        source_valid;
     logic [31:0] source_data;
@@ -232,6 +248,14 @@ module read_crossbar
       source <= {engine_buffer[engine], engine_port_a[engine]};
     end
 
+    // Each byte of read data has its own copy of the select, which bounds the
+    // fan-out of every select bit. The copies must survive synthesis.
+    always_ff @(posedge clock) begin
+      for (int lane = 0; lane < SOURCE_LANES; lane++) begin
+        lane_source[lane] <= {engine_buffer[engine], engine_port_a[engine]};
+      end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         source_live <= 1'b0;
@@ -242,15 +266,26 @@ module read_crossbar
 
     always_comb begin
       source_valid = 1'b0;
-      source_data  = 32'd0;
       for (int buffer = 0; buffer < BUFFER_COUNT; buffer++) begin
         if (source == {3'(buffer), 1'b1}) begin
           source_valid = a_tag_valid[buffer];
-          source_data  = a_read_data[buffer];
         end
         if (source == {3'(buffer), 1'b0}) begin
           source_valid = b_tag_valid[buffer];
-          source_data  = b_read_data[buffer];
+        end
+      end
+    end
+
+    always_comb begin
+      source_data = 32'd0;
+      for (int lane = 0; lane < SOURCE_LANES; lane++) begin
+        for (int buffer = 0; buffer < BUFFER_COUNT; buffer++) begin
+          if (lane_source[lane] == {3'(buffer), 1'b1}) begin
+            source_data[8*lane +: 8] = a_read_data[buffer][8*lane +: 8];
+          end
+          if (lane_source[lane] == {3'(buffer), 1'b0}) begin
+            source_data[8*lane +: 8] = b_read_data[buffer][8*lane +: 8];
+          end
         end
       end
     end

@@ -37,8 +37,7 @@ module read_crossbar
   input  logic [BUFFER_COUNT-1:0][31:0]        b_read_data
 );
 
-  localparam int QUEUE_DEPTH  = 4;
-  localparam int SOURCE_LANES = 4;
+  localparam int QUEUE_DEPTH = 4;
 
   // ==========================================================================
   // Port owners
@@ -234,7 +233,6 @@ module read_crossbar
   for (genvar engine = 0; engine < ENGINE_COUNT; engine++) begin : gen_engine
 
     logic [3:0]  source;
-    logic [3:0]  lane_source [SOURCE_LANES];
     logic        source_live;
     logic        source_valid;
     logic [31:0] source_data;
@@ -248,14 +246,6 @@ module read_crossbar
       source <= {engine_buffer[engine], engine_port_a[engine]};
     end
 
-    // Each byte of read data has its own copy of the select, which bounds the
-    // fan-out of every select bit. The copies must survive synthesis.
-    always_ff @(posedge clock) begin
-      for (int lane = 0; lane < SOURCE_LANES; lane++) begin
-        lane_source[lane] <= {engine_buffer[engine], engine_port_a[engine]};
-      end
-    end
-
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         source_live <= 1'b0;
@@ -266,26 +256,15 @@ module read_crossbar
 
     always_comb begin
       source_valid = 1'b0;
+      source_data  = 32'd0;
       for (int buffer = 0; buffer < BUFFER_COUNT; buffer++) begin
         if (source == {3'(buffer), 1'b1}) begin
           source_valid = a_tag_valid[buffer];
+          source_data  = a_read_data[buffer];
         end
         if (source == {3'(buffer), 1'b0}) begin
           source_valid = b_tag_valid[buffer];
-        end
-      end
-    end
-
-    always_comb begin
-      source_data = 32'd0;
-      for (int lane = 0; lane < SOURCE_LANES; lane++) begin
-        for (int buffer = 0; buffer < BUFFER_COUNT; buffer++) begin
-          if (lane_source[lane] == {3'(buffer), 1'b1}) begin
-            source_data[8*lane +: 8] = a_read_data[buffer][8*lane +: 8];
-          end
-          if (lane_source[lane] == {3'(buffer), 1'b0}) begin
-            source_data[8*lane +: 8] = b_read_data[buffer][8*lane +: 8];
-          end
+          source_data  = b_read_data[buffer];
         end
       end
     end

@@ -106,6 +106,16 @@ set GPL_ROUTABILITY_DRIVEN  0
 set TIE_SEPARATION          2.0
 set SETUP_SLACK_MARGIN      0.0
 
+# Reset trees: loads of each buffer, and the buffer for the span of its
+# loads in microns
+set RESET_TREE_FANOUT       6
+set RESET_TREE_BUFFERS      {
+  150  sg13g2_buf_2
+  500  sg13g2_buf_4
+  1200 sg13g2_buf_8
+  inf  sg13g2_buf_16
+}
+
 # ----------------------------------------------------------------------------
 # Reports and global route estimate
 # ----------------------------------------------------------------------------

@@ -16,9 +16,9 @@ set prefix $REPORTS_DIR/10_route
 # Fill cells
 # ----------------------------------------------------------------------------
 
-# Fill goes in ahead of routing, so the router sees the final rows. Decap
-# cells are left out, because they break a Metal1 spacing rule.
-filler_placement $FILL_CELLS
+# Decap and fill go in ahead of routing, so the router sees the final rows
+# and keeps its wires clear of the decap cells' Metal1.
+filler_placement [concat $DECAP_CELLS $FILL_CELLS]
 global_connect
 check_placement -verbose
 

@@ -151,4 +151,5 @@ set ROUTE_HOLD_MARGIN       0.05
 set CAP_MARGIN              12
 set ANTENNA_DIODE           sg13g2_antennanp
 set ANTENNA_MARGIN          10
+set DECAP_CELLS             {sg13g2_decap_8 sg13g2_decap_4}
 set FILL_CELLS              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

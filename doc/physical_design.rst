@@ -216,6 +216,17 @@ and its capture registers, at every corner. The clock check
 slow, typical and fast corners, each in a session of its own, and fails on
 any miss or on a corner that does not run.
 
+Each reset net is buffered as a tree of equal depth before the placement
+stage's repair. The loads are cut by place into groups of at most six, each
+group is driven by a buffer at its centre, sized by the span of the group,
+and the levels repeat until the root drives six or fewer. The core reset
+gets four levels. The tree buffers are set dont_touch. The router's repair
+still cuts every reset wire into pieces of 100 to 140 um against crosstalk,
+so the delay from the synchronizer follows the distance to the farthest
+register. On the final layout of commit c67c375 the worst recovery slack is
++2.98 ns at the slow corner, as the run record "Placement: core reset
+tree" gives.
+
 8 Routing
 =========
 
@@ -243,9 +254,13 @@ pins aside, and one beside each gate that a macro output drives, because
 the kit's antenna deck passes a net whose driver only a higher metal joins.
 A stricter copy of that deck (``make antenna-strict``) found no marker
 before or after the change, as the run record "Antennas at the macros:
-strict deck" gives. Fill cells without decap are placed before detailed
-routing, and the finishing stage repairs timing on extracted wires at the
-slow and fast corners before it writes the final views. The extraction
+strict deck" gives. Decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) take every gap that they fit, with fill cells in the
+rest, before detailed routing, so the router keeps its wires clear of the
+decap cells' Metal1. The run record "Routing: decap cells placed" gives the
+router's count of zero violations with them. The finishing stage repairs
+timing on extracted wires at the slow and fast corners before it writes
+the final views. The extraction
 rules are nominal, while the sign-off's slow corner reads 12% more wire
 capacitance, so that stage repairs against a run-time copy of the slow cell
 view whose capacitance limits are divided by 1.12, with every net priced

@@ -61,18 +61,18 @@ path in every run, the worst crossbar-to-engine path (from
 ``u_read_crossbar.*source*``, slow corner, global-route estimate) and the
 overflow.
 
-=========================================  ========  ========  =========  ==========
-Run                                        WNS       crossbar  edges      instances
-                                                               over
-=========================================  ========  ========  =========  ==========
-1.0                                        +0.335    +0.901    0          126,418
-reset tree (commit 40209f5)                +0.316    +1.183    0          127,459
-``repair_design -slew_margin 50``          +0.211    +0.938    0          not read
-as above, buffer pruning off               +0.211    +0.938    0          127,624
-buffer pruning off alone                   +0.316    +1.183    0          127,459
-more area allowed for speed               +0.156    +0.783    1          127,918
-``repair_design -cap_margin 60``           +0.317    +0.965    0          128,115
-=========================================  ========  ========  =========  ==========
+=================================  ======  ========  =====  =========
+Run                                WNS     crossbar  edges  instances
+                                                     over
+=================================  ======  ========  =====  =========
+1.0                                +0.335  +0.901    0      126,418
+reset tree (commit 40209f5)        +0.316  +1.183    0      127,459
+``repair_design -slew_margin 50``  +0.211  +0.938    0      not read
+as above, buffer pruning off       +0.211  +0.938    0      127,624
+buffer pruning off alone           +0.316  +1.183    0      127,459
+more area allowed for speed        +0.156  +0.783    1      127,918
+``repair_design -cap_margin 60``   +0.317  +0.965    0      128,115
+=================================  ======  ========  =====  =========
 
 No setting was adopted. The slew and capacitance margins buffer many nets
 that were far from any path of concern, and the crossbar path came out

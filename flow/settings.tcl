@@ -106,6 +106,16 @@ set GPL_ROUTABILITY_DRIVEN  0
 set TIE_SEPARATION          2.0
 set SETUP_SLACK_MARGIN      0.0
 
+# Reset trees: loads of each buffer, and the buffer for the span of its
+# loads in microns
+set RESET_TREE_FANOUT       6
+set RESET_TREE_BUFFERS      {
+  150  sg13g2_buf_2
+  500  sg13g2_buf_4
+  1200 sg13g2_buf_8
+  inf  sg13g2_buf_16
+}
+
 # ----------------------------------------------------------------------------
 # Reports and global route estimate
 # ----------------------------------------------------------------------------
@@ -141,4 +151,5 @@ set ROUTE_HOLD_MARGIN       0.05
 set CAP_MARGIN              12
 set ANTENNA_DIODE           sg13g2_antennanp
 set ANTENNA_MARGIN          10
+set DECAP_CELLS             {sg13g2_decap_8 sg13g2_decap_4}
 set FILL_CELLS              {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

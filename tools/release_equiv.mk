@@ -5,7 +5,8 @@
 
 RELEASE_BASE      ?= e9c9b73
 RELEASE_EQUIV     := build/release_equiv
-RELEASE_REGISTERS ?= paired
+RELEASE_REGISTERS ?= free
+RELEASE_MODE      ?= mode: strict
 RELEASE_THREADS   := 4
 RELEASE_WALL_S    := 1500
 RELEASE_NETLIST   ?= build/flow/1_synth.v
@@ -30,7 +31,7 @@ release-equiv: $(RELEASE_EQUIV)/golden/1_synth.v $(RELEASE_NETLIST) $(EQUIV_LIBS
 	cp $(RELEASE_EQUIV)/golden/1_synth.v $(RELEASE_EQUIV)/in/golden.v
 	cp $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/candidate.v
 	libs=$$(printf "'%s', " $(realpath $(EQUIV_LIBS))); \
-	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@REGISTERS@|$(RELEASE_REGISTERS)|" \
+	sed -e "s|@LIBERTY@|$${libs%, }|" -e "s|@REGISTERS@|$(RELEASE_REGISTERS)|" -e "s|@MODE@|$(RELEASE_MODE)|" \
 	    -e "s|@THREADS@|$(RELEASE_THREADS)|" -e "s|@WALL_S@|$(RELEASE_WALL_S)|" \
 	    tools/release_equiv.yaml > $(RELEASE_EQUIV)/job.yaml
 	@cd $$(readlink -f $(RELEASE_EQUIV)) && rm -f report.json eqcheck.log && start=$$(date +%s); \

@@ -8,9 +8,9 @@ read_slang --top @TOP@ @SOURCES@
 proc
 flatten
 
-# Only the harness's comparison and invariants stay properties; the RTL's
-# assertions assume a context that free inputs break
-delete t:$check c:outputs_agree c:invariant_* %u %d
+# Only the harness's comparison, invariants and assumed guarantees stay;
+# the RTL's assertions assume a context that free inputs break
+delete t:$check c:outputs_agree c:invariant_* c:environment_* %u %u %d
 delete t:$print
 opt_expr -mux_undef
 setundef -undriven -zero

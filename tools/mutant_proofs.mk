@@ -75,6 +75,21 @@ define mutant_pdr
 	grep -E 'summary|DONE' proof.out && [ "$$(cat proof.exit)" = 0 ] && grep -q '^PASS' proof/status
 endef
 
+# A guarantee that a pdr case assumes is proved on the RTL as it stands: the
+# case's harness asserts it of the units that really drive the mutated
+# module, and PDR must prove it from reset. The copy read is golden/, or
+# the case's side (mutant/ for a fault that must break the guarantee).
+define mutant_property
+	cd $(2) && \
+	sed -e 's|@TOP@|$($(1).top)|g' -e 's|@CLOCK@|$($(1).clock)|' -e 's|@RESET@|$($(1).reset)|' \
+	    -e "s|@SOURCES@|$(addprefix $(or $($(1).side),golden)/,$($(1).sources))|" \
+	    $(CURDIR)/tools/property_model.ys > model.ys && \
+	yosys -q -l model.log -s model.ys > /dev/null 2>&1 && \
+	cp $(CURDIR)/tools/mutant_proof.sby proof.sby && \
+	{ timeout $(MUTANT_TIMEOUT) sby -f proof.sby > proof.out 2>&1; echo "$$?" > proof.exit; } && \
+	grep -E 'summary|DONE' proof.out && [ "$$(cat proof.exit)" = 0 ] && grep -q '^PASS' proof/status
+endef
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
@@ -88,6 +103,7 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	case "$($*.method)" in \
 	  checker) ( $(call mutant_checker,$*,$(MUTANT_BUILD)/$*) ) ;; \
 	  pdr)     ( $(call mutant_pdr,$*,$(MUTANT_BUILD)/$*) ) ;; \
+	  property) ( $(call mutant_property,$*,$(MUTANT_BUILD)/$*) ) ;; \
 	  *)       echo "unknown method '$($*.method)'"; false ;; \
 	esac; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \

@@ -3,8 +3,9 @@
 # Mutants held for an equivalence proof against the RTL
 # ============================================================================
 
-# Survivors of the sign-off mutant check; each must be proved
-MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active
+# Survivors of the sign-off mutant check; each must be proved, with every
+# guarantee that its proof assumes
+MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active track_merge_final_active_guarantees
 
 # Each case names its patch (NAME.patch beside this file), the unit that
 # holds the mutant and every register it can reach, the unit's clock and
@@ -12,6 +13,8 @@ MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active
 # open model checker where the equivalence checker gives no answer. A pdr
 # case's top is a harness that holds the mutated module and its mutant,
 # renamed NAME_mutant, side by side and asserts that their outputs agree.
+# Where such a harness assumes guarantees (environment_*) of the units that
+# drive the mutated module, a property case proves them of those units.
 
 # ----------------------------------------------------------------------------
 # Survivors
@@ -23,14 +26,36 @@ align_writer_range_mask.clock   := clock
 align_writer_range_mask.reset   := reset_n
 align_writer_range_mask.method  := checker
 
-track_merge_final_active.top     := track_merge_pair
-track_merge_final_active.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
-                                    rtl/track_framer.sv rtl/track_merge.sv \
-                                    tests/cases/mutants/track_merge_pair.sv
+track_merge_final_active.top     := track_merge_guarded
+track_merge_final_active.sources := rtl/tra_pkg.sv rtl/track_merge.sv \
+                                    tests/cases/mutants/track_merge_guarded.sv
 track_merge_final_active.mutated := rtl/track_merge.sv
 track_merge_final_active.clock   := clock
 track_merge_final_active.reset   := reset_n
 track_merge_final_active.method  := pdr
+
+# What the merge pair assumes, proved of the framers and the decoder
+track_merge_final_active_guarantees.patch   := track_merge_final_active
+track_merge_final_active_guarantees.top     := track_merge_source
+track_merge_final_active_guarantees.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+                                               rtl/track_framer.sv rtl/track_merge.sv \
+                                               tests/cases/mutants/track_group_slice.sv \
+                                               tests/cases/mutants/track_merge_source.sv
+track_merge_final_active_guarantees.clock   := clock
+track_merge_final_active_guarantees.reset   := reset_n
+track_merge_final_active_guarantees.method  := property
+
+# The same mutant with both merges on one copy of the framers, which PDR
+# left undecided; kept to repeat that attempt
+track_merge_final_active_pair.patch   := track_merge_final_active
+track_merge_final_active_pair.top     := track_merge_pair
+track_merge_final_active_pair.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+                                         rtl/track_framer.sv rtl/track_merge.sv \
+                                         tests/cases/mutants/track_merge_pair.sv
+track_merge_final_active_pair.mutated := rtl/track_merge.sv
+track_merge_final_active_pair.clock   := clock
+track_merge_final_active_pair.reset   := reset_n
+track_merge_final_active_pair.method  := pdr
 
 # The same mutant under the equivalence checker, which gave no answer on the
 # slice of decoder group 3; kept to repeat that attempt
@@ -53,9 +78,47 @@ align_writer_range_mask_bit2.clock   := clock
 align_writer_range_mask_bit2.reset   := reset_n
 align_writer_range_mask_bit2.method  := checker
 
-track_merge_joined_count.top     := track_merge_pair
+track_merge_joined_count.top     := track_merge_guarded
 track_merge_joined_count.sources := $(track_merge_final_active.sources)
 track_merge_joined_count.mutated := rtl/track_merge.sv
 track_merge_joined_count.clock   := clock
 track_merge_joined_count.reset   := reset_n
 track_merge_joined_count.method  := pdr
+
+track_framer_join_index.top     := track_merge_source
+track_framer_join_index.sources := $(track_merge_final_active_guarantees.sources)
+track_framer_join_index.clock   := clock
+track_framer_join_index.reset   := reset_n
+track_framer_join_index.method  := property
+track_framer_join_index.side    := mutant
+
+# ----------------------------------------------------------------------------
+# Mutants killed by the engine cases bench
+# ----------------------------------------------------------------------------
+
+# Each run names the bench test, its plusargs, the patch applied to a copy of
+# rtl/ (none for the RTL as it stands) and whether the bench must pass or
+# fail. The stash register has no reset: stash_start gives engine 0 a
+# power-up value, and without it the register starts unknown.
+MUTANT_BENCH_RUNS ?= rtl_stash rtl_stash_start3 rtl_deadline \
+                     stash_low stash_low_start3 abandon_keep
+
+rtl_stash.test            := stash_boundary
+rtl_stash.expect          := pass
+rtl_stash_start3.test     := stash_boundary
+rtl_stash_start3.plusargs := +stash_start=3
+rtl_stash_start3.expect   := pass
+rtl_deadline.test         := deadline
+rtl_deadline.expect       := pass
+
+stash_low.patch           := recovery_engine_stash_low
+stash_low.test            := stash_boundary
+stash_low.expect          := fail
+stash_low_start3.patch    := recovery_engine_stash_low
+stash_low_start3.test     := stash_boundary
+stash_low_start3.plusargs := +stash_start=3
+stash_low_start3.expect   := fail
+
+abandon_keep.patch        := recovery_engine_abandon_keep
+abandon_keep.test         := deadline
+abandon_keep.expect       := fail

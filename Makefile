@@ -13,6 +13,7 @@ include tools/scan_flush.mk
 include tools/equiv.mk
 include tools/eco_equiv.mk
 include tools/mutant_proofs.mk
+include tools/mutant_benches.mk
 
 BUILD    ?= build/flow
 export FLOW_RESULTS := $(BUILD)

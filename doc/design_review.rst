@@ -20,6 +20,9 @@ RTL was written. Finding R2 was opened again after the first sign-off, since
 its cover then rested on slip data drawn again until the model found no
 wrong pair. Its fix was extended by displaced jobs and a lower reset
 threshold, both specified, modelled and measured before the RTL changed.
+Findings R14 and R15 came from the review of release 1.0 and concern
+verification alone. Each is fixed by a test or a proof, and the RTL is
+unchanged.
 
 2 Findings
 ==========
@@ -168,5 +171,33 @@ testbench.
      - ``test=c1_stall`` holds ``c1_ready`` low past every deadline of the
        next interval's jobs and checks the counters and the data sets that
        follow. No job is abandoned there, since the engines never wait on
-       ``c1_ready`` (specification, section 4.3), so no run reaches the
-       abandon path.
+       ``c1_ready`` (specification, section 4.3). The abandon path is
+       reached by the engine cases bench (R15).
+   * - R14
+     - Two mutants survive the sign-off mutant check. Track 15's merge kept
+       active after the record's final interval (mutant 92) changes no
+       output of any run, and no proof of it finished. The engine's
+       ``stash_low`` never loaded (mutant 110) fails the slips run only
+       from a random power-up value of 3.
+     - medium
+     - Mutant 92 is proved equal from reset in two parts: the merge and its
+       mutant agree under two guarantees about the decoded codewords around
+       a join and after a final interval, and PDR proves both guarantees of
+       the framers and the decoder. A bench of its own runs the held lanes
+       at ``D`` = 137 from a clean reset, where the mutant's register stays
+       unknown.
+     - ``make mutant-proofs`` (3 of 3 proved) and ``make mutant-benches``:
+       the ``stash_boundary`` run passes on the RTL and fails on the mutant
+       from reset and from a power-up value of 3
+       (``runs/mutant_proofs.rst``, ``runs/mutant_benches.rst``)
+   * - R15
+     - No run reaches the job deadline of the specification, section 4.3,
+       because the engines never wait on ``c1_ready``, so the abandon
+       outcome and its counter are unchecked.
+     - medium
+     - A bench forces engine 0's read launch low for one job, as a track
+       buffer that never answers, and checks the abandon at 1,792 cycles,
+       the lanes of section 5 and the counters.
+     - ``make mutant-benches``: the ``deadline`` run passes on the RTL and
+       fails on a copy whose abandoned job erases nothing
+       (``runs/mutant_benches.rst``)

@@ -181,6 +181,8 @@ which the whole sign-off run passed.
   before and after the diodes at the macro pins.
 * ``mutant_proofs.rst``: proofs of the two mutants that the sign-off
   command's mutant check leaves as survivors.
+* ``mutant_benches.rst``: the engine cases bench on the RTL, on the
+  ``stash_low`` mutant and on a copy whose abandoned job erases nothing.
 * ``signoff_release.rst``: the recorded and release sign-off runs of both
   revisions, the ECO's figures against the base's, and ``make signoff``
   from a clean checkout.

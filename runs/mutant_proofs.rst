@@ -23,9 +23,10 @@ Number  Place                           Change                                  
 8       ``rtl/align_writer.sv:278``     bit 1 of ``mask_high`` stuck at 1 in the        ``align_writer``, all inputs
                                         upper-bound compare of ``range_mask`` bit 36    free
                                         of buffer 1 (``$le``, pin B)
-92      ``rtl/track_merge.sv:269``      next ``active`` of track 15 stuck at 1 when     decoder group 3, its four
-                                        ``process_end`` holds, whatever                 framers and track 15's merge,
-                                        ``pending_final`` holds                         all inputs free
+92      ``rtl/track_merge.sv:269``      next ``active`` of track 15 stuck at 1 when     track 15's merge and its
+                                        ``process_end`` holds, whatever                 mutant under two guarantees,
+                                        ``pending_final`` holds                         proved of decoder group 3 and
+                                                                                        its framers
 ======  ==============================  ==============================================  ==============================
 
 Mutant 8 is harmless by construction: 36 ends in two zero bits, so
@@ -34,9 +35,11 @@ Mutant 92 differs only after the final interval of a record ends, when the
 merge stays active where it would go idle. Its harm would come from a decoded
 word of track 15 that arrives before the track joins the next record; the
 framer can still cut one, the next interval's codeword 0, in the cycle it
-misses the closing mark. The proof has to show that this word never reaches
-an output, so its unit holds the framers and the decoder that bound when
-results arrive.
+misses the closing mark. That word changes only the low lane, the first flag
+bit and the forward marks of the merge's packing registers, and the next
+record's codeword 0 writes all of them before any is read. The proof
+therefore needs two facts of the framers and the decoder, and is split at
+them.
 
 2 Method
 ========
@@ -57,36 +60,52 @@ the RTL as it stands.
 
 The equivalence checker gave no answer on mutant 92 in four settings of its
 start values and budget, after 8 to 15 minutes each (Abalone-TRA build tools,
-section 5). That proof alone therefore runs on the open tools. A harness
-holds the merge and its mutant side by side on one copy of the decoder group
-and its framers, and asserts in every cycle that all outputs of the two
-merges agree. Four invariants stand beside that assertion: the merge is
-active whenever it has seen codeword 239, the two ``active`` flags differ
-only while the framer cuts nothing but codeword 0, and the words and flags
-that the extra codeword 0 writes differ only until the next codeword taken is
-codeword 0. They are proved with the comparison, never assumed. Yosys 0.69
-(read_slang) reads it, drops the RTL's own assertions, starts every register
-at zero, applies one cycle of reset and leaves the reset free afterwards; PDR
-of ABC, under SymbiYosys v0.68, must then prove the assertion for all
-reachable states. The decoded data, its validity flag and the framer's loss
-outputs reach the merges from free inputs, a superset of what the framers
-give.
+section 5), and PDR on both merges over one copy of the decoder group did
+not finish either (section 3). Mutant 92 is therefore proved in two parts on
+the open tools, by assume and guarantee. Both parts start from the same
+reset, and the guarantees are stated over the same signals in both: the
+merge's inputs and the state of the RTL merge, which is the same function of
+those inputs in each part.
+
+* ``track_merge_final_active``: a harness holds the merge and its mutant
+  side by side on free inputs and asserts in every cycle that all their
+  outputs agree. It assumes two guarantees. While the RTL merge is idle after
+  a final interval, every decoded codeword that arrives is codeword 0. After
+  a join, the first decoded codeword is codeword 0.
+* ``track_merge_final_active_guarantees``: decoder group 3, its four framers
+  and track 15's RTL merge, with the framer and record inputs free, assert
+  both guarantees, and PDR must prove them from reset.
+
+Without either assumption the first part fails, so both are needed (checked
+once on an edited copy of the harness, not part of the target). The earlier
+harness with both merges on one copy of the decoder group and four
+invariants is kept as the case ``track_merge_final_active_pair``.
+
+Yosys 0.69 (read_slang) reads each harness, drops the RTL's own assertions,
+starts every register at zero, applies one cycle of reset and leaves the
+reset free afterwards. PDR of ABC, under SymbiYosys v0.68, must then prove
+the assertions for all reachable states.
 
 3 Results
 =========
 
 The table below gives each run of the target; times are wall time on this
-machine with 4 threads for the equivalence checker and one for PDR.
+machine with 4 threads for the equivalence checker and one for PDR. The
+rows of mutant 8 and the last rows of mutant 92 are from ``make
+mutant-proofs`` at commit eabdadb, which took 38 s and printed
+``mutant-proofs: 3 of 3 proved``.
 
-=============================  ===========================================  =========  ==========================
-Case                           Tool                                         Time       Verdict
-=============================  ===========================================  =========  ==========================
-mutant 8                       equivalence checker 0.14.0, mode reset       4 s        EQUIVALENT, both proofs
-mutant 92, checker             equivalence checker 0.14.0, mode reset       490 s to   INCONCLUSIVE, no relation
-                                                                            900 s      between the registers
-mutant 92                      Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``    1200 s     undecided at the limit;
-                                                                            (limit)    three invariants proved
-=============================  ===========================================  =========  ==========================
+==============================  ===========================================  =========  ==========================
+Case                            Tool                                         Time       Verdict
+==============================  ===========================================  =========  ==========================
+mutant 8                        equivalence checker 0.14.0, mode reset       3 s        EQUIVALENT, both proofs
+mutant 92, checker              equivalence checker 0.14.0, mode reset       490 s to   INCONCLUSIVE, no relation
+                                                                             900 s      between the registers
+mutant 92, one decoder group    Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``    1200 s     undecided at the limit;
+                                                                             (limit)    three invariants proved
+mutant 92, merges               Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``    3 s        PASS under the guarantees
+mutant 92, guarantees           Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``    32 s       PASS, both guarantees
+==============================  ===========================================  =========  ==========================
 
 For mutant 8 the checker printed, for each of the two proofs::
 
@@ -94,41 +113,43 @@ For mutant 8 the checker printed, for each of the two proofs::
     mode reset, with registers free (not paired one to one), assuming the run
     starts from a reset, 1 ticks of clock: reset_n=0
 
-Mutant 92 is not proved. In the target's last run
-(``make mutant-proofs MUTANT_TIMEOUT=1200``) PDR proved three invariants
-and then ran out of time on the other two properties::
-
-    Proved output 1 in frame 3.        invariant_last
-    Proved output 3 in frame 120.      invariant_words
-    Proved output 2 in frame 127.      invariant_top
-
-When the limit stopped it, ``invariant_active`` had reached frame 454 and
-the comparison ``outputs_agree`` frame 76, both still open. The target then
-failed, as an undecided proof must::
+Mutant 92 is proved equal from reset. The target printed::
 
     align_writer_range_mask checker 3 s: proved
-    track_merge_final_active pdr 1200 s: NOT PROVED
-    mutant-proofs: 1 of 2 proved Without the invariants, the same model ran for
-more than 30 minutes, and the model with two full copies of the framers for
-45 minutes, with no answer; none of the runs found a counterexample either. The
-next step is an invariant that ties the merge's ``end_pending`` and
-``pending_final`` to the framer's mode, which ``invariant_active`` needs in
-order to become inductive.
+    track_merge_final_active pdr 3 s: proved
+    track_merge_final_active_guarantees property 32 s: proved
+    mutant-proofs: 3 of 3 proved
+
+On the one decoder group, in an earlier run of the target (``make
+mutant-proofs MUTANT_TIMEOUT=1200``), PDR proved three invariants and ran
+out of time on ``invariant_active`` at frame 454 and ``outputs_agree`` at
+frame 76. Without the invariants that model ran for more than 30 minutes,
+and the model with two full copies of the framers for 45 minutes, with no
+answer and no counterexample.
 
 4 Seen failing
 ==============
 
-Two mutants that do change outputs were run through the same target, one
-for each method. The table below gives what the target printed.
+Three faults were run through the same target, one for each method. The
+table below gives what the target printed (the last two at commit eabdadb,
+``make mutant-proofs MUTANT_PROOFS="track_merge_joined_count
+track_framer_join_index"``, 4 s).
 
 ================================  ==========================================  ==========================================
-Mutant                            Change                                      Result
+Case                              Change                                      Result
 ================================  ==========================================  ==========================================
 ``align_writer_range_mask_bit2``  bit 2 instead of bit 1 of ``mask_high``     NOT-EQUIVALENT (exit 1) at
                                   in the same compare                         ``ram_mask[100]``; target fails, 1 of 2
-``track_merge_joined_count``      track 15's ``interval_count`` set to 1      PDR FAIL, ``outputs_agree`` at step 9;
-                                  instead of 0 when it joins                  target fails, 0 of 1
+``track_merge_joined_count``      track 15's ``interval_count`` set to 1      PDR FAIL, ``outputs_agree`` at step 1 of
+                                  instead of 0 when it joins                  the merge pair; target fails, 0 of 2
+``track_framer_join_index``       the framer numbers its first codeword       PDR FAIL, ``environment_join`` at step
+                                  after a sync mark 1                         29; target fails, 0 of 2
 ================================  ==========================================  ==========================================
+
+The guarantee ``environment_final`` was not seen failing on its own. On a
+copy whose framer numbers the codeword after 239 as 1, a fault that shows
+only after a whole interval, PDR found no counterexample in the 7 minutes it
+was given before it was stopped.
 
 The bench catches the first of these as well: in the simulator, the
 workload and buffer_pair runs end in BENCH FAIL with the patched copy
@@ -149,18 +170,18 @@ a fresh ``--only mutants`` run, whose draw follows each expression's text.
 6 What rests on reasoning
 =========================
 
-* Mutant 92 is open. That it changes no output rests on the argument in
-  section 1 alone, which is not a proof, and the target fails on it.
-
-* Mutant 92's harness uses one copy of the framers and the decoder for both
-  merges. This stands on the two designs holding the same unmutated framers
-  and decoder, fed from the same inputs and the same start.
-* The unit of mutant 92 covers decoder group 3 alone. The other groups,
-  the recovery engines and the alignment writer only read the merge's
-  outputs, which the proof shows equal, so nothing of theirs returns.
-* Both open-tool copies start from zero in the registers without a reset,
+* Mutant 92's proof is sound only as a pair: the merges are proved equal
+  under the guarantees, and the guarantees are proved of the framers and
+  decoder. Both parts start from the same reset, and each guarantee reads
+  only the merge's inputs and the state of the RTL merge.
+* The unit of the guarantees covers decoder group 3 alone, with the record
+  inputs free, which covers every sequence that the record control gives.
+  The other groups, the recovery engines and the alignment writer only read
+  the merge's outputs, which the proof shows equal, so nothing of theirs
+  returns.
+* Both open-tool models start from zero in the registers without a reset,
   and the x arms that the reader writes for unused branches are taken alike
-  in both. The checker's proofs of mutant 8 take its own default start for
-  those registers.
+  in both copies of a pair. The checker's proofs of mutant 8 take its own
+  default start for those registers.
 * The checker's proof of mutant 8 goes through a netlist of the mutant; the
   chain holds because both links are proofs from reset with free inputs.

@@ -21,13 +21,13 @@ MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active track_merge_fi
 # ----------------------------------------------------------------------------
 
 align_writer_range_mask.top     := align_writer
-align_writer_range_mask.sources := rtl/tra_pkg.sv rtl/align_writer.sv
+align_writer_range_mask.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv rtl/align_writer.sv
 align_writer_range_mask.clock   := clock
 align_writer_range_mask.reset   := reset_n
 align_writer_range_mask.method  := checker
 
 track_merge_final_active.top     := track_merge_guarded
-track_merge_final_active.sources := rtl/tra_pkg.sv rtl/track_merge.sv \
+track_merge_final_active.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv rtl/track_merge.sv \
                                     tests/cases/mutants/track_merge_guarded.sv
 track_merge_final_active.mutated := rtl/track_merge.sv
 track_merge_final_active.clock   := clock
@@ -37,7 +37,7 @@ track_merge_final_active.method  := pdr
 # What the merge pair assumes, proved of the framers and the decoder
 track_merge_final_active_guarantees.patch   := track_merge_final_active
 track_merge_final_active_guarantees.top     := track_merge_source
-track_merge_final_active_guarantees.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+track_merge_final_active_guarantees.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
                                                rtl/track_framer.sv rtl/track_merge.sv \
                                                tests/cases/mutants/track_group_slice.sv \
                                                tests/cases/mutants/track_merge_source.sv
@@ -49,7 +49,7 @@ track_merge_final_active_guarantees.method  := property
 # left undecided; kept to repeat that attempt
 track_merge_final_active_pair.patch   := track_merge_final_active
 track_merge_final_active_pair.top     := track_merge_pair
-track_merge_final_active_pair.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+track_merge_final_active_pair.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
                                          rtl/track_framer.sv rtl/track_merge.sv \
                                          tests/cases/mutants/track_merge_pair.sv
 track_merge_final_active_pair.mutated := rtl/track_merge.sv
@@ -61,7 +61,7 @@ track_merge_final_active_pair.method  := pdr
 # slice of decoder group 3; kept to repeat that attempt
 track_merge_final_active_checker.patch   := track_merge_final_active
 track_merge_final_active_checker.top     := track_group_slice
-track_merge_final_active_checker.sources := rtl/tra_pkg.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
+track_merge_final_active_checker.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv rtl/codeword_decoder.sv rtl/forward_decoder.sv \
                                             rtl/track_framer.sv rtl/track_merge.sv \
                                             tests/cases/mutants/track_group_slice.sv
 track_merge_final_active_checker.clock   := clock

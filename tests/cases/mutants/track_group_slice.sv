@@ -72,6 +72,7 @@ module track_group_slice
     track_framer u_framer (
       .clock          (clock),
       .reset_n        (reset_n),
+      .scan_enable     (1'b0),
       .bits_valid     (bits_valid[member]),
       .bits           (bits[member]),
       .bit_address    (bit_address[member]),
@@ -113,6 +114,7 @@ module track_group_slice
   ) u_merge (
     .clock             (clock),
     .reset_n           (reset_n),
+    .scan_enable        (1'b0),
     .joined            (joined[3]),
     .result_valid      (result_valid[3]),
     .result_index      (result_index),

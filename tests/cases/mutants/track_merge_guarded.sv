@@ -37,7 +37,7 @@ module track_merge_guarded
   // ==========================================================================
 
   track_merge #(.TRACK (15)) u_merge (
-    .clock (clock), .reset_n (reset_n), .joined (joined),
+    .clock (clock), .reset_n (reset_n), .scan_enable (1'b0), .joined (joined),
     .result_valid (result_valid), .result_index (result_index), .result_data (result_data),
     .result_known (result_known), .loss_pulse (loss_pulse), .end_valid (end_valid),
     .end_erase (end_erase), .end_final (end_final), .loss_point (loss_point),
@@ -55,7 +55,7 @@ module track_merge_guarded
   logic            mutant_final_state;
 
   track_merge_mutant #(.TRACK (15)) u_mutant (
-    .clock (clock), .reset_n (reset_n), .joined (joined),
+    .clock (clock), .reset_n (reset_n), .scan_enable (1'b0), .joined (joined),
     .result_valid (result_valid), .result_index (result_index), .result_data (result_data),
     .result_known (result_known), .loss_pulse (loss_pulse), .end_valid (end_valid),
     .end_erase (end_erase), .end_final (end_final), .loss_point (loss_point),

@@ -78,6 +78,7 @@ module track_merge_pair
     track_framer u_framer (
       .clock          (clock),
       .reset_n        (reset_n),
+      .scan_enable     (1'b0),
       .bits_valid     (bits_valid[member]),
       .bits           (bits[member]),
       .bit_address    (bit_address[member]),
@@ -119,6 +120,7 @@ module track_merge_pair
   ) u_merge (
     .clock             (clock),
     .reset_n           (reset_n),
+    .scan_enable        (1'b0),
     .joined            (joined[3]),
     .result_valid      (result_valid[3]),
     .result_index      (result_index),
@@ -151,6 +153,7 @@ module track_merge_pair
   ) u_mutant (
     .clock             (clock),
     .reset_n           (reset_n),
+    .scan_enable        (1'b0),
     .joined            (joined[3]),
     .result_valid      (result_valid[3]),
     .result_index      (result_index),

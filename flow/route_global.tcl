@@ -27,7 +27,7 @@ proc slack_line {label} {
 # Gcell edges of a congestion report over their adjusted capacity, and over
 # their tracks. The report gives the capacity after the adjustments, so the
 # track count of an edge is at least that capacity scaled back by the least
-# adjustment among the layers of its direction.
+# adjustment among the layers of its direction, rounded up to whole tracks.
 proc overflow_edges {file} {
   set tech [ord::get_db_tech]
   set least [dict create Horizontal 1.0 Vertical 1.0]
@@ -44,7 +44,7 @@ proc overflow_edges {file} {
     }
     if {[regexp {capacity:(\d+) usage:(\d+) congestion:\d+} $line -> capacity usage]} {
       incr reserve
-      if {$usage > $capacity / (1.0 - [dict get $least $direction])} {
+      if {$usage > ceil($capacity / (1.0 - [dict get $least $direction]))} {
         incr tracks
       }
     }

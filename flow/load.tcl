@@ -23,6 +23,7 @@ proc read_constraints {{sdc ""}} {
     set sdc $::SDC_FILE
   }
   read_sdc $sdc
+  set_max_transition $::MAX_DATA_SLEW [current_design]
   source $::SET_RC_TCL
   set_dont_use $::DONT_USE_CELLS
 }

@@ -106,6 +106,11 @@ set GPL_ROUTABILITY_DRIVEN  0
 set TIE_SEPARATION          2.0
 set SETUP_SLACK_MARGIN      0.0
 
+# Data slew ceiling for every repair, well under the cells' own limits. The
+# sign-off's slow corner reads 12% more wire capacitance than the flow, and
+# a weak cell on a long net gains most from that.
+set MAX_DATA_SLEW           0.8
+
 # Reset trees: loads of each buffer, and the buffer for the span of its
 # loads in microns
 set RESET_TREE_FANOUT       6

@@ -227,6 +227,74 @@ register. On the final layout of commit c67c375 the worst recovery slack is
 +2.98 ns at the slow corner, as the run record "Placement: core reset
 tree" gives.
 
+7.1 Clock gates
+---------------
+
+Most registers of the core load far less often than every cycle: a track
+completes a codeword every 8.5 cycles, a data set ends once per interval,
+settings change only on a ring write, and the crossbar and dispatcher work
+only while an engine runs. Each such group sits behind a clock gate
+instantiated in the RTL through the clock gate wrapper (``clock_gate``,
+cell ``sg13g2_slgcp_1``). The enable of a gate is the OR of the load
+conditions of the registers behind it, each register keeps its own load
+condition, and a group with an asynchronous reset also opens its gate while
+its reset is asserted, so that the reset value is taken where the reset
+starts low and no edge is seen. The table below lists the gates of the
+design, the registers behind them, the share of workload cycles in which
+the enable is high, and the power of the group in release 1.0.
+
+======================================  =====  =========  ===============================  ========  =========
+Gate                                    Gates  Registers  Enable                           Duty      1.0 (mW)
+======================================  =====  =========  ===============================  ========  =========
+Track writer, partial word quarter      64     512        valid bits in the quarter        0.25      2.26
+Track writer, last two words            16     1,024      word complete                    0.062     4.52
+Track framer, cut                       16     544        cut, sync or interval decided    0.083     2.1
+Track framer, loss window               16     880        decoded result                   0.083     4.7
+Track framer, interval                  16     816        sync or interval decided         0.0004    4.1
+Track merge, packing                    16     1,056      codeword taken                   0.083     4.7
+Track merge, flag chunk                 16     384        chunk complete or erase          0.005     1.8
+Track merge, output slot                16     1,328      slot load                        0.026     5.9
+Track merge, interval state             16     272        merge events, reset              0.022     1.4
+Counter bank, event sample              1      65         events, clear, reset             0.042     0.35
+Counter bank, counters                  4      848        sampled event, clear, reset      0.0005    4.5
+                                                          to 0.02
+Register file, settings and response    1      65         ring access, reset               0.002     0.34
+Ring bridge, held access                1      41         access accepted, reset           0.002     0.22
+Crossbar, read queues                   8      344        request, pop, reset              < 0.001   1.8
+Dispatcher, job queue                   1      320        post, grant, release, reset      0.0006    1.6
+Align writer, held requests             2      352        engine request held              0.004     1.7
+                                                                                           to 0.011
+Aligner, codeword select and C1 word    1      499        select load, emit, skid          0.34      2.3
+Recovery engines (release 1.0)          2      2,614      engine busy or started, reset    low       0.19
+Aligner fetch and output (release 1.0)  2      2,214      fetch busy, output load          0.30      1.6
+======================================  =====  =========  ===============================  ========  =========
+
+Power figures of single groups in release 1.0 are read from the sign-off's
+power table, where the split of a group into registers is estimated at
+4.4 uW a flop. Duties were counted on the workload run of the RTL. Registers
+that load in nearly every cycle stay on the free clock: the track writers'
+bit address and the framers' recent bits (the channels are valid in 99.8%
+of the workload's cycles), the read capture registers of the buffers, the
+align writer's request and write data, the crossbar's port data, and the
+pass-through stages, whose output is the input two cycles later whatever
+its valid bit.
+
+The placer puts each gate among its registers, and the tree builder takes
+each gate's clock pin as a sink of the root tree and builds a tree of its
+own below each gate output. A gate therefore stands 0.5 to 1.0 ns earlier
+in the tree than its registers. Its enable is checked at the gate's clock,
+so an enable path has that much less time than a register's input. The
+enables are built from registers through a few gates, and the framers' cut
+and interval enables, which pass the mark comparison, are the deepest.
+``flow/gate_report.tcl`` reports, on the final layout with the flow's own
+extraction at the slow corner, the worst enable slack of each kind of gate
+and the clock arrivals at the gates and at their registers.
+
+In test mode the gates' test enable is ``scan_en``, so that every register
+is clocked while the chains shift. The function modes hold ``scan_en`` low
+by case analysis. The clock check holds the tree to 3.0 ns of insertion
+delay and 0.6 ns of skew with the gates in place (section 7).
+
 8 Routing
 =========
 

@@ -7,6 +7,9 @@
 Repair: weak cells on long nets
 ================================
 
+1 Settings tried
+================
+
 The worst setup path of release 1.0 at the sign-off (+0.182 ns, func, slow)
 runs from ``u_read_crossbar.gen_engine[1].source[0]`` to
 ``gen_engine[1].u_engine.ring[34]``. On the flow's own extracted final the
@@ -81,12 +84,11 @@ repair pays for speed lost 0.16 ns on the macro read paths and overflowed
 one gcell edge, which stops the flow. Turning buffer pruning off changed no
 cell.
 
-The lever that fits the cause is to have the flow's slow corner time with
+A lever that fits the cause is to have the flow's slow corner time with
 the sign-off's wire capacitance, in its estimates and in the finishing
-stage's extraction, so that repair sees these paths as the sign-off reads
-them. That was not done within this change, and finding 1 stays open on the
-layout side. The duplicated select registers in the RTL remain the fix for
-the crossbar path.
+stage's extraction. The router's extraction has no scaling of its own, and
+its repair on extracted wires extracts again inside its loop, so that was
+not pursued. The fix taken is section 2.
 
 The sign-off (``--only slack,electrical``) on the final of commit c67c375
 failed slack: func setup at the slow corner reads -0.105 ns on
@@ -101,3 +103,50 @@ tree and decap change can be released.
 All runs used the flow at commit 40209f5 with the one setting changed in
 the placement and global-route stages, four threads each, on release
 1.0's netlist.
+
+2 Slew ceiling
+==============
+
+A copy of the crossbar's select register for each byte of an engine's read
+data was tried in the RTL first. It left 8 gcell edges over their tracks at
+global route beside the crossbar, and was taken out
+(``runs/power_breakdown.rst``, section 5).
+
+On the gated RTL with the reset tree and the decap cells, the sign-off's
+worst func setup path read +0.055 ns, again of the same form: a read
+capture register of an alignment buffer drives an ``sg13g2_buf_1`` that
+carries 252 fF at 1.59 ns of slew, followed by an ``sg13g2_a22oi_1`` and an
+``sg13g2_o21ai_1`` at 1.54 and 1.75 ns.
+
+.. code-block:: text
+
+   Fanout  Cap      Slew    Delay   Time
+   3       252.23   1.5924  1.2787  4.5064 ^ rebuffer23195/X (sg13g2_buf_1)
+   2       147.59   1.5407  1.9991  6.5055 v _099960_/Y (sg13g2_a22oi_1)
+   1       111.21   1.7516  1.9876  8.4930 ^ _111595_/Y (sg13g2_o21ai_1)
+                                    0.0546   slack (MET)
+
+Every repair of the flow now works to a data slew of 0.8 ns
+(``MAX_DATA_SLEW`` in ``flow/settings.tcl``, set on the design after the
+constraints are read), a third of the cells' own limit of 2.5 ns. Repair
+then sizes the drivers of long nets and buffers them, whether or not their
+paths look critical at the nominal capacitance. The table below gives the
+sign-off's figures (``--only slack,electrical``) and, for the two paths of
+finding 1, the slack timed on the final layout with the sign-off's own
+slow-corner SPEF, before and after the ceiling.
+
+=====================================================  =========  =========
+Figure                                                 Without    0.8 ns
+=====================================================  =========  =========
+Worst func setup, sign-off                             +0.055     +0.267
+Worst hold, sign-off                                   +0.078     +0.076
+``u_read_crossbar`` source to ``gen_engine[1]`` ring   not read   +0.929
+``u_dispatcher.waiting[3]`` to ``grant_history``       not read   +0.401
+Largest data slew on the crossbar path (ns)            1.41       0.50
+=====================================================  =========  =========
+
+The worst func setup path is now the read of a track buffer
+(``gen_track_buffer[2]`` to its read capture register), whose 6.94 ns are
+the macro's own access time. No path of a weak gate on a long net is among
+the worst. Electrical passed with the ceiling. The figures are from the
+layout of commit e0b4208, whose flow ran at eight threads.

@@ -1,17 +1,35 @@
 # ============================================================================
 # mutant_benches.mk
-# Engine cases bench on the RTL and on mutant copies
+# Unit and case benches on the RTL and on mutant copies
 # ============================================================================
 
 MUTANT_BENCH_BUILD := build/mutant-benches
-MUTANT_BENCH_TOP   := engine_cases_tb
 
 .PHONY: mutant-benches $(addprefix mutant-bench-,$(MUTANT_BENCH_RUNS))
 
-# $(call mutant_bench_sources,DIR): the simulation sources with the RTL taken
-# from DIR, or from rtl/ when DIR is empty
-mutant_bench_sources = $(if $(1),$(patsubst rtl/%,$(1)/rtl/%,$(SIM_RTL)),$(SIM_RTL)) \
-                       tb/tra_model_pkg.sv tb/$(MUTANT_BENCH_TOP).sv
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# A run names its bench (engine unless it says otherwise); each bench gives
+# its top, its sources around the RTL and the lines of its verdict
+engine.top      := engine_cases_tb
+engine.sources   = $(SIM_RTL) tb/tra_model_pkg.sv tb/engine_cases_tb.sv
+engine.pass     := ^BENCH PASS
+engine.fail     := ^BENCH FAIL
+
+ring.top        := register_ring_tb
+ring.sources     = --timescale 1ps/1ps $(RING_RTL) tb/register_ring_tb.sv
+ring.pass       := ^register_ring_tb PASSED
+ring.fail       := register_ring_tb FAILED
+
+# $(call mutant_bench_sources,BENCH,DIR): the bench's sources with the RTL
+# taken from DIR, or from rtl/ when DIR is empty
+mutant_bench_sources = $(if $(2),$(patsubst rtl/%,$(2)/rtl/%,$($(1).sources)),$($(1).sources))
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
 
 # A run passes its expectation when the bench ends as the case says: pass on
 # the RTL as it stands, fail on a patched copy. A patch that does not apply
@@ -25,11 +43,11 @@ $(addprefix mutant-bench-,$(MUTANT_BENCH_RUNS)): mutant-bench-%:
 	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $$dir < $(MUTANT_CASES)/$($*.patch).patch || built=0; \
 	fi; \
 	if [ $$built = 1 ]; then \
-	  $(SIM_TOOL) sim $(SIM_FLAGS) --top $(MUTANT_BENCH_TOP) --seed 1 \
-	    $(call mutant_bench_sources,$(if $($*.patch),$(MUTANT_BENCH_BUILD)/$*)) \
+	  $(SIM_TOOL) sim $(SIM_FLAGS) --top $($(or $($*.bench),engine).top) --seed 1 \
+	    $(call mutant_bench_sources,$(or $($*.bench),engine),$(if $($*.patch),$(MUTANT_BENCH_BUILD)/$*)) \
 	    +test=$($*.test) $($*.plusargs) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log; then result=pass; \
-	  elif grep -q '^BENCH FAIL' $$log; then result=fail; \
+	  if grep -q '$($(or $($*.bench),engine).pass)' $$log; then result=pass; \
+	  elif grep -q '$($(or $($*.bench),engine).fail)' $$log; then result=fail; \
 	  else result="no verdict"; fi; \
 	else result="patch not applied"; fi; \
 	seconds=$$(( $$(date +%s) - start )); \

@@ -57,6 +57,24 @@ define mutant_checker
 	grep -h 'Verdict' golden.out && [ "$$(cat golden.exit)" = 0 ] && grep -q '"verdict":"EQUIVALENT"' golden.json
 endef
 
+# Where the mutant sits in a clock gate's enable or behind a gate, the open
+# stand-in would hide it, so both copies are synthesized with the real gate
+# and compared netlist against netlist, each gate read as an enable.
+define mutant_netlists
+	cd $$(readlink -f $(2)) && mkdir -p in && \
+	gatesyn --top $($(1).top) --lib $(MUTANT_LIB) --threads $(MUTANT_THREADS) --same-polarity \
+	  --registers keep -o in/golden.v $(addprefix golden/,$($(1).sources)) > synthesis_golden.log 2>&1 && \
+	gatesyn --top $($(1).top) --lib $(MUTANT_LIB) --threads $(MUTANT_THREADS) --same-polarity \
+	  --registers keep -o in/mutant.v $(addprefix mutant/,$($(1).sources)) > synthesis_mutant.log 2>&1 && \
+	grep -q sg13g2_slgcp_1 in/golden.v && \
+	sed -e 's|@TOP@|$($(1).top)|' -e 's|@CLOCK@|$($(1).clock)|' -e 's|@RESET@|$($(1).reset)|' \
+	    -e 's|@SCAN@|$($(1).scan)|' -e 's|@LIBERTY@|$(realpath $(MUTANT_LIB))|' \
+	    -e 's|@THREADS@|$(MUTANT_THREADS)|' -e 's|@WALL_S@|$(MUTANT_WALL_S)|' \
+	    $(CURDIR)/tools/mutant_netlists.yaml > netlists.yaml && \
+	{ timeout $$(( $(MUTANT_WALL_S) + 60 )) eqcheck --config netlists.yaml > netlists.out 2>&1; echo "$$?" > netlists.exit; } && \
+	grep -h 'Verdict' netlists.out && [ "$$(cat netlists.exit)" = 0 ] && grep -q '"verdict":"EQUIVALENT"' netlists.json
+endef
+
 # Stand-in where eqcheck gives no answer: the case's harness holds the RTL
 # and the mutant, renamed NAME_mutant, side by side and asserts that their
 # outputs agree. Yosys builds the model from reset and PDR in SymbiYosys must
@@ -102,6 +120,7 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%:
 	( $(call mutant_copies,$*,$(MUTANT_BUILD)/$*) ) && \
 	case "$($*.method)" in \
 	  checker) ( $(call mutant_checker,$*,$(MUTANT_BUILD)/$*) ) ;; \
+	  netlists) ( $(call mutant_netlists,$*,$(MUTANT_BUILD)/$*) ) ;; \
 	  pdr)     ( $(call mutant_pdr,$*,$(MUTANT_BUILD)/$*) ) ;; \
 	  property) ( $(call mutant_property,$*,$(MUTANT_BUILD)/$*) ) ;; \
 	  *)       echo "unknown method '$($*.method)'"; false ;; \

@@ -271,7 +271,9 @@ module register_ring_tb;
   // --------------------------------------------------------------------------
 
   // Event modes: 0 quiet, 1 sparse, 2 dense, 3 every count at its maximum,
-  // 4 driven by the test itself
+  // 4 driven by the test itself, 5 erasures as the aligner sends them
+  int aligner_word;
+
   always @(negedge clk_core) begin
     case (event_mode)
       1: begin
@@ -291,6 +293,10 @@ module register_ring_tb;
         events = '1;
       end
       4: begin
+      end
+      5: begin
+        events = '0;
+        events.erased = aligner_erasures();
       end
       default: begin
         events = '0;
@@ -339,6 +345,24 @@ module register_ring_tb;
       end
     end
   end
+
+  // The aligner passes at most one word per core cycle, and its four lanes
+  // carry the consecutive tracks (4g + 4w + q + lane) mod 16 of word g of
+  // quarter q of row w, so every track sees at most one erasure in four
+  // cycles. Most words here carry four erased lanes.
+  function automatic logic [15:0] aligner_erasures();
+    logic [3:0]  base;
+    logic [3:0]  lanes;
+    logic [31:0] window;
+    if ($urandom_range(0, 15) == 0) begin
+      return 16'd0;
+    end
+    base   = {2'(aligner_word / 16) + 2'(aligner_word % 4), 2'((aligner_word / 4) % 4)};
+    lanes  = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'hF;
+    window = {16'd0, 12'd0, lanes} << base;
+    aligner_word = (aligner_word + 1) % (60 * 16);
+    return window[15:0] | window[31:16];
+  endfunction
 
   function automatic int unsigned saturate(input int unsigned value);
     return (value > 32'hFFFF) ? 32'hFFFF : value;
@@ -677,6 +701,20 @@ module register_ring_tb;
     end
     check_write(8'h04, 32'd1);
     read_counters();
+  endtask
+
+  // Every ERASED counter past 8,192 with erasures at the aligner's rate
+  task automatic test_erased_counts();
+    check_write(8'h04, 32'd1);
+    aligner_word = 0;
+    event_mode   = 5;
+    repeat (46000) @(posedge clk_core);
+    quiet_and_settle();
+    for (int track = 0; track < TRACK_COUNT; track++) begin
+      check(model_count['h20 + track] > 8192, $sformatf("ERASED[%0d] counted only %0d", track, model_count['h20 + track]));
+      check(model_count['h20 + track] < 16384, $sformatf("ERASED[%0d] counted %0d", track, model_count['h20 + track]));
+      check_read(8'('h20 + track));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1096,6 +1134,8 @@ module register_ring_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  string test;
+
   initial begin
     rst_core_n     = 1'b0;
     rst_ring_n     = 1'b0;
@@ -1120,6 +1160,11 @@ module register_ring_tb;
 
     test_reset_values();
     $display("reset values       checks %0d errors %0d", checks, errors);
+    test_erased_counts();
+    $display("erased counts      checks %0d errors %0d", checks, errors);
+    if ($value$plusargs("test=%s", test) && (test == "erased_counts")) begin
+      finish_run();
+    end
     test_writes();
     $display("writes             checks %0d errors %0d", checks, errors);
     test_status();
@@ -1153,13 +1198,17 @@ module register_ring_tb;
     ring_cycles(12);
     test_reset_values();
 
+    finish_run();
+  end
+
+  task automatic finish_run();
     $display("worst reply latency %0d ring cycles, %0d counter comparisons", latency_worst, model_checks);
     if (errors != 0) begin
       $fatal(1, "register_ring_tb FAILED: %0d errors in %0d checks", errors, checks + model_checks);
     end
     $display("register_ring_tb PASSED: %0d checks", checks + model_checks);
     $finish;
-  end
+  endtask
 
   // Watchdog
   initial begin

@@ -5,12 +5,15 @@
 
 # Survivors of the sign-off mutant check; each must be proved, with every
 # guarantee that its proof assumes
-MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active track_merge_final_active_guarantees
+MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active track_merge_final_active_guarantees \
+                 counter_bank_misc_enable
 
 # Each case names its patch (NAME.patch beside this file), the unit that
 # holds the mutant and every register it can reach, the unit's clock and
-# reset, and the method: checker for the equivalence checker, pdr for the
-# open model checker where the equivalence checker gives no answer. A pdr
+# reset, and the method: checker for the equivalence checker, netlists for
+# the equivalence checker on two netlists with the real clock gates (and the
+# scan enable held low), pdr for the open model checker where the
+# equivalence checker gives no answer. A pdr
 # case's top is a harness that holds the mutated module and its mutant,
 # renamed NAME_mutant, side by side and asserts that their outputs agree.
 # Where such a harness assumes guarantees (environment_*) of the units that
@@ -68,9 +71,26 @@ track_merge_final_active_checker.clock   := clock
 track_merge_final_active_checker.reset   := reset_n
 track_merge_final_active_checker.method  := checker
 
+# Release 1.1: the gate of the other counters held open. The counters load
+# their own sum, which adds nothing without an event.
+counter_bank_misc_enable.top     := counter_bank
+counter_bank_misc_enable.sources := rtl/tra_pkg.sv rtl/clock_gate.sv rtl/counter_bank.sv
+counter_bank_misc_enable.clock   := clock
+counter_bank_misc_enable.reset   := reset_n
+counter_bank_misc_enable.scan    := scan_enable
+counter_bank_misc_enable.method  := netlists
+
 # ----------------------------------------------------------------------------
 # Mutants that change outputs, for seeing each method fail
 # ----------------------------------------------------------------------------
+
+# The gate of the other counters closed on a data set alone
+counter_bank_misc_data_set.top     := counter_bank
+counter_bank_misc_data_set.sources := $(counter_bank_misc_enable.sources)
+counter_bank_misc_data_set.clock   := clock
+counter_bank_misc_data_set.reset   := reset_n
+counter_bank_misc_data_set.scan    := scan_enable
+counter_bank_misc_data_set.method  := netlists
 
 align_writer_range_mask_bit2.top     := align_writer
 align_writer_range_mask_bit2.sources := $(align_writer_range_mask.sources)
@@ -101,7 +121,8 @@ track_framer_join_index.side    := mutant
 # fail. The stash register has no reset: stash_start gives engine 0 a
 # power-up value, and without it the register starts unknown.
 MUTANT_BENCH_RUNS ?= rtl_stash rtl_stash_start3 rtl_deadline \
-                     stash_low stash_low_start3 abandon_keep
+                     stash_low stash_low_start3 abandon_keep \
+                     rtl_erased_counts erased_bit13
 
 rtl_stash.test            := stash_boundary
 rtl_stash.expect          := pass
@@ -122,3 +143,18 @@ stash_low_start3.expect   := fail
 abandon_keep.patch        := recovery_engine_abandon_keep
 abandon_keep.test         := deadline
 abandon_keep.expect       := fail
+
+# ----------------------------------------------------------------------------
+# Release 1.1 mutants killed by unit and case benches
+# ----------------------------------------------------------------------------
+
+# Every ERASED counter counted past 8,192 through the register ring, with
+# erasures no faster than the aligner sends them
+rtl_erased_counts.bench   := ring
+rtl_erased_counts.test    := erased_counts
+rtl_erased_counts.expect  := pass
+
+erased_bit13.bench        := ring
+erased_bit13.patch        := counter_bank_erased_bit13
+erased_bit13.test         := erased_counts
+erased_bit13.expect       := fail

@@ -23,6 +23,15 @@ ring.sources     = --timescale 1ps/1ps $(RING_RTL) tb/register_ring_tb.sv
 ring.pass       := ^register_ring_tb PASSED
 ring.fail       := register_ring_tb FAILED
 
+framing.top     := framing_cases_tb
+framing.sources  = $(SIM_RTL) tb/tra_model_pkg.sv tb/framing_cases_tb.sv
+framing.pass    := ^BENCH PASS
+framing.fail    := ^BENCH FAIL
+
+# A run with a start (0, 1 or random:SEED) begins with every register of the
+# design in two states at that value, instead of unknown
+mutant_bench_start = $(if $($(1).start),--two-state=$($(1).start) --two-state-module abalone_tra)
+
 # $(call mutant_bench_sources,BENCH,DIR): the bench's sources with the RTL
 # taken from DIR, or from rtl/ when DIR is empty
 mutant_bench_sources = $(if $(2),$(patsubst rtl/%,$(2)/rtl/%,$($(1).sources)),$($(1).sources))
@@ -43,7 +52,7 @@ $(addprefix mutant-bench-,$(MUTANT_BENCH_RUNS)): mutant-bench-%:
 	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $$dir < $(MUTANT_CASES)/$($*.patch).patch || built=0; \
 	fi; \
 	if [ $$built = 1 ]; then \
-	  $(SIM_TOOL) sim $(SIM_FLAGS) --top $($(or $($*.bench),engine).top) --seed 1 \
+	  $(SIM_TOOL) sim $(SIM_FLAGS) --top $($(or $($*.bench),engine).top) --seed 1 $(call mutant_bench_start,$*) \
 	    $(call mutant_bench_sources,$(or $($*.bench),engine),$(if $($*.patch),$(MUTANT_BENCH_BUILD)/$*)) \
 	    +test=$($*.test) $($*.plusargs) > $$log 2>&1; \
 	  if grep -q '$($(or $($*.bench),engine).pass)' $$log; then result=pass; \

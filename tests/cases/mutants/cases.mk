@@ -122,7 +122,9 @@ track_framer_join_index.side    := mutant
 # power-up value, and without it the register starts unknown.
 MUTANT_BENCH_RUNS ?= rtl_stash rtl_stash_start3 rtl_deadline \
                      stash_low stash_low_start3 abandon_keep \
-                     rtl_erased_counts erased_bit13
+                     rtl_erased_counts erased_bit13 \
+                     rtl_miss_parities rtl_miss_parities_ones erase_load erase_load_zeros erase_load_ones \
+                     rtl_early_mark rtl_early_mark_ones cut_load cut_load_ones
 
 rtl_stash.test            := stash_boundary
 rtl_stash.expect          := pass
@@ -158,3 +160,49 @@ erased_bit13.bench        := ring
 erased_bit13.patch        := counter_bank_erased_bit13
 erased_bit13.test         := erased_counts
 erased_bit13.expect       := fail
+
+# Track 0 misses the ends of intervals 0 and 3. The mutant never loads the
+# erasure's word and parity, which have no reset, so the runs also start
+# from all zeros and all ones: one of the two parities is wrong either way.
+rtl_miss_parities.bench       := framing
+rtl_miss_parities.test        := miss_parities
+rtl_miss_parities.expect      := pass
+rtl_miss_parities_ones.bench  := framing
+rtl_miss_parities_ones.test   := miss_parities
+rtl_miss_parities_ones.start  := 1
+rtl_miss_parities_ones.expect := pass
+
+erase_load.bench              := framing
+erase_load.patch              := track_merge_erase_load
+erase_load.test               := miss_parities
+erase_load.expect             := fail
+erase_load_zeros.bench        := framing
+erase_load_zeros.patch        := track_merge_erase_load
+erase_load_zeros.test         := miss_parities
+erase_load_zeros.start        := 0
+erase_load_zeros.expect       := fail
+erase_load_ones.bench         := framing
+erase_load_ones.patch         := track_merge_erase_load
+erase_load_ones.test          := miss_parities
+erase_load_ones.start         := 1
+erase_load_ones.expect        := fail
+
+# Track 9 finds a mark 6 to 16 bits early, a few cycles after it cuts
+# codeword 239 and before the decoder of tracks 8 to 11 takes that codeword
+rtl_early_mark.bench          := framing
+rtl_early_mark.test           := early_mark
+rtl_early_mark.expect         := pass
+rtl_early_mark_ones.bench     := framing
+rtl_early_mark_ones.test      := early_mark
+rtl_early_mark_ones.start     := 1
+rtl_early_mark_ones.expect    := pass
+
+cut_load.bench                := framing
+cut_load.patch                := track_framer_cut_load
+cut_load.test                 := early_mark
+cut_load.expect               := fail
+cut_load_ones.bench           := framing
+cut_load_ones.patch           := track_framer_cut_load
+cut_load_ones.test            := early_mark
+cut_load_ones.start           := 1
+cut_load_ones.expect          := fail

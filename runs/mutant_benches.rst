@@ -1,10 +1,10 @@
 .. ============================================================================
 .. mutant_benches.rst
-.. Engine cases bench against the RTL and its mutants
+.. Unit and case benches against the RTL and its mutants
 .. ============================================================================
 
 ==========================
-Engine cases bench runs
+Mutant bench runs
 ==========================
 
 1 Bench
@@ -104,3 +104,106 @@ abandoned job erase nothing. The deadline run fails on it::
   run.
 * The force on ``read_launch`` stands for a fault. No input sequence that
   the specification allows reaches the deadline.
+
+4 Release 1.1 survivors
+=======================
+
+Three survivors of the release 1.1 sign-off mutant check are killed by
+bench runs of their own. Each mutant is a patch in
+``tests/cases/mutants/``, applied without fuzz to a copy of ``rtl/``, and
+each run names its bench. A run with a start begins with every register of
+the block at that two-state value (0 or 1) instead of unknown, so that a
+mutant that never loads a register without a reset is seen failing from
+either power-up value (x in the table is the usual unknown start). The
+table below gives the runs of ``make
+mutant-benches`` at this revision, which printed ``mutant-benches: 17 of 17
+runs as expected`` after 9 s of wall time.
+
+======================  ==============  =====  ==============================  ==============  ====
+Run                     Test            Start  RTL                             Bench           Time
+======================  ==============  =====  ==============================  ==============  ====
+rtl_erased_counts       erased_counts   x      as it stands                    pass            0 s
+erased_bit13            erased_counts   x      survivor 11                     fail, expected  0 s
+rtl_miss_parities       miss_parities   x      as it stands                    pass            1 s
+rtl_miss_parities_ones  miss_parities   1      as it stands                    pass            0 s
+erase_load              miss_parities   x      survivor 94                     fail, expected  1 s
+erase_load_zeros        miss_parities   0      survivor 94                     fail, expected  0 s
+erase_load_ones         miss_parities   1      survivor 94                     fail, expected  0 s
+rtl_early_mark          early_mark      x      as it stands                    pass            1 s
+rtl_early_mark_ones     early_mark      1      as it stands                    pass            1 s
+cut_load                early_mark      x      survivor 109                    fail, expected  1 s
+cut_load_ones           early_mark      1      survivor 109                    fail, expected  0 s
+======================  ==============  =====  ==============================  ==============  ====
+
+4.1 Survivor 11
+---------------
+
+The mutant holds bit 13 of the saturating sum at 0 in the ERASED counter of
+track 15, so the counter drops 8,192 when it reaches that value. The
+top-level testbench never counts that far. ``erased_counts`` is a test of
+the register ring bench (``make ring-bench`` runs it with the others, and
+``+test=erased_counts`` runs it alone after the reset values). It clears the
+counters and then sends erasures for 46,000 core cycles as the aligner
+sends them: at most one word per cycle, whose four lanes carry four
+consecutive tracks in the aligner's order, so that no track sees more than
+one erasure in four cycles. Every ERASED counter ends between 8,192 and
+16,383 and is read through the ring. The counters are also compared with
+the bench's model in every cycle. On the mutant the ring read of track 15
+fails::
+
+    ERROR at 740312264 ps: read 2f gave 000004b9, expected 000024b9
+
+The existing saturation test of the same bench also fails on the mutant,
+but it sends an event on every track in every cycle, which the aligner
+cannot do.
+
+4.2 Survivor 94
+---------------
+
+The mutant loads ``erase_word`` and ``erase_parity`` of track 0 when an
+interval ends without an erasure and never when it ends with one. Neither
+register has a reset. The top-level testbench misses one mark of track 0,
+at the end of interval 1, and the sign-off check runs from all ones, which
+gives that interval's parity and the top erasure word: ``missed_marks``
+passes on the mutant from all ones and fails from all zeros, random values
+and unknown values (runs by hand, not part of the target).
+
+``miss_parities`` is a test of the new framing cases bench
+(``tb/framing_cases_tb.sv``), which drives the block from the detector
+inputs with records that the reference model plays, at the reset settings,
+and checks every C1 word against the model. Track 0 misses the marks that
+end intervals 0 and 3, which have opposite parities, so the stale parity is
+wrong for one of them whatever it powered up to. The mutant fails from all
+three starts::
+
+    FAIL data set 0 word 839: 0a76c749f6f3686f 0000, expected 0000c749f6f3686f 1000
+
+4.3 Survivor 109
+----------------
+
+The mutant loads ``cut_index`` and ``cut_codeword`` of track 9 whenever the
+cut gate opens, also on a mark found or missed without a cut. That matters
+only while the codeword last cut still waits for the group decoder.
+``early_mark`` plays eleven records of two intervals, in which track 9's
+first mark after the sync mark comes 6 to 16 bits early (bits deleted just
+before it), at zero skew, so that tracks 8 to 11 cut codeword 239 together
+and track 9 finds the mark a few cycles later. From 14 bits early the mark is
+found while codeword 239 still waits, and the mutant overwrites it::
+
+    FAIL data set 0 word 2: a138130e07066119 0000, expected a138130e459d6119 0000
+
+The records with the mark 6 to 13 bits early pass on the mutant, and those
+with 14 to 16 fail. The RTL passes all eleven, from unknown values and from
+all ones.
+
+4.4 What was not run
+--------------------
+
+* The framing cases bench is not among the sign-off bench runs, which
+  already hold the maximum of twelve, so these kills count for this record
+  only.
+* ``erased_counts`` drives the ring's event port directly. Its erasure
+  pattern is bounded by the aligner's rate, but it is not taken from the
+  aligner.
+* Survivor 102 has no run that fails. Its reasoning is in *Surviving mutant
+  proofs*, section 7.2.

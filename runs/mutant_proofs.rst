@@ -1,6 +1,6 @@
 .. ============================================================================
 .. mutant_proofs.rst
-.. Proofs of the two surviving mutants
+.. Proofs and kills of the surviving mutants
 .. ============================================================================
 
 =============================
@@ -185,3 +185,119 @@ a fresh ``--only mutants`` run, whose draw follows each expression's text.
   default start for those registers.
 * The checker's proof of mutant 8 goes through a netlist of the mutant; the
   chain holds because both links are proofs from reset with free inputs.
+
+7 Release 1.1 survivors
+=======================
+
+The sign-off mutant check of release 1.1 passed its bars, with 28 of 30
+mutants caught in the general draw and 15 of 20 in control logic. Seven
+survived. Mutants 8 and 92 are the release 1.0 survivors, proved by the
+cases above. Four of the five new ones sit in a clock gate's enable or in a
+register behind a gate. Such a register keeps its own load condition, and
+the gate's enable is the OR of the group's conditions, so the bench does
+not see the change unless one condition opens the gate while another is
+false. The open stand-in gate of the earlier proofs would hide exactly
+that, so it is not used for these mutants.
+
+The table below gives each survivor, the method that settles it and its
+result. Bench runs are described in *Mutant bench runs*, section 4. Times
+are wall time on this machine.
+
+======  ===============================  ==============================================  =====================  =======  ===================================
+Number  Place                            Change                                          Method                 Time     Verdict
+======  ===============================  ==============================================  =====================  =======  ===================================
+8       ``rtl/align_writer.sv:295``      bit 1 of ``mask_high`` stuck at 1 in the        equivalence checker    3 s      proved (section 3)
+                                         compare of ``range_mask`` bit 36, buffer 1
+92      ``rtl/track_merge.sv:312``       next ``active`` of track 15 stuck at 1 when     PDR, two parts         2 s and  proved (section 3)
+                                         ``process_end`` holds                                                  51 s
+11      ``rtl/counter_bank.sv:47``       bit 13 of the saturating sum stuck at 0 in      register ring bench,   1 s      killed
+                                         ``erased`` of track 15                          ``erased_counts``
+93      ``rtl/counter_bank.sv:96``       ``misc_clock_enable`` stuck at 1                equivalence checker,   3 s      proved
+                                                                                         both netlists
+94      ``rtl/track_merge.sv:182``       ``pending_erase`` inverted in the load of       framing cases bench,   1 s      killed
+                                         ``erase_word`` and ``erase_parity``, track 0    ``miss_parities``
+102     ``rtl/track_framer.sv:407``      ``decided`` stuck at 1 as the load condition    none                   ``-``    survives, reasoning below
+                                         of ``post_job``, track 2
+109     ``rtl/track_framer.sv:170``      ``cut_now`` stuck at 1 as the load condition    framing cases bench,   1 s      killed
+                                         of ``cut_index``, track 9                       ``early_mark``
+======  ===============================  ==============================================  =====================  =======  ===================================
+
+7.1 Mutant 93
+-------------
+
+The gate of the five other counters is held open. Each of those counters
+loads the saturating sum of its own value and its sampled amount, and the
+amounts are zero whenever the RTL enable is low, so an extra load writes
+the value it already holds. The case ``counter_bank_misc_enable`` proves
+this from reset with the method ``netlists``. Both copies of the counter
+bank are synthesized with the kit's slow Liberty and the real clock gate
+cell, and the equivalence checker compares the two netlists with registers
+free, mode reset, the scan enable held low and each library clock gate read
+as the enable of its flip-flops. Every input of the unit is free, which
+covers whatever the core sends. The checker printed::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+    mode reset, with registers free (not paired one to one), assuming inputs
+    held at constants: scan_enable=0; the run starts from a reset, 1 ticks of
+    clock: reset_n=0; clock_gates: as_enables (a library clock gate may stand
+    for the enable of its flip-flops)
+
+The case ``counter_bank_misc_data_set`` drops ``data_set`` from the same
+enable, so that a data set alone is not counted. The same method reports
+NOT-EQUIVALENT (exit 1) on it, and the target fails.
+
+7.2 Mutant 102
+--------------
+
+No test or proof settles this mutant. The following is reasoning, not a
+proof.
+
+The interval gate of track 2 opens on ``sync_found`` or ``decided``, so
+the mutant adds a load of ``end_erase``, ``end_final`` and ``post_job`` on
+a sync mark alone. A sync mark is found only in the SEARCH state and
+``decided`` only in the ACTIVE state, and the framer reaches SEARCH from an
+ending interval only through DONE and ``record_end``. The merge reads
+``end_erase`` and ``end_final`` in the cycle after ``decided``, which is
+over before the next sync mark. The merge reads the loss and declaration
+points of ``post_job`` at the end of an erased interval and while the
+erasure drains, and the dispatcher reads ``post_job`` when it grants the
+track's waiting job. Both belong to the track's last interval. The aligner
+starts a data set only when every present track has finished the job of
+that interval, and ends the record only after every data set, so neither
+read is still due when the next record's sync mark arrives. Before the
+first decision after a reset nothing reads these registers at all.
+
+On the patched copy (``track_framer_post_load.patch``) the twelve runs of
+the top-level testbench with seeds 1 to 4 and the framing cases bench pass
+in four states. A proof would need the framer, the merge, the dispatcher
+and the aligner of one record together, and was not attempted.
+
+7.3 Runs
+--------
+
+``make mutant-proofs`` holds ``counter_bank_misc_enable`` beside the three
+earlier cases. The target at this revision printed::
+
+    align_writer_range_mask checker 3 s: proved
+    track_merge_final_active pdr 2 s: proved
+    track_merge_final_active_guarantees property 51 s: proved
+    counter_bank_misc_enable netlists 3 s: proved
+    mutant-proofs: 4 of 4 proved
+
+The guarantees took 51 s here against 32 s in section 3. The failing case
+``counter_bank_misc_data_set`` was run on its own
+(``make mutant-proof-counter_bank_misc_data_set
+MUTANT_PROOFS=counter_bank_misc_data_set``), which printed::
+
+    counter_bank_misc_data_set netlists 1 s: NOT PROVED
+
+7.4 What rests on reasoning
+---------------------------
+
+* The proof of mutant 93 reads each kit clock gate as the enable of its
+  flip-flops, which the checker allows only for a library gate cell. The
+  gate's own timing and glitches are outside the claim, as they are for
+  every functional proof of the release.
+* The proof covers the counter bank alone with all inputs free, which
+  includes every sequence of events that the core can send.
+* Mutant 102 is argued in section 7.2 and not proved.

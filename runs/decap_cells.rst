@@ -8,9 +8,9 @@ Routing: decap cells placed
 ===========================
 
 Release 1.0 left decap cells out of the fill, on the claim that they break
-a Metal1 spacing rule. No run stood behind that claim. The kit's notes say
-that decap cells placed after routing break rule M1.b, while decap cells
-placed before detailed routing are clean, because the router then keeps
+a Metal1 spacing rule. No run stood behind that claim. Decap cells added
+after routing can break rule M1.b against wires already drawn, while decap
+cells placed before detailed routing are seen by the router, which keeps
 its wires clear of their Metal1. The flow already places its fill before
 detailed routing, so ``sg13g2_decap_8`` and ``sg13g2_decap_4`` were added
 to the front of the fill list. The placer fills each gap from that list,

@@ -373,10 +373,11 @@ eco:        eco-gds pin-order eco-budgets
 eco-clock-check: $(ECO)/final.odb
 	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=build/clock_check/eco
 
-# Router, antennas, slack at both corners and the count of changed cells
+# Router, antennas, slack at both corners, the count of changed cells and
+# the wiring of untouched nets
 .PHONY: eco-gate
 eco-gate: $(ECO)/final.odb
-	checks/eco_gate.sh $(ECO)
+	checks/eco_gate.sh $(ECO) $(BUILD)
 
 # Pin order tables of the base and the ECO; the pass-through outputs keep
 # their order, edge, layer and gaps

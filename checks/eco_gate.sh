@@ -6,6 +6,7 @@
 
 set -u
 eco=${1:-build/eco}
+base=${2:-build/flow}
 reports=$eco/reports
 failed=0
 
@@ -62,8 +63,19 @@ done
 # At most 1,500 logic cells added, resized or moved by the ECO
 [ "$changed" -le 1500 ] || fail "cells added, resized or moved: $changed"
 
+# ----------------------------------------------------------------------------
+# Wiring of untouched nets
+# ----------------------------------------------------------------------------
+
+if ! ${PYTHON_EXE:-python3} checks/eco_wires.py --base "$base/final.def" --eco "$eco/final.def" \
+    --report "$reports/eco_wires.rewired.txt" > "$reports/eco_wires.txt" 2>&1; then
+  fail "$(tail -n 1 "$reports/eco_wires.txt" | sed "s/^FAIL //")"
+fi
+rewired=$(awk '/^untouched, rewired/ { print $NF }' "$reports/eco_wires.txt")
+
 echo "router violations $violations, antennas $antennas, wiring faults $wiring," \
-  "setup $setup_slow / $setup_fast ns, hold $hold_slow / $hold_fast ns, cells changed $changed"
+  "setup $setup_slow / $setup_fast ns, hold $hold_slow / $hold_fast ns, cells changed $changed," \
+  "untouched nets rewired ${rewired:-missing}"
 if [ $failed -eq 0 ]; then
   echo "PASS ECO gate"
 else

@@ -342,10 +342,13 @@ $(ECO_STAMPS)/eco_repair.sha256: $(ECO)/1_pins.odb
 $(ECO)/2_repair.odb: $(ECO_STAMPS)/eco_repair.sha256
 	$(call eco_stage,2_repair,eco/repair.tcl)
 
-INPUTS_eco_route := $(ECO)/2_repair.odb eco/route.tcl $(ECO_SETTINGS)
+# The route runs on held wiring read from the DEF, and the splice reads the
+# joined layout back into the database
+INPUTS_eco_route := $(ECO)/2_repair.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(ECO_SETTINGS)
 $(ECO_STAMPS)/eco_route.sha256: $(ECO)/2_repair.odb
 $(ECO)/3_route.odb: $(ECO_STAMPS)/eco_route.sha256
 	$(call eco_stage,3_route,eco/route.tcl)
+	$(call eco_stage,3_splice,eco/splice.tcl)
 
 # The final stage writes final.def and final.v beside final.odb
 INPUTS_eco_final := $(ECO)/3_route.odb $(BUILD)/final.def eco/final.tcl $(ECO_SETTINGS)

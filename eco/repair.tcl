@@ -178,6 +178,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+write_guides $RESULTS_DIR/2_repair.guide
 estimate_parasitics -global_routing
 lappend slacks [slack_line "rerouted globally"]
 
@@ -211,5 +212,10 @@ foreach kind {added resized moved removed} {
   puts $report [join [lsort $names] \n]
   close $report
 }
+
+# The route stage holds every net that is not on this list
+set report [open $prefix.touched.txt w]
+puts $report [join [lsort [dict keys $touched]] \n]
+close $report
 
 save_checkpoint 2_repair

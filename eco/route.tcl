@@ -1,41 +1,52 @@
 # ============================================================================
 # route.tcl
-# Detailed routing of the touched nets and antennas
+# Detailed routing of the touched nets around held wiring
 # ============================================================================
 
 source eco/settings.tcl
-load_eco_checkpoint $RESULTS_DIR/2_repair.odb
 
-set block  [ord::get_db_block]
 set prefix $REPORTS_DIR/3_route
 
-proc route_detail {report} {
-  detailed_route -output_drc $report \
-    -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER \
-    -or_seed 1 -verbose 1
-}
+# ----------------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------------
 
-proc violations {report} {
-  set count 0
-  if {[file exists $report]} {
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $file
-  }
-  return $count
+# The router moves sound wires aside and bridges antennas on any regular
+# net, whatever its dont_touch flag. Every net that the repair stage left
+# alone is therefore read as special wiring, which the router keeps, unless
+# its Metal1 or Metal2 lies at a pin of a new cell. Such a net is released
+# so that the pin can be reached.
+exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/2_repair.def \
+  --touched $REPORTS_DIR/2_repair.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
+  --cells $REPORTS_DIR/2_repair.added.txt $REPORTS_DIR/2_repair.resized.txt $REPORTS_DIR/2_repair.moved.txt \
+  --released $prefix.released.txt --guides $RESULTS_DIR/2_repair.guide \
+  --guides-out $RESULTS_DIR/3_held.guide --out $RESULTS_DIR/3_held.def
+
+read_libraries
+read_lef $TECH_LEF
+read_lef $SC_LEF
+foreach lef $ADDITIONAL_LEFS {
+  read_lef $lef
 }
+read_def $RESULTS_DIR/3_held.def
+read_constraints $ECO_SDC_FILE
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
+read_guides $RESULTS_DIR/3_held.guide
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router keeps the sound wires of the base and lays only the nets whose
-# wires the repair stage took up.
-route_detail $prefix.drc.rpt
+# The router's own count includes the held wiring, whose patches stand
+# alone as special shapes. The splice stage counts on the whole layout.
+proc route_detail {} {
+  detailed_route -output_drc $::prefix.held_drc.rpt \
+    -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER \
+    -or_seed 1 -verbose 1
+}
+
+route_detail
 set antennas [check_antennas -report_file $prefix.antennas.txt]
 
 # ----------------------------------------------------------------------------
@@ -48,20 +59,18 @@ set round 0
 while {$antennas > 0 && $round < $ECO_ANTENNA_ROUNDS} {
   incr round
   repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN
-  route_detail $prefix.drc.rpt
+  route_detail
   set antennas [check_antennas -report_file $prefix.antennas.txt]
 }
 
 # ----------------------------------------------------------------------------
-# Reports
+# Splice
 # ----------------------------------------------------------------------------
 
-set report [open $prefix.summary.txt w]
-puts $report [format "%-32s %8d" "router violations" [violations $prefix.drc.rpt]]
-puts $report [format "%-32s %8d" "antenna violations" $antennas]
-puts $report [format "%-32s %8d" "antenna rounds" $round]
-puts $report [format "%-32s %8d" "wiring faults" [check_wiring]]
-puts $report [format "%-32s %8d" "instances" [llength [$block getInsts]]]
-close $report
+write_def $RESULTS_DIR/3_routed.def
+exec $PYTHON eco/held_nets.py splice --def $RESULTS_DIR/2_repair.def \
+  --routed $RESULTS_DIR/3_routed.def --out $RESULTS_DIR/3_spliced.def
 
-save_checkpoint 3_route
+set report [open $prefix.rounds.txt w]
+puts $report [format "%-32s %8d" "antenna rounds" $round]
+close $report

@@ -11,6 +11,7 @@ source flow/load.tcl
 
 set ECO_BASE_DIR            [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/flow"}]
 set ECO_SDC_FILE            eco/abalone_tra_func.sdc
+set PYTHON                  [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 
 # ----------------------------------------------------------------------------
 # Pass-through outputs

@@ -304,6 +304,15 @@ antenna-strict: $(BUILD)/final.gds
 	$(PYTHON_EXE) checks/antenna_strict.py --gds $(BUILD)/final.gds --def $(BUILD)/final.def \
 	  --out build/antenna_strict --threads $(THREADS)
 
+# The kit's DRC deck with its extra rules on one revision's GDS, on one core
+# and outside CI (make drc-extra DRC_RESULTS=build/eco). Density is left to
+# the chip, since the block draws no fill.
+DRC_RESULTS ?= $(BUILD)
+.PHONY: drc-extra
+drc-extra: $(DRC_RESULTS)/final.gds
+	$(PYTHON_EXE) checks/drc_extra.py --gds $(DRC_RESULTS)/final.gds \
+	  --out build/drc_extra/$(notdir $(DRC_RESULTS)) --threads 1
+
 # ----------------------------------------------------------------------------
 # Timing ECO on the frozen base
 # ----------------------------------------------------------------------------

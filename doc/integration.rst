@@ -118,6 +118,9 @@ from the sign-off runs. The views have these limits.
 * The Liberty models are written from that extraction, one corner a
   session, and leave out path exceptions with ``-through`` or ``-to``, so
   they may be tighter than the block.
+* The GDS holds no metal or active fill, so density and fill are the
+  chip's. The block's DRC runs leave the kit's density rules out, and the
+  chip must check them over the filled die.
 * The SRAMs are timed by the kit's Liberty views at their three corners and
   simulated by the kit's behavioural models. No figure rests on a model of
   the memories' own layout.

@@ -16,11 +16,11 @@ set prefix $REPORTS_DIR/3_route
 # alone is therefore read as special wiring, which the router keeps, unless
 # its Metal1 or Metal2 lies at a pin of a new cell. Such a net is released
 # so that the pin can be reached.
-exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/2_repair.def \
+puts [exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/2_repair.def \
   --touched $REPORTS_DIR/2_repair.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
   --cells $REPORTS_DIR/2_repair.added.txt $REPORTS_DIR/2_repair.resized.txt $REPORTS_DIR/2_repair.moved.txt \
   --released $prefix.released.txt --guides $RESULTS_DIR/2_repair.guide \
-  --guides-out $RESULTS_DIR/3_held.guide --out $RESULTS_DIR/3_held.def
+  --guides-out $RESULTS_DIR/3_held.guide --out $RESULTS_DIR/3_held.def]
 
 read_libraries
 read_lef $TECH_LEF
@@ -68,8 +68,8 @@ while {$antennas > 0 && $round < $ECO_ANTENNA_ROUNDS} {
 # ----------------------------------------------------------------------------
 
 write_def $RESULTS_DIR/3_routed.def
-exec $PYTHON eco/held_nets.py splice --def $RESULTS_DIR/2_repair.def \
-  --routed $RESULTS_DIR/3_routed.def --out $RESULTS_DIR/3_spliced.def
+puts [exec $PYTHON eco/held_nets.py splice --def $RESULTS_DIR/2_repair.def \
+  --routed $RESULTS_DIR/3_routed.def --out $RESULTS_DIR/3_spliced.def]
 
 set report [open $prefix.rounds.txt w]
 puts $report [format "%-32s %8d" "antenna rounds" $round]

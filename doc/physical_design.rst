@@ -313,14 +313,30 @@ eco-repair    ``eco/repair.tcl``      fill taken out; a buffer beside each moved
                                       pin; repair of the moved ports' nets alone,
                                       all else dont_touch; new cells legalized
                                       with the base's cells locked; fill again;
-                                      incremental global route of touched nets
-eco-route     ``eco/route.tcl``       detailed route of the touched nets, antenna
-                                      check with up to three repair rounds
+                                      incremental global route of touched nets,
+                                      whose guides and list it writes
+eco-route     ``eco/route.tcl``,      detailed route of the touched nets and of
+              ``eco/splice.tcl``      the nets at new cells' pins, with all
+                                      other nets held as special wiring; antenna
+                                      check with up to three repair rounds; the
+                                      new wiring spliced into the repaired
+                                      layout, which is read back and checked
 eco-final     ``eco/final.tcl``       final database, DEF and netlists; cell
                                       changes against the base's DEF; extracted
                                       timing at the slow and fast corners
 eco-gds       ``flow/gds_merge.py``   GDS of the ECO's DEF
 ============  ======================  ==============================================
+
+The router moves the wires of untouched nets aside to make way, and
+bridges them for antennas, whatever their dont_touch flag. The route stage
+therefore reads the repaired layout from its DEF with every untouched net
+as special wiring of the same metal, which the router keeps. A net whose
+Metal1 or Metal2 lies within 480 nm of a signal pin of a new cell is
+released, because new cells can stand under existing wires and their pins
+would be shut in. Nets with a non-default rule stay regular, since special
+wiring carries no non-default spacing. The routed nets are spliced into the
+repaired DEF beside the held nets' original entries, and a second session
+counts router violations, antennas and wiring faults on the joined layout.
 
 ``make eco`` runs all of them, the pin order tables and the budget check.
 ``make eco-equiv`` proves the ECO netlist equal to the frozen one, register
@@ -369,8 +385,11 @@ shift, hold            +0.246      +0.246      +0.074      +0.074
 
 The fast corner's func setup now ends on a detector input, whose budget
 grew by 0.75 ns. The slow corner's func setup fell by 21 ps on the same
-crossbar-to-engine path as the base's, whose cells the ECO did not touch;
-the cause was not traced. The worst moved output keeps 1.82 ns of setup
+crossbar-to-engine path as the base's, whose cells and wires the ECO did
+not touch. The ECO's new wires run beside the path's nets: ``_016643_``
+rose from 34.97 to 35.67 fF and ``_039636_`` from 38.50 to 39.38 fF in the
+sign-off's slow-corner extraction, each through coupling to nets that the
+ECO created. The worst moved output keeps 1.82 ns of setup
 slack at the slow corner. Power at the workload rose from 123.27 mW to
 123.85 mW, and the static drop stayed at 0.109% on VDD and 0.072% on VSS.
 The pass-through outputs keep their order, edge and layer, and every gap
@@ -389,3 +408,34 @@ drivers of ``pass_out_data[0]`` and ``[1]`` swapped, the final stage
 stopped on a routed database with one second-stage register moved by a
 site, and the ECO gate failed on reports with 1,501 cells changed and a
 hold slack of -0.004 ns.
+
+9.5 Held wiring
+---------------
+
+The figures of section 9.4 come from the release's route stage, which
+detail-routed the repaired database directly. The gate's wire check
+(``checks/eco_wires.py``) compares every net's wiring with the base's and
+exempts only touched nets and nets with Metal1 or Metal2 within 0.6 um of a
+new cell. It failed on the release ECO, in which the router had rewired 6
+other nets (one-track jogs and detours through another layer on Metal4).
+The held route stage was run on the 1.0 base with ``make -o
+build/flow/final.odb THREADS=4 ECO=build/eco_hold eco eco-gate`` at commit
+41aab7f, and the gate passed. The table below compares the two route
+stages, timed by the flow's own nominal extraction at the slow corner, so
+that only the differences count.
+
+==============================================  ===========  ===========
+Figure                                          Release      Held
+==============================================  ===========  ===========
+Untouched nets rewired (no changed cell)        27           22
+of which over 0.6 um from new cells             6            0
+Router violations, antennas, wiring faults      0, 0, 0      0, 0, 0
+Worst base path, setup slack (ns)               +0.632       +0.612
+Setup slack, slow and fast (ns)                 0.316,       0.315,
+                                                3.208        3.161
+==============================================  ===========  ===========
+
+The base reads +0.655 ns on that path in the same timing. With the
+untouched wires fixed, the new wires lie closer to the path's nets and its
+clock branches, so holding does not restore the 21 ps. The sign-off command
+was not run on the held ECO.

@@ -178,8 +178,11 @@ wiring``.
 The sign-off command was not run on the held ECO, so its slack on the
 worst path is known only from the flow's extraction above, where it is
 20 ps below the release ECO. The path's loss comes from the ECO's own new
-wires, and no route stage tried here keeps them away from it. Routing the
-new nets with wider spacing, or keeping them off the layers of the path's
-nets near the engine, was not tried. Whether the new route stage is kept
+wires, and no route stage tried here keeps them away from it. One trial
+gave the touched nets a non-default rule of twice the spacing in the held
+route (into ``build/eco_ndr``). The gate passed, but the path read +0.570
+ns in the flow's timing, because ``_016643_``, a released net, rose to
+39.2 fF, so the trial was not kept. Keeping the new nets off the layers of
+the path's nets near the engine was not tried. Whether the new route stage is kept
 for the 1.1 ECO is therefore open, since it removes 6 collateral reroutes
 at a cost of 20 ps on this path.

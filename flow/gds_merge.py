@@ -322,11 +322,40 @@ class DefDesign:
 # Stream the DEF with the kit's cell layouts
 # ----------------------------------------------------------------------------
 
+# The kit's 1P SRAM draws one Metal1 pin box of RM_IHPSG13_1P_BLDRV 1 nm off
+# the manufacturing grid, which the kit's offgrid rules flag in every copy.
+# Off-grid pin boxes are shrunk onto the grid, so that they stay inside
+# their drawn metal.
+GRID         = 5
+PIN_DATATYPE = 2
+
+
+def snap_pins(layout):
+    snapped = Counter()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype != PIN_DATATYPE:
+            continue
+        for cell in layout.each_cell():
+            for shape in list(cell.shapes(index).each(db.Shapes.SBoxes)):
+                box = shape.box
+                if all(value % GRID == 0 for value in (box.left, box.bottom, box.right, box.top)):
+                    continue
+                inside = db.Box(-(-box.left // GRID) * GRID, -(-box.bottom // GRID) * GRID,
+                                box.right // GRID * GRID, box.top // GRID * GRID)
+                if inside.empty() or inside.width() <= 0 or inside.height() <= 0:
+                    raise MergeError(f"{cell.name}: pin box {box} has no part on the grid")
+                shape.box = inside
+                snapped[cell.name] += 1
+    return snapped
+
+
 def read_libraries(paths):
     libraries = {}
     for path in paths:
         layout = db.Layout()
         layout.read(require_file(path))
+        for cell, count in sorted(snap_pins(layout).items()):
+            print(f"pin boxes snapped to the grid: {count} in {cell} ({os.path.basename(path)})")
         libraries[os.path.basename(path)] = layout
     return libraries
 

@@ -121,6 +121,10 @@ from the sign-off runs. The views have these limits.
 * The GDS holds no metal or active fill, so density and fill are the
   chip's. The block's DRC runs leave the kit's density rules out, and the
   chip must check them over the filled die.
+* The kit's 1P SRAM draws one Metal1 pin box of its cell
+  ``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid. The block's GDS carries
+  that box shrunk onto the grid, inside its drawn metal, so a chip that
+  merges the kit's own SRAM layout will see the kit's offgrid rule flag it.
 * The SRAMs are timed by the kit's Liberty views at their three corners and
   simulated by the kit's behavioural models. No figure rests on a model of
   the memories' own layout.

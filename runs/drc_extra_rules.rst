@@ -1,0 +1,96 @@
+.. ============================================================================
+.. drc_extra_rules.rst
+.. Kit DRC deck with its extra rules on the release GDS
+.. ============================================================================
+
+==================================
+Kit DRC rules beyond the main deck
+==================================
+
+1 Runs
+======
+
+The sign-off command's DRC runs the kit's main rules and leaves out the
+extra rules and density. The kit's deck was run once with its extra rules
+on the final GDS of each revision of release 1.0 (commit e9c9b73), whose
+hashes match the release builds (``d2a5aadc`` base, ``649ea390`` ECO). Each
+run used one core, in the background and outside CI:
+
+.. code-block:: text
+
+   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+     --path=build/flow/final.gds --topcell=abalone_tra --mp=1 \
+     --density_thr=1 --no_density --run_dir=build/drc_extra/base
+
+and the same with ``build/eco/final.gds`` and ``build/drc_extra/eco``.
+With one part the script runs the main deck and then the extra deck
+(``sg13g2_maximal``), each in its own KLayout session on the whole GDS,
+and merges both reports. ``make drc-extra`` now runs the same command
+through ``checks/drc_extra.py``, which counts the merged report's markers
+by rule and fails on any.
+
+Density is left out because the block draws no fill, so density is
+checked by the chip over the filled die. The GDS holds its signal pins on
+the kit's pin purpose (datatype 2: 266 on Metal2 and 175 on Metal3), their
+labels on datatype 25 and the supply pins on TopMetal1, which is what the
+deck reads for its pin rules. Nothing lies on datatypes 16 or 20, and the
+outline is on 189/4, not on the kit's ``prBoundary`` (189/0).
+
+2 Results
+=========
+
+The main deck finished on both revisions. The table below gives its rule
+counts, markers and run times.
+
+=================================  ==============  ==============
+Figure                             Base            ECO
+=================================  ==============  ==============
+Main deck rules (report entries)   590             590
+Main deck markers                  16              16
+Main deck run time                 4,207 s         4,159 s
+Largest memory of the session      9.3 GB          9.3 GB
+=================================  ==============  ==============
+
+All 16 markers of each revision are of one rule, ``metal1_pin_Offgrid``
+(offgrid table), in the cell ``RM_IHPSG13_1P_BLDRV``, four at each corner
+of one box:
+
+.. code-block:: text
+
+   RM_IHPSG13_1P_BLDRV  edge-pair: (0.001,3.9;0.001,3.9)/(0.001,3.9;0.001,3.9)
+   RM_IHPSG13_1P_BLDRV  edge-pair: (0.001,4.5;0.001,4.5)/(0.001,4.5;0.001,4.5)
+   RM_IHPSG13_1P_BLDRV  edge-pair: (0.601,4.5;0.601,4.5)/(0.601,4.5;0.601,4.5)
+   RM_IHPSG13_1P_BLDRV  edge-pair: (0.601,3.9;0.601,3.9)/(0.601,3.9;0.601,3.9)
+
+The extra deck started at 22:42 on both revisions, each in a session of
+3.1 GB on one core, and had not finished at 23:24 (42 minutes of CPU each), when this
+record was written. It logs no progress, and its report is written only at
+its end, so no extra rule has a result yet.
+
+3 Cause and fix
+===============
+
+``RM_IHPSG13_1P_BLDRV`` is a cell of the kit's 1P SRAM (the alignment
+buffers, ``RM_IHPSG13_1P_512x64_c2_bm_bist``), used by its
+``RM_IHPSG13_1P_COLCTRL2``. The kit's GDS of that memory draws a Metal1
+pin box (8/2) from (0.001, 3.9) to (0.601, 4.5) um, 1 nm off the 5 nm
+manufacturing grid at both x edges. Its drawn Metal1 covers it. The GDS
+merge stage copies the kit's cells unchanged, so every revision carries it.
+The 2P track buffers have no such box.
+
+The GDS merge stage now shrinks every off-grid pin box of the kit's cells
+onto the grid, inside its old extent, so that the drawn metal still covers
+it, and logs each cell it changed. On the release base's DEF it changed
+that one box (``pin boxes snapped to the grid: 1 in
+RM_IHPSG13_1P_BLDRV``) and passed its own checks. The kit's offgrid and
+pin tables alone (``--table=offgrid --table=pin``) on that GDS
+(``build/gds_snap/final.gds``) found no marker on their 202 rules, in
+637 s on one core. The whole deck was not rerun on it.
+
+4 Not run
+=========
+
+The extra deck has no result on either revision (section 2). Density and
+the kit's antenna deck were not part of these runs (the antenna deck runs
+in the strict check, "Antennas at the macros: strict deck"). The GDS of
+release 1.1 has not been checked with the extra rules.

@@ -355,10 +355,13 @@ $(ECO_STAMPS)/eco_repair.sha256: $(ECO)/1_pins.odb
 $(ECO)/2_repair.odb: $(ECO_STAMPS)/eco_repair.sha256
 	$(call eco_stage,2_repair,eco/repair.tcl)
 
-INPUTS_eco_route := $(ECO)/2_repair.odb eco/route.tcl $(ECO_SETTINGS)
+# The route runs on held wiring read from the DEF, and the splice reads the
+# joined layout back into the database
+INPUTS_eco_route := $(ECO)/2_repair.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(ECO_SETTINGS)
 $(ECO_STAMPS)/eco_route.sha256: $(ECO)/2_repair.odb
 $(ECO)/3_route.odb: $(ECO_STAMPS)/eco_route.sha256
 	$(call eco_stage,3_route,eco/route.tcl)
+	$(call eco_stage,3_splice,eco/splice.tcl)
 
 # The final stage writes final.def and final.v beside final.odb
 INPUTS_eco_final := $(ECO)/3_route.odb $(BUILD)/final.def eco/final.tcl $(ECO_SETTINGS)
@@ -386,10 +389,11 @@ eco:        eco-gds pin-order eco-budgets
 eco-clock-check: $(ECO)/final.odb
 	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=build/clock_check/eco
 
-# Router, antennas, slack at both corners and the count of changed cells
+# Router, antennas, slack at both corners, the count of changed cells and
+# the wiring of untouched nets
 .PHONY: eco-gate
 eco-gate: $(ECO)/final.odb
-	checks/eco_gate.sh $(ECO)
+	checks/eco_gate.sh $(ECO) $(BUILD)
 
 # Pin order tables of the base and the ECO; the pass-through outputs keep
 # their order, edge, layer and gaps

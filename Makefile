@@ -270,8 +270,9 @@ ci:
 # verdict is not SIGNOFF PASS.
 SIGNOFF_LOGS  := build/signoff-make
 SIGNOFF_FLAGS ?= --release
-BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv
-ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff
+BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv \
+                 release-equiv gate-report mutant-benches mutant-proofs activity-power
+ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff eco-activity-power
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -300,6 +301,12 @@ signoff:
 # ----------------------------------------------------------------------------
 
 include checks/clock_tree.mk
+
+# Clock gates of the final layout by kind: enable slack and clock arrivals
+.PHONY: gate-report
+gate-report: $(BUILD)/final.odb
+	$(call route,flow/gate_report.tcl,$(LOGS)/gate_report.log) > /dev/null
+	@cat $(REPORTS)/11_final.clock_gates.txt
 
 # Stricter copy of the kit's antenna deck on the final GDS. It takes half an
 # hour or more and stays out of CI.
@@ -388,6 +395,11 @@ eco:        eco-gds pin-order eco-budgets
 .PHONY: eco-clock-check
 eco-clock-check: $(ECO)/final.odb
 	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=build/clock_check/eco
+
+# Power of the ECO from the full-drop run's activity
+.PHONY: eco-activity-power
+eco-activity-power: $(ECO)/final.odb
+	$(MAKE) --no-print-directory activity-power ACTIVITY_RESULTS=$(ECO)
 
 # Router, antennas, slack at both corners, the count of changed cells and
 # the wiring of untouched nets

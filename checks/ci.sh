@@ -35,6 +35,8 @@ step function  make signoff-function
 step recovery  make recovery-bench
 step ring      make ring-bench
 step xcheck    make four-state
+step mutant_benches make mutant-benches
+step mutant_proofs  make mutant-proofs
 
 # Layout at full size through detailed routing and the GDS
 step flow      make final gds picture

@@ -20,9 +20,13 @@ RTL was written. Finding R2 was opened again after the first sign-off, since
 its cover then rested on slip data drawn again until the model found no
 wrong pair. Its fix was extended by displaced jobs and a lower reset
 threshold, both specified, modelled and measured before the RTL changed.
-Findings R14 and R15 came from the review of release 1.0 and concern
-verification alone. Each is fixed by a test or a proof, and the RTL is
-unchanged.
+Findings R14 to R22 came from the review of release 1.0. R14 and R15
+concern verification alone and are fixed by tests and proofs. R16 to R22
+concern closure, the ECO, the reset, decap cells, the kit's extra DRC rules
+and the release record, and are fixed in the flow, the ECO stages and the
+records. Findings R23 and R24 came from the clock gates of release 1.1,
+which changed the RTL again, and were worked through the same way before
+the gated RTL was frozen.
 
 2 Findings
 ==========
@@ -201,3 +205,105 @@ testbench.
      - ``make mutant-benches``: the ``deadline`` run passes on the RTL and
        fails on a copy whose abandoned job erases nothing
        (``runs/mutant_benches.rst``)
+   * - R16
+     - The worst setup path of release 1.0 (+0.182 ns, func, slow corner)
+       runs from the crossbar's read select through five ``sg13g2_buf_1``
+       in series, an ``sg13g2_a22oi_1``, an ``sg13g2_nand2b_1`` driving
+       149 fF at 1.41 ns of slew and an ``sg13g2_nor2_1``. The flow times
+       at the nominal wire capacitance, the sign-off's slow corner reads
+       12% more, and repair never looks at a weak cell whose path meets in
+       the flow. The gated layout read +0.055 ns on the same pattern.
+     - medium
+     - Every repair works to a data slew of 0.8 ns, so long nets get sized
+       drivers and buffers. A select register copied per byte was tried
+       and taken out, since it overflowed global route beside the crossbar.
+     - Sign-off ``slack``: worst func setup +0.267 ns on a track buffer's
+       read, the crossbar path +0.929 ns, largest slew on it 0.50 ns
+       (``runs/repair_long_nets.rst``)
+   * - R17
+     - The ECO lost 21 ps on that path without touching its cells, and 27
+       nets that it did not touch were rewired by its detailed route, 6 of
+       them long wires away from any new cell.
+     - low
+     - The loss is coupling to the ECO's own new wires (traced in the
+       sign-off SPEFs). The ECO route now holds every untouched net as
+       fixed wiring and frees only touched nets, nets at a new cell's pins
+       and nets with a non-default rule. The ECO gate compares the wiring
+       of every other net with the base's.
+     - ``make eco-gate``: 0 untouched nets rewired on this release's ECO;
+       the check fails on release 1.0's ECO (6 nets)
+       (``runs/eco_wire_trace.rst``)
+   * - R18
+     - The synchronized core reset reaches the framers through about 30
+       buffers in series (5.3 ns of the 8 ns period), built by repair along
+       the net's Steiner tree, which holds the next speed grade.
+     - low
+     - Each reset net is buffered as a balanced tree of equal depth before
+       the placement stage's repair, with the tree buffers kept from
+       sizing.
+     - Mux to worst framer 5.00 to 3.80 ns, recovery slack +1.77 to
+       +2.98 ns on the flow's final (``runs/reset_tree.rst``)
+   * - R19
+     - The flow leaves decap cells out on a claim, with no run behind it,
+       that they break a Metal1 spacing rule.
+     - low
+     - Decap cells are placed with the fill before detailed routing, which
+       then routes around them.
+     - Router check and sign-off ``routing`` and ``drc`` pass with 24,087
+       decap cells (``runs/decap_cells.rst``)
+   * - R20
+     - The kit's extra DRC rules never ran on a hand-off GDS.
+     - medium
+     - The kit's deck ran on release 1.0's GDS of both revisions: its main
+       tables found 16 ``metal1_pin_Offgrid`` markers on a pin box of the
+       kit's own 1P SRAM layout, 1 nm off the grid. The GDS merge now
+       shrinks such boxes onto the grid inside their drawn metal. Density
+       stays the chip's, since the block draws no fill.
+     - ``make drc-extra`` on the final GDS of each revision, outside CI
+       (``runs/drc_extra_rules.rst``)
+   * - R21
+     - The release record gives slacks only, so a reader cannot tell what
+       limits each revision.
+     - low
+     - The record carries the worst setup path of each mode at the slow
+       corner and the worst hold path at the fast corner of both
+       revisions, cut from the sign-off's reports, each with what limits
+       it.
+     - ``flow/path_excerpts.py`` on the release runs
+       (``runs/signoff_release.rst``)
+   * - R22
+     - Five new mutants survive the sign-off mutant check of the gated
+       RTL: an inner load condition that a gate's enable already covers
+       (framer cut and job registers, merge erase word), a gate enable
+       held open, and a counter bit beyond the bench's counts.
+     - medium
+     - Three are killed by new bench runs from every start, the gate held
+       open is proved equal from reset on the two netlists with the real
+       gate cells read as enables, and one (the framer's job registers
+       loaded on a sync mark) survives with written reasoning only.
+     - ``make mutant-benches`` (17 of 17 as expected) and ``make
+       mutant-proofs`` (4 of 4 proved) (``runs/mutant_benches.rst``,
+       ``runs/mutant_proofs.rst``)
+   * - R23
+     - A gated group whose registers have an asynchronous reset keeps its
+       power-up value when the reset starts low and the gate stays closed,
+       since no clock edge reaches it. Nine of the twelve bench runs failed
+       so in the sign-off's simulator on the first gated RTL, while the
+       project's simulator passed them.
+     - high
+     - Every gate whose group has an asynchronous reset is also open while
+       that reset is asserted, as the recovery engines' gates were.
+     - Sign-off ``bench`` and ``gatesim`` (all runs pass);
+       ``make release-equiv`` proves the gated netlist equal to release
+       1.0's with each gate read as an enable
+   * - R24
+     - A macro clock pin hangs on the leaf net of its read capture
+       registers. Were those registers gated, the memory would be clocked
+       only while their gate is open, which no RTL simulation shows.
+     - high
+     - The read capture registers load in every cycle and stay on the free
+       clock, and the clock check traces every read data pin to a capture
+       register through buffers alone.
+     - ``make clock-check`` (``capture_trace``, local skew 0.097 ns at the
+       slow corner); the workload run on the final netlist passes
+       (``make activity-power``)

@@ -38,11 +38,15 @@ proc slack_line {label} {
 }
 
 # Extraction fills the database alone, and the timer reads the wires from
-# the SPEF, so each report below reads it back
+# the SPEF, so each report below reads it back. The constraints are read
+# again after it, because the port budgets take their reference register
+# from the clock arrivals at the time they are read.
 proc annotate_wires {name} {
   extract_parasitics -ext_model_file $::RCX_RULES
   write_spef $::RESULTS_DIR/$name.spef
   read_spef $::RESULTS_DIR/$name.spef
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 set slacks [list [format "%-24s %10s %12s %10s %12s" step "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]

@@ -59,6 +59,8 @@ proc overflow_edges {file} {
 
 global_route -congestion_report_file $prefix.congestion_first.rpt -allow_congestion
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 lappend slacks [slack_line "global route"]
 
 # ----------------------------------------------------------------------------

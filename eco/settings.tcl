@@ -42,11 +42,15 @@ proc load_eco_checkpoint {odb} {
   set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER -clock $::CLOCK_ROUTING_LAYERS
 }
 
-# Extracted wires reach the timer only through a SPEF file
+# Extracted wires reach the timer only through a SPEF file. The constraints
+# are read again after it, so that the port budgets' reference register is
+# chosen on the extracted wires.
 proc time_extracted {spef} {
   extract_parasitics -ext_model_file $::RCX_RULES
   write_spef $spef
   read_spef $spef
+  read_constraints $::ECO_SDC_FILE
+  set_propagated_clock [all_clocks]
 }
 
 proc slack_line {label} {

@@ -90,3 +90,34 @@ weak cells on long nets"). Its recovery paths passed, the worst at
 +2.847 ns to ``u_read_crossbar.a_tag_sampled[1]``, against +1.6 ns on
 release 1.0.
 The function was not simulated again, because the tree adds only buffers.
+
+2 Tree nets held
+================
+
+On the gated RTL of release 1.1 the sign-off's worst recovery slack fell
+to +1.22 ns, at ``det_valid_pin[10]``, the detector input registers on the
+west edge. Repair had put six to eight repeaters on each net between the
+tree's levels, so the path held four tree buffers among 37 repeaters, and
+the reset took 5.71 ns from the mux to those registers. In the shift mode,
+where ``rst_core_n`` reaches the tree through the mux directly, the same
+path set the mode's worst setup slack at +0.72 ns.
+
+The nets that the tree's buffers drive are now set dont_touch as well, so
+repair leaves them alone, and each buffer is sized for the span of its
+group as before. Only the net from the mux to the tree's first level is
+still repaired. The table below gives the sign-off's figures
+(``--only slack,electrical``) for the gated RTL with the tree before and
+after the change, at the slow corner. Electrical passed in both.
+
+==============================================  ============  ============
+Figure                                          Tree, nets    Tree nets
+                                                repaired      held
+==============================================  ============  ============
+worst func recovery slack                       +1.217 ns     +3.789 ns
+synchronizer to farthest reset pin              5.93 ns       3.07 ns
+worst shift setup slack (reset from the port)   +0.722 ns     +3.322 ns
+worst func setup slack                          +0.267 ns     +0.350 ns
+==============================================  ============  ============
+
+Of the 3.07 ns that remain, 1.8 ns lie between the mux and the tree's
+first level, on the one net that repair still buffers.

@@ -146,13 +146,8 @@ foreach net [dict keys $trees] {
   }
   puts "reset tree on $name: [llength [$net getITerms]] loads at the root, $depth levels"
 }
-# The nets between tree levels are set dont_touch as well. Repair would cut
-# their long wires into repeater chains against crosstalk, which put eight
-# stages between levels and 5.7 ns between the mux and the detector input
-# registers. Each level's buffer is sized for the span that it drives.
 if {[llength $tree_cells]} {
   set_dont_touch [get_cells [lmap cell $tree_cells {$cell getName}]]
-  set_dont_touch [get_nets [lmap cell $tree_cells {[[$cell findITerm X] getNet] getName}]]
 }
 puts "reset tree buffers: [llength $tree_cells]"
 

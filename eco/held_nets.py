@@ -241,12 +241,12 @@ def hold(args):
             kept.append(entry)
             continue
 
-        # Special wiring carries no non-default spacing, so nets with such a
-        # rule stay regular for the router to keep its wider gaps to them
+        # Nets with a non-default rule are held too. Special wiring carries no
+        # non-default spacing, so new wires keep only the minimum spacing to
+        # them, but left regular, the router rerouted a clock root net that
+        # no change touched. The rule's widths are the layers' own.
         if "NONDEFAULTRULE" in entry:
-            kept.append(entry)
             ruled += 1
-            continue
         text = " ".join(entry.split()).rstrip(";").strip()
         head, _, rest = text.partition(" + ")
         paths, boxes, options = [], [], []
@@ -296,7 +296,7 @@ def hold(args):
     if guides != len(kept):
         raise ValueError(f"{args.guides}: guides for {guides} of {len(kept)} nets to route")
     print(f"held {len(held)} nets, released {len(released)} at pins of changed cells, "
-          f"{ruled} with a non-default rule left regular, {len(kept)} regular in all")
+          f"{ruled} held with a non-default rule, {len(kept)} regular in all")
 
 
 # ----------------------------------------------------------------------------

@@ -176,7 +176,7 @@ synthesized netlist. DRC is the router's count of violations.
      - 0
      - 1.57
 
-   * - reset tree nets held, constraints read after parasitics
+   * - reset tree nets held, constraints read after parasitics (clock check failed, not adopted)
      - b8264b9
      - final, extracted
      - +0.336

@@ -91,23 +91,21 @@ weak cells on long nets"). Its recovery paths passed, the worst at
 release 1.0.
 The function was not simulated again, because the tree adds only buffers.
 
-2 Tree nets held
-================
+2 Tree nets held, not adopted
+=============================
 
 On the gated RTL of release 1.1 the sign-off's worst recovery slack fell
 to +1.22 ns, at ``det_valid_pin[10]``, the detector input registers on the
 west edge. Repair had put six to eight repeaters on each net between the
 tree's levels, so the path held four tree buffers among 37 repeaters, and
-the reset took 5.71 ns from the mux to those registers. In the shift mode,
-where ``rst_core_n`` reaches the tree through the mux directly, the same
-path set the mode's worst setup slack at +0.72 ns.
+the reset took 5.93 ns from the synchronizer to those registers. In the
+shift mode, where ``rst_core_n`` reaches the tree through the mux directly,
+the same path set the mode's worst setup slack at +0.72 ns.
 
-The nets that the tree's buffers drive are now set dont_touch as well, so
-repair leaves them alone, and each buffer is sized for the span of its
-group as before. Only the net from the mux to the tree's first level is
-still repaired. The table below gives the sign-off's figures
-(``--only slack,electrical``) for the gated RTL with the tree before and
-after the change, at the slow corner. Electrical passed in both.
+Setting the nets that the tree's buffers drive dont_touch as well, so that
+repair leaves them alone, gave the figures in the table below (sign-off
+``--only slack,electrical``, slow corner, commit e4fa11b with the
+constraints read again after parasitics). Electrical passed in both.
 
 ==============================================  ============  ============
 Figure                                          Tree, nets    Tree nets
@@ -119,5 +117,16 @@ worst shift setup slack (reset from the port)   +0.722 ns     +3.322 ns
 worst func setup slack                          +0.267 ns     +0.350 ns
 ==============================================  ============  ============
 
-Of the 3.07 ns that remain, 1.8 ns lie between the mux and the tree's
-first level, on the one net that repair still buffers.
+The change moved the placement, and with it the clock tree. On that layout
+the clock check failed: the 64 read capture registers of alignment buffer
+1 spread from 1.847 to 2.124 ns at the slow corner, so its clock pin stood
+0.232 ns from the farthest of them, over the 0.2 ns target (0.240 ns
+typical, 0.235 ns fast), and the tree's skew rose from 0.290 to 0.416 ns.
+The tree builder's own estimate of the skew was 0.131 ns, so the spread
+comes from the routed clock wires. A bound of 0.25 ns on the tree builder's
+skew gave the same layout, since its estimate was already under it. The
+held nets were therefore taken out again for this release, and the reset
+keeps the tree of section 1 with its repaired nets. The worst recovery
+path of the released base is in the release record ("Sign-off of the base
+and the ECO revision", section 6). Holding the tree's nets stays the fix
+once the macro capture registers are kept on one branch of the clock tree.

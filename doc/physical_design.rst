@@ -286,9 +286,11 @@ in the tree than its registers. Its enable is checked at the gate's clock,
 so an enable path has that much less time than a register's input. The
 enables are built from registers through a few gates, and the framers' cut
 and interval enables, which pass the mark comparison, are the deepest.
-``flow/gate_report.tcl`` reports, on the final layout with the flow's own
-extraction at the slow corner, the worst enable slack of each kind of gate
-and the clock arrivals at the gates and at their registers.
+``flow/gate_report.tcl`` (``make gate-report``) reports, on the final
+layout with the flow's own extraction at the slow corner, the worst enable
+slack of each kind of gate and the clock arrivals at the gates and at their
+registers. On the base of release 1.1 the worst enable slack is 1.29 ns, at
+the framers' cut gates, and every other kind of gate has 1.7 ns or more.
 
 In test mode the gates' test enable is ``scan_en``, so that every register
 is clocked while the chains shift. The function modes hold ``scan_en`` low

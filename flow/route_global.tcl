@@ -73,6 +73,10 @@ lappend slacks [slack_line "after setup repair"]
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 lappend slacks [slack_line "after hold repair"]
 
+# Timing repair takes buffers out of the scan enable tree, which case
+# analysis holds still, so its slew is repaired again
+repair_design -case_ports
+
 detailed_placement
 check_placement -verbose
 

@@ -217,8 +217,9 @@ testbench.
      - Every repair works to a data slew of 0.8 ns, so long nets get sized
        drivers and buffers. A select register copied per byte was tried
        and taken out, since it overflowed global route beside the crossbar.
-     - Sign-off ``slack``: worst func setup +0.267 ns on a track buffer's
-       read, the crossbar path +0.929 ns, largest slew on it 0.50 ns
+     - Sign-off ``slack`` on the released base: worst func setup +0.249 ns
+       on the dispatcher's grant logic, 30 stages with no slew over 0.46
+       ns; the crossbar path +0.929 ns on the layout of commit e0b4208
        (``runs/repair_long_nets.rst``)
    * - R17
      - The ECO lost 21 ps on that path without touching its cells, and 27
@@ -239,10 +240,12 @@ testbench.
        the net's Steiner tree, which holds the next speed grade.
      - low
      - Each reset net is buffered as a balanced tree of equal depth before
-       the placement stage's repair, with the tree buffers kept from
-       sizing.
-     - Mux to worst framer 5.00 to 3.80 ns, recovery slack +1.77 to
-       +2.98 ns on the flow's final (``runs/reset_tree.rst``)
+       the placement stage's repair. Repair still puts repeaters on the
+       nets between its levels, so the worst recovery slack of the gated
+       base is +1.24 ns, at the detector input registers, against +1.6 ns
+       in release 1.0. Holding those nets gave +3.79 ns but moved the
+       clock tree over its local skew target, and was taken out. Open.
+     - ``runs/reset_tree.rst``; sign-off ``slack`` (recovery)
    * - R19
      - The flow leaves decap cells out on a claim, with no run behind it,
        that they break a Metal1 spacing rule.

@@ -186,3 +186,23 @@ ns in the flow's timing, because ``_016643_``, a released net, rose to
 the path's nets near the engine was not tried. Whether the new route stage is kept
 for the 1.1 ECO is therefore open, since it removes 6 collateral reroutes
 at a cost of 20 ps on this path.
+
+7 Release 1.1
+=============
+
+The held route ran on the gated base of release 1.1. In its first run the
+gate failed with one untouched net rewired, ``clknet_0_clk_ring``, the
+root net of ``clk_ring``. The route stage had left the 57 nets with a
+non-default rule regular, so that new wires would keep their wider
+spacing, and the router rerouted that one although no change stood near
+it. Those nets are now held too. Special wiring carries no non-default
+spacing, so new wires keep only the minimum spacing to them, and their
+widths are the layers' own. With that the gate passed on the final ECO:
+
+.. code-block:: text
+
+   held 132923 nets, released 100 at pins of changed cells, 57 held with a
+   non-default rule, 421 regular in all
+   router violations 0, antennas 0, wiring faults 0, ..., untouched nets
+   rewired 0
+   PASS ECO gate

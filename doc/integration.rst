@@ -44,10 +44,16 @@ neighbours' registers.
 =======  ===================  ===================  =========
 Corner   Insertion, base      Insertion, ECO       Skew
 =======  ===================  ===================  =========
-slow     1.748 to 1.962 ns    1.748 to 1.962 ns    0.215 ns
-typical  1.199 to 1.365 ns    1.199 to 1.365 ns    0.165 ns
-fast     0.856 to 1.022 ns    0.856 to 1.022 ns    0.166 ns
+slow     2.061 to 2.341 ns    2.062 to 2.344 ns    0.281 ns
+typical  1.390 to 1.605 ns    1.391 to 1.606 ns    0.215 ns
+fast     0.980 to 1.174 ns    0.983 to 1.175 ns    0.194 ns
 =======  ===================  ===================  =========
+
+Release 1.1 put clock gates in front of most register groups, and the gates
+stand 0.5 to 1.0 ns earlier in the tree than their registers. Its
+insertion delays are therefore about 0.4 ns longer than release 1.0's
+(1.748 to 1.962 ns at the slow corner), and the chip's tree must allow for
+the new figures.
 
 3 Port budgets
 ==============
@@ -79,6 +85,12 @@ The block's supply pins are its TopMetal1 straps. TopMetal2 is left to the
 chip, which feeds the block from above. The static IR drop inside the block
 is held to 3% of the supply on each of VDD and VSS at the power of the
 sustained workload, so the chip's own drop adds to that.
+
+The sustained workload draws 71.88 mW in the base and @ECOPW@ mW in the ECO
+at the typical corner (123.27 and 123.85 mW in release 1.0). Most registers
+sit behind clock gates that open only when their group loads, so the
+block's current follows its traffic: a run with recovery in every track
+drew 1% more than the workload in the project's own power script.
 
 5 Pins
 ======

@@ -289,8 +289,8 @@ and interval enables, which pass the mark comparison, are the deepest.
 ``flow/gate_report.tcl`` (``make gate-report``) reports, on the final
 layout with the flow's own extraction at the slow corner, the worst enable
 slack of each kind of gate and the clock arrivals at the gates and at their
-registers. On the base of release 1.1 the worst enable slack is 1.29 ns, at
-the framers' cut gates, and every other kind of gate has 1.7 ns or more.
+registers. On the base of release 1.1 the worst enable slack is 1.32 ns, at
+the framers' cut gates, and every other kind of gate has 1.6 ns or more.
 
 In test mode the gates' test enable is ``scan_en``, so that every register
 is clocked while the chains shift. The function modes hold ``scan_en`` low

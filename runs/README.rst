@@ -186,12 +186,22 @@ synthesized netlist. DRC is the router's count of violations.
      - 0
      - 1.57
 
-   * - timing ECO on that base, untouched wires held
-     - b8264b9 and later ECO settings
-     - ECO final, extracted
-     - +0.336
+   * - release 1.1 base: reset tree as repaired, scan enable slew repaired
+     - 1aec93a
+     - final, extracted
+     - +0.288
      - 0.00
-     - +0.027
+     - +0.095
+     - 0 over tracks, 70 into reserve
+     - 0
+     - 1.57
+
+   * - release 1.1 ECO, untouched wires held
+     - 1aec93a, ECO constraints
+     - ECO final, extracted
+     - +0.262
+     - 0.00
+     - +0.094
      - incremental, 0 over tracks
      - 0
      - 1.57

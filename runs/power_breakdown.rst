@@ -152,13 +152,14 @@ sign-off's figure or the limit.
 Release 1.1 puts 211 new clock gates in the RTL (``doc/physical_design.rst``,
 section 7.1), proved equal to release 1.0's netlist with each gate standing
 for the enable of its registers (``make release-equiv``). The table below
-comes from the power table of the base's sign-off run with ``--record`` on
-the layout of this release (``power/instances.tsv`` of that run), grouped by
+comes from the power table of the base's recorded sign-off run in
+``make signoff`` on a clean clone of commit 1aec93a (``power/instances.tsv``
+of that run), grouped by
 ``flow/power_breakdown.py`` as in section 1.
 
 .. code-block:: text
 
-   Total 71.86 mW over 256,021 instances.
+   Total 71.88 mW over 256,097 instances.
 
    ======================  =========  ========  ======
    Kind                    Cells      mW        %
@@ -166,16 +167,16 @@ the layout of this release (``power/instances.tsv`` of that run), grouped by
    flip-flops              18,500     31.29     43.5
    macros                  12         15.23     21.2
    clock tree              4,125      15.11     21.0
-   other logic             91,245     9.64      13.4
+   other logic             91,305     9.64      13.4
    clock gates             215        0.59      0.8
-   fill, tie and antenna   141,924    0.01      0.0
+   fill, tie and antenna   141,940    0.01      0.0
    ======================  =========  ========  ======
 
    ========================  =======  ========  ========  ======
    Unit                      Flops    mW        uW/flop   Gates
    ========================  =======  ========  ========  ======
-   gen_track[*]              7,664    8.33      1.09      192
-   u_align_writer            1,396    6.29      4.51      2
+   gen_track[*]              7,664    8.34      1.09      192
+   u_align_writer            1,396    6.30      4.51      2
    u_aligner                 2,853    3.57      1.25      3
    u_read_crossbar           866      2.70      3.12      8
    gen_track_buffer[*]       512      2.64      5.16      0
@@ -183,7 +184,7 @@ the layout of this release (``power/instances.tsv`` of that run), grouped by
    gen_align_buffer[*]       256      1.49      5.82      0
    u_dispatcher              561      1.33      2.36      1
    u_register_ring           1,283    1.06      0.83      7
-   gen_decoder[*]            116      0.73      6.27      0
+   gen_decoder[*]            116      0.73      6.28      0
    u_record_control          61       0.33      5.44      0
    top-level registers       48       0.32      6.60      0
    gen_engine[*]             2,614    0.16      0.06      2
@@ -195,16 +196,16 @@ the layout of this release (``power/instances.tsv`` of that run), grouped by
    Register group                                        Flops    mW        uW/flop
    ====================================================  =======  ========  ========
    ``gen_track[*].u_framer.recent``                      256      1.98      7.74
-   ``u_align_writer.path_request``                       342      1.97      5.77
-   ``u_align_writer.ram_mask``                           256      1.65      6.44
-   ``u_align_writer.ram_write_data``                     256      1.54      6.03
+   ``u_align_writer.path_request``                       342      1.97      5.76
+   ``u_align_writer.ram_mask``                           256      1.65      6.45
+   ``u_align_writer.ram_write_data``                     256      1.55      6.04
    ``gen_align_buffer[*].u_ram.capture``                 256      1.49      5.82
    ``u_aligner.fetch_data``                              1,024    1.40      1.37
    ``gen_track_buffer[*].u_ram.a_capture``               256      1.38      5.39
    ``gen_track_buffer[*].u_ram.b_capture``               256      1.26      4.92
    ``u_read_crossbar.a_write_data``                      256      1.23      4.80
-   ``gen_track[*].u_writer.address``                     208      1.20      5.77
-   ``u_pass_through.stage_1_data``                       128      1.13      8.82
+   ``gen_track[*].u_writer.address``                     208      1.20      5.78
+   ``u_pass_through.stage_1_data``                       128      1.13      8.83
    ``u_pass_through.stage_2_data``                       128      1.11      8.64
    ``gen_track[*].u_writer.partial``                     512      0.69      1.34
    ``gen_track[*].u_framer.remaining``                   96       0.63      6.59
@@ -229,9 +230,9 @@ Run, layout                 1.0 own     1.1 own     1.0         1.1
                             script      script      sign-off    sign-off
                             (mW)        (mW)        (mW)        (mW)
 ==========================  ==========  ==========  ==========  ==========
-workload, base              94.4        60.1        123.27      71.86
+workload, base              94.4        60.1        123.27      71.88
 full drop, base             94.9        60.8        not run     not run
-full drop, ECO              95.5        61.5        not run     not run
+full drop, ECO              95.5        61.7        not run     not run
 workload, ECO               not run     60.9        123.85      @ECO@
 ==========================  ==========  ==========  ==========  ==========
 

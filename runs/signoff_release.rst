@@ -1,11 +1,14 @@
 .. ============================================================================
 .. signoff_release.rst
-.. Sign-off runs of the base and the ECO revision
+.. Sign-off runs of both revisions, releases 1.0 and 1.1
 .. ============================================================================
 
 =============================================
 Sign-off of the base and the ECO revision
 =============================================
+
+Sections 1 to 5 record release 1.0 (commit e9c9b73), and section 6
+release 1.1.
 
 1 Runs
 ======
@@ -139,3 +142,71 @@ The kit's extra DRC rules and density checks were not run (the
 configuration's ``[decks]`` section gives the reason), and no metal fill is
 drawn. The sign-off's rtl check settles 12 of 59,434 compare points by
 20,000 random cycles, not by proof.
+
+6 Release 1.1
+=============
+
+6.1 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+1aec93a, with an empty build folder, on 15 cores. It built both revisions
+to GDS and their views, ran the project's own checks (among them the proof
+against release 1.0's netlist, the gate report, the mutant benches and
+proofs, and the power of the full-drop run on both layouts), ran the
+sign-off command with ``--record`` on each configuration, which wrote
+``runs/signoff.csv``, and wrote the report sets. It took @MAKE_S@ s and
+ended with this line.
+
+.. code-block:: text
+
+   make signoff: SIGNOFF PASS for both revisions and every own check passed
+
+The verdicts of the recorded runs and of the release runs that followed in
+the same clone, on the same layouts, were these.
+
+.. code-block:: text
+
+@VERDICTS@
+
+The base's release run planted the four faults of the review's high
+findings in the gated RTL, and each failed its bench run. The base's final
+DEF (sha256 61fcc0a1...) equals that of the project's own build.
+
+6.2 Figures
+-----------
+
+The table below gives the sign-off figures of both revisions of release
+1.1 from the recorded runs. Slack is in ns, at the slow corner (1.08 V,
+125 C, max RC) and the fast corner (1.32 V, -40 C, min RC), with 5%
+derates.
+
+===============================  ==============  ==============
+Figure                           Base            ECO
+===============================  ==============  ==============
+@FIGURES@
+===============================  ==============  ==============
+
+The ECO added 10 ``sg13g2_buf_1``, 140 ``sg13g2_buf_2`` and 39
+``sg13g2_buf_4`` and removed 76 decap cells to make room for them. No cell
+of the base moved or changed size. Its route held the wiring of every net
+that it did not touch.
+
+6.3 Worst paths
+---------------
+
+The excerpts below are cut by ``flow/path_excerpts.py`` from the timing
+reports of the recorded runs: for each mode, the worst setup path at the
+slow corner and the worst hold path at the fast corner, with the first
+and last rows of the data arrival. A line under each says what limits it.
+
+@PATHS@
+
+6.4 Not run
+-----------
+
+The sign-off's DRC ran the kit's main rules. The kit's deck with its extra
+rules ran outside the sign-off on the final GDS of both revisions ("Kit DRC
+rules beyond the main deck"). The strict antenna deck was not run on the
+GDS of release 1.1. The sign-off's ``rtl`` check proves 18,542 of 18,555
+registers' next states and settles the rest by random runs.

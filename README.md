@@ -15,7 +15,7 @@ database with new port budgets and the pass-through outputs moved.
 
 ![Floorplan](doc/images/floorplan.png)
 
-The picture shows the placed base of commit e9c9b73 (written by
+The picture shows the placed base of release 1.1 (written by
 `flow/floorplan_picture.tcl`): track-buffer pairs in the west column and the
 south-east corner, alignment buffers in the east middle, the placement
 density, the pin groups on their edges, and the pass-through bus from the
@@ -24,64 +24,69 @@ north edge to the south edge. The full routed layout is in
 
 ## Status
 
-Release 1.0 is commit e9c9b73. `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of that commit built both revisions to GDS and their hand-off views, ran the
-project's own checks of both, and gave SIGNOFF PASS for the base and for
-the ECO, in 2,722 s (`runs/signoff_release.rst`). Later commits add the
-records of those runs and documents only, and `runs/signoff.csv` holds the
-figures that those runs recorded. The release runs of the sign-off command
-(`--release`, the default of `make signoff`, which cannot record) then gave
-SIGNOFF PASS for both revisions on the same layouts, in the project's own
-checkout,
-with the planted faults of the review's high findings caught and every
-figure within the record.
+Release 1.1 is commit 1aec93a. It cuts the sign-off workload power from
+123.27 to 71.88 mW in the base and from 123.85 to @ECOPW@ mW in the ECO,
+by 211 clock gates written into the RTL through the clock gate wrapper
+(`doc/physical_design.rst`, section 7.1), and closes the findings of the
+review of release 1.0 (`doc/design_review.rst`, R14 to R24). The gated
+netlist is proved equal to release 1.0's, with each gate standing for the
+enable of its registers (`make release-equiv`). The RTL freeze of this
+release is commit 3e9113b, the last commit that changed `rtl/`; the outline
+stayed at the figure frozen for release 1.0.
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+1aec93a built both revisions to GDS and their views, ran the project's own
+checks and gave SIGNOFF PASS for both, and the release runs of the sign-off
+command (`--release`) then passed for both on the same layouts
+(`runs/signoff_release.rst`, section 6). `runs/signoff.csv` holds the
+figures that the recorded runs wrote.
 
-RTL freeze is declared at commit 3fb1373, the last commit that changed
-`rtl/`. The RTL changed after the first freeze for design review finding
-R2: displaced recovery jobs (specification, section 4.2) make a one-bit slip
-exact, and the reset loss threshold is 2, chosen from the measured slip and
-burst residuals (`runs/defect_residuals.rst`). The outline stayed at the
-figure frozen then. The ECO (`doc/physical_design.rst`, section 9) is a
-sequence of stage scripts in `eco/` on the base's routed database, with its
-own constraints in `eco/` and its own sign-off configuration.
+Release 1.0 is commit e9c9b73 and stays buildable from its commit: a
+checkout of e9c9b73 and `make signoff` rebuild it, and its figures are in
+the table below and in `runs/signoff_release.rst`, sections 1 to 4.
+
+The ECO (`doc/physical_design.rst`, section 9) is a sequence of stage
+scripts in `eco/` on the base's routed database, with its own constraints
+in `eco/` and its own sign-off configuration. In release 1.1 its route
+holds the wiring of every net that it does not touch.
 
 The table below sets the specification's targets against the measurements
-of both revisions, from the runs of `make signoff` on a clean checkout of
-commit e9c9b73 recorded in `runs/signoff_release.rst`, unless the source
-says otherwise.
+of both revisions in both releases. Release 1.0's figures come from the
+runs of `make signoff` on a clean checkout of commit e9c9b73, release 1.1's
+from the sign-off runs of commit 1aec93a, both recorded in
+`runs/signoff_release.rst`, unless the source says otherwise.
 
-| Target | Specification | Base | ECO | Source |
-|---|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.182 ns (func), +1.117 ns (shift) | +0.161 ns (func), +1.117 ns (shift) | sign-off `slack` |
-| Hold, 50 ps, every corner | slack >= 0 | +0.074 ns fast, +0.246 ns slow | +0.074 ns fast, +0.246 ns slow | sign-off `slack` |
-| clk_ring | 25 MHz, asynchronous | 40 ns period, crossings pass | 40 ns period, crossings pass | sign-off `slack`, `crossings` |
-| Modes | functional; scan shift at 25 MHz | `func` and `shift` pass | `func` and `shift` pass | sign-off |
-| Detector input delay | 3.1 ns; ECO 3.85 ns | 3.1 ns, met | 3.85 ns, met (2.51 ns of setup slack left) | sign-off `sdc`, `slack`; `make eco-budgets` |
-| C1 output delay (`c1_ready` in: 3.2 ns) | 3.2 ns; ECO 4.0 ns | 3.2 ns, met | 4.0 ns, met (2.42 ns left) | sign-off `sdc`, `slack`; `make eco-budgets` |
-| Pass-through and ring budgets | 3.5 ns each way; 18 ns | met | met | sign-off `sdc`, `slack` |
-| Pass-through outputs | south edge, west half; ECO east half, same order | 19.68 to 1,371.36 um | 1,412.16 to 1,749.60 um, same order, layer and pitch | `make pin-order`, sign-off `frozen` |
-| ECO size | at most 1,500 logic cells added, resized or moved |  | 176 added, 0 resized, 0 moved | sign-off `frozen`, `goals` |
-| ECO equivalence | ECO netlist equal to the frozen one |  | proved, `scan_en` held at 0 | `make eco-equiv`, sign-off `equiv` |
-| Cells | about 96,000 | 93,039 synthesized; 85,823 logic cells | base cells and 176 added | sign-off `size` |
-| SRAMs | 12 | 8 track buffers (2P 512x32), 4 alignment buffers (1P 512x64) | the same, unmoved | floorplan check, sign-off `frozen` |
-| Backward-recovery engines | 2 to 8 | 2 | 2 | `runs/synthesis_size.rst` |
-| Recovery latency, engines idle | at most 11 cycles | 9 to 10 cycles (tracks 2, 3, 14, 15) | same RTL | `make recovery-bench` |
-| Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | 1,875 | sign-off `bench` (goal) |
-| One-bit slip (review finding R2) | no wrong pair with a clear flag | none in 1,000,000 slips (model); slips run passes | same RTL | `runs/defect_residuals.rst`, `test=slips` |
-| Outline | 1.4 wide to 1 high, 62% at RTL freeze; die at most 5,535,000 um2 | 2783.52 x 1988.28 um, 1.4000, 62.1% | unchanged | floorplan check, sign-off `goals` |
-| Layers | signals Metal1 to Metal5; grid Metal5, TopMetal1 | signals Metal2 to Metal5; no shape on TopMetal2 | the same | floorplan check |
-| Insertion delay | at most 3.0 ns | 1.962 ns largest at the slow corner (sign-off mean 1.916 ns) | 1.962 ns (mean 1.918 ns) | `make clock-check`, `make eco-clock-check`, sign-off `clocks` |
-| Skew | at most 0.6 ns | 0.215 ns (own check); 0.249 ns (sign-off) | 0.214 ns; 0.247 ns | as above |
-| Macro clock: local skew, slew | 0.2 ns each | 0.120 ns, 0.079 ns at the slow corner | 0.120 ns, 0.079 ns | `make clock-check`, `make eco-clock-check` |
-| Static IR drop | 3% per rail | 0.109% VDD, 0.072% VSS at 123.27 mW | 0.109% VDD, 0.072% VSS at 123.85 mW | sign-off `ir`, `power` |
-| DRC, LVS | clean, no waiver | pass (main rules) | pass (main rules) | sign-off `drc`, `lvs` |
-| Router | no violation, no overflow | 0 violations; global route 0 edges over tracks, 5 into reserve | 0 violations | `checks/layout_gate.sh`, `checks/eco_gate.sh` |
-| Equivalence to the RTL | final netlist equal to RTL | proved with `scan_en` at 0 | through the frozen netlist | `make equiv`, sign-off `equiv`, `rtl` |
-| Scan | 16 chains flushed | 16 of 16 chains, 18,501 flops | chains unchanged | `make scan-flush` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_release.rst` |
+| Target | Specification | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO | Source |
+|---|---|---|---|---|---|---|
+| Power, sign-off workload, typical corner | at most 98.6 mW in release 1.1 | 123.27 mW | 123.85 mW | 71.88 mW | @ECOPW@ mW | sign-off `power` |
+| Power, full-drop run, own script | compared between releases | 94.9 mW | 95.5 mW | 60.8 mW | @ECOFD@ mW | `make activity-power`, `runs/power_breakdown.rst` |
+| clk_core setup, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.182 ns (func), +1.117 ns (shift) | +0.161 ns, +1.117 ns | +0.249 ns (func), +0.734 ns (shift) | @ECOSU@ | sign-off `slack` |
+| Hold, 50 ps, every corner | slack >= 0 | +0.074 ns fast | +0.074 ns fast | +0.047 ns fast, +0.231 ns slow | @ECOHO@ | sign-off `slack` |
+| clk_ring | 25 MHz, asynchronous | crossings pass | crossings pass | crossings pass | crossings pass | sign-off `crossings` |
+| Detector input delay | 3.1 ns; ECO 3.85 ns | met | met | met | met | sign-off `sdc`, `slack`; `make eco-budgets` |
+| C1 output delay (`c1_ready` in: 3.2 ns) | 3.2 ns; ECO 4.0 ns | met | met | met | met | sign-off `sdc`, `slack`; `make eco-budgets` |
+| Pass-through and ring budgets | 3.5 ns each way; 18 ns | met | met | met | met | sign-off `sdc`, `slack` |
+| Pass-through outputs | south edge, west half; ECO east half, same order | 19.68 to 1,371.36 um | 1,412.16 to 1,749.60 um | as 1.0 | as 1.0 | `make pin-order`, sign-off `frozen` |
+| ECO size | at most 1,500 logic cells added, resized or moved |  | 176 | | @ECOCELLS@ | sign-off `frozen`, `goals` |
+| ECO wiring | untouched nets keep their wires | | 27 rewired | | 0 rewired | `make eco-gate` |
+| Equivalence | final netlist equal to the RTL; ECO to frozen; 1.1 to 1.0 | proved | proved | proved, and equal to 1.0 | proved | `make equiv`, `eco-equiv`, `release-equiv`, sign-off `equiv` |
+| Cells | about 96,000 | 93,039 synthesized | base and 176 | 92,718 synthesized | base and @ECOCELLS@ | sign-off `size` |
+| Clock gates | | 4 | 4 | 215 | 215 | `make gate-report` |
+| SRAMs | 12 | 8 track buffers (2P 512x32), 4 alignment buffers (1P 512x64) | unmoved | same | unmoved | floorplan check, sign-off `frozen` |
+| Recovery latency, engines idle | at most 11 cycles | 9 to 10 cycles | same RTL | 9 to 10 cycles | same RTL | `make recovery-bench` |
+| Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | 1,875 | 1,875 | 1,875 | sign-off `bench` (goal) |
+| Outline | 1.4 wide to 1 high; die at most 5,535,000 um2 | 2783.52 x 1988.28 um | unchanged | unchanged | unchanged | floorplan check, sign-off `goals` |
+| Insertion delay | at most 3.0 ns | 1.962 ns | 1.962 ns | 2.341 ns | @ECOINS@ | `make clock-check`, `eco-clock-check` |
+| Skew | at most 0.6 ns | 0.215 ns | 0.214 ns | 0.280 ns | @ECOSKEW@ | as above |
+| Macro clock: local skew, slew | 0.2 ns each | 0.120, 0.079 ns | 0.120, 0.079 ns | 0.114, 0.080 ns | @ECOMAC@ | as above |
+| Static IR drop | 3% per rail | 0.109% VDD | 0.109% VDD | 0.107% VDD, 0.049% VSS | @ECOIR@ | sign-off `ir` |
+| DRC, LVS | clean, no waiver | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off `drc`, `lvs` |
+| Kit DRC with extra rules | clean | 16 off-grid markers in the kit's SRAM cell (main tables) | same | @DRCB@ | @DRCE@ | `make drc-extra`, `runs/drc_extra_rules.rst` |
+| Router | no violation, no overflow | 0 violations | 0 violations | 0 violations; 0 edges over tracks, 70 into reserve | 0 violations | `checks/layout_gate.sh`, `checks/eco_gate.sh` |
+| Scan | 16 chains flushed | 18,501 flops | unchanged | 18,500 flops, through the gates | unchanged | `make scan-flush` |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | `runs/signoff_release.rst` |
 
-`signoff/pending` is empty. What is still open is listed at the end of this
-file.
+`signoff/pending` and `tb/pending` are empty. What is still open is listed
+at the end of this file.
 
 ## Building and testing
 
@@ -91,7 +96,7 @@ The test command is
 
 which runs, in `checks/ci.sh`: the sign-off command's lock, design, bench,
 coverage and mutant checks; the recovery-path, register-ring and four-state
-benches; the base flow at full size from synthesis through detailed routing,
+benches; the mutant bench runs and proofs of the surviving mutants; the base flow at full size from synthesis through detailed routing,
 the final views and the GDS; the floorplan check; the sign-off command's
 early run on the placed design; the layout gate (`checks/layout_gate.sh`:
 router violations, negative slack, unconstrained endpoints, constraints that
@@ -101,7 +106,7 @@ through all 16 chains of the final netlist; the equivalence proof of the
 final netlist against the RTL with `scan_en` held at 0; then the ECO stages
 on the routed base through detailed routing and the GDS, the ECO gate
 (`checks/eco_gate.sh`: router, antennas, slack at both corners, at most
-1,500 cells changed), the ECO budget check and the proof of the ECO netlist
+1,500 cells changed, and the wiring of every untouched net), the ECO budget check and the proof of the ECO netlist
 against the frozen one. Stages rerun only when the content of their inputs
 changes, and all results go to `build/`. A clean run of `.ci/run` on commit e9c9b73, with an empty home folder, took 737 s (14 steps passed).
 
@@ -119,9 +124,13 @@ changes, and all results go to `build/`. A clean run of `.ci/run` on commit e9c9
 | `eco-gate`, `eco-equiv`, `eco-budgets`, `eco-clock-check`, `pin-order` | ECO layout gate; proof of the ECO netlist against the frozen one; ECO port budgets against the base's in both modes; clock-tree check of the ECO; pin order tables of both revisions |
 | `bench-all`, `bench-random`, `recovery-bench`, `ring-bench`, `four-state` | the project's own simulation runs; `bench-random` repeats every top-level run from two random register starts of the design |
 | `defect-stats` | slip and burst residuals on the reference model |
-| `antenna-strict`, `mutant-proofs` | the stricter antenna deck on the final GDS; proofs of the surviving mutants (both outside CI) |
+| `antenna-strict`, `drc-extra` | the stricter antenna deck and the kit's DRC deck with its extra rules on a final GDS (outside CI; `drc-extra DRC_RESULTS=build/eco` for the ECO) |
+| `mutant-benches`, `mutant-proofs` | bench runs that kill surviving mutants from reset, and proofs of those that change no output |
+| `release-equiv` | proof of the synthesized netlist against release 1.0's, synthesized from commit e9c9b73, with clock gates read as enables (needs that commit in the clone; outside CI) |
+| `gate-report` | clock gates of the final layout by kind: registers, enable slack, clock arrivals |
+| `activity-power`, `eco-activity-power` | power of a revision's final layout from one bench run's activity (`ACTIVITY_RUN`, full drop by default) on the final netlist |
 | `signoff-function`, `early` | the sign-off command's function checks; its early run on the placed design |
-| `signoff` | both revisions to GDS and their views, the own checks of each, the sign-off command's run of each configuration (`SIGNOFF_FLAGS`, `--release` by default) and the report sets; fails unless all pass and both verdicts are SIGNOFF PASS |
+| `signoff` | both revisions to GDS and their views, the own checks of each (among them `release-equiv`, `gate-report`, the mutant targets and the power of the full-drop run), the sign-off command's run of each configuration (`SIGNOFF_FLAGS`, `--release` by default) and the report sets; fails unless all pass and both verdicts are SIGNOFF PASS |
 
 ## Tools
 
@@ -151,50 +160,67 @@ tools lives in `tools/`.
   own entries bind in `shift` only. `make eco-budgets` reads both modes'
   ECO constraints and fails unless `det_*` is 3.85 ns, the C1 outputs 4.0
   ns, `c1_ready` 3.2 ns and every other budget as at the base.
-- The sign-off mutant check passes its bars with two survivors. The
-  range-mask mutant of `rtl/align_writer.sv` line 278 is proved equal to
-  the RTL from reset (`runs/mutant_proofs.rst`). The merge mutant of
-  `rtl/track_merge.sv` line 269 (track 15's merge kept active after the
-  record's final interval) is undecided: the equivalence checker gave no
-  answer, and PDR did not finish in 20 minutes.
-- The mutant of the engine's `stash_low` (`rtl/recovery_engine.sv` line
-  731) is caught by the slips run only from the register's random start
-  value of 3; from 0, 1 or 2 it changes no output in any run found, and no
-  proof was tried.
+- The sign-off mutant check of release 1.1 passes its bars (28 of 30, and
+  15 of 20 in control logic) with seven survivors. Three are proved to
+  change no output from reset (`make mutant-proofs`), and three are killed
+  from reset by the project's own bench runs (`make mutant-benches`), which
+  the sign-off cannot count because the locked top-level bench already has
+  its twelve runs. Mutant 102, which loads a framer's job registers on a
+  sync mark as well, survives with written reasoning only
+  (`runs/mutant_proofs.rst`, section 7).
+- The clock gates leave each register's own load condition in place
+  beneath a gate whose enable covers it, which is where four of the new
+  survivors come from.
 - Bursts keep a residual that no recovery rule reaches: on the reference
   model, 11.6% of bursts of 17 to 400 bits and 7.3% of bursts followed by a
-  slip leave a wrong pair with a clear flag, almost all inside the burst,
-  because a burst that gives fewer than `H` invalid codewords in every
-  window declares no loss. These figures were not measured on the RTL.
-- No run reaches the job deadline (specification, section 4.3): the engines
-  never wait on `c1_ready`, and the `c1_stall` run that holds it low past
-  every deadline abandons nothing, so the engine's abandon path is covered
-  by no simulation.
+  slip leave a wrong pair with a clear flag, almost all inside the burst.
+  These figures were not measured on the RTL.
+- The job deadline (specification, section 4.3) is reached only by the
+  engine cases bench, which forces engine 0's read launch low as a track
+  buffer that never answers; no run of the top-level bench reaches it.
 - Overrun rows, and jobs in the data sets held past the overrun allowance,
   are checked only as correct or erased, since their timing is left free by
   the specification.
 - With eight engines, a drop of all 16 tracks took 454 cycles to its first
-  output word at zero skew, against the bench's budget of 412, because the
-  alignment buffers run out of bandwidth. The design is built with two.
+  output word at zero skew, against the bench's budget of 412. The design
+  is built with two.
 - Tracks count intervals modulo 8, so a track more than four intervals
   behind the others would be misjudged; skew is limited to 128 cycles.
-- Five global-route edges use one track of their routing reserve; detailed
-  routing is clean.
+- 70 global-route edges of the base use a track of their routing reserve
+  (5 in release 1.0); none is over its tracks, and detailed routing is
+  clean.
+- The kit's DRC deck with its extra rules: @DRCOPEN@ No metal fill is drawn,
+  and density is the chip's.
 - The hand-off SPEF is extracted with the one nominal rule set at every
   corner, and the Liberty views leave out path exceptions with `-through`
   or `-to`; the sign-off command extracts its own parasitics for each
   corner.
-- The sign-off DRC ran the kit's main rules; its extra rules and the density
-  rules were not run, and no metal fill is drawn.
-- 17 macro inputs driven through hold buffers, and the 20 macro clock
-  pins, carry no diode; the stricter antenna deck found no marker on the
-  release GDS (`runs/antenna_strict.rst`).
+- Macro inputs driven through hold buffers, and the 20 macro clock pins,
+  carry no diode. The stricter antenna deck found no marker on release
+  1.0's GDS (`runs/antenna_strict.rst`) and was not run on release 1.1's.
 - The static drop feeds each rail along all of its TopMetal1 pins; the
   chip's drop above them is not included.
-- The sign-off `rtl` check settles 12 of 59,434 compare points by 20,000
-  random cycles, not by proof. The project's equivalence proof holds
-  `scan_en` at 0 and does not compare `scan_out`.
-- The flow closes setup at the extraction rules' nominal capacitance; the
-  sign-off's slow corner reads 12% more, so the flow's final slack (+0.317
-  ns) reads above the sign-off's (+0.182 ns). Only capacitance limits are
-  repaired with that margin.
+- The sign-off `rtl` check proves 18,542 of 18,555 registers' next states
+  and settles the rest by 64 random runs of 20,000 cycles, not by proof.
+  The project's equivalence proofs hold `scan_en` at 0.
+- The flow closes setup at the extraction rules' nominal capacitance, while
+  the sign-off's slow corner reads 12% more. Every repair now works to a
+  data slew of 0.8 ns, so that no weak cell is left on a long net, and the
+  flow's final slack (+0.288 ns) and the sign-off's (+0.249 ns) lie close.
+- The core reset is buffered as a balanced tree, but repair still puts
+  repeaters on the nets between its levels, so the worst recovery slack of
+  the base is +1.24 ns, at the detector input registers, against +1.6 ns in
+  release 1.0. Holding those nets gave +3.79 ns but moved the clock tree,
+  which then missed the 0.2 ns local skew at one alignment buffer, so it was
+  taken out (`runs/reset_tree.rst`).
+- The ECO's held route keeps every untouched wire, and on release 1.0's
+  base it cost the old worst path 20 ps more than the free route, through
+  coupling to the ECO's own new wires.
+- The project's power script, which runs the locked bench on the final
+  netlist and reads its activity, agrees with the sign-off on the clock
+  tree, the macros and the logic, but reads the flip-flops at about two
+  thirds of the sign-off's power; the cause was not traced, so its figures
+  are used only to compare runs.
+- The simulator warns that four always blocks, one on each quarter's gated
+  clock, drive the track writer's `partial` word; each drives its own
+  quarter.

@@ -262,8 +262,10 @@ testbench.
        kit's own 1P SRAM layout, 1 nm off the grid. The GDS merge now
        shrinks such boxes onto the grid inside their drawn metal. Density
        stays the chip's, since the block draws no fill.
-     - ``make drc-extra`` on the final GDS of each revision, outside CI
-       (``runs/drc_extra_rules.rst``)
+     - ``make drc-extra`` on release 1.1's final GDS of each revision,
+       outside CI: the main deck's 590 rules find no marker on either. Its
+       extra deck had not finished when the release was closed, so it has
+       no result. Open (``runs/drc_extra_rules.rst``)
    * - R21
      - The release record gives slacks only, so a reader cannot tell what
        limits each revision.

@@ -86,7 +86,7 @@ chip, which feeds the block from above. The static IR drop inside the block
 is held to 3% of the supply on each of VDD and VSS at the power of the
 sustained workload, so the chip's own drop adds to that.
 
-The sustained workload draws 71.88 mW in the base and @ECOPW@ mW in the ECO
+The sustained workload draws 71.88 mW in the base and 72.76 mW in the ECO
 at the typical corner (123.27 and 123.85 mW in release 1.0). Most registers
 sit behind clock gates that open only when their group loads, so the
 block's current follows its traffic: a run with recovery in every track

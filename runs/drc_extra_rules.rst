@@ -87,10 +87,32 @@ pin tables alone (``--table=offgrid --table=pin``) on that GDS
 (``build/gds_snap/final.gds``) found no marker on their 202 rules, in
 637 s on one core. The whole deck was not rerun on it.
 
-4 Not run
+4 Release 1.1
+=============
+
+``make drc-extra`` ran the same deck (``checks/drc_extra.py``, one core)
+on the final GDS of each revision of release 1.1, whose hashes equal those
+of the clean build of commit 1aec93a (``232b2115`` base, ``5c2226c9``
+ECO). The GDS merge shrinks the kit's off-grid pin box as section 3 says.
+The table below gives the main deck's results.
+
+=================================  ==============  ==============
+Figure                             Base            ECO
+=================================  ==============  ==============
+Main deck rules (report entries)   590             590
+Main deck markers                  0               0
+Main deck run time                 4,186 s         4,230 s
+=================================  ==============  ==============
+
+The extra deck (``sg13g2_maximal``) started on each revision after its main
+deck, at 02:06 and 02:11, and had not finished when this release was
+closed. It logs no progress and writes its report only at its end, so no
+extra rule has a result on either release.
+
+5 Not run
 =========
 
-The extra deck has no result on either revision (section 2). Density and
-the kit's antenna deck were not part of these runs (the antenna deck runs
-in the strict check, "Antennas at the macros: strict deck"). The GDS of
-release 1.1 has not been checked with the extra rules.
+The extra deck has no result on any GDS of either release. Density and the
+kit's antenna deck were not part of these runs (the antenna deck runs in
+the strict check, "Antennas at the macros: strict deck", which was not
+run on release 1.1).

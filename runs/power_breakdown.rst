@@ -233,7 +233,7 @@ Run, layout                 1.0 own     1.1 own     1.0         1.1
 workload, base              94.4        60.1        123.27      71.88
 full drop, base             94.9        60.8        not run     not run
 full drop, ECO              95.5        61.7        not run     not run
-workload, ECO               not run     61.0        123.85      @ECO@
+workload, ECO               not run     61.0        123.85      72.76
 ==========================  ==========  ==========  ==========  ==========
 
 With recovery working in every track (full drop), the gated design draws

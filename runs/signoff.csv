@@ -6,20 +6,20 @@ abalone_tra-base,bench_full_drop_latency_random,965
 abalone_tra-base,bench_full_drop_latency_zero,1256
 abalone_tra-base,bench_missed_mark_latency,22
 abalone_tra-base,bench_pairs_per_kcycle,1875
-abalone_tra-base,cell_area_um2,2.18876e+06
+abalone_tra-base,cell_area_um2,2.1891e+06
 abalone_tra-base,core_area_um2,5.43166e+06
 abalone_tra-base,die_area_um2,5.53442e+06
 abalone_tra-base,die_aspect_ratio,1.39996
 abalone_tra-base,excepted_endpoints,5980
 abalone_tra-base,exceptions,16
-abalone_tra-base,hold_slack_ns,0.0759
+abalone_tra-base,hold_slack_ns,0.047282
 abalone_tra-base,max_delays_ns,8
 abalone_tra-base,period_ns,8
-abalone_tra-base,power_mw,71.8649
-abalone_tra-base,setup_slack_ns,0.266644
+abalone_tra-base,power_mw,71.8817
+abalone_tra-base,setup_slack_ns,0.249155
 abalone_tra-base,synth_cells,92718
 abalone_tra-base,timed_endpoints,82436
-abalone_tra-base,wire_length_um,8.64574e+06
+abalone_tra-base,wire_length_um,8.64656e+06
 abalone_tra-eco,bench_cycles,28931
 abalone_tra-eco,bench_data_set_period_cycles,2063
 abalone_tra-eco,bench_full_drop_latency_linear,1088
@@ -27,18 +27,18 @@ abalone_tra-eco,bench_full_drop_latency_random,965
 abalone_tra-eco,bench_full_drop_latency_zero,1256
 abalone_tra-eco,bench_missed_mark_latency,22
 abalone_tra-eco,bench_pairs_per_kcycle,1875
-abalone_tra-eco,cell_area_um2,2.10316e+06
+abalone_tra-eco,cell_area_um2,2.191e+06
 abalone_tra-eco,core_area_um2,5.43166e+06
 abalone_tra-eco,die_area_um2,5.53442e+06
 abalone_tra-eco,die_aspect_ratio,1.39996
-abalone_tra-eco,eco_cells,176
-abalone_tra-eco,excepted_endpoints,5916
+abalone_tra-eco,eco_cells,189
+abalone_tra-eco,excepted_endpoints,5980
 abalone_tra-eco,exceptions,16
-abalone_tra-eco,hold_slack_ns,0.074116
+abalone_tra-eco,hold_slack_ns,0.04945
 abalone_tra-eco,max_delays_ns,8
 abalone_tra-eco,period_ns,8
-abalone_tra-eco,power_mw,123.851
-abalone_tra-eco,setup_slack_ns,0.161337
-abalone_tra-eco,synth_cells,124733
-abalone_tra-eco,timed_endpoints,82016
-abalone_tra-eco,wire_length_um,8.30547e+06
+abalone_tra-eco,power_mw,72.7586
+abalone_tra-eco,setup_slack_ns,0.247947
+abalone_tra-eco,synth_cells,132483
+abalone_tra-eco,timed_endpoints,82436
+abalone_tra-eco,wire_length_um,8.72593e+06

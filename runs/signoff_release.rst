@@ -155,7 +155,7 @@ to GDS and their views, ran the project's own checks (among them the proof
 against release 1.0's netlist, the gate report, the mutant benches and
 proofs, and the power of the full-drop run on both layouts), ran the
 sign-off command with ``--record`` on each configuration, which wrote
-``runs/signoff.csv``, and wrote the report sets. It took @MAKE_S@ s and
+``runs/signoff.csv``, and wrote the report sets. It took 3,534 s and
 ended with this line.
 
 .. code-block:: text
@@ -184,7 +184,22 @@ derates.
 ===============================  ==============  ==============
 Figure                           Base            ECO
 ===============================  ==============  ==============
-@FIGURES@
+func setup, slow                 +0.249          +0.248
+func setup, fast                 +3.341          +3.056
+shift setup, slow                +0.734          +0.732
+shift setup, fast                +5.090          +5.090
+func hold, slow                  +0.231          +0.231
+func hold, fast                  +0.047          +0.049
+shift hold, fast                 +0.047          +0.049
+clock latency, mean              2.293 ns        2.302 ns
+clock skew                       0.299 ns        0.299 ns
+power, workload, typical         71.88 mW        72.76 mW
+clock power                      15.74 mW        15.80 mW
+sequential power                 31.29 mW        31.31 mW
+static drop, worst rail          0.107%          0.095%
+wire length                      8,646,564 um    8,725,932 um
+cell area                        2.1891 mm2      2.1910 mm2
+router violations, DRC           0, 0            0, 0
 ===============================  ==============  ==============
 
 The ECO added 10 ``sg13g2_buf_1``, 140 ``sg13g2_buf_2`` and 39
@@ -200,7 +215,157 @@ reports of the recorded runs: for each mode, the worst setup path at the
 slow corner and the worst hold path at the fast corner, with the first
 and last rows of the data arrival. A line under each says what limits it.
 
-@PATHS@
+Base:
+
+.. code-block:: text
+
+   func, setup, slow_1p08V_125C: worst slack 0.249 ns
+
+   Startpoint: u_dispatcher.waiting[3]$_DFFE_PP0P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_dispatcher.grant_history[99]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                       0.0852    0.0037    2.3988 ^ u_dispatcher.waiting[3]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+        7   36.6575    0.2458    0.5098    2.9086 ^ u_dispatcher.waiting[3]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+        3    9.5819    0.0794    0.2181    3.1267 ^ fanout48612/X (sg13g2_buf_1)
+        ... 27 more rows ...
+        1    5.5392    0.1657    0.2677    9.5176 v _144139_/Y (sg13g2_nand3_1)
+                       0.1657    0.0003    9.5179 v u_dispatcher.grant_history[99]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                           9.5179   
+   ...
+                                           0.2492   slack (MET)
+
+
+Limited by logic depth: the dispatcher's grant selection, 30 stages with no slew over 0.46 ns.
+
+.. code-block:: text
+
+   func, hold, fast_1p32V_m40C: worst slack 0.047 ns
+
+   Startpoint: u_align_writer.ram_address[18]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: gen_align_buffer[2].u_ram.u_macro
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: min
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                       0.0349    0.0011    0.9448 ^ u_align_writer.ram_address[18]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2   10.1062    0.0391    0.1371    1.0819 ^ u_align_writer.ram_address[18]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        1   21.6013    0.0620    0.0768    1.1587 ^ rebuffer43791/X (sg13g2_buf_1)
+        ... 3 more rows ...
+        2   11.4698    0.0357    0.0540    1.5394 ^ hold57477/X (sg13g2_buf_1)
+                       0.0477    0.0007    1.5401 ^ gen_align_buffer[2].u_ram.u_macro/A_ADDR[0] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                           1.5401   
+   ...
+                                           0.0473   slack (MET)
+
+
+Limited by the alignment buffer's hold time at its address pins, met with one delay cell at the flow's hold margin of 0.05 ns. The shift mode's worst hold path is the same.
+
+.. code-block:: text
+
+   shift, setup, slow_1p08V_125C: worst slack 0.734 ns
+
+   Startpoint: rst_core_n (input port)
+   Endpoint: det_valid_pin[10]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000 ^ input external delay
+        1   16.4839    0.0511    0.0231    0.0231 ^ rst_core_n (in)
+        1    3.9265    0.0408    0.1100    0.1332 ^ input18546/X (sg13g2_buf_1)
+        ... 42 more rows ...
+        4   67.7571    0.1288    0.2512    7.0225 ^ load_slew56187/X (sg13g2_buf_4)
+                       0.1300    0.0104    7.0329 ^ det_valid_pin[10]$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                           7.0329   
+   ...
+                                           0.7339   slack (MET)
+
+
+Limited by the reset distribution: ``rst_core_n`` reaches the detector input registers through the mux and the reset tree with repair's repeaters between its levels, against the 8 ns maximum delay of the reset ports.
+
+ECO:
+
+.. code-block:: text
+
+   func, setup, slow_1p08V_125C: worst slack 0.248 ns
+
+   Startpoint: gen_track_buffer[2].u_ram.u_macro
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: gen_track_buffer[2].u_ram.a_capture[1]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk_core (rise edge)
+                                 0.0000    0.0000   clock source latency
+        1   35.0284    0.0776    0.0498    0.0498 ^ clk_core (in)
+        ... 13 more rows ...
+        2   11.7559    0.0818    6.9424    9.4642 ^ gen_track_buffer[2].u_ram.u_macro/A_DOUT[1] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                       0.0614    0.0005    9.4647 ^ gen_track_buffer[2].u_ram.a_capture[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                           9.4647   
+   ...
+                                           0.2479   slack (MET)
+
+
+Limited by the track buffer's own access time, 6.94 ns from its clock to ``A_DOUT`` at the slow corner.
+
+.. code-block:: text
+
+   func, hold, fast_1p32V_m40C: worst slack 0.050 ns
+
+   Startpoint: u_align_writer.ram_address[18]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: gen_align_buffer[2].u_ram.u_macro
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: min
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                       0.0349    0.0011    0.9475 ^ u_align_writer.ram_address[18]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2   10.1062    0.0391    0.1371    1.0846 ^ u_align_writer.ram_address[18]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        1   21.6013    0.0620    0.0768    1.1614 ^ rebuffer43791/X (sg13g2_buf_1)
+        ... 3 more rows ...
+        2   11.4698    0.0357    0.0540    1.5421 ^ hold57477/X (sg13g2_buf_1)
+                       0.0477    0.0007    1.5428 ^ gen_align_buffer[2].u_ram.u_macro/A_ADDR[0] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                                           1.5428   
+   ...
+                                           0.0495   slack (MET)
+
+
+The same path as the base's, which the ECO did not touch. The shift mode's worst hold path is the same.
+
+.. code-block:: text
+
+   shift, setup, slow_1p08V_125C: worst slack 0.732 ns
+
+   Startpoint: rst_core_n (input port)
+   Endpoint: det_valid_pin[10]$_DFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk_core)
+   Path Type: max
+
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000 ^ input external delay
+        1   16.4839    0.0511    0.0231    0.0231 ^ rst_core_n (in)
+        1    3.9265    0.0408    0.1100    0.1332 ^ input18546/X (sg13g2_buf_1)
+        ... 42 more rows ...
+        4   67.7571    0.1288    0.2512    7.0244 ^ load_slew56187/X (sg13g2_buf_4)
+                       0.1300    0.0104    7.0348 ^ det_valid_pin[10]$_DFF_PP0_/RESET_B (sg13g2_sdfrbpq_1)
+                                           7.0348   
+   ...
+                                           0.7320   slack (MET)
+
+
+The same reset path as the base's.
 
 6.4 Not run
 -----------

@@ -25,7 +25,7 @@ north edge to the south edge. The full routed layout is in
 ## Status
 
 Release 1.1 is commit 1aec93a. It cuts the sign-off workload power from
-123.27 to 71.88 mW in the base and from 123.85 to @ECOPW@ mW in the ECO,
+123.27 to 71.88 mW in the base and from 123.85 to 72.76 mW in the ECO,
 by 211 clock gates written into the RTL through the clock gate wrapper
 (`doc/physical_design.rst`, section 7.1), and closes the findings of the
 review of release 1.0 (`doc/design_review.rst`, R14 to R24). The gated
@@ -57,30 +57,30 @@ from the sign-off runs of commit 1aec93a, both recorded in
 
 | Target | Specification | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO | Source |
 |---|---|---|---|---|---|---|
-| Power, sign-off workload, typical corner | at most 98.6 mW in release 1.1 | 123.27 mW | 123.85 mW | 71.88 mW | @ECOPW@ mW | sign-off `power` |
-| Power, full-drop run, own script | compared between releases | 94.9 mW | 95.5 mW | 60.8 mW | @ECOFD@ mW | `make activity-power`, `runs/power_breakdown.rst` |
-| clk_core setup, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.182 ns (func), +1.117 ns (shift) | +0.161 ns, +1.117 ns | +0.249 ns (func), +0.734 ns (shift) | @ECOSU@ | sign-off `slack` |
-| Hold, 50 ps, every corner | slack >= 0 | +0.074 ns fast | +0.074 ns fast | +0.047 ns fast, +0.231 ns slow | @ECOHO@ | sign-off `slack` |
+| Power, sign-off workload, typical corner | at most 98.6 mW in release 1.1 | 123.27 mW | 123.85 mW | 71.88 mW | 72.76 mW | sign-off `power` |
+| Power, full-drop run, own script | compared between releases | 94.9 mW | 95.5 mW | 60.8 mW | 61.7 mW | `make activity-power`, `runs/power_breakdown.rst` |
+| clk_core setup, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.182 ns (func), +1.117 ns (shift) | +0.161 ns, +1.117 ns | +0.249 ns (func), +0.734 ns (shift) | +0.248 ns (func), +0.732 ns (shift) | sign-off `slack` |
+| Hold, 50 ps, every corner | slack >= 0 | +0.074 ns fast | +0.074 ns fast | +0.047 ns fast, +0.231 ns slow | +0.049 ns fast, +0.231 ns slow | sign-off `slack` |
 | clk_ring | 25 MHz, asynchronous | crossings pass | crossings pass | crossings pass | crossings pass | sign-off `crossings` |
 | Detector input delay | 3.1 ns; ECO 3.85 ns | met | met | met | met | sign-off `sdc`, `slack`; `make eco-budgets` |
 | C1 output delay (`c1_ready` in: 3.2 ns) | 3.2 ns; ECO 4.0 ns | met | met | met | met | sign-off `sdc`, `slack`; `make eco-budgets` |
 | Pass-through and ring budgets | 3.5 ns each way; 18 ns | met | met | met | met | sign-off `sdc`, `slack` |
 | Pass-through outputs | south edge, west half; ECO east half, same order | 19.68 to 1,371.36 um | 1,412.16 to 1,749.60 um | as 1.0 | as 1.0 | `make pin-order`, sign-off `frozen` |
-| ECO size | at most 1,500 logic cells added, resized or moved |  | 176 | | @ECOCELLS@ | sign-off `frozen`, `goals` |
+| ECO size | at most 1,500 logic cells added, resized or moved |  | 176 | | 189 | sign-off `frozen`, `goals` |
 | ECO wiring | untouched nets keep their wires | | 27 rewired | | 0 rewired | `make eco-gate` |
 | Equivalence | final netlist equal to the RTL; ECO to frozen; 1.1 to 1.0 | proved | proved | proved, and equal to 1.0 | proved | `make equiv`, `eco-equiv`, `release-equiv`, sign-off `equiv` |
-| Cells | about 96,000 | 93,039 synthesized | base and 176 | 92,718 synthesized | base and @ECOCELLS@ | sign-off `size` |
+| Cells | about 96,000 | 93,039 synthesized | base and 176 | 92,718 synthesized | base and 189 | sign-off `size` |
 | Clock gates | | 4 | 4 | 215 | 215 | `make gate-report` |
 | SRAMs | 12 | 8 track buffers (2P 512x32), 4 alignment buffers (1P 512x64) | unmoved | same | unmoved | floorplan check, sign-off `frozen` |
 | Recovery latency, engines idle | at most 11 cycles | 9 to 10 cycles | same RTL | 9 to 10 cycles | same RTL | `make recovery-bench` |
 | Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | 1,875 | 1,875 | 1,875 | sign-off `bench` (goal) |
 | Outline | 1.4 wide to 1 high; die at most 5,535,000 um2 | 2783.52 x 1988.28 um | unchanged | unchanged | unchanged | floorplan check, sign-off `goals` |
-| Insertion delay | at most 3.0 ns | 1.962 ns | 1.962 ns | 2.341 ns | @ECOINS@ | `make clock-check`, `eco-clock-check` |
-| Skew | at most 0.6 ns | 0.215 ns | 0.214 ns | 0.280 ns | @ECOSKEW@ | as above |
-| Macro clock: local skew, slew | 0.2 ns each | 0.120, 0.079 ns | 0.120, 0.079 ns | 0.114, 0.080 ns | @ECOMAC@ | as above |
-| Static IR drop | 3% per rail | 0.109% VDD | 0.109% VDD | 0.107% VDD, 0.049% VSS | @ECOIR@ | sign-off `ir` |
+| Insertion delay | at most 3.0 ns | 1.962 ns | 1.962 ns | 2.341 ns | 2.344 ns | `make clock-check`, `eco-clock-check` |
+| Skew | at most 0.6 ns | 0.215 ns | 0.214 ns | 0.280 ns | 0.281 ns | as above |
+| Macro clock: local skew, slew | 0.2 ns each | 0.120, 0.079 ns | 0.120, 0.079 ns | 0.114, 0.080 ns | 0.115, 0.082 ns | as above |
+| Static IR drop | 3% per rail | 0.109% VDD | 0.109% VDD | 0.107% VDD, 0.049% VSS | 0.095% VDD, 0.057% VSS | sign-off `ir` |
 | DRC, LVS | clean, no waiver | pass (main rules) | pass (main rules) | pass (main rules) | pass (main rules) | sign-off `drc`, `lvs` |
-| Kit DRC with extra rules | clean | 16 off-grid markers in the kit's SRAM cell (main tables) | same | @DRCB@ | @DRCE@ | `make drc-extra`, `runs/drc_extra_rules.rst` |
+| Kit DRC with extra rules | clean | 16 off-grid markers in the kit's SRAM cell (main tables) | same | main deck: 0 markers on 590 rules; extra deck not finished | main deck: 0 markers; extra deck not finished | `make drc-extra`, `runs/drc_extra_rules.rst` |
 | Router | no violation, no overflow | 0 violations | 0 violations | 0 violations; 0 edges over tracks, 70 into reserve | 0 violations | `checks/layout_gate.sh`, `checks/eco_gate.sh` |
 | Scan | 16 chains flushed | 18,501 flops | unchanged | 18,500 flops, through the gates | unchanged | `make scan-flush` |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | `runs/signoff_release.rst` |
@@ -108,7 +108,7 @@ on the routed base through detailed routing and the GDS, the ECO gate
 (`checks/eco_gate.sh`: router, antennas, slack at both corners, at most
 1,500 cells changed, and the wiring of every untouched net), the ECO budget check and the proof of the ECO netlist
 against the frozen one. Stages rerun only when the content of their inputs
-changes, and all results go to `build/`. A clean run of `.ci/run` on commit e9c9b73, with an empty home folder, took 737 s (14 steps passed).
+changes, and all results go to `build/`. A clean run of `.ci/run` on a clone of commit 1aec93a, with an empty home folder, took 962 s at low priority beside other runs (16 steps passed).
 
 | Make target | What it builds |
 |---|---|
@@ -189,8 +189,11 @@ tools lives in `tools/`.
 - 70 global-route edges of the base use a track of their routing reserve
   (5 in release 1.0); none is over its tracks, and detailed routing is
   clean.
-- The kit's DRC deck with its extra rules: @DRCOPEN@ No metal fill is drawn,
-  and density is the chip's.
+- The kit's DRC deck ran on the release GDS of both revisions outside the
+  sign-off: its main deck found no marker, and its extra deck
+  (`sg13g2_maximal`) had not finished when the release was closed, so the
+  extra rules have no result (`runs/drc_extra_rules.rst`). No metal fill is
+  drawn, and density is the chip's.
 - The hand-off SPEF is extracted with the one nominal rule set at every
   corner, and the Liberty views leave out path exceptions with `-through`
   or `-to`; the sign-off command extracts its own parasitics for each

@@ -167,7 +167,19 @@ the same clone, on the same layouts, were these.
 
 .. code-block:: text
 
-@VERDICTS@
+   make signoff SIGNOFF_FLAGS=--record (clean clone of 1aec93a)    3,534 s
+   SIGNOFF PASS abalone_tra-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS abalone_tra-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/abalone_tra.toml --release                    1,472 s
+   PASS  lock         3 of 3 items passed
+   PASS  faults       4 of 4 items passed, 343 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS abalone_tra-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+   signoff run signoff/abalone_tra_eco.toml --release                1,220 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS abalone_tra-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The base's release run planted the four faults of the review's high
 findings in the gated RTL, and each failed its bench run. The base's final

@@ -16,8 +16,8 @@ ACTIVITY_SOURCES  = $(ACTIVITY_CELLS)/sg13g2_udp.v \
                     $(ACTIVITY_MEMORIES)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                     $(ACTIVITY_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(ACTIVITY_BUILD)/layout.v \
-                    tb/power/layout_shell.sv \
-                    rtl/tra_pkg.sv tb/tra_model_pkg.sv tb/abalone_tra_tb.sv
+                    $(TB_DIR)/power/layout_shell.sv \
+                    $(RTL_DIR)/tra_pkg.sv $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/abalone_tra_tb.sv
 
 .PHONY: activity-power
 

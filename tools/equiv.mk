@@ -12,7 +12,7 @@ EQUIV_TIMEOUT := 600
 
 EQUIV     := build/equiv
 EQUIV_IN  := $(EQUIV)/in
-EQUIV_RTL  = rtl/tra_pkg.sv $(filter-out rtl/tra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIV_RTL  = $(RTL)
 EQUIV_SDC := constraints/abalone_tra_func.sdc
 EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \

@@ -3,7 +3,7 @@
 # Unit and case benches on the RTL and on mutant copies
 # ============================================================================
 
-MUTANT_BENCH_BUILD := build/mutant-benches
+MUTANT_BENCH_BUILD ?= build/mutant-benches
 
 .PHONY: mutant-benches $(addprefix mutant-bench-,$(MUTANT_BENCH_RUNS))
 
@@ -14,22 +14,22 @@ MUTANT_BENCH_BUILD := build/mutant-benches
 # A run names its bench (engine unless it says otherwise); each bench gives
 # its top, its sources around the RTL and the lines of its verdict
 engine.top      := engine_cases_tb
-engine.sources   = $(SIM_RTL) tb/tra_model_pkg.sv tb/engine_cases_tb.sv
+engine.sources   = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/engine_cases_tb.sv
 engine.pass     := ^BENCH PASS
 engine.fail     := ^BENCH FAIL
 
 ring.top        := register_ring_tb
-ring.sources     = --timescale 1ps/1ps $(RING_RTL) tb/register_ring_tb.sv
+ring.sources     = --timescale 1ps/1ps $(RING_RTL) $(TB_DIR)/register_ring_tb.sv
 ring.pass       := ^register_ring_tb PASSED
 ring.fail       := register_ring_tb FAILED
 
 framing.top     := framing_cases_tb
-framing.sources  = $(SIM_RTL) tb/tra_model_pkg.sv tb/framing_cases_tb.sv
+framing.sources  = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/framing_cases_tb.sv
 framing.pass    := ^BENCH PASS
 framing.fail    := ^BENCH FAIL
 
 load.top        := recovery_load_tb
-load.sources     = $(SIM_RTL) tb/tra_model_pkg.sv tb/recovery_load_tb.sv
+load.sources     = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_load_tb.sv
 load.pass       := ^BENCH PASS
 load.fail       := ^BENCH FAIL
 
@@ -42,8 +42,8 @@ mutant_bench_start = $(if $($(1).start),--two-state=$($(1).start) --two-state-mo
 mutant_bench_defines = $(addprefix -D,$($(1).defines))
 
 # $(call mutant_bench_sources,BENCH,DIR): the bench's sources with the RTL
-# taken from DIR, or from rtl/ when DIR is empty
-mutant_bench_sources = $(if $(2),$(patsubst rtl/%,$(2)/rtl/%,$($(1).sources)),$($(1).sources))
+# taken from DIR, or from the variant's RTL when DIR is empty
+mutant_bench_sources = $(if $(2),$(patsubst $(RTL_DIR)/%,$(2)/rtl/%,$($(1).sources)),$($(1).sources))
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -57,7 +57,7 @@ $(addprefix mutant-bench-,$(MUTANT_BENCH_RUNS)): mutant-bench-%:
 	@dir=$(MUTANT_BENCH_BUILD)/$*; log=$$dir.log; start=$$(date +%s); \
 	copy=""; built=1; \
 	if [ -n "$($*.patch)" ]; then \
-	  copy=$$dir; rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && \
+	  copy=$$dir; rm -rf $$dir && mkdir -p $$dir && cp -r $(RTL_DIR) $$dir/rtl && \
 	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $$dir < $(MUTANT_CASES)/$($*.patch).patch || built=0; \
 	fi; \
 	if [ $$built = 1 ]; then \

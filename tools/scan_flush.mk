@@ -17,7 +17,7 @@ SCAN_SOURCES  = $(SCAN_CELLS)/sg13g2_udp.v \
                 $(SCAN_MEMORIES)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(SCAN_MEMORIES)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SCAN_NETLIST) \
-                tb/scan_flush_tb.sv
+                $(TB_DIR)/scan_flush_tb.sv
 
 # The cells run without their specify blocks, so the netlist is simulated
 # with zero delays from an unknown start. The build is capped at 4 threads.

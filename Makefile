@@ -18,19 +18,37 @@ include tools/activity_power.mk
 include tools/mutant_benches.mk
 include tb/benches.mk
 
-# The base by default; VARIANT=e6 builds the six-engine derivative from the
-# same RTL into its own folder
+# The own benches' sources follow the variant's copy of tb/
+LOAD_BENCH_SOURCES  = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_load_tb.sv
+RESET_BENCH_SOURCES = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/reset_traffic_tb.sv
+
+# The base of release 1.2 by default, from rtl/ and tb/ as released.
+# VARIANT=fix is the base's patched copy of release 1.3, which the
+# functional ECO takes its netlist from, and VARIANT=e6 builds the
+# six-engine derivative from the same patched copy into its own folder.
 VARIANT  ?= base
+FIX_SRC  := build/fix-src
 ifeq ($(VARIANT),base)
 BUILD       ?= build/flow
 SDC_NAME    := abalone_tra
 LEVEL       := abalone_tra
 RTL_DEFINES :=
+RTL_DIR     := rtl
+TB_DIR      := tb
+else ifeq ($(VARIANT),fix)
+BUILD       ?= build/fix-synth
+SDC_NAME    := abalone_tra
+LEVEL       := abalone_tra
+RTL_DEFINES :=
+RTL_DIR     := $(FIX_SRC)/rtl
+TB_DIR      := $(FIX_SRC)/tb
 else ifeq ($(VARIANT),e6)
 BUILD       ?= build/e6
 SDC_NAME    := abalone_tra_e6
 LEVEL       := abalone_tra_e6
 RTL_DEFINES := TRA_ENGINE_COUNT=6
+RTL_DIR     := $(FIX_SRC)/rtl
+TB_DIR      := $(FIX_SRC)/tb
 else
 $(error unknown VARIANT $(VARIANT))
 endif
@@ -41,7 +59,11 @@ STAMPS   := $(BUILD)/stamps
 REPORTS  := $(BUILD)/reports
 EARLY    := build/signoff-early
 
-RTL      := rtl/tra_pkg.sv $(filter-out rtl/tra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The patched copy holds the released files and any that the patch adds
+FIX_PATCHES := eco/record_end_rtl.patch eco/record_end_tb.patch
+FIX_ADDED   := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' eco/record_end_rtl.patch 2>/dev/null)
+RTL_FILES   := $(sort $(wildcard rtl/*.sv) $(if $(filter-out rtl,$(RTL_DIR)),$(FIX_ADDED)))
+RTL      := $(RTL_DIR)/tra_pkg.sv $(filter-out $(RTL_DIR)/tra_pkg.sv,$(patsubst rtl/%,$(RTL_DIR)/%,$(RTL_FILES)))
 SDC      := constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc
 SETTINGS := flow/settings.tcl flow/load.tcl tools/tools.mk $(wildcard flow/settings_$(VARIANT).tcl)
 
@@ -80,7 +102,7 @@ $(BUILD)/defines.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(RTL_DEFINES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/synth.sha256: $(BUILD)/defines.txt
+$(STAMPS)/synth.sha256: $(BUILD)/defines.txt $(if $(filter-out rtl,$(RTL_DIR)),$(FIX_SRC)/patched.sha256)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	$(call stage,1_synth,$(call synthesize,$(BUILD),constraints/$(SDC_NAME)_func.sdc,flat,$(RTL)) > $(LOGS)/1_synth.log 2>&1)
 	$(call stage,1_synth_units,$(call synthesize,$(BUILD),constraints/$(SDC_NAME)_func.sdc,units,$(RTL)) > $(LOGS)/1_synth_units.log 2>&1)
@@ -230,30 +252,29 @@ SIM_RTL     := $(RTL) \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               tb/models/sg13g2_slgcp_1.sv
+               $(TB_DIR)/models/sg13g2_slgcp_1.sv
 SIM_LOGS    := build/sim
-RING_RTL    := rtl/tra_pkg.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/ring_node.sv \
-               rtl/ring_bridge.sv rtl/register_file.sv rtl/counter_bank.sv rtl/register_ring.sv \
-               rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.sv
+RING_RTL    := $(addprefix $(RTL_DIR)/,tra_pkg.sv sync_cell.sv reset_sync.sv ring_node.sv ring_bridge.sv \
+               register_file.sv counter_bank.sv register_ring.sv clock_gate.sv) $(TB_DIR)/models/sg13g2_slgcp_1.sv
 
-.PHONY: recovery-bench ring-bench four-state bench-all bench-random defect-stats signoff-function signoff ci
+.PHONY: recovery-bench ring-bench four-state bench-all bench-random defect-stats signoff-function signoff-fix-function signoff ci
 
 # Recovery latency of both tracks of two track buffers (tracks 2, 3, 14, 15)
 recovery-bench:
 	@mkdir -p $(SIM_LOGS)
-	$(call simulate,recovery_path_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/recovery_path_tb.sv,,$(SIM_LOGS)/recovery_path.log)
+	$(call simulate,recovery_path_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_path_tb.sv,,$(SIM_LOGS)/recovery_path.log)
 	@grep -E '^FIGURE recovery_latency' $(SIM_LOGS)/recovery_path.log
 
 # Register ring on its own
 ring-bench:
 	@mkdir -p $(SIM_LOGS)
-	$(call simulate,register_ring_tb,--timescale 1ps/1ps $(RING_RTL) tb/register_ring_tb.sv,,$(SIM_LOGS)/register_ring.log)
+	$(call simulate,register_ring_tb,--timescale 1ps/1ps $(RING_RTL) $(TB_DIR)/register_ring_tb.sv,,$(SIM_LOGS)/register_ring.log)
 
 # Four-state run through both resets; the bench asserts that no control
 # output is unknown once its domain is out of reset
 four-state:
 	@mkdir -p $(SIM_LOGS)
-	$(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=core_reset +seed=1 +period_ns=8,$(SIM_LOGS)/four_state.log)
+	$(call simulate,abalone_tra_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/abalone_tra_tb.sv,+test=core_reset +seed=1 +period_ns=8,$(SIM_LOGS)/four_state.log)
 
 # Every run of the top-level bench in the project's simulator
 BENCH_TESTS := workload full_drop max_skew c1_stall slips edges buffer_pair \
@@ -261,7 +282,7 @@ BENCH_TESTS := workload full_drop max_skew c1_stall slips edges buffer_pair \
 bench-all:
 	@mkdir -p $(SIM_LOGS)
 	@for test in $(BENCH_TESTS); do \
-	  $(call simulate,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/bench_$$test.log) \
+	  $(call simulate,abalone_tra_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/bench_$$test.log) \
 	    && echo "$$test: pass" || { echo "$$test: FAIL"; exit 1; }; \
 	done
 
@@ -274,7 +295,7 @@ bench-random:
 	@failed=""; \
 	for start in $(RANDOM_STARTS); do \
 	  for test in $(BENCH_TESTS); do \
-	    $(call simulate_random,abalone_tra_tb,$(SIM_RTL) tb/tra_model_pkg.sv tb/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/random_start$${start}_$$test.log,abalone_tra,$$start) \
+	    $(call simulate_random,abalone_tra_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/abalone_tra_tb.sv,+test=$$test +seed=1 +period_ns=8,$(SIM_LOGS)/random_start$${start}_$$test.log,abalone_tra,$$start) \
 	      && echo "$$test, start $$start: pass" || { echo "$$test, start $$start: FAIL"; failed="$$failed $$test/$$start"; }; \
 	  done; \
 	done; \
@@ -289,13 +310,17 @@ DEFECT_ARGS  ?=
 DEFECT_LOG   ?= $(SIM_LOGS)/defect_stats_$(DEFECT_CLASS)_$(DEFECT_SEED).log
 defect-stats:
 	@mkdir -p $(SIM_LOGS)
-	@$(call simulate,defect_stats_tb,rtl/tra_pkg.sv tb/tra_model_pkg.sv tb/defect_stats_tb.sv,+class=$(DEFECT_CLASS) +count=$(DEFECT_COUNT) +seed=$(DEFECT_SEED) $(DEFECT_ARGS),$(DEFECT_LOG)) \
+	@$(call simulate,defect_stats_tb,$(RTL_DIR)/tra_pkg.sv $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/defect_stats_tb.sv,+class=$(DEFECT_CLASS) +count=$(DEFECT_COUNT) +seed=$(DEFECT_SEED) $(DEFECT_ARGS),$(DEFECT_LOG)) \
 	  || { grep -E '^( +class|RESULT|FAIL|BENCH)' $(DEFECT_LOG); false; }
 	@grep -E '^ +class|^RESULT|^BENCH' $(DEFECT_LOG)
 
 # Lock, design, bench, coverage and mutants through the sign-off command
 signoff-function:
 	signoff run signoff/abalone_tra.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# The same for the base's patched copy of release 1.3
+signoff-fix-function: fix-source
+	signoff run signoff/abalone_tra_fix.toml --only lock,design,bench,coverage,mutants --out build/signoff-fix-function
 
 ci:
 	checks/ci.sh
@@ -342,8 +367,15 @@ E6_OVERRIDES := VARIANT=e6 SIM_LOGS=build/sim/e6 CLOCK_CHECK=build/clock_check/e
                 SCAN_NETLIST=build/e6/final.v SCAN_CHAINS=build/e6/reports/6_scan_chains.txt \
                 SCAN_BUILD=build/scan_flush/e6 BASE_SIGNOFF_REPORT=build/signoff/abalone_tra_e6/report.json
 
-e6-%:
+e6-%: fix-source
 	@$(MAKE) --no-print-directory $(E6_OVERRIDES) $*
+
+# The base's patched copy: each fix-TARGET is TARGET on the RTL and benches
+# of release 1.3, in folders of its own
+FIX_OVERRIDES := VARIANT=fix SIM_LOGS=build/sim/fix MUTANT_BENCH_BUILD=build/mutant-benches/fix
+
+fix-%: fix-source
+	@$(MAKE) --no-print-directory $(FIX_OVERRIDES) $*
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design
@@ -544,3 +576,151 @@ eco-handoff-reports:
 	  --signoff $(ECO_SIGNOFF_REPORT) --clock-check $(ECO_CLOCK_SUMMARY) \
 	  --changes $(ECO)/reports/4_final.changes.txt \
 	  --out $(ECO)/handoff/abalone_tra_reports.txt
+
+# ----------------------------------------------------------------------------
+# Patched copy of release 1.3
+# ----------------------------------------------------------------------------
+
+# rtl/ and tb/ stay as released, so that the routed databases of release 1.2
+# are rebuilt from them. The patches in eco/ are applied to a copy, made
+# anew whenever a source or a patch changes.
+FIX_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) $(FIX_PATCHES)
+
+.PHONY: fix-source release-databases
+fix-source: $(FIX_SRC)/patched.sha256
+
+$(FIX_SRC)/patched.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FIX_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -d $(FIX_SRC)/rtl ] && [ -d $(FIX_SRC)/tb ]; then rm $@.new; else \
+	  rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/tb && cp -r rtl tb $(FIX_SRC)/ && \
+	  for patch in $(FIX_PATCHES); do \
+	    patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(FIX_SRC) < $$patch \
+	      || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
+	  done && mv $@.new $@ && echo "== patched copy in $(FIX_SRC)"; fi
+
+$(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv) $(FIX_ADDED))): $(FIX_SRC)/patched.sha256 ;
+
+# The routed databases of release 1.2 that both revisions start from, by the
+# hashes of their DEFs at release 1.2
+release-databases: build/flow/final.odb build/eco/final.odb
+	sha256sum -c eco/release_1_2.sha256
+
+# ----------------------------------------------------------------------------
+# Functional ECO of release 1.3 on both routed revisions
+# ----------------------------------------------------------------------------
+
+FIX_NETLIST := build/fix-synth/1_synth.v
+FIX_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FIX_SCAN_MAP := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+FIX_SETTINGS := eco/settings.tcl $(SETTINGS)
+
+ifneq ($(VARIANT),fix)
+$(FIX_NETLIST): fix-source
+	@$(MAKE) --no-print-directory $(FIX_OVERRIDES) synth
+endif
+
+# $(call fix_stage,REVISION,START,SDC,NAME,SCRIPT)
+define fix_stage
+	@mkdir -p build/$(1)/logs
+	@echo "== $(1) $(4)"
+	@start=$$$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc \
+	  $$(call route,$(5),build/$(1)/logs/$(4).log) > /dev/null \
+	  && echo "$$$$(( $$$$(date +%s) - start )) s" > build/$(1)/logs/$(4).time \
+	  || { tail -n 20 build/$(1)/logs/$(4).log; false; }
+	@cat build/$(1)/logs/$(4).time
+endef
+
+# $(call fix_revision,REVISION,START,SDC): the stages of one revision, from
+# the routed database in START with the constraints SDC_func.sdc and
+# SDC_shift.sdc, into build/REVISION
+define fix_revision
+build/$(1)/stamps/%.sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(INPUTS_$(subst -,_,$(1))_$$*) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+INPUTS_$(subst -,_,$(1))_cones := $(FIX_NETLIST) $(2)/final.v eco/cones.py eco/release_1_2.sha256
+build/$(1)/stamps/cones.sha256: $(FIX_NETLIST) $(2)/final.odb
+build/$(1)/cones.tcl: build/$(1)/stamps/cones.sha256
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	sha256sum -c eco/release_1_2.sha256
+	$(PYTHON_EXE) eco/cones.py --frozen $(2)/final.v --patched $(FIX_NETLIST) \
+	  $$(addprefix --liberty ,$(FIX_LIBS)) --scan-map $(FIX_SCAN_MAP) \
+	  --out build/$(1)/cones.json --report build/$(1)/reports/0_cones.txt > build/$(1)/logs/0_cones.log 2>&1 \
+	  || { cat build/$(1)/logs/0_cones.log; false; }
+	@cat build/$(1)/logs/0_cones.log
+
+INPUTS_$(subst -,_,$(1))_patch := build/$(1)/cones.tcl $(2)/final.odb eco/fix_patch.tcl $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/patch.sha256: build/$(1)/cones.tcl
+build/$(1)/1_patch.odb: build/$(1)/stamps/patch.sha256
+	$$(call fix_stage,$(1),$(2),$(3),1_patch,eco/fix_patch.tcl)
+
+INPUTS_$(subst -,_,$(1))_repair := build/$(1)/1_patch.odb eco/fix_repair.tcl $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/repair.sha256: build/$(1)/1_patch.odb
+build/$(1)/2_repair.odb: build/$(1)/stamps/repair.sha256
+	$$(call fix_stage,$(1),$(2),$(3),2_repair,eco/fix_repair.tcl)
+
+INPUTS_$(subst -,_,$(1))_route := build/$(1)/2_repair.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/route.sha256: build/$(1)/2_repair.odb
+build/$(1)/3_route.odb: build/$(1)/stamps/route.sha256
+	$$(call fix_stage,$(1),$(2),$(3),3_route,eco/route.tcl)
+	$$(call fix_stage,$(1),$(2),$(3),3_splice,eco/splice.tcl)
+
+# The final stage writes final.def and final.v beside final.odb; the chains
+# are traced on the DEF against the start's
+INPUTS_$(subst -,_,$(1))_final := build/$(1)/3_route.odb $(2)/final.def eco/final.tcl eco/scan_chains.py $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/final.sha256: build/$(1)/3_route.odb
+build/$(1)/final.odb: build/$(1)/stamps/final.sha256
+	$$(call fix_stage,$(1),$(2),$(3),4_final,eco/final.tcl)
+	$(PYTHON_EXE) eco/scan_chains.py --base $(2)/final.def --eco build/$(1)/final.def \
+	  --base-report build/flow/reports/6_scan_chains.txt --out build/$(1)/reports/6_scan_chains.txt \
+	  > build/$(1)/logs/scan_chains.log 2>&1 || { cat build/$(1)/logs/scan_chains.log; rm -f $$@; false; }
+	@tail -n 1 build/$(1)/logs/scan_chains.log
+
+INPUTS_$(subst -,_,$(1))_gds := build/$(1)/final.def flow/gds_merge.py flow/gds_kit_cells.py
+build/$(1)/stamps/gds.sha256: build/$(1)/final.odb
+build/$(1)/final.gds: build/$(1)/stamps/gds.sha256
+	$(PYTHON_EXE) flow/gds_merge.py --def build/$(1)/final.def --out $$@ > build/$(1)/logs/gds.log 2>&1 || (cat build/$(1)/logs/gds.log; false)
+	@grep -E '^(PASS|FAIL)' build/$(1)/logs/gds.log
+	@$(PYTHON_EXE) flow/gds_kit_cells.py --gds $$@ > build/$(1)/logs/gds_kit_cells.log 2>&1 || (cat build/$(1)/logs/gds_kit_cells.log; false)
+	@grep -E '^(moved|PASS|FAIL)' build/$(1)/logs/gds_kit_cells.log
+
+.PHONY: $(1)-layout $(1)-gate $(1)-clock-check $(1)-scan-flush $(1)-handoff $(1)-activity-power \
+        $(HANDOFF_CORNERS:%=$(1)-handoff-%) $(HANDOFF_MODES:%=$(1)-handoff-sdc-%)
+$(1)-layout: build/$(1)/final.gds build/$(1)/pin_order.csv
+	@cat build/$(1)/reports/4_final.changes.txt build/$(1)/reports/4_final.summary.txt
+
+# Router, antennas, slack, the count of changed cells and the wiring of
+# untouched nets, against the start database
+$(1)-gate: build/$(1)/final.odb
+	checks/eco_gate.sh build/$(1) $(2)
+
+$(1)-clock-check: build/$(1)/final.odb
+	$$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=build/$(1)/final.def CLOCK_CHECK=build/clock_check/$(1)
+
+$(1)-scan-flush: build/$(1)/final.odb
+	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/$(1)/final.v \
+	  SCAN_CHAINS=build/$(1)/reports/6_scan_chains.txt SCAN_BUILD=build/scan_flush/$(1)
+
+$(1)-activity-power: build/$(1)/final.odb fix-source
+	$$(MAKE) --no-print-directory $(FIX_OVERRIDES) activity-power ACTIVITY_RESULTS=build/$(1)
+
+$(HANDOFF_CORNERS:%=$(1)-handoff-%): $(1)-handoff-%: build/$(1)/final.odb
+	$$(call handoff_session,build/$(1),$(3)_func.sdc,$$*,HANDOFF_CORNER=$$*)
+
+$(HANDOFF_MODES:%=$(1)-handoff-sdc-%): $(1)-handoff-sdc-%: build/$(1)/final.odb
+	$$(call handoff_session,build/$(1),$(3)_$$*.sdc,sdc_$$*,HANDOFF_MODE=$$*)
+
+$(1)-handoff: $(HANDOFF_CORNERS:%=$(1)-handoff-%) $(HANDOFF_MODES:%=$(1)-handoff-sdc-%) build/$(1)/final.gds build/$(1)/pin_order.csv
+	$$(call handoff_copy,build/$(1),abalone_tra)
+	cp build/$(1)/reports/4_final.changes.txt build/$(1)/handoff/abalone_tra_eco_cells.txt
+	cp build/$(1)/reports/eco_wires.txt build/$(1)/handoff/abalone_tra_eco_wiring.txt
+endef
+
+$(eval $(call fix_revision,fix,build/flow,constraints/abalone_tra))
+$(eval $(call fix_revision,eco-fix,build/eco,eco/abalone_tra))
+
+include tools/fix_equiv.mk

@@ -60,6 +60,15 @@ step eco       make eco
 step eco_gate  make eco-gate
 step eco_equiv make eco-equiv
 
+# Release 1.3: the patched copy's function through the sign-off command, and
+# the functional ECO on both routed revisions through the GDS with their
+# gates and equivalence proofs
+step fix_function make fix-source signoff-fix-function
+step fix_layout   make fix-layout eco-fix-layout
+step fix_gate     make fix-gate eco-fix-gate
+step fix_scan     make fix-scan-flush eco-fix-scan-flush
+step fix_equiv    make -j2 fix-equiv eco-fix-equiv
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -39,7 +39,7 @@ setup_slow=$(figure "$final" "setup slack slow ns")
 setup_fast=$(figure "$final" "setup slack fast ns")
 hold_slow=$(figure "$final" "hold slack slow ns")
 hold_fast=$(figure "$final" "hold slack fast ns")
-changed=$(figure "$final" "added, resized and moved cells")
+changed=$(figure "$final" "added, removed, resized and moved")
 
 for value in "$violations" "$antennas" "$wiring" "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast" "$changed"; do
   if ! [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
@@ -60,8 +60,8 @@ for slack in "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast"; do
     fail "negative slack: $slack ns"
   fi
 done
-# At most 1,500 logic cells added, resized or moved by the ECO
-[ "$changed" -le 1500 ] || fail "cells added, resized or moved: $changed"
+# At most 1,500 cells added, removed, resized or moved by the ECO
+[ "$changed" -le 1500 ] || fail "cells added, removed, resized or moved: $changed"
 
 # ----------------------------------------------------------------------------
 # Wiring of untouched nets

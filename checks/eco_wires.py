@@ -232,7 +232,8 @@ def main():
     touched, changed_cells, changed_ports = touched_nets(base, eco)
     try:
         sizes = read_sizes(args.cell_lef)
-        near = near_cells(base, eco, changed_cells, sizes, eco["UNITS"]) - touched
+        near = {name for name in near_cells(base, eco, changed_cells, sizes, eco["UNITS"]) - touched
+                if name in eco["NETS"]}
     except (OSError, KeyError) as error:
         print(f"FAIL eco_wires: cell outlines: {error}")
         return 1

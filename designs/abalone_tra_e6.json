@@ -1,30 +1,30 @@
 {
   "top": "abalone_tra",
   "files": [
-    "rtl/tra_pkg.sv",
-    "rtl/abalone_tra.sv",
-    "rtl/align_buffer_ram.sv",
-    "rtl/align_writer.sv",
-    "rtl/aligner.sv",
-    "rtl/clock_gate.sv",
-    "rtl/codeword_decoder.sv",
-    "rtl/counter_bank.sv",
-    "rtl/forward_decoder.sv",
-    "rtl/pass_through.sv",
-    "rtl/read_crossbar.sv",
-    "rtl/record_control.sv",
-    "rtl/recovery_dispatcher.sv",
-    "rtl/recovery_engine.sv",
-    "rtl/register_file.sv",
-    "rtl/register_ring.sv",
-    "rtl/reset_sync.sv",
-    "rtl/ring_bridge.sv",
-    "rtl/ring_node.sv",
-    "rtl/sync_cell.sv",
-    "rtl/track_buffer_ram.sv",
-    "rtl/track_framer.sv",
-    "rtl/track_merge.sv",
-    "rtl/track_writer.sv"
+    "build/fix-src/rtl/tra_pkg.sv",
+    "build/fix-src/rtl/abalone_tra.sv",
+    "build/fix-src/rtl/align_buffer_ram.sv",
+    "build/fix-src/rtl/align_writer.sv",
+    "build/fix-src/rtl/aligner.sv",
+    "build/fix-src/rtl/clock_gate.sv",
+    "build/fix-src/rtl/codeword_decoder.sv",
+    "build/fix-src/rtl/counter_bank.sv",
+    "build/fix-src/rtl/forward_decoder.sv",
+    "build/fix-src/rtl/pass_through.sv",
+    "build/fix-src/rtl/read_crossbar.sv",
+    "build/fix-src/rtl/record_control.sv",
+    "build/fix-src/rtl/recovery_dispatcher.sv",
+    "build/fix-src/rtl/recovery_engine.sv",
+    "build/fix-src/rtl/register_file.sv",
+    "build/fix-src/rtl/register_ring.sv",
+    "build/fix-src/rtl/reset_sync.sv",
+    "build/fix-src/rtl/ring_bridge.sv",
+    "build/fix-src/rtl/ring_node.sv",
+    "build/fix-src/rtl/sync_cell.sv",
+    "build/fix-src/rtl/track_buffer_ram.sv",
+    "build/fix-src/rtl/track_framer.sv",
+    "build/fix-src/rtl/track_merge.sv",
+    "build/fix-src/rtl/track_writer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,8 +54,8 @@
   "bench": {
     "top": "abalone_tra_tb",
     "files": [
-      "tb/tra_model_pkg.sv",
-      "tb/abalone_tra_tb.sv"
+      "build/fix-src/tb/tra_model_pkg.sv",
+      "build/fix-src/tb/abalone_tra_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
     }
   },
   "spec": "doc/specification.rst",
-  "model": "tb/tra_model_pkg.sv",
+  "model": "build/fix-src/tb/tra_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -51,6 +51,12 @@ foreach inst [$block getInsts] {
   if {$master in $FILL_CELLS} {
     continue
   }
+  if {$master in $DECAP_CELLS} {
+    if {![dict exists $base $name]} {
+      dict incr counts "decap added $master"
+    }
+    continue
+  }
   if {![dict exists $base $name]} {
     dict incr counts "added $master"
     continue
@@ -77,7 +83,11 @@ if {!$stage_2} {
 dict for {name entry} $base {
   set master [lindex $entry 0]
   if {![dict exists $present $name] && $master ni $FILL_CELLS} {
-    dict incr counts "removed $master"
+    if {$master in $DECAP_CELLS} {
+      dict incr counts "decap removed $master"
+    } else {
+      dict incr counts "removed $master"
+    }
   }
 }
 
@@ -93,9 +103,15 @@ foreach kind {added resized moved removed} {
   puts $report [format "%-10s %-24s %8d" $kind total $total]
   if {$kind ne "removed"} {
     incr changed $total
+  } else {
+    set removed $total
   }
 }
+foreach key [lsort [dict keys $counts "decap *"]] {
+  puts $report [format "%-16s %-18s %8d" [lrange $key 0 1] [lindex $key 2] [dict get $counts $key]]
+}
 puts $report [format "%-35s %8d" "added, resized and moved" $changed]
+puts $report [format "%-35s %8d" "added, removed, resized and moved" [expr {$changed + $removed}]]
 close $report
 
 # ----------------------------------------------------------------------------
@@ -110,6 +126,7 @@ foreach corner {slow fast} {
   puts $report [format "%-36s %8.3f" "hold slack $corner ns" [worst_slack -corner $corner -min]]
 }
 puts $report [format "%-36s %8d" "added, resized and moved cells" $changed]
+puts $report [format "%-36s %8d" "added, removed, resized and moved" [expr {$changed + $removed}]]
 puts $report [format "%-36s %8d" "second-stage registers in place" $stage_2]
 puts $report [format "%-36s %8d" "instances" [llength [$block getInsts]]]
 close $report

@@ -225,10 +225,10 @@ def near_pins(boxes, buckets):
 # ----------------------------------------------------------------------------
 
 def hold(args):
-    touched = set(open(args.touched).read().split())
+    touched = {unescape(name) for name in open(args.touched).read().split()}
     cells = set()
     for path in args.cells:
-        cells |= set(open(path).read().split())
+        cells |= {unescape(name) for name in open(path).read().split()}
     widths = read_widths(args.lef)
     nets = Def(args.defin, "NETS")
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(nets.head)).group(1))

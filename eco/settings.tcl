@@ -10,7 +10,7 @@ source flow/load.tcl
 # ----------------------------------------------------------------------------
 
 set ECO_BASE_DIR            [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/flow"}]
-set ECO_SDC_FILE            eco/abalone_tra_func.sdc
+set ECO_SDC_FILE            [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "eco/abalone_tra_func.sdc"}]
 set PYTHON                  [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 
 # ----------------------------------------------------------------------------
@@ -28,6 +28,16 @@ set ECO_NAME_PREFIX         eco_
 
 set ECO_HOLD_MARGIN         0.05
 set ECO_ANTENNA_ROUNDS      3
+
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+
+set ECO_FIX_PREFIX          eco_fix_
+set ECO_CLOCK_REACH         40
+set CLOCK_FANOUT_LIMIT      8
+set ECO_PLACE_REACH         20
+set ECO_DECAP_REACH         6
 
 # ----------------------------------------------------------------------------
 # Checkpoints

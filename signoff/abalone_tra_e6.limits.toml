@@ -85,6 +85,11 @@ min    = 1875
 # Outline
 # ------------------------------------------------------------------------------
 
+# 62% utilization of the netlist at the derivative's RTL freeze: 3138.24 x 2241.54 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7035000
+
 # Rectangle 1.4 times wider than high
 [[goal]]
 figure = "die_aspect_ratio"

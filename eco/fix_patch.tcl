@@ -1,0 +1,656 @@
+# ============================================================================
+# fix_patch.tcl
+# Changed cones, new registers and their clock and scan
+# ============================================================================
+
+source eco/settings.tcl
+
+load_eco_checkpoint $ECO_BASE_DIR/final.odb
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set prefix $REPORTS_DIR/1_patch
+
+source $RESULTS_DIR/cones.tcl
+
+# Names take the database's form, with the brackets of a bus bit escaped
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc signal_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$::db findMaster $::ANTENNA_DIODE]} {
+      incr count
+    }
+  }
+  expr {$count + [llength [$net getBTerms]]}
+}
+
+# ----------------------------------------------------------------------------
+# Cells at the base
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+set base [dict create]
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set touched [dict create]
+
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc pin_set {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+# Pins of every net at the base, so that a net counts as touched only where
+# its pins end up changed
+set base_pins [dict create]
+foreach net [$block getNets] {
+  dict set base_pins [$net getName] [pin_set $net]
+}
+
+# ----------------------------------------------------------------------------
+# New nets and cells
+# ----------------------------------------------------------------------------
+
+# Constant inputs get a tie cell of their own beside the pin, as the flow
+# gave every register without a reset.
+set ties [dict create 1 sg13g2_tiehi 0 sg13g2_tielo]
+set tie_pins [dict create 1 L_HI 0 L_LO]
+set tie_count 0
+set new_insts {}
+
+proc net_of {ref} {
+  if {[dict exists $ref old]} {
+    set net [$::block findNet [dict get $ref old]]
+    if {$net eq "NULL"} {
+      error "no net [dict get $ref old] in the start database"
+    }
+    return $net
+  }
+  if {[dict exists $ref new]} {
+    set net [$::block findNet [dict get $ref new]]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $::block [db_name [dict get $ref new]]]
+    }
+    return $net
+  }
+  set value [dict get $ref const]
+  set name $::ECO_FIX_PREFIX[format tie_%04d [incr ::tie_count]]
+  set tie [odb::dbInst_create $::block [$::db findMaster [dict get $::ties $value]] $name]
+  lappend ::new_insts $tie
+  set net [odb::dbNet_create $::block $name]
+  [$tie findITerm [dict get $::tie_pins $value]] connect $net
+  return $net
+}
+
+set registers {}
+foreach cell [dict get $patch new_cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    error "no master [dict get $cell master]"
+  }
+  set inst [odb::dbInst_create $block $master [db_name [dict get $cell name]]]
+  lappend new_insts $inst
+  if {[dict get $cell register]} {
+    lappend registers [list $inst [dict get $cell clock]]
+  }
+}
+foreach cell [dict get $patch new_cells] {
+  set inst [$block findInst [dict get $cell name]]
+  dict for {pin ref} [dict get $cell pins] {
+    set net [net_of $ref]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Changed cone roots
+# ----------------------------------------------------------------------------
+
+set root_nets [dict create]
+foreach root [dict get $patch changed_roots] {
+  set inst  [$block findInst [dict get $root inst]]
+  set iterm [$inst findITerm [dict get $root pin]]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [net_of [dict get $root net]]
+  $iterm connect $net
+  touch $net
+  dict set root_nets [$net getName] 1
+}
+
+# Dead cells of the old cones, and nets left with no pin
+set removed 0
+foreach name [dict get $patch removed_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+set nets_removed 0
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    incr nets_removed
+  }
+}
+
+# Every remaining output of a touched driver must have a load, or the
+# sweep of the cones missed a cell
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [signal_loads $net] == 0 && [$net getSigType] ne "CLOCK"} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength $drivers] && ![[[$block findInst [lindex $drivers 0]] getMaster] isSequential]} {
+      puts "net $name drives nothing from [lindex $drivers 0]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Places of new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the cells that it connects with.
+# Cells next only to new cells take the mean of those, in a few rounds.
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set place [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $new_insts {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [signal_loads $net] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set name [$neighbour getName]
+        if {[dict exists $new_names $name]} {
+          if {![dict exists $place $name]} {
+            continue
+          }
+          lassign [dict get $place $name] x y
+        } else {
+          lassign [location $neighbour] x y
+        }
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set place [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
+    }
+  }
+}
+# A cell that meets only wide nets and unplaced new cells takes the drivers
+# of its nets, or else the mean of the new cells placed so far
+set xs 0
+set ys 0
+dict for {name point} $place {
+  set xs [expr {$xs + [lindex $point 0]}]
+  set ys [expr {$ys + [lindex $point 1]}]
+}
+set new_centre [list [expr {$xs / max(1, [dict size $place])}] [expr {$ys / max(1, [dict size $place])}]]
+foreach inst $new_insts {
+  set name [$inst getName]
+  if {[dict exists $place $name]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![dict exists $new_names [[$other getInst] getName]]} {
+          lappend points [location [$other getInst]]
+        }
+      }
+    }
+  }
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    dict set place $name [list $x $y]
+  } else {
+    dict set place $name $new_centre
+  }
+}
+foreach inst $new_insts {
+  set name [$inst getName]
+  lassign [dict get $place $name] x y
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], $y))}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A function that the layout carries on several buffered nets is taken from
+# the copy whose driver stands nearest the pin, among copies with room
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [location [$iterm getInst]]
+    }
+  }
+  return ""
+}
+
+proc nearest_copy {iterm ref here} {
+  set best [$iterm getNet]
+  set best_distance ""
+  foreach name [dict get $ref copies] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || ($net ne [$iterm getNet] && [signal_loads $net] >= $::CLOCK_FANOUT_LIMIT - 1)} {
+      continue
+    }
+    set there [driver_location $net]
+    if {$there eq ""} {
+      continue
+    }
+    set gap [distance $here $there]
+    if {$best_distance eq "" || $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    touch $best
+  }
+}
+
+set copies_taken 0
+foreach cell [dict get $patch new_cells] {
+  set inst [$block findInst [dict get $cell name]]
+  set here [dict get $place [$inst getName]]
+  dict for {pin ref} [dict get $cell pins] {
+    if {[dict exists $ref copies]} {
+      nearest_copy [$inst findITerm $pin] $ref $here
+      incr copies_taken
+    }
+  }
+}
+foreach root [dict get $patch changed_roots] {
+  if {[dict exists $root net copies]} {
+    set inst [$block findInst [dict get $root inst]]
+    nearest_copy [$inst findITerm [dict get $root pin]] [dict get $root net] [location $inst]
+    incr copies_taken
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock of new registers
+# ----------------------------------------------------------------------------
+
+# Leaves of the tree by their source: the clock port or clock gate that the
+# register clock comes from, through buffers
+proc clock_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return "cell [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_loads {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict set leaves [$net getName] [list [clock_source $net] $driver]
+  }
+}
+
+# A new register joins the nearest leaf of its source while that leaf stays
+# within the tree's cluster size. The others are grouped by place under new
+# leaf buffers, each fed from the parent net of the nearest leaf that has
+# room, so that no leaf or parent goes past the fanout limit.
+set unplaced {}
+set joined 0
+foreach entry $registers {
+  lassign $entry inst source
+  set here [dict get $place [$inst getName]]
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_source driver
+    if {$leaf_source ne $source} {
+      continue
+    }
+    set gap [distance $here [location $driver]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $name
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf from $source for [$inst getName]"
+  }
+  set net [$block findNet $best]
+  if {[clock_loads $net] < $CTS_CLUSTER_SIZE && $best_distance < $ECO_CLOCK_REACH * $dbu} {
+    [$inst findITerm CLK] connect $net
+    incr joined
+  } else {
+    lappend unplaced [list $inst $source]
+  }
+}
+
+set leaf_buffers 0
+while {[llength $unplaced]} {
+  lassign [lindex $unplaced 0] seed source
+  set seed_place [dict get $place [$seed getName]]
+  set group {}
+  set rest {}
+  foreach entry [lsort -command [list apply {{here a b} {
+      expr {[distance $here [dict get $::place [[lindex $a 0] getName]]] - [distance $here [dict get $::place [[lindex $b 0] getName]]]}
+    }} $seed_place] $unplaced] {
+    if {[lindex $entry 1] eq $source && [llength $group] < $CTS_CLUSTER_SIZE} {
+      lappend group [lindex $entry 0]
+    } else {
+      lappend rest $entry
+    }
+  }
+  set unplaced $rest
+  set xs 0
+  set ys 0
+  foreach inst $group {
+    lassign [dict get $place [$inst getName]] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set centre [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_source driver
+    if {$leaf_source ne $source} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[clock_loads $parent] >= $CLOCK_FANOUT_LIMIT} {
+      continue
+    }
+    set gap [distance $centre [location $driver]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $driver
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "no parent net with room for a leaf buffer near [$seed getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+  set name   ${ECO_FIX_PREFIX}clkbuf_leaf_[incr leaf_buffers]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set leaf   [odb::dbNet_create $block ${ECO_FIX_PREFIX}clknet_leaf_$leaf_buffers]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  foreach inst $group {
+    [$inst findITerm CLK] connect $leaf
+  }
+  $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set new_names $name 1
+  dict set place $name $centre
+  dict set touched [$parent getName] 1
+  dict set touched [$leaf getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each new register enters the chain just ahead of the nearest register of
+# the same clock source, taking that register's scan input and enable. The
+# old registers keep their chains and their order.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL" && ![dict exists $new_names [$inst getName]]} {
+    lappend scan_flops $inst
+  }
+}
+foreach entry $registers {
+  lassign $entry inst source
+  set here [dict get $place [$inst getName]]
+  set best ""
+  set best_distance 0
+  foreach other $scan_flops {
+    if {[clock_source [[$other findITerm CLK] getNet]] ne $source} {
+      continue
+    }
+    set gap [distance $here [location $other]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $other
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    error "no scan register of $source near [$inst getName]"
+  }
+  set scan_in [[$best findITerm SCD] getNet]
+  [$best findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $scan_in
+  [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  touch $scan_in
+  touch [[$inst findITerm Q] getNet]
+  touch [[$best findITerm SCE] getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of new cells only
+# ----------------------------------------------------------------------------
+
+# Every old cell is locked, so that only new cells find sites. Where a new
+# cell lands far from its place, the decap cells around that place are
+# taken out and the new cells are legalized again from their places. Decap
+# cells were placed as fill, and the ECO lays fill cells alone.
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc legalize_new {{movable {}}} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::new_names [$inst getName]] && ![dict exists $free [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $::new_insts {
+    lassign [dict get $::place [$inst getName]] x y
+    set x [expr {max([$::core xMin], min([$::core xMax] - [[$inst getMaster] getWidth], $x - [[$inst getMaster] getWidth] / 2))}]
+    set y [expr {max([$::core yMin], min([$::core yMax] - [[$inst getMaster] getHeight], $y - [[$inst getMaster] getHeight] / 2))}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc far_cells {} {
+  set far {}
+  foreach inst $::new_insts {
+    set gap [expr {[distance [dict get $::place [$inst getName]] [location $inst]] / double($::dbu)}]
+    if {$gap > $::ECO_PLACE_REACH} {
+      lappend far $inst
+    }
+  }
+  return $far
+}
+
+set decaps_removed [dict create]
+legalize_new
+for {set round 1} {$round <= 4 && [llength [far_cells]]} {incr round} {
+  set reach [expr {int($ECO_DECAP_REACH * $round * $dbu)}]
+  set boxes {}
+  foreach inst [far_cells] {
+    lassign [dict get $place [$inst getName]] x y
+    lappend boxes [odb::Rect [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+  set movable {}
+  foreach other [$block getInsts] {
+    set master [$other getMaster]
+    if {[dict exists $new_names [$other getName]] || [$master getType] ne "CORE" || [$master isSequential]
+        || [$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    foreach box $boxes {
+      if {[[[$other getBBox] getBox] overlaps $box]} {
+        if {[$master getName] in $DECAP_CELLS} {
+          dict incr decaps_removed [$master getName]
+          odb::dbInst_destroy $other
+        } elseif {$round > 1 && ![is_clock_cell $other]} {
+          lappend movable $other
+        }
+        break
+      }
+    }
+  }
+  legalize_new $movable
+}
+check_placement -verbose
+
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ([dict exists $base_pins $name] && [dict get $base_pins $name] eq [pin_set $net])} {
+    dict unset touched $name
+  }
+}
+
+set moved_far [llength [far_cells]]
+set old_moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base $name] && [lindex [dict get $base $name] 1] ne [$inst getLocation]} {
+    incr old_moved
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+set largest 0
+foreach inst $new_insts {
+  set gap [expr {[distance [dict get $place [$inst getName]] [location $inst]] / double($dbu)}]
+  set largest [expr {max($largest, $gap)}]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report [open $prefix.summary.txt w]
+puts $report [format "%-40s %8d" "changed root pins" [llength [dict get $patch changed_roots]]]
+puts $report [format "%-40s %8d" "cells added from the patched netlist" [llength [dict get $patch new_cells]]]
+puts $report [format "%-40s %8d" "tie cells added" $tie_count]
+puts $report [format "%-40s %8d" "pins on a nearest buffered copy" $copies_taken]
+puts $report [format "%-40s %8d" "leaf clock buffers added" $leaf_buffers]
+puts $report [format "%-40s %8d" "registers on existing leaves" $joined]
+puts $report [format "%-40s %8d" "registers added" [llength $registers]]
+puts $report [format "%-40s %8d" "cells removed" $removed]
+puts $report [format "%-40s %8d" "nets removed" $nets_removed]
+puts $report [format "%-40s %8d" "nets touched" [dict size $touched]]
+dict for {master count} $decaps_removed {
+  puts $report [format "%-40s %8d" "decap cells removed, $master" $count]
+}
+puts $report [format "%-40s %8d" "old logic cells moved aside" $old_moved]
+puts $report [format "%-40s %8d" "new cells legalized over $ECO_PLACE_REACH um" $moved_far]
+puts $report [format "%-40s %8.1f" "largest legalization move um" $largest]
+close $report
+
+set report [open $prefix.roots.txt w]
+puts $report [join [lsort [dict keys $root_nets]] \n]
+close $report
+
+set report [open $prefix.touched.txt w]
+puts $report [join [lsort [dict keys $touched]] \n]
+close $report
+
+save_checkpoint 1_patch

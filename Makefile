@@ -626,9 +626,9 @@ endif
 define fix_stage
 	@mkdir -p build/$(1)/logs
 	@echo "== $(1) $(4)"
-	@start=$$$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc \
-	  $$(call route,$(5),build/$(1)/logs/$(4).log) > /dev/null \
-	  && echo "$$$$(( $$$$(date +%s) - start )) s" > build/$(1)/logs/$(4).time \
+	@start=$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc \
+	  $(call route,$(5),build/$(1)/logs/$(4).log) > /dev/null \
+	  && echo "$$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(4).time \
 	  || { tail -n 20 build/$(1)/logs/$(4).log; false; }
 	@cat build/$(1)/logs/$(4).time
 endef

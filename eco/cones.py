@@ -8,6 +8,7 @@ import argparse
 import json
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -350,6 +351,152 @@ class Simulation:
         return eval(code, {"__builtins__": {}}, scope) & self.mask
 
 
+
+class Term:
+    """A one-bit term of SMT-LIB, built by Liberty functions' operators."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return Term("#b1" if value else "#b0")
+
+    def __and__(self, other):
+        return Term(f"(bvand {self.text} {Term.of(other).text})")
+
+    def __or__(self, other):
+        return Term(f"(bvor {self.text} {Term.of(other).text})")
+
+    def __xor__(self, other):
+        return Term(f"(bvxor {self.text} {Term.of(other).text})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+class Prover:
+    """Proves two nets of the frozen and patched netlists equal as functions
+    of their common registers, ports and memory outputs, by an SMT solver.
+    A timeout or any answer but unsat counts as different."""
+
+    def __init__(self, frozen, patched, simulation, timeout):
+        self.netlists = {"f": frozen, "p": patched}
+        self.simulation = simulation
+        self.timeout = timeout
+        self.memo = {}
+        self.calls = 0
+        self.proved = 0
+
+    def leaf(self, netlist, net):
+        source = netlist.driver.get(net)
+        if source is None:
+            return ("none", net)
+        name, pin = source
+        if name == "port":
+            return ("port", pin)
+        if name == "alias":
+            return None
+        master = netlist.master(name)
+        if master in TIES:
+            return ("const", TIES[master])
+        if is_boundary(master):
+            return ("leaf", name, pin)
+        return None
+
+    def cone(self, side, root, lines, leaves, names):
+        netlist = self.netlists[side]
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            symbol = f"{side}{len(names)}"
+            names[(side, net)] = symbol
+            key = self.leaf(netlist, net)
+            if key is not None:
+                if key[0] == "const":
+                    lines.append(f"(define-fun {symbol} () (_ BitVec 1) #b{key[1]})")
+                else:
+                    leaves.setdefault(key, f"l{len(leaves)}")
+                    lines.append(f"(define-fun {symbol} () (_ BitVec 1) {leaves[key]})")
+                continue
+            name, pin = netlist.driver[net]
+            if name == "alias":
+                stack.append(pin)
+                continue
+            master, pins = netlist.cells[name]
+            stack.extend(pins[p] for p in pins if direction_of(master, p) == "input")
+        return seen
+
+    def define(self, side, net, names, order):
+        """Definitions in an order where each term follows its inputs."""
+        netlist = self.netlists[side]
+        stack = [(net, False)]
+        done = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in done:
+                continue
+            key = self.leaf(netlist, current)
+            if key is not None:
+                done.add(current)
+                continue
+            name, pin = netlist.driver[current]
+            if name == "alias":
+                children = [pin]
+            else:
+                master, pins = netlist.cells[name]
+                children = [pins[p] for p in pins if direction_of(master, p) == "input"]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((child, False) for child in children if child not in done)
+                continue
+            done.add(current)
+            symbol = names[(side, current)]
+            if name == "alias":
+                order.append(f"(define-fun {symbol} () (_ BitVec 1) {names[(side, pin)]})")
+                continue
+            input_names, code = self.simulation.evaluator(master, pin)
+            scope = {"MASK": Term("#b1")}
+            for input_pin in input_names:
+                scope[input_pin] = Term(names[(side, pins[input_pin])]) if input_pin in pins else Term("#b0")
+            term = Term.of(eval(code, {"__builtins__": {}}, scope))
+            order.append(f"(define-fun {symbol} () (_ BitVec 1) {term.text})")
+
+    def equal(self, frozen_net, patched_net):
+        key = (frozen_net, patched_net)
+        if key in self.memo:
+            return self.memo[key]
+        self.calls += 1
+        leaves = {}
+        names = {}
+        leaf_lines = []
+        self.cone("f", frozen_net, leaf_lines, leaves, names)
+        self.cone("p", patched_net, leaf_lines, leaves, names)
+        order = []
+        self.define("f", frozen_net, names, order)
+        self.define("p", patched_net, names, order)
+        text = [f"(declare-const {symbol} (_ BitVec 1))" for symbol in leaves.values()]
+        text += leaf_lines + order
+        text.append(f"(assert (not (= {names[('f', frozen_net)]} {names[('p', patched_net)]})))")
+        text.append("(check-sat)")
+        try:
+            answer = subprocess.run(["z3", "-in", "-smt2", f"-T:{self.timeout}"], input="\n".join(text) + "\n",
+                                    capture_output=True, text=True, timeout=self.timeout + 30).stdout.strip()
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        result = answer == "unsat"
+        self.proved += result
+        self.memo[key] = result
+        return result
+
+
 class Supports:
     """The registers, ports and memory outputs that a net's value rests on."""
 
@@ -421,6 +568,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--scan-map", nargs="*", default=[], help="plain and scan masters in pairs")
     parser.add_argument("--prefix", default="eco_fix_")
+    parser.add_argument("--proof-timeout", type=int, default=20, help="seconds for each solver call")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -441,6 +589,10 @@ def main():
     simulation = Simulation(args.width, args.seed)
     frozen_sig = simulation.of(frozen)
     patched_sig = simulation.of(patched)
+
+    # Equal values with unequal supports come from logic that one synthesis
+    # made redundant; the solver decides those, so that such cones stay
+    prover = Prover(frozen, patched, simulation, args.proof_timeout)
     clock_values = {simulation.leaf(("port", port)) for port in ("clk_core", "clk_ring")}
     clock_values |= {simulation.leaf(("leaf", name, "GCLK")) for name, (master, _) in frozen.cells.items()
                      if CLOCK_GATES.match(master)}
@@ -494,6 +646,9 @@ def main():
                 if len(equal) > 1:
                     ref["copies"] = equal
                 return ref
+            proved = [n for n in copies[sig][:4] if prover.equal(n, net)]
+            if proved:
+                return {"old": proved[0]}
         if net in new_nets:
             return {"new": new_nets[net]}
         source = patched.driver.get(net)
@@ -548,7 +703,8 @@ def main():
                     sys.exit(f"FAIL {name} changes its clock")
                 continue
             if (frozen_net is not None and patched_sig[net] == frozen_sig[frozen_net]
-                    and patched_support.of(net) == frozen_support.of(frozen_net)):
+                    and (patched_support.of(net) == frozen_support.of(frozen_net)
+                         or prover.equal(frozen_net, net))):
                 continue
             changed.append({"inst": name, "pin": pin, "net": net_ref(net),
                             "was": frozen_net})
@@ -639,6 +795,8 @@ def main():
         stream.write(f"{'new nets':<35} {len(new_nets):>8}\n")
         stream.write(f"{'registers unused by the patch':<35} {len(unused):>8}\n")
         stream.write(f"{'patched registers read by no change':<35} {len(left_out):>8}\n")
+        stream.write(f"{'solver calls':<35} {prover.calls:>8}\n")
+        stream.write(f"{'nets proved equal by the solver':<35} {prover.proved:>8}\n")
         roots = defaultdict(int)
         for root in changed:
             roots[root["inst"].split(".")[0]] += 1

@@ -27,8 +27,8 @@ The number of recovery engines, ``ENGINE_COUNT``, is chosen at build time
 from 2 to 8 by the define ``TRA_ENGINE_COUNT``. The base takes the default
 of 2. The six-engine derivative, level ``abalone_tra_e6``, is built from the
 same RTL with 6. Logic that only more than two engines need is generated
-only for them, so the base's logic is that of release 1.1. With more than
-two engines the design differs from the base as follows.
+only for them, so the base of release 1.2 has the logic of release 1.1.
+With more than two engines the design differs from the base as follows.
 
 * Grant. The dispatcher grants up to ``ENGINE_COUNT`` jobs in one cycle,
   one for each free engine. The oldest jobs go to the lowest-numbered free
@@ -51,6 +51,14 @@ two engines the design differs from the base as follows.
   next one may go on another buffer if it is a write of the same job and
   no forward write, aligner read or other engine's oldest request takes
   that buffer in the cycle. Writes to any one address keep their order.
+
+Release 1.3 changes the end of a record after a long ``c1_ready`` stall
+and adds two counters. Both revisions of the base take the change as a
+functional ECO, ``abalone_tra-fix`` on the base layout and
+``abalone_tra-eco-fix`` on the layout of the timing ECO revision. The
+six-engine derivative is built from the changed RTL. A rule that differs
+between releases names the releases it applies to, and every other rule
+holds for releases 1.0 to 1.3.
 
 2 Track format
 ==============
@@ -212,10 +220,71 @@ are absent.
 
 The record is closing once any track has found a closing mark. A track that
 misses its mark while the record is closing ends its record there, as if the
-closing mark had been found at ``P``, with the loss of a missed mark. The
-record ends when every track has ended or left it, and the data set of the
-last interval has been sent. A track searches for the next sync mark only
-after the record has ended.
+closing mark had been found at ``P``, with the loss of a missed mark. A
+track that has ended or left the record then waits for the record end.
+
+In release 1.3 the record ends when every track has ended or left it, every
+job of the record has finished or been abandoned, and every data set of the
+record has been sent in order. The data sets run to the last interval of
+the track that holds the most intervals, and section 7.3 gives the one case
+in which a track loses an interval. The record end therefore waits for
+``c1_ready``, however long it stays low. A track searches for the next sync
+mark only after the record has ended, and a sync mark that it finds while it
+waits starts nothing (section 3.6).
+
+Releases 1.0 to 1.2 were specified with the same record end, but their
+aligner could end a record before its later data sets had been sent after
+a long stall (section 7.3).
+
+3.6 Gap between records
+-----------------------
+
+The gap between two records is counted from the last bit of the latest
+closing mark of the first record to the last bit of the earliest sync mark
+of the next, both at ``det_data``. A sync mark is found when its last bit
+reaches ``det_data`` 3 or more cycles after the last word of the first
+record has moved at C1 with ``c1_ready`` high. The record end waits for
+the jobs of the last interval and then for its data set of 960 words, so
+the least gap depends on the recovery in the last interval. The table below
+gives the least gap measured on release 1.3's RTL at zero skew.
+
+==========================================  =======  ==================
+Last interval                               Engines  Least gap (cycles)
+==========================================  =======  ==================
+no loss                                     2 or 6   986
+all 16 tracks dropped, every mark           2        2,267
+displaced
+all 16 tracks dropped, every mark           6        1,455
+displaced
+==========================================  =======  ==================
+
+Without a stall the job deadline bounds the gap. The last job ends at most
+1,792 cycles after the latest closing mark, the aligner starts the data set
+about 18 cycles later (section 9.1), and its 960 words take 959 more, so a
+gap of about 1,792 + 18 + 959 + 3 = 2,772 cycles suffices in every case.
+
+After a stall the record end also waits for every data set still held.
+Once ``c1_ready`` is high again the aligner sends them at about 975 cycles
+each, up to seven of them (section 7.3). The least gap after a stall is
+therefore the time for which ``c1_ready`` stays low after the closing mark,
+plus about 975 cycles for each data set still to be sent. With ``c1_ready``
+low from the first word of data set 1 of an eight-interval record to 100
+cycles after the latest closing mark, the least gap was 6,924 cycles.
+
+A record whose sync marks all come before the record end is lost whole.
+No track joins it, and each track that ended or left the previous record
+counts the sync mark that it finds in ``SYNC_WAITING``. The record's later
+marks are resync and closing marks, which start nothing, so the next record
+is the first whose sync mark comes after the record end. When the record
+end falls among the sync marks of a skewed record, the record starts at the
+first sync mark after the end, and the tracks whose marks came earlier are
+counted and are absent from it (section 3.2). Tracks that missed the join
+of the previous record or were disabled for it find nothing and count
+nothing while the record end waits.
+
+In releases 1.0 to 1.2 the framers ignored such sync marks in the same way,
+without counting them. The least gap without a loss in the last interval
+was also 986 cycles on release 1.2's RTL.
 
 4 Backward recovery
 ===================
@@ -371,12 +440,119 @@ with word 0 of every data set.
 A word is transferred in a cycle in which ``c1_valid`` and ``c1_ready`` are
 both high. While ``c1_valid`` is high and ``c1_ready`` low, the word and its
 flags hold. The writers of data set ``k + 2`` overwrite data set ``k``, so
-the aligner checks each track when it fetches row ``w``. If the track's
-merge has posted ``n`` data words of interval ``k + 2`` and ``n + 2 > w``,
-the track's four byte pairs of that row are sent erased, and the overrun
-counter counts the row once. No row is overrun while ``c1_ready`` has been
-low for at most 100 cycles in total since the data set started, whatever
-the recovery. Without late jobs the allowance is about 1,900 cycles.
+the aligner checks each track when it fetches row ``w``. The track's four
+byte pairs of that row are sent erased, and the overrun counter counts the
+row once, when the track has ended interval ``k + 2``, or when its merge has
+posted ``n`` data words of interval ``k + 2`` and ``n + 2 > w``. No row is
+overrun while ``c1_ready`` has been low for at most 100 cycles in total
+since the data set started, whatever the recovery. Without late jobs the
+allowance is about 1,900 cycles.
+
+In release 1.3 the second condition applies only while the track is still
+in the record, because a track that has ended or left it writes nothing
+more. Rows that no later interval overwrote are therefore sent as written,
+those of data sets ``N - 2`` and ``N - 1`` of a record of ``N`` intervals
+included. Releases 1.0 to 1.2 applied it after the track's last interval
+as well. After a stall past the closing mark, rows 0 and 1 of data set
+``N - 2`` were then sent erased and counted although nothing had
+overwritten them. These releases also sent rows that were fetched while a
+track was six or seven intervals ahead without erasure (section 7.3).
+
+7.3 Long stalls
+---------------
+
+In release 1.3 the aligner keeps a backlog for each track, which counts the
+intervals that the track's merge has ended and that have not yet been sent,
+the data set being sent included. The backlog holds up to 7 intervals. A
+stall is held in full as long as each data set has been sent before any
+track ends the seventh interval after it, which comes 7 x 2,048 = 14,336
+cycles after that track ended the data set's own interval. A data set takes
+about 967 cycles with ``c1_ready`` high and, without jobs, starts 24 cycles
+after the latest mark. ``c1_ready`` may therefore stay low for up to 13,348
+cycles in total while one data set is sent at zero skew, and for up to
+13,189 cycles with 128 cycles of skew, as measured. A data set that starts
+late because of its jobs leaves less by the delay. A stall that covers the
+end of the record is held whatever its length when the record has at most
+seven intervals from the stalled data set on. The table below gives the
+outcome of a stall in release 1.3.
+
+==================================  ==========================================
+Case                                Outcome
+==================================  ==========================================
+Every data set sent before any      every data set of the record is sent in
+track ends the seventh interval     order, rows that a later interval
+after it                            overwrote erased and counted as overrun
+                                    (section 7.2) and the others as written
+A track ends an interval while its  the interval end is lost and counted in
+backlog holds 7                     ``BACKLOG_FULL``. The track's rows are
+                                    sent erased and counted as overrun in
+                                    every later data set of the record, and
+                                    its part of the record ends one data set
+                                    early for each interval end lost.
+A track has ended or left the       its backlog falls to zero as its data
+record                              sets are sent, and it stays absent for
+                                    the rest of the record, however many data
+                                    sets follow
+==================================  ==========================================
+
+The table below gives runs of the base's RTL of release 1.3. In each,
+``c1_ready`` goes low before the first word of the data set named, and the
+tracks have zero skew unless stated. No run sent a wrong byte pair with a
+clear flag. The six-engine derivative gave the same stall limit of 13,348
+cycles.
+
+=======================  ========================  ====  ========  ============  =============
+Record                   ``c1_ready`` low          Sets  OVERRUNS  BACKLOG_FULL  Last word
+                                                                                 after the
+                                                                                 latest
+                                                                                 closing mark
+=======================  ========================  ====  ========  ============  =============
+12 intervals             13,348 cycles in set 1    12    8,608     0             3,712
+12 intervals             13,349 cycles in set 1    11    9,568     16            2,777
+12 intervals, 128        13,300 cycles in set 1    12    9,328     12            3,759
+cycles of skew
+12 intervals             16,000 cycles in set 1    10    8,608     32            4,406
+8 intervals              12,000 cycles in set 0    8     5,728     0             5,518
+8 intervals              14,000 cycles in set 0    7     6,688     16            6,511
+8 intervals              set 1 to 100 cycles       8     4,768     0             6,921
+                         after the closing mark
+=======================  ========================  ====  ========  ============  =============
+
+In the skewed run 12 tracks lost an interval end, and the other 4 kept the
+record at 12 data sets, so the last two data sets carried the 12 tracks'
+lanes erased.
+
+Releases 1.0 to 1.2 compared each track's interval count with the data set
+number modulo 8 and took a track as finished only while it was at most four
+intervals ahead. A data set therefore had to be fetched before any track
+ended the fifth interval after it, which held a stall of 9,252 cycles in
+one data set at zero skew on release 1.2's RTL, and no more. After a longer
+stall the data set in progress was sent, and rows that were fetched while a
+track was six or seven intervals ahead carried the pairs of a later
+interval with clear flags. The aligner then ended the record at once if
+every track had closed, or waited until the counts came back into range
+modulo 8, so that the later data sets were lost or sent with wrong pairs.
+A track that had left the record was taken as present again some data sets
+later in the same way. The table below compares the two releases on the
+same runs.
+
+=============================  ======================================  ==============================
+Run                            Release 1.2                             Release 1.3
+=============================  ======================================  ==============================
+8 intervals, ``c1_ready`` low  data set 0 sent with 3,712 wrong pairs  all 8 data sets, 5,728 rows
+12,000 cycles in set 0         with clear flags, then the record       overrun
+                               ended 6 cycles after the latest
+                               closing mark and data sets 1 to 7
+                               were lost
+12 intervals, ``c1_ready``     data sets 2 and 3 sent only once the    all 12 data sets, 6,564 rows
+low 9,253 cycles in set 1      counts wrapped, with 3,840 wrong pairs  overrun
+                               each, and data sets 4 to 11 lost
+8 intervals, ``c1_ready`` low  rows 0 and 1 of data set 6 erased, 960  data set 6 as written, 928
+from set 5 to 100 cycles       rows overrun                            rows overrun
+after the closing mark
+12 intervals, track 2 leaves   410 wrong pairs with clear flags in     track 2 absent from data set
+after interval 2               data sets 9 and 10, 122 rows overrun    3 on, no row overrun
+=============================  ======================================  ==============================
 
 8 Resets
 ========

@@ -532,9 +532,10 @@ track was six or seven intervals ahead carried the pairs of a later
 interval with clear flags. The aligner then ended the record at once if
 every track had closed, or waited until the counts came back into range
 modulo 8, so that the later data sets were lost or sent with wrong pairs.
-A track that had left the record was taken as present again some data sets
-later in the same way. The table below compares the two releases on the
-same runs.
+In the same way a track that had left the record was taken as present
+again five data sets later, with no stall at all, and its lanes were sent
+erased as overrun or with the pairs of its earlier intervals and clear
+flags. The table below compares the two releases on the same runs.
 
 =============================  ======================================  ==============================
 Run                            Release 1.2                             Release 1.3
@@ -551,7 +552,7 @@ low 9,253 cycles in set 1      counts wrapped, with 3,840 wrong pairs  overrun
 from set 5 to 100 cycles       rows overrun                            rows overrun
 after the closing mark
 12 intervals, track 2 leaves   410 wrong pairs with clear flags in     track 2 absent from data set
-after interval 2               data sets 9 and 10, 122 rows overrun    3 on, no row overrun
+after interval 2, no stall     data sets 9 and 10, 122 rows overrun    3 on, no row overrun
 =============================  ======================================  ==============================
 
 8 Resets

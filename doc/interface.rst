@@ -73,6 +73,11 @@ the south edge, in the same order from ``pass_out_data[0]`` in the west to
 positions along the edges differ, and its hand-off views carry its own
 pin order. Its views name the level ``abalone_tra_e6``.
 
+Release 1.3 keeps the ports above on both levels. The two revisions of the
+base that carry its record end are named ``abalone_tra-fix`` and
+``abalone_tra-eco-fix``, and the derivative of release 1.3 is built from the
+same RTL as they are.
+
 2 C1 output
 ===========
 
@@ -82,6 +87,26 @@ high. Once ``c1_valid`` is high it stays high, with ``c1_data``,
 may change in any cycle, whether ``c1_valid`` is high or not. The order of
 words and lanes, erasure and overrun are given in the specification, section
 7. An erased lane carries zero data.
+
+In release 1.3 every data set of a record reaches C1 in order, however long
+``c1_ready`` stays low, and the record ends only after its last data set
+(specification, sections 3.5 and 7.3). After a long stall the data sets
+still held follow one another at about 975 cycles each once ``c1_ready``
+is high, so C1 can see words of a record several thousand cycles after its
+closing mark. The record ends when the last word of its last data set
+enters the output stage, which holds up to three words. With ``c1_ready``
+high, a sync mark of the next record is found if its last bit reaches
+``det_data`` 3 or more cycles after the cycle in which the last word moves.
+If ``c1_ready`` is low while only the last three words of the record
+remain, the record ends without waiting for them, and they move once
+``c1_ready`` rises, ahead of every word of the next record.
+
+In releases 1.0 to 1.2 a stall of more than 9,252 cycles in one data set
+could end the record at its closing mark, so that C1 saw none of its later
+data sets, and the words sent after such a stall could carry wrong byte
+pairs with clear flags. A track that left the record seven or more intervals
+before its end could also come back in later data sets with wrong pairs and
+clear flags, with no stall at all.
 
 3 Ring
 ======
@@ -159,10 +184,29 @@ Address     Name                Access  Reset            Fields
 ``0x42``    ``JOBS_POSTED``     RO      0                recovery jobs posted
 ``0x43``    ``JOBS_ABANDONED``  RO      0                recovery jobs abandoned
 ``0x44``    ``RECORDS``         RO      0                records started
+``0x45``    ``SYNC_WAITING``    RO      0                sync marks found while the record
+                                                         end waits, release 1.3
+``0x46``    ``BACKLOG_FULL``    RO      0                interval ends lost at a full
+                                                         backlog, release 1.3
 ==========  ==================  ======  ===============  ======================================
 
 Every counter holds 16 bits in bits 15 to 0 and stops at ``0xFFFF``. A read
 returns a snapshot taken in the core domain. A read of ``CLEAR`` returns zero.
+
+``SYNC_WAITING`` counts one for each sync mark that a track finds after it
+has ended or left the record and before the record end (specification,
+section 3.6). ``BACKLOG_FULL`` counts one for each interval end that a track
+loses at a full backlog (specification, section 7.3). Both are cleared with
+the other counters by ``CLEAR``. They are not sampled through the counter
+bank's gated stage, so they take their events one cycle earlier than the
+other counters. An event in the cycle of a clear is discarded for them as
+for the others. A read while the record end waits returns the sync marks
+counted so far, and ``STATUS`` then still reads the record active and
+closing.
+
+Addresses ``0x45`` and ``0x46`` are mapped from release 1.3 on. In releases
+1.0 to 1.2 they are unmapped, so a read of either is refused with status 03
+and returns zero (section 3.2).
 
 Two fields follow the engine count, and the map is otherwise the same on
 both levels. ``ID`` reads ``0x5452_0002`` on the base and ``0x5452_0006`` on

@@ -1,5 +1,5 @@
 diff --git a/rtl/abalone_tra.sv b/rtl/abalone_tra.sv
-index b184043..e1bc53e 100644
+index b184043..473e7c3 100644
 --- a/rtl/abalone_tra.sv
 +++ b/rtl/abalone_tra.sv
 @@ -102,20 +102,24 @@ module abalone_tra
@@ -192,15 +192,26 @@ index b184043..e1bc53e 100644
    );
  
    // ==========================================================================
-@@ -539,4 +549,12 @@ module abalone_tra
+@@ -539,4 +549,23 @@ module abalone_tra
      events.record_started      = record_started;
    end
  
-+  // One sync mark of each waiting track
++  // One sync mark of each waiting track. The sum is registered here, since
++  // the framers lie across the die from the counter bank.
++  logic [4:0] sync_waiting_sum;
++
 +  always_comb begin
-+    sync_waiting_count = 5'd0;
++    sync_waiting_sum = 5'd0;
 +    for (int track = 0; track < TRACK_COUNT; track++) begin
-+      sync_waiting_count = sync_waiting_count + {4'b0, sync_waiting_event[track]};
++      sync_waiting_sum = sync_waiting_sum + {4'b0, sync_waiting_event[track]};
++    end
++  end
++
++  always_ff @(posedge clk_core or negedge core_reset_n) begin
++    if (!core_reset_n) begin
++      sync_waiting_count <= 5'd0;
++    end else begin
++      sync_waiting_count <= sync_waiting_sum;
 +    end
 +  end
 +
@@ -318,7 +329,7 @@ index 16e832d..2b18350 100644
    // Fetch bank
    // ==========================================================================
 diff --git a/rtl/counter_bank.sv b/rtl/counter_bank.sv
-index 9d8daac..0492e16 100644
+index 9d8daac..e49c3d1 100644
 --- a/rtl/counter_bank.sv
 +++ b/rtl/counter_bank.sv
 @@ -10,6 +10,8 @@ module counter_bank
@@ -344,9 +355,9 @@ index 9d8daac..0492e16 100644
    end
  
 +  // SYNC_WAITING and BACKLOG_FULL run on the core clock, since no gate of the
-+  // bank opens for their events. They take the events and the clear as they
-+  // arrive, one cycle ahead of the other counters, so an event in the cycle
-+  // of the clear is discarded here too.
++  // bank opens for their events. Their counts arrive registered and they take
++  // the clear without the sample stage, so a count in the cycle of the clear
++  // is discarded, as an event in the clear's cycle is for the others.
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
 +      sync_waiting <= 16'd0;

@@ -197,10 +197,10 @@ returns a snapshot taken in the core domain. A read of ``CLEAR`` returns zero.
 has ended or left the record and before the record end (specification,
 section 3.6). ``BACKLOG_FULL`` counts one for each interval end that a track
 loses at a full backlog (specification, section 7.3). Both are cleared with
-the other counters by ``CLEAR``. They are not sampled through the counter
-bank's gated stage, so they take their events one cycle earlier than the
-other counters. An event in the cycle of a clear is discarded for them as
-for the others. A read while the record end waits returns the sync marks
+the other counters by ``CLEAR``. They are not taken through the counter
+bank's gated sample stage, so they can move one cycle apart from the other
+counters. An event in the cycle of a clear is discarded for them as for the
+others. A read while the record end waits returns the sync marks
 counted so far, and ``STATUS`` then still reads the record active and
 closing.
 

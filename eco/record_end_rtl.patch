@@ -1,8 +1,8 @@
 diff --git a/rtl/abalone_tra.sv b/rtl/abalone_tra.sv
-index b184043..473e7c3 100644
+index b184043..787f7ec 100644
 --- a/rtl/abalone_tra.sv
 +++ b/rtl/abalone_tra.sv
-@@ -102,20 +102,24 @@ module abalone_tra
+@@ -102,6 +102,8 @@ module abalone_tra
    settings_t       settings;
    status_t         status;
    counter_events_t events;
@@ -10,30 +10,13 @@ index b184043..473e7c3 100644
 +  logic [4:0]      backlog_full_count;
  
    register_ring u_register_ring (
--    .clk_core       (clk_core),
--    .clk_ring       (clk_ring),
--    .core_reset_n   (core_reset_n),
--    .ring_reset_n   (ring_reset_n),
--    .scan_enable    (scan_en),
--    .ring_in_data   (ring_in_data),
--    .ring_in_frame  (ring_in_frame),
--    .ring_out_data  (ring_out_data),
--    .ring_out_frame (ring_out_frame),
--    .settings       (settings),
--    .status         (status),
+     .clk_core       (clk_core),
+@@ -115,7 +117,9 @@ module abalone_tra
+     .ring_out_frame (ring_out_frame),
+     .settings       (settings),
+     .status         (status),
 -    .events         (events)
-+    .clk_core           (clk_core),
-+    .clk_ring           (clk_ring),
-+    .core_reset_n       (core_reset_n),
-+    .ring_reset_n       (ring_reset_n),
-+    .scan_enable        (scan_en),
-+    .ring_in_data       (ring_in_data),
-+    .ring_in_frame      (ring_in_frame),
-+    .ring_out_data      (ring_out_data),
-+    .ring_out_frame     (ring_out_frame),
-+    .settings           (settings),
-+    .status             (status),
-+    .events             (events),
++    .events         (events),
 +    .sync_waiting_count (sync_waiting_count),
 +    .backlog_full_count (backlog_full_count)
    );
@@ -53,74 +36,12 @@ index b184043..473e7c3 100644
    logic [TRACK_COUNT-1:0][5:0]       words_posted;
    logic [TRACK_COUNT-1:0]            final_state;
    logic [TRACK_COUNT-1:0]            cut_valid;
-@@ -226,38 +232,39 @@ module abalone_tra
-     );
- 
-     track_framer u_framer (
--      .clock          (clk_core),
--      .reset_n        (core_reset_n),
--      .scan_enable    (scan_en),
--      .bits_valid     (det_valid_pin[track]),
--      .bits           (det_data_pin[2*track+1 -: 2]),
--      .bit_address    (bit_address[track]),
--      .window_size    (settings.window),
--      .threshold      (settings.threshold),
--      .guard          (settings.guard),
--      .track_enabled  (track_enabled[track]),
--      .record_active  (record_active),
--      .join_open      (join_open),
--      .record_closing (record_closing),
--      .record_end     (record_end),
--      .result_valid   (result_valid[track]),
--      .result_index   (result_index),
--      .result_known   (result_known),
--      .cut_valid      (cut_valid[track]),
--      .cut_index      (cut_index[track]),
--      .cut_codeword   (cut_codeword[track]),
--      .cut_taken      (cut_taken[track]),
--      .joined         (joined[track]),
--      .closing_found  (closing_found[track]),
--      .left           (left[track]),
--      .loss_pulse     (loss_pulse),
--      .end_valid      (end_valid),
--      .end_erase      (end_erase),
--      .end_final      (end_final),
--      .post_valid     (post_valid[track]),
--      .post_job       (post_job[track]),
--      .loss_event     (loss_event[track]),
+@@ -257,7 +263,8 @@ module abalone_tra
+       .post_valid     (post_valid[track]),
+       .post_job       (post_job[track]),
+       .loss_event     (loss_event[track]),
 -      .missed_event   (missed_event[track])
-+      .clock              (clk_core),
-+      .reset_n            (core_reset_n),
-+      .scan_enable        (scan_en),
-+      .bits_valid         (det_valid_pin[track]),
-+      .bits               (det_data_pin[2*track+1 -: 2]),
-+      .bit_address        (bit_address[track]),
-+      .window_size        (settings.window),
-+      .threshold          (settings.threshold),
-+      .guard              (settings.guard),
-+      .track_enabled      (track_enabled[track]),
-+      .record_active      (record_active),
-+      .join_open          (join_open),
-+      .record_closing     (record_closing),
-+      .record_end         (record_end),
-+      .result_valid       (result_valid[track]),
-+      .result_index       (result_index),
-+      .result_known       (result_known),
-+      .cut_valid          (cut_valid[track]),
-+      .cut_index          (cut_index[track]),
-+      .cut_codeword       (cut_codeword[track]),
-+      .cut_taken          (cut_taken[track]),
-+      .joined             (joined[track]),
-+      .closing_found      (closing_found[track]),
-+      .left               (left[track]),
-+      .loss_pulse         (loss_pulse),
-+      .end_valid          (end_valid),
-+      .end_erase          (end_erase),
-+      .end_final          (end_final),
-+      .post_valid         (post_valid[track]),
-+      .post_job           (post_job[track]),
-+      .loss_event         (loss_event[track]),
-+      .missed_event       (missed_event[track]),
++      .missed_event   (missed_event[track]),
 +      .sync_waiting_event (sync_waiting_event[track])
      );
  
@@ -133,61 +54,20 @@ index b184043..473e7c3 100644
        .words_posted          (words_posted[track]),
        .final_state           (final_state[track])
      );
-@@ -488,31 +496,33 @@ module abalone_tra
-   logic [4:0]             overrun_count;
- 
-   aligner u_aligner (
--    .clock          (clk_core),
--    .reset_n        (core_reset_n),
--    .scan_enable    (scan_en),
--    .record_started (record_started),
--    .joined_mask    (joined_mask),
--    .record_done    (record_done),
--    .interval_count (interval_count),
--    .words_posted   (words_posted),
--    .final_state    (final_state),
--    .job_pending    (job_pending),
--    .read_valid     (aligner_read_valid),
--    .read_address   (aligner_read_address),
--    .read_tag       (aligner_read_tag),
--    .read_grant     (aligner_read_grant),
--    .return_valid   (aligner_return_valid),
--    .return_tag     (aligner_return_tag),
--    .read_data      (align_read_data),
--    .c1_data        (c1_data),
--    .c1_erase       (c1_erase),
--    .c1_first       (c1_first),
--    .c1_valid       (c1_valid),
--    .c1_ready       (c1_ready),
--    .erased_event   (erased_event),
--    .data_set_event (data_set_event),
+@@ -495,6 +503,7 @@ module abalone_tra
+     .joined_mask    (joined_mask),
+     .record_done    (record_done),
+     .interval_count (interval_count),
++    .interval_end   (interval_end),
+     .words_posted   (words_posted),
+     .final_state    (final_state),
+     .job_pending    (job_pending),
+@@ -512,7 +521,8 @@ module abalone_tra
+     .c1_ready       (c1_ready),
+     .erased_event   (erased_event),
+     .data_set_event (data_set_event),
 -    .overrun_count  (overrun_count)
-+    .clock              (clk_core),
-+    .reset_n            (core_reset_n),
-+    .scan_enable        (scan_en),
-+    .record_started     (record_started),
-+    .joined_mask        (joined_mask),
-+    .record_done        (record_done),
-+    .interval_count     (interval_count),
-+    .interval_end       (interval_end),
-+    .words_posted       (words_posted),
-+    .final_state        (final_state),
-+    .job_pending        (job_pending),
-+    .read_valid         (aligner_read_valid),
-+    .read_address       (aligner_read_address),
-+    .read_tag           (aligner_read_tag),
-+    .read_grant         (aligner_read_grant),
-+    .return_valid       (aligner_return_valid),
-+    .return_tag         (aligner_return_tag),
-+    .read_data          (align_read_data),
-+    .c1_data            (c1_data),
-+    .c1_erase           (c1_erase),
-+    .c1_first           (c1_first),
-+    .c1_valid           (c1_valid),
-+    .c1_ready           (c1_ready),
-+    .erased_event       (erased_event),
-+    .data_set_event     (data_set_event),
-+    .overrun_count      (overrun_count),
++    .overrun_count  (overrun_count),
 +    .backlog_full_count (backlog_full_count)
    );
  
@@ -217,7 +97,7 @@ index b184043..473e7c3 100644
 +
  endmodule
 diff --git a/rtl/aligner.sv b/rtl/aligner.sv
-index 16e832d..2b18350 100644
+index 16e832d..cbd15f4 100644
 --- a/rtl/aligner.sv
 +++ b/rtl/aligner.sv
 @@ -17,6 +17,7 @@ module aligner
@@ -254,8 +134,7 @@ index 16e832d..2b18350 100644
 +
    always_comb begin
      for (int track = 0; track < TRACK_COUNT; track++) begin
--      ahead[track] = interval_count[track] - set_index;
-+      ahead[track]        = interval_count[track] - set_index;
+       ahead[track] = interval_count[track] - set_index;
 +      backlog[track]      = ahead[track] + skipped[track];
 +      backlog_full[track] = interval_end[track] && (backlog[track] == 3'd7)
 +                            && !(set_end && !set_absent[track]);
@@ -303,24 +182,29 @@ index 16e832d..2b18350 100644
    always_ff @(posedge clock) begin
      if (set_start) begin
        set_absent <= ~present;
-@@ -220,6 +248,24 @@ module aligner
+@@ -220,6 +248,29 @@ module aligner
      end
    end
  
-+  // Interval ends lost at a full backlog
-+  logic [4:0] backlog_full_sum;
++  // Interval ends lost at a full backlog. The losses are registered by track
++  // before they are summed, since the interval ends and the backlog already
++  // fill the cycle.
++  logic [TRACK_COUNT-1:0] backlog_full_event;
++  logic [4:0]             backlog_full_sum;
 +
 +  always_comb begin
 +    backlog_full_sum = 5'd0;
 +    for (int track = 0; track < TRACK_COUNT; track++) begin
-+      backlog_full_sum = backlog_full_sum + {4'b0, backlog_full[track]};
++      backlog_full_sum = backlog_full_sum + {4'b0, backlog_full_event[track]};
 +    end
 +  end
 +
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
++      backlog_full_event <= '0;
 +      backlog_full_count <= 5'd0;
 +    end else begin
++      backlog_full_event <= backlog_full;
 +      backlog_full_count <= backlog_full_sum;
 +    end
 +  end
@@ -408,7 +292,7 @@ index 60f033a..f4438fb 100644
  
    assign loss_fits         = (access_data[31:20] == 12'd0)
 diff --git a/rtl/register_ring.sv b/rtl/register_ring.sv
-index 4718b28..3f858ec 100644
+index 4718b28..6844183 100644
 --- a/rtl/register_ring.sv
 +++ b/rtl/register_ring.sv
 @@ -17,7 +17,9 @@ module register_ring
@@ -422,31 +306,17 @@ index 4718b28..3f858ec 100644
  );
  
    // Ring side
-@@ -105,13 +107,15 @@ module register_ring
-   );
- 
-   counter_bank u_counter_bank (
--    .clock        (clk_core),
--    .reset_n      (core_reset_n),
--    .scan_enable  (scan_enable),
--    .events       (events),
--    .clear        (counter_clear),
--    .read_address (access_address),
--    .read_data    (counter_read_data)
-+    .clock              (clk_core),
-+    .reset_n            (core_reset_n),
-+    .scan_enable        (scan_enable),
-+    .events             (events),
+@@ -109,6 +111,8 @@ module register_ring
+     .reset_n      (core_reset_n),
+     .scan_enable  (scan_enable),
+     .events       (events),
 +    .sync_waiting_count (sync_waiting_count),
 +    .backlog_full_count (backlog_full_count),
-+    .clear              (counter_clear),
-+    .read_address       (access_address),
-+    .read_data          (counter_read_data)
-   );
- 
- endmodule
+     .clear        (counter_clear),
+     .read_address (access_address),
+     .read_data    (counter_read_data)
 diff --git a/rtl/track_framer.sv b/rtl/track_framer.sv
-index d8c64d8..79b5a67 100644
+index d8c64d8..ccbd6b1 100644
 --- a/rtl/track_framer.sv
 +++ b/rtl/track_framer.sv
 @@ -55,13 +55,17 @@ module track_framer
@@ -491,50 +361,24 @@ index d8c64d8..79b5a67 100644
            end
          end
          default: begin
-@@ -376,23 +386,25 @@ module track_framer
- 
-   always_ff @(posedge clock or negedge reset_n) begin
-     if (!reset_n) begin
--      joined        <= 1'b0;
--      closing_found <= 1'b0;
--      left          <= 1'b0;
--      loss_pulse    <= 1'b0;
--      end_valid     <= 1'b0;
--      post_valid    <= 1'b0;
--      loss_event    <= 1'b0;
--      missed_event  <= 1'b0;
-+      joined             <= 1'b0;
-+      closing_found      <= 1'b0;
-+      left               <= 1'b0;
-+      loss_pulse         <= 1'b0;
-+      end_valid          <= 1'b0;
-+      post_valid         <= 1'b0;
-+      loss_event         <= 1'b0;
-+      missed_event       <= 1'b0;
+@@ -384,6 +394,7 @@ module track_framer
+       post_valid    <= 1'b0;
+       loss_event    <= 1'b0;
+       missed_event  <= 1'b0;
 +      sync_waiting_event <= 1'b0;
      end else begin
--      joined        <= sync_found;
--      closing_found <= found && (found_kind == 2'b10);
--      left          <= decided && leaves_record;
--      loss_pulse    <= declare;
--      end_valid     <= decided;
--      post_valid    <= found && (lost || !at_predicted);
--      loss_event    <= declare || (decided && mark_loss);
--      missed_event  <= missed;
-+      joined             <= sync_found;
-+      closing_found      <= found && (found_kind == 2'b10);
-+      left               <= decided && leaves_record;
-+      loss_pulse         <= declare;
-+      end_valid          <= decided;
-+      post_valid         <= found && (lost || !at_predicted);
-+      loss_event         <= declare || (decided && mark_loss);
-+      missed_event       <= missed;
+       joined        <= sync_found;
+       closing_found <= found && (found_kind == 2'b10);
+@@ -393,6 +404,7 @@ module track_framer
+       post_valid    <= found && (lost || !at_predicted);
+       loss_event    <= declare || (decided && mark_loss);
+       missed_event  <= missed;
 +      sync_waiting_event <= sync_waiting;
      end
    end
  
 diff --git a/rtl/track_merge.sv b/rtl/track_merge.sv
-index 1edefc3..a70678e 100644
+index 1edefc3..6509a48 100644
 --- a/rtl/track_merge.sv
 +++ b/rtl/track_merge.sv
 @@ -38,6 +38,7 @@ module track_merge
@@ -545,12 +389,10 @@ index 1edefc3..a70678e 100644
    output logic [5:0]     words_posted,
    output logic           final_state
  );
-@@ -130,7 +131,8 @@ module track_merge
-   logic        load_chunk;
+@@ -131,6 +132,7 @@ module track_merge
    logic        load_erase;
  
--  assign process_end = end_pending && last_seen;
-+  assign process_end  = end_pending && last_seen;
+   assign process_end = end_pending && last_seen;
 +  assign interval_end = process_end;
  
    // A popped slot loads again in the next cycle, which keeps the pop out of

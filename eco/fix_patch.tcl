@@ -372,10 +372,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A new register joins the nearest leaf of its source while that leaf stays
-# within the tree's cluster size. The others are grouped by place under new
+# A new register joins the nearest leaf of its source that is below the
+# fanout limit and within reach. The others are grouped by place under new
 # leaf buffers, each fed from the parent net of the nearest leaf that has
-# room, so that no leaf or parent goes past the fanout limit.
+# room, so that no leaf or parent goes past the fanout limit. A group spans
+# no more than the reach, since a leaf wire across the die costs more skew
+# than a buffer.
 set unplaced {}
 set joined 0
 foreach entry $registers {
@@ -385,7 +387,7 @@ foreach entry $registers {
   set best_distance 0
   dict for {name leaf} $leaves {
     lassign $leaf leaf_source driver
-    if {$leaf_source ne $source} {
+    if {$leaf_source ne $source || [clock_loads [$block findNet $name]] >= $CLOCK_FANOUT_LIMIT} {
       continue
     }
     set gap [distance $here [location $driver]]
@@ -394,12 +396,8 @@ foreach entry $registers {
       set best_distance $gap
     }
   }
-  if {$best eq ""} {
-    error "no clock leaf from $source for [$inst getName]"
-  }
-  set net [$block findNet $best]
-  if {[clock_loads $net] < $CTS_CLUSTER_SIZE && $best_distance < $ECO_CLOCK_REACH * $dbu} {
-    [$inst findITerm CLK] connect $net
+  if {$best ne "" && $best_distance < $ECO_CLOCK_REACH * $dbu} {
+    [$inst findITerm CLK] connect [$block findNet $best]
     incr joined
   } else {
     lappend unplaced [list $inst $source]
@@ -415,7 +413,8 @@ while {[llength $unplaced]} {
   foreach entry [lsort -command [list apply {{here a b} {
       expr {[distance $here [dict get $::place [[lindex $a 0] getName]]] - [distance $here [dict get $::place [[lindex $b 0] getName]]]}
     }} $seed_place] $unplaced] {
-    if {[lindex $entry 1] eq $source && [llength $group] < $CTS_CLUSTER_SIZE} {
+    if {[lindex $entry 1] eq $source && [llength $group] < $CTS_CLUSTER_SIZE
+        && [distance $seed_place [dict get $place [[lindex $entry 0] getName]]] < $ECO_CLOCK_REACH * $dbu} {
       lappend group [lindex $entry 0]
     } else {
       lappend rest $entry
@@ -461,11 +460,14 @@ while {[llength $unplaced]} {
   foreach inst $group {
     [$inst findITerm CLK] connect $leaf
   }
-  $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+  # The buffer stands beside its sibling leaf, so that the parent net gains
+  # a pin but no wire, and the siblings keep their arrival
+  set beside [location $best]
+  $buffer setLocation [expr {int([lindex $beside 0])}] [expr {int([lindex $beside 1])}]
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
   dict set new_names $name 1
-  dict set place $name $centre
+  dict set place $name $beside
   dict set touched [$parent getName] 1
   dict set touched [$leaf getName] 1
 }
@@ -568,7 +570,7 @@ proc far_cells {} {
 
 set decaps_removed [dict create]
 legalize_new
-for {set round 1} {$round <= 4 && [llength [far_cells]]} {incr round} {
+for {set round 1} {$round <= $ECO_DECAP_ROUNDS && [llength [far_cells]]} {incr round} {
   set reach [expr {int($ECO_DECAP_REACH * $round * $dbu)}]
   set boxes {}
   foreach inst [far_cells] {
@@ -587,7 +589,7 @@ for {set round 1} {$round <= 4 && [llength [far_cells]]} {incr round} {
         if {[$master getName] in $DECAP_CELLS} {
           dict incr decaps_removed [$master getName]
           odb::dbInst_destroy $other
-        } elseif {$round > 1 && ![is_clock_cell $other]} {
+        } elseif {$ECO_MOVE_OLD_CELLS && $round > 1 && ![is_clock_cell $other]} {
           lappend movable $other
         }
         break

@@ -38,6 +38,8 @@ set ECO_CLOCK_REACH         40
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
 set ECO_DECAP_REACH         6
+set ECO_DECAP_ROUNDS        6
+set ECO_MOVE_OLD_CELLS      0
 
 # ----------------------------------------------------------------------------
 # Checkpoints

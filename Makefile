@@ -590,14 +590,7 @@ FIX_INPUTS = $(sort $(wildcard rtl/*.sv) $(shell find tb -type f)) $(FIX_PATCHES
 fix-source: $(FIX_SRC)/patched.sha256
 
 $(FIX_SRC)/patched.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(FIX_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@ && [ -d $(FIX_SRC)/rtl ] && [ -d $(FIX_SRC)/tb ]; then rm $@.new; else \
-	  rm -rf $(FIX_SRC)/rtl $(FIX_SRC)/tb && cp -r rtl tb $(FIX_SRC)/ && \
-	  for patch in $(FIX_PATCHES); do \
-	    patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(FIX_SRC) < $$patch \
-	      || { echo "$$patch does not apply"; rm -f $@.new; exit 1; }; \
-	  done && mv $@.new $@ && echo "== patched copy in $(FIX_SRC)"; fi
+	@sh eco/patch_copy.sh $(FIX_SRC) $(FIX_PATCHES) -- $(FIX_INPUTS)
 
 $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv) $(FIX_ADDED))): $(FIX_SRC)/patched.sha256 ;
 

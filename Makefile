@@ -689,7 +689,7 @@ $(1)-layout: build/$(1)/final.gds build/$(1)/pin_order.csv
 # Router, antennas, slack, the count of changed cells and the wiring of
 # untouched nets, against the start database
 $(1)-gate: build/$(1)/final.odb
-	checks/eco_gate.sh build/$(1) $(2)
+	checks/eco_gate.sh build/$(1) $(2) signoff/pending abalone_tra-$(1)
 
 $(1)-clock-check: build/$(1)/final.odb
 	$$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=build/$(1)/final.def CLOCK_CHECK=build/clock_check/$(1)

@@ -7,6 +7,8 @@
 set -u
 eco=${1:-build/eco}
 base=${2:-build/flow}
+pending=${3:-}
+name=${4:-}
 reports=$eco/reports
 failed=0
 
@@ -60,8 +62,15 @@ for slack in "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast"; do
     fail "negative slack: $slack ns"
   fi
 done
-# At most 1,500 cells added, removed, resized or moved by the ECO
-[ "$changed" -le 1500 ] || fail "cells added, removed, resized or moved: $changed"
+# At most 1,500 cells added, removed, resized or moved by the ECO, unless
+# the pending list holds the revision's eco_cells goal with its reason
+if [ "$changed" -gt 1500 ]; then
+  if [ -n "$pending" ] && grep -q "^$name:goals:eco_cells " "$pending"; then
+    echo "LISTED cells added, removed, resized or moved: $changed, over 1,500 ($pending, $name:goals:eco_cells)"
+  else
+    fail "cells added, removed, resized or moved: $changed"
+  fi
+fi
 
 # ----------------------------------------------------------------------------
 # Wiring of untouched nets

@@ -20,8 +20,14 @@ mkdir -p "$copy"
 exec 9> "$copy/.lock"
 flock 9
 
+# The stamp holds the sources and patches, and the copy as made from them
+content() {
+  (cd "$copy" && find rtl tb -type f 2> /dev/null | sort | xargs -r sha256sum | sha256sum)
+}
+
 sha256sum "$@" | sha256sum > "$copy/patched.sha256.new"
-if cmp -s "$copy/patched.sha256.new" "$copy/patched.sha256" && [ -d "$copy/rtl" ] && [ -d "$copy/tb" ]; then
+if [ -f "$copy/patched.sha256" ] && [ "$(head -n 1 "$copy/patched.sha256")" = "$(cat "$copy/patched.sha256.new")" ] \
+    && [ "$(sed -n 2p "$copy/patched.sha256")" = "$(content)" ]; then
   rm "$copy/patched.sha256.new"
   exit 0
 fi
@@ -35,5 +41,6 @@ for patch in $patches; do
     exit 1
   fi
 done
+content >> "$copy/patched.sha256.new"
 mv "$copy/patched.sha256.new" "$copy/patched.sha256"
 echo "== patched copy in $copy"

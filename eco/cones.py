@@ -638,17 +638,21 @@ def main():
         if (sig == 0 or sig == simulation.mask) and not patched_support.of(net):
             return {"const": "1" if sig else "0"}
         if sig in frozen_by_sig:
+            # Equal values on random patterns can still differ in rare
+            # states, so every net taken from the layout is proved equal
             support = patched_support.of(net)
-            equal = [n for n in copies[sig] if frozen_support.of(n) == support]
             first = frozen_by_sig[sig][0]
-            if frozen_support.of(first) == support or equal:
-                ref = {"old": first if frozen_support.of(first) == support else equal[0]}
-                if len(equal) > 1:
-                    ref["copies"] = equal
-                return ref
-            proved = [n for n in copies[sig][:4] if prover.equal(n, net)]
+            candidates = [first] + [n for n in copies[sig] if n != first]
+            same = [n for n in candidates if frozen_support.of(n) == support]
+            other = [n for n in candidates if frozen_support.of(n) != support][:4]
+            proved = [n for n in same if prover.equal(n, net)]
+            if not proved:
+                proved = [n for n in other if prover.equal(n, net)][:1]
             if proved:
-                return {"old": proved[0]}
+                ref = {"old": proved[0]}
+                if len(proved) > 1:
+                    ref["copies"] = proved
+                return ref
         if net in new_nets:
             return {"new": new_nets[net]}
         source = patched.driver.get(net)

@@ -43,7 +43,13 @@ proc signal_loads {net} {
 # Cells at the base
 # ----------------------------------------------------------------------------
 
-remove_fillers
+# Fill cells make room for the ECO; decap cells stay where the base placed
+# them, except where new cells need their sites
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $FILL_CELLS} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 set base [dict create]
 foreach inst [$block getInsts] {

@@ -47,6 +47,26 @@ proc is_clock_cell {inst} {
   return 0
 }
 
+# The timing ECO's database carries no global routes, and the router takes
+# the nets that it reroutes beside changed cells from their guides, so such
+# a start is routed globally once first
+set guided 0
+set signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    incr signal
+    if {[llength [$net getGuides]]} {
+      incr guided
+    }
+  }
+}
+set start_guides ""
+if {$guided < $signal / 2} {
+  global_route -allow_congestion
+  set start_guides $RESULTS_DIR/2_start.guide
+  write_guides $start_guides
+}
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -213,6 +233,39 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 write_guides $RESULTS_DIR/2_repair.guide
+
+# The incremental route writes guides of the nets that it routed alone, so
+# the start's guides are added for the other nets
+proc read_guide_file {path} {
+  set guides [dict create]
+  set file [open $path]
+  set net ""
+  set body ""
+  while {[gets $file line] >= 0} {
+    if {$net eq ""} {
+      set net $line
+      set body ""
+    } elseif {$line eq ")"} {
+      dict set guides $net "$body)\n"
+      set net ""
+    } else {
+      append body "$line\n"
+    }
+  }
+  close $file
+  return $guides
+}
+if {$start_guides ne ""} {
+  set merged [read_guide_file $start_guides]
+  dict for {net body} [read_guide_file $RESULTS_DIR/2_repair.guide] {
+    dict set merged $net $body
+  }
+  set file [open $RESULTS_DIR/2_repair.guide w]
+  dict for {net body} $merged {
+    puts -nonewline $file "$net\n$body"
+  }
+  close $file
+}
 estimate_parasitics -global_routing
 lappend slacks [slack_line "rerouted globally"]
 

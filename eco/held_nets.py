@@ -11,6 +11,9 @@ import sys
 WIRE_KEYS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 
 
+# Routing layers in order, for guides drawn along a net's own wiring
+GUIDE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
@@ -234,6 +237,7 @@ def hold(args):
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(nets.head)).group(1))
     buckets = pin_buckets(args.defin, cells, read_cells(args.cell_lef, dbu))
     kept, held, released = [], [], []
+    wiring = {}
     ruled = 0
     for entry in nets.entries:
         name = entry_name(entry)
@@ -259,6 +263,7 @@ def hold(args):
         if near_pins(boxes, buckets):
             kept.append(entry)
             released.append(name)
+            wiring[name] = (entry.split()[1], boxes)
             continue
         lines = [f"    {head}" + "".join(f" + {option}" for option in options)]
         if paths:
@@ -284,6 +289,7 @@ def hold(args):
         stream.write("".join(f"{name}\n" for name in sorted(released)))
     routed = {entry_name(entry) for entry in kept}
     guides = 0
+    guided = set()
     with open(args.guides) as source, open(args.guides_out, "w") as stream:
         keep = False
         for line in source:
@@ -291,8 +297,28 @@ def hold(args):
             if word and word not in "()" and " " not in word:
                 keep = unescape(word) in routed
                 guides += keep
+                if keep:
+                    guided.add(unescape(word))
             if keep:
                 stream.write(line)
+
+        # A released net that the start's global route never saw (the
+        # timing ECO's database has none) is guided along its own wiring
+        gcell = int(re.search(r"GCELLGRID X \S+ DO \S+ STEP (\d+)", open(args.defin).read()).group(1))
+        for name in sorted(set(wiring) - guided):
+            written, boxes = wiring[name]
+            stream.write(f"{written}\n(\n")
+            for layer, x1, y1, x2, y2 in boxes:
+                metal = layer.split(">")[0]
+                if metal not in GUIDE_LAYERS:
+                    continue
+                index = GUIDE_LAYERS.index(metal)
+                box = (x1 // gcell * gcell, y1 // gcell * gcell,
+                       (x2 // gcell + 1) * gcell, (y2 // gcell + 1) * gcell)
+                for near in GUIDE_LAYERS[max(index - 1, 0):index + 2]:
+                    stream.write(f"{box[0]} {box[1]} {box[2]} {box[3]} {near}\n")
+            stream.write(")\n")
+            guides += 1
     if guides != len(kept):
         raise ValueError(f"{args.guides}: guides for {guides} of {len(kept)} nets to route")
     print(f"held {len(held)} nets, released {len(released)} at pins of changed cells, "

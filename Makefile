@@ -325,16 +325,21 @@ signoff-fix-function: fix-source
 ci:
 	checks/ci.sh
 
-# Both revisions from the checkout to GDS and their hand-off views, the
-# project's own checks of what the sign-off command does not measure, the
-# command's release run of each revision, and the report sets from those
-# runs. Every part runs; the target fails when any of them fails or when a
+# Both release 1.2 databases rebuilt with their recorded hashes, the
+# functional ECO on each, the derivative from the patched copy, their
+# hand-off views, the project's own checks of what the sign-off command does
+# not measure, the command's release run of both patched revisions and the
+# derivative, and the report sets of the release 1.2 revisions and the
+# derivative. Every part runs; the target fails when any of them fails or when a
 # verdict is not SIGNOFF PASS.
 SIGNOFF_LOGS  := build/signoff-make
 SIGNOFF_FLAGS ?= --release
 BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv \
                  release-equiv gate-report mutant-benches mutant-proofs activity-power
 ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff eco-activity-power
+FIX_CHECKS    := release-databases fix-layout fix-gate fix-clock-check fix-scan-flush fix-equiv fix-equiv-frozen \
+                 fix-mutant-benches fix-activity-power fix-handoff eco-fix-layout eco-fix-gate eco-fix-clock-check \
+                 eco-fix-scan-flush eco-fix-equiv eco-fix-equiv-frozen eco-fix-activity-power eco-fix-handoff
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
                  e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-clock-check e6-scan-flush \
                  e6-gate-report e6-activity-power
@@ -342,12 +347,12 @@ E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-benc
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for target in $(BASE_CHECKS) $(ECO_CHECKS) $(E6_CHECKS); do \
+	for target in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) $(E6_CHECKS); do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
 	done; \
-	for config in abalone_tra abalone_tra_eco abalone_tra_e6; do \
+	for config in abalone_tra_fix abalone_tra_eco_fix abalone_tra_e6; do \
 	  echo "== signoff run signoff/$$config.toml $(SIGNOFF_FLAGS)"; \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log; \
@@ -359,7 +364,7 @@ signoff:
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS for the base, its ECO and the six-engine derivative, and every own check passed"
+	echo "make signoff: SIGNOFF PASS for both patched revisions and the six-engine derivative, and every own check passed"
 
 # The six-engine derivative: each e6-TARGET is TARGET with VARIANT=e6, and
 # the checks that keep a folder of their own get the derivative's

@@ -67,7 +67,6 @@ step fix_function make fix-source signoff-fix-function
 step fix_layout   make fix-layout eco-fix-layout
 step fix_gate     make fix-gate eco-fix-gate
 step fix_scan     make fix-scan-flush eco-fix-scan-flush
-step fix_equiv    make -j2 fix-equiv eco-fix-equiv
 
 echo
 for name in "${failures[@]}"; do

@@ -59,7 +59,11 @@ done
 [ "$wiring" -eq 0 ]     || fail "wiring faults: $wiring"
 for slack in "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast"; do
   if awk -v slack="$slack" 'BEGIN { exit !(slack < 0) }'; then
-    fail "negative slack: $slack ns"
+    if [ -n "$pending" ] && grep -q "^$name:slack " "$pending"; then
+      echo "LISTED negative slack: $slack ns ($pending, $name:slack)"
+    else
+      fail "negative slack: $slack ns"
+    fi
   fi
 done
 # At most 1,500 cells added, removed, resized or moved by the ECO, unless

@@ -100,6 +100,10 @@ gds   = "build/fix/final.gds"
 start  = "build/flow/final.def"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
+except = ["eco_fix_clkbuf_leaf_*", "gen_track*.u_framer.sync_waiting_event*", "sync_waiting_count*",
+          "u_aligner.backlog_full_count*", "u_aligner.backlog_full_event*", "u_aligner.skipped*",
+          "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
+reason = "the record end's registers and their leaf buffers are added to the clock tree"
 
 # ------------------------------------------------------------------------------
 # Size of the ECO

@@ -39,6 +39,11 @@ The frozen RTL, with the port A reads of R25, synthesizes to 161,589
 cells. Rows R30 to R35 take up the six items that release 1.1 left open,
 each with what was done.
 
+Findings R36 to R40 came from the plan of release 1.3, which fixes the
+record end as a functional ECO on both routed revisions of release 1.2 and
+rebuilds the derivative from the patched RTL. Rows R41 to R46 take up the
+items that release 1.2 left open, and the ECO's size.
+
 2 Findings
 ==========
 
@@ -475,3 +480,124 @@ testbench.
      - ``make gds`` and ``make eco-gds``. The comparison was seen to fail
        on a widened Metal2 box and on release 1.1's shrunk pin box (*Own
        checks seen failing*).
+   * - R36
+     - The ``missed_marks`` run: a three-interval record in which tracks 4
+       and 9 miss two marks and leave after interval 1. A per-track count
+       taken down at every data set end wraps from 0 to its top on those
+       tracks, so they read as present and finished, the record never
+       ends, and the next record is lost.
+     - high
+     - The backlog of a track goes down at a data set end only for the
+       tracks present in that data set, so it never goes below zero.
+     - ``test=missed_marks`` on the patched copy checks each record's data
+       set count and the record after it; in the same run tracks 2, 8 and
+       13 leave after intervals 2, 3 and 4 during a 7,000-cycle stall
+       (*Top-level bench of release 1.3*).
+   * - R37
+     - With the fix written into ``rtl/``, make rebuilds the base from the
+       new RTL, so release 1.2's routed database, where both ECOs start,
+       can no longer be rebuilt.
+     - high
+     - ``rtl/`` and ``tb/`` stay as released. The change is a patch in
+       ``eco/`` that make applies to a copy in ``build/fix-src``. Each
+       patched revision has its own sign-off configuration with the same
+       limits, the patched copy's design and netlist, and a [frozen] table
+       against its release 1.2 database. The derivative is built from the
+       copy.
+     - ``make release-databases`` rebuilds both release 1.2 databases and
+       checks their DEF hashes (``eco/release_1_2.sha256``). The release
+       runs of the three layouts from one clean ``make signoff`` are still
+       to be made.
+   * - R38
+     - The framing bench's ``waiting_job`` case: with the fix, record B's
+       sync mark 51 cycles after A's closing mark is found while A's end
+       waits for its jobs, so B is lost whole with no counter moving, the
+       case fails and the only kill of mutant 102 goes.
+     - high
+     - The specification states the least gap between records (section
+       3.6), and the framers count the sync marks that they find while
+       the record end waits in ``SYNC_WAITING`` (0x45). The case is
+       rebuilt with B after the gap.
+     - ``test=full_drop`` reads ``SYNC_WAITING`` as 16 while the record end
+       waits and takes the record after the gap (2,168 cycles); the
+       rebuilt ``waiting_job`` passes on the patched RTL and fails on
+       release 1.2's. Mutant 102 survives the rebuilt case, listed in
+       signoff/pending (``fix_mutant_benches``).
+   * - R39
+     - An 8-interval record with ``c1_ready`` low from data set 2 until
+       every track has found its closing mark: the rule on the posted words
+       erases rows 0 and 1 of every track in data set 6 that nothing
+       overwrote.
+     - medium
+     - At a backlog of 2 the posted-word test applies only while the track
+       is not closed, so data sets ``N - 2`` and ``N - 1`` are sent as
+       written.
+     - ``test=c1_stall`` judges every data set word by word, sets 6 and 7
+       included, and checks ``OVERRUNS`` exactly (3,808 rows); on release
+       1.2's RTL it fails with the record stopped after 3 of 8 data sets.
+   * - R40
+     - The backlog needs new flip-flops on the ungated clock, and the
+       tree's leaves are at most one sink below the fanout limit of 8.
+     - medium
+     - New registers join the nearest leaf below the limit within 40 um;
+       the others are grouped within 40 um under new leaf buffers that
+       stand beside a sibling leaf on its parent net. The base's patch
+       has 122 new registers, 20 of them on existing leaves, and 31 new
+       leaf buffers.
+     - ``make fix-clock-check`` and ``make eco-fix-clock-check`` at three
+       corners. A first placement of each new leaf buffer at its group's
+       centre gave 1.25 ns of skew at the slow corner, which the placement
+       beside a sibling removed (*Functional ECO of the record end*).
+   * - R41
+     - Open in release 1.2: the derivative's sign-off mutant check caught
+       24 of 30 against 26.
+     - medium
+     - Six-engine traffic in the top-level bench that meets engines 3 to 5,
+       the alignment writer's turns and the wide grant's port order.
+     - Not closed in this commit; the row in signoff/pending stands.
+   * - R42
+     - Open in release 1.2: the kit's extra DRC deck has no result on any
+       release 1.2 or later GDS.
+     - medium
+     - The extra deck is run alone on one core on the final GDS of
+       ``abalone_tra-fix`` and of the derivative.
+     - Both runs were started on the GDS of this commit and had not ended
+       when it was written; their result is not recorded.
+   * - R43
+     - Open in release 1.2: the strict antenna deck was never run on the
+       timing ECO's GDS.
+     - low
+     - ``make antenna-strict`` on the three final GDS of release 1.3.
+     - Not run in this commit.
+   * - R44
+     - Open in release 1.2: the derivative's worst ``func`` setup path
+       (+0.085 ns, track buffer 1 to engine 3) left little margin for a
+       rebuild.
+     - low
+     - The derivative was rebuilt from the patched copy at its frozen
+       outline and floorplan.
+     - The rebuild's own final report gives +0.287 ns at the slow corner,
+       now on the read port of track buffer 4 into its capture register:
+       the SRAM's clock-to-output of 6.94 ns at the slow corner with the
+       capture clock 0.30 ns ahead of the macro's. The sign-off's figure
+       is still to be taken.
+   * - R45
+     - Open in release 1.2: the README says that releases 1.0 and 1.1 stay
+       buildable, but their lock check compares them with today's locked
+       limits.
+     - low
+     - The README says what a checkout of each earlier release gives.
+     - ``signoff lock`` on checkouts of e9c9b73, 1aec93a and 39659c4 beside
+       today's lock: each fails on the derivative's limits file (missing
+       in 1.0 and 1.1, changed since 1.2), so ``make signoff`` there ends
+       in SIGNOFF FAIL with every other check not run.
+   * - R46
+     - The ECO's size: at most 1,500 cells added, removed, resized or
+       moved in each revision.
+     - medium
+     - Cones are found by function against the routed netlist, with a
+       solver for equal-valued cones of unequal support, and new cells
+       take free sites and removed decaps' sites without moving old ones.
+     - Missed: the base's patch changes 2,367 cells (1,896 added, 471
+       removed) and the timing ECO's 2,229, listed in signoff/pending with its three attempts
+       (*Functional ECO of the record end*).

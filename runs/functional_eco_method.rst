@@ -1,0 +1,175 @@
+=====================================
+Functional ECO stages, first trials
+=====================================
+
+1 Purpose
+=========
+
+The record-end change of release 1.3 is made on the routed databases of
+release 1.2 (``make release-databases`` checks their DEF hashes). Before
+the change itself was ready, the stages were brought up on a throw-away
+change of the aligner's finish logic with 48 new registers, built into
+``build/fix-dev`` outside the flow. The change was never committed; only the
+stages and what these runs taught went into ``eco/``. The runs below were
+made on the base database (``build/flow/final.odb``).
+
+2 Finding the changed cones
+===========================
+
+The first version compared the cones of every register, memory and clock
+gate input by structure, the routed netlist against the synthesis of the
+patched RTL. With the unpatched RTL on both sides it reported 5,828 root
+pins as changed, because the router's repair remaps logic (instances named
+``remap*`` join two gates into one ``a221oi``, or an ``and4`` and an inverter
+into a ``nand4``). Against the release's own synthesis instead, the
+throw-away change moved 13,699 root pins: synthesis of a patched RTL
+restructures logic far from the change.
+
+The cones are therefore compared by function. Every net of both netlists
+is simulated on 8,192 patterns of register, port and memory values (a
+quarter each at even odds, mostly ones, mostly zeros, and mostly ones or
+zeros by leaf), and a net of the patch matches a net of the layout when
+the values agree and the two rest on the same registers and ports.
+
+=====================================  ===========  ==================  =====================
+Comparison                             Root pins    Cells added         Removed
+=====================================  ===========  ==================  =====================
+structure, layout against unpatched     5,828       (19,155)            (24,258)
+structure, synthesis against patched   13,699       (52,187)            (60,724)
+values only, layout against patched        25       224                 39
+values and support                         92       414                 208
+=====================================  ===========  ==================  =====================
+
+The values alone were not enough. The proof of the first such layout
+against the patched synthesis (``eqcheck``, registers paired) failed on 25
+points: ``set_absent`` took its own output as next state, because the
+condition that loads it (a data set start) was never true in 8,192 random
+patterns, and a net that was high in every pattern was taken for a
+constant. With the support test, and constants taken only from nets that
+rest on no register, the proof passed. The larger count is the price: a
+cone whose synthesis reads a register that is redundant in it is rebuilt
+too.
+
+3 Placement and routing
+=======================
+
+New cells start at the mean of the cells they connect with, in eight
+rounds for cells that meet only new cells. With every old cell locked, 45
+of 272 cells landed more than 12 rows from their place (171 um), since the
+aligner's rows hold no free site. The stage now takes out the decap cells
+around such a place, lets the combinational cells within 6, 12 and 18 um
+move aside (never a register, a tie or a clock cell), and legalizes again:
+the largest move fell to 77 um, with 216 old cells moved aside.
+
+The repair moved a register by one site while making room for its buffers,
+although the register was dont_touch. Every old cell is now locked while the
+repair runs.
+
+The first detailed route failed with DRT-0073 on a pin of a new register
+that a held clock wire covered on Metal2. The held-wiring script compares
+names: the lists of changed cells and touched nets hold the database's
+names, with the brackets of a bus bit escaped, and the DEF's names were
+compared unescaped, so no net beside a new cell was released, and 150 nets
+that had new pins stayed held with their old wiring (150 opens). Both
+lists are now read unescaped; the timing ECO's lists hold no such name, and
+its DEF is unchanged (same hash). After that the route ended with no
+violation, no antenna and no wiring fault in 34 s.
+
+The wiring gate then found 7 untouched nets rewired: a pin that was first
+joined to a net and then moved to a nearer buffered copy of the same
+function left that net with its old pins but its wires taken up. A net
+now counts as touched only where its pins end up changed.
+
+4 Results of the trial
+======================
+
+==========================================  ==========
+Figure                                      Value
+==========================================  ==========
+cells added, removed, resized and moved     936
+decap cells taken out                       177
+setup slack, slow corner (extracted)        +0.287 ns
+hold slack, fast corner                     +0.033 ns
+router violations, antennas, wiring faults  0, 0, 0
+untouched nets rewired                      0
+frozen registers out of chain order         0
+layout against patched synthesis            one register without partner (below)
+cones outside the change, against 1.2       EQUIVALENT
+==========================================  ==========
+
+One register (``u_align_writer.path_request[175]``) that the release's
+synthesis kept as a constant was dropped as unused by the patched one. The
+layout keeps it, with its place in its chain, and the proof against the
+patched synthesis ended INCONCLUSIVE on it (exit 2), which the flow counts
+as a failure.
+
+5 The record end on the base
+============================
+
+The record end's patch (``eco/record_end_rtl.patch``) was then put through
+the same stages on both release 1.2 databases. The runs below are from the
+working checkout of this record's commit, on the base database unless
+named. Each row is one run of ``make fix-layout`` after the change named.
+
+=============================================  =======  ========  ==========  ==========
+Change                                         Cells    Moved     Setup, ns   Hold, ns
+                                               changed  aside     slow        fast
+=============================================  =======  ========  ==========  ==========
+first run, neighbours moved aside              2,917    660       -0.164      +0.028
+no old cell moved, decaps freed in 6 rounds    2,268    0         -0.511      +0.013
+new registers on leaves below the fanout       2,318    0         -0.249      +0.048
+limit, groups within 40 um
+sum of waiting sync marks registered (RTL)     2,272    0         -0.302      +0.027
+losses at a full backlog registered (RTL)      2,222    0         +0.080      +0.056
+decap cells of the base kept                   2,363    0         +0.066      +0.047
+every net taken from the layout proved         2,367    0         +0.101      +0.046
+=============================================  =======  ========  ==========  ==========
+
+Three causes were found and fixed on the way. Equal random values with
+unequal support (121 changed roots, 39 of them synthesis noise such as
+``gen_track[12].u_framer.cut_codeword``) are now settled by an SMT solver
+(82 roots remain). The new leaf buffers first stood at their group's
+centre and drew long wires from their parent nets: the slow corner's skew
+rose to 1.25 ns, and the launch of the framers' new registers came 0.64 ns
+late. And the first placement stage took every decap cell out with the fill,
+23,641 of them across the die; only those where new cells need sites are
+now taken out.
+
+The sign-off run of the layout before the last row (``signoff run
+signoff/abalone_tra_fix.toml``) then failed equiv on one register,
+``gen_track[11].u_framer.mode[0]``: one net of the layout had been taken
+for a net of the patch on equal values over 8,192 patterns and equal
+support, and the two differ in a rare state. The cone search now proves
+every net that it takes from the layout (1,452 solver calls, 18 candidates
+refused, 80 s), and a solver check of all 16 framers' ``mode[0]`` roots on
+the new layout passes. The same run's netlist simulation failed every test
+with no data set sent, very likely from that register; it was not run again.
+The same run also passed lock, design, bench, coverage, mutants, size,
+placement, structure, grid, antenna, macros, crossings, parasitics,
+electrical, corners, exceptions, clocks, constrained, sdc and frozen (with
+the new registers and leaf buffers listed as exceptions of the clock tree),
+and failed slack: -0.306 ns of setup into the clock gate of engine 0 and
+-0.035 ns of hold on scan inputs of framer 15.
+
+What is open after these runs:
+
+* The ECO changes 2,367 cells on the base and 2,229 on the timing ECO's
+  revision, against 1,500. The patched synthesis gives 1,358 cells for the
+  82 changed roots, and the 471 removed old cones count as well, so even a
+  layout without repair would miss the figure. A smaller change needs a
+  cone search that reuses the old logic inside a changed cone, which this
+  one does not do.
+* The clock check of the base fails: 1.473 ns of skew at the slow corner
+  (1.150 to 2.623 ns, release 1.2: 0.280 ns) and 0.203 ns of local skew at
+  alignment buffer 3. Every clock net that gains a pin is routed again, so
+  existing sinks move too. The clock nets need to be held with their wiring
+  and only the new branch routed.
+* The proof of the base's layout against the patched synthesis is
+  INCONCLUSIVE: the layout keeps ``u_align_writer.path_request[175]`` and
+  ``[351]``, which the patched synthesis drops, and the kept cones of
+  ``engine_launch`` still read them.
+* The timing ECO's revision needed guides for the 1,107 nets that it
+  reroutes beside changed cells, since its database carries no global
+  route. They are now drawn along each net's own wiring. Its final report
+  gives -0.006 ns of setup, from the sum of the framers' waiting sync marks,
+  whose register stands between the framers and the counter bank.

@@ -250,6 +250,10 @@ which the whole sign-off run passed.
   recovery paths before and after.
 * ``decap_cells.rst``: decap cells placed with the fill before detailed
   routing, with the router's violations and the static drop.
+* ``functional_eco_method.rst``: the functional ECO's stages brought up on
+  a trial change, and their runs on the record end of release 1.3.
+* ``bench_release_1_3.rst``: the top-level bench's change for the record
+  end, case by case, on release 1.2's RTL and on the patched one.
 * ``repair_long_nets.rst``: repair settings tried on weak cells driving
   long nets, and the wire capacitance that the flow's slow corner leaves
   out against the sign-off's.

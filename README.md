@@ -28,6 +28,37 @@ route congestion map and its routed layout are in
 
 ## Status
 
+Release 1.3 is in progress and is not declared. It fixes the record end
+(`doc/specification.rst`, sections 3.5, 3.6 and 7.3): after a `c1_ready`
+stall of more than about four intervals, releases 1.0 to 1.2 sent data set
+0 and ended the record. `rtl/` and `tb/` stay as released, and the change
+is two patches in `eco/` that `make fix-source` applies to a copy in
+`build/fix-src`. The base (`abalone_tra-fix`) and the timing ECO's revision
+(`abalone_tra-eco-fix`) take it as a functional ECO on their routed release
+1.2 databases, which `make release-databases` rebuilds with their recorded
+DEF hashes, and the derivative is rebuilt from the copy. The stages are in
+`eco/` and their runs in `runs/functional_eco_method.rst`, section 5. The
+patched bench passes its 12 runs on the patched RTL and fails on release
+1.2's (`runs/bench_release_1_3.rst`).
+
+The figures of release 1.3 below come from the runs of the working checkout
+of the commit that added this paragraph, and no release run has been made.
+
+| Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | derivative | Source |
+|---|---|---|---|---|
+| Setup, slow corner | +0.101 ns (own final report) | -0.006 ns (own final report, listed) | +0.287 ns (flow's final report) | `make fix-gate`, `eco-fix-gate`, `build/e6/reports` |
+| Hold, fast corner | +0.046 ns | +0.051 ns | +0.104 ns | as above |
+| Router violations, antennas, wiring faults | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | as above |
+| ECO size, at most 1,500 | 2,367 (listed) | 2,229 (listed) | | ECO gate |
+| Untouched nets rewired | 0 | 0 | | ECO gate |
+| Clock: insertion, skew (slow) | 2.623, 1.473 ns: fails (listed, layout before the last row of the record) | not run | 2.724, 0.333 ns | `make fix-clock-check`, `e6-clock-check` |
+| Scan, 16 chains | flushed, order kept | flushed, order kept | flushed | `make fix-scan-flush`, `eco-fix-scan-flush`, `e6-scan-flush` |
+| Equivalence to the patched synthesis | INCONCLUSIVE (listed) | not run | not run | `make fix-equiv` |
+| Sign-off | not signed off: equiv, gatesim, slack failed on the layout before the last change of the cone search (listed) | not run | not run | `signoff/pending` |
+
+Release 1.3 is not signed off. What stays open is listed in
+`signoff/pending` and at the end of this file.
+
 Release 1.2 adds the six-engine derivative `abalone_tra_e6`, built from the
 same RTL with the engine count defined as 6 at build time (`make
 VARIANT=e6`, `designs/abalone_tra_e6.json`, `signoff/abalone_tra_e6.toml`).
@@ -68,10 +99,14 @@ signoff` ended "not signed off: abalone_tra_e6" (`runs/signoff_release.rst`,
 section 7.3). Release 1.2 is commit 39659c4; later commits add documents and
 records only.
 
-Releases 1.0 (commit e9c9b73) and 1.1 (commit 1aec93a) stay buildable from
-their commits: a checkout of either and `make signoff` rebuild it, and
-their figures are in the table below and in `runs/signoff_release.rst`,
-sections 1 to 6.
+Releases 1.0 (commit e9c9b73) and 1.1 (commit 1aec93a) build from their
+commits, and their figures are in the table below and in
+`runs/signoff_release.rst`, sections 1 to 6. Their sign-off lock check,
+however, compares each checkout with today's locked limits, which hold the
+derivative's limits file that those commits lack (and that release 1.3
+changed for release 1.2): `signoff lock` on a checkout of e9c9b73, 1aec93a
+or 39659c4 fails on `signoff/abalone_tra_e6.limits.toml`, so `make
+signoff` there ends in SIGNOFF FAIL with every other check not run.
 
 The ECO (`doc/physical_design.rst`, section 9) is a sequence of stage
 scripts in `eco/` on the base's routed database, with its own constraints
@@ -118,7 +153,8 @@ The base and ECO of release 1.2 have release 1.1's layouts and figures.
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL on mutants alone (listed) | `runs/signoff_release.rst` |
 
 `tb/pending` is empty, and `signoff/pending` holds the derivative's mutant
-bar. What is still open is listed at the end of this file.
+bar and the open items of release 1.3. What is still open is listed at the
+end of this file.
 
 ## Building and testing
 
@@ -142,7 +178,10 @@ on the routed base through detailed routing and the GDS, the ECO gate
 against the frozen one; and for the six-engine derivative its recovery,
 same-cycle, full-drop and reset benches, its layout from synthesis
 through detailed routing and the GDS, its floorplan check and its layout
-gate. Stages rerun only when the content of their inputs changes, and all
+gate; and for release 1.3 the sign-off command's function checks on the
+patched copy, the functional ECO of both revisions through detailed
+routing and the GDS, their ECO gates and the scan flush of both patched
+netlists. Stages rerun only when the content of their inputs changes, and all
 results go to `build/`. A clean run of `.ci/run` on a clone of commit 39659c4, with an empty home folder, took 1,499 s beside other runs (21 steps passed).
 
 | Make target | What it builds |
@@ -190,6 +229,18 @@ tools lives in `tools/`.
 | `runs/README.rst` | table of runs and records |
 
 ## Open items
+
+- Release 1.3 is in progress (Status). Its ECO changes more than 1,500
+  cells in each revision, the base's clock check fails on skew since the
+  clock nets that gain a pin are routed again, the base's proof against the
+  patched synthesis is INCONCLUSIVE on two registers that the patched
+  synthesis drops, the timing ECO's revision misses setup by 6 ps, and no
+  release run has been made. The derivative's six-engine bench traffic, the
+  kit's extra DRC deck on the final GDS of `abalone_tra-fix` and of the
+  derivative (started, no result yet), the strict antenna deck on the three
+  GDS and the hand-off views and reports of the patched revisions are still
+  to come. The bench mutant of survivor 102 survives the rebuilt
+  `waiting_job` case on the patched RTL (`signoff/pending`).
 
 - The derivative's sign-off mutant check catches 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,

@@ -60,7 +60,7 @@ REPORTS  := $(BUILD)/reports
 EARLY    := build/signoff-early
 
 # The patched copy holds the released files and any that the patch adds
-FIX_PATCHES := eco/record_end_rtl.patch eco/record_end_tb.patch
+FIX_PATCHES := eco/record_end_rtl.patch eco/record_end_tb.patch eco/six_engine_tb.patch
 FIX_ADDED   := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' eco/record_end_rtl.patch 2>/dev/null)
 RTL_FILES   := $(sort $(wildcard rtl/*.sv) $(if $(filter-out rtl,$(RTL_DIR)),$(FIX_ADDED)))
 RTL      := $(RTL_DIR)/tra_pkg.sv $(filter-out $(RTL_DIR)/tra_pkg.sv,$(patsubst rtl/%,$(RTL_DIR)/%,$(RTL_FILES)))

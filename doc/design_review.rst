@@ -554,7 +554,13 @@ testbench.
      - medium
      - Six-engine traffic in the top-level bench that meets engines 3 to 5,
        the alignment writer's turns and the wide grant's port order.
-     - Not closed in this commit; the row in signoff/pending stands.
+     - ``signoff run signoff/abalone_tra_e6.toml --only
+       lock,design,bench,mutants`` on the patched copy with this traffic
+       (``eco/six_engine_tb.patch``): 26 of 30 caught in all modules and 16
+       of 20 in control logic, with the bench at 34.8 s of its 40 s on a
+       loaded machine. The kill of survivor 31 depends on cycle-level
+       contention in engine 4's queue, so the bar is met without margin.
+       The derivative's release run has not been made.
    * - R42
      - Open in release 1.2: the kit's extra DRC deck has no result on any
        release 1.2 or later GDS.

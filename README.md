@@ -243,7 +243,7 @@ tools lives in `tools/`.
   to come. The bench mutant of survivor 102 survives the rebuilt
   `waiting_job` case on the patched RTL (`signoff/pending`).
 
-- The derivative's sign-off mutant check catches 24 of 30 against its bar of
+- In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,
   which the locked bench's runs give few jobs, survivor 4 in the alignment
   writer's turns and survivor 7 in the wide grant's port order. The

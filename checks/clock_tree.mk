@@ -17,7 +17,7 @@ $(CLOCK_CHECK_CORNERS:%=clock-check-%): clock-check-%:
 	@rm -f $(CLOCK_CHECK)/$*.log $(CLOCK_CHECK)/$*.status
 	@echo "== clock check, $* corner, $(CLOCK_CHECK_DEF)"
 	@start=$$(date +%s); \
-	CLOCK_CHECK_CORNER=$* CLOCK_CHECK_DEF=$(CLOCK_CHECK_DEF) $(call view,checks/clock_tree_check.tcl,$(CLOCK_CHECK)/$*.log); \
+	CLOCK_CHECK_CORNER=$* CLOCK_CHECK_DEF=$(CLOCK_CHECK_DEF) CLOCK_CHECK_DIR=$(CLOCK_CHECK) $(call view,checks/clock_tree_check.tcl,$(CLOCK_CHECK)/$*.log); \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(CLOCK_CHECK)/$*.status
 
 # A corner passes only with exit status 0, its own final PASS line and no

@@ -26,6 +26,9 @@ proc cannot_run {reason} {
 
 set corner [expr {[info exists ::env(CLOCK_CHECK_CORNER)] ? $::env(CLOCK_CHECK_CORNER) : "slow"}]
 set layout [expr {[info exists ::env(CLOCK_CHECK_DEF)] ? $::env(CLOCK_CHECK_DEF) : "$RESULTS_DIR/final.def"}]
+# Run folder of this check, for its extracted parasitics and arrival list;
+# each revision has its own, so that checks of two revisions can run at once
+set run_dir [expr {[info exists ::env(CLOCK_CHECK_DIR)] ? $::env(CLOCK_CHECK_DIR) : "build/clock_check"}]
 
 # The cells have no view at -55 C, so the fast corner pairs the cells at
 # -40 C with the memories at -55 C.
@@ -198,7 +201,7 @@ foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
 }
 
 if {[llength $clock_nets] && $wired_nets == [llength $clock_nets]} {
-  set spef build/clock_check/$corner.spef
+  set spef $run_dir/$corner.spef
   file mkdir [file dirname $spef]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
@@ -324,6 +327,17 @@ foreach clock {clk_core clk_ring} {
     [dict get $counts register] [dict get $counts macro] [lindex $low 0] [lindex $high 0] $skew \
     [llength [dict get $unreached $clock]]]
 }
+
+# Every sink's arrival, for tracing which branch sets the skew
+set listing [open $run_dir/$corner.arrivals.csv w]
+puts $listing "clock,pin,kind,early,late"
+dict for {clock pins} $arrivals {
+  dict for {pin at} $pins {
+    lassign $at kind early late
+    puts $listing [format "%s,%s,%s,%.4f,%.4f" $clock [pin_name $pin] $kind $early $late]
+  }
+}
+close $listing
 
 lassign [dict get $summary clk_core] sinks low high skew low_pin high_pin
 set missing [dict get $unreached clk_core]

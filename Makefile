@@ -651,7 +651,7 @@ build/$(1)/cones.tcl: build/$(1)/stamps/cones.sha256
 	  || { cat build/$(1)/logs/0_cones.log; false; }
 	@cat build/$(1)/logs/0_cones.log
 
-INPUTS_$(subst -,_,$(1))_patch := build/$(1)/cones.tcl $(2)/final.odb eco/fix_patch.tcl $(3)_func.sdc $(FIX_SETTINGS)
+INPUTS_$(subst -,_,$(1))_patch := build/$(1)/cones.tcl $(2)/final.odb $(2)/final.spef eco/fix_patch.tcl $(3)_func.sdc $(FIX_SETTINGS)
 build/$(1)/stamps/patch.sha256: build/$(1)/cones.tcl
 build/$(1)/1_patch.odb: build/$(1)/stamps/patch.sha256
 	$$(call fix_stage,$(1),$(2),$(3),1_patch,eco/fix_patch.tcl)

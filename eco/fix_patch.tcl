@@ -15,6 +15,23 @@ set prefix $REPORTS_DIR/1_patch
 
 source $RESULTS_DIR/cones.tcl
 
+# Clock arrivals at the start, on its extracted wires, before any edit. A
+# new register takes a clock that arrives as that of the registers around
+# it does.
+read_spef $ECO_BASE_DIR/final.spef
+set start_arrival [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  dict set start_arrival [$inst getName] [get_property [sta::find_pin [$clock getName]] arrival_max_rise]
+}
+
 # Names take the database's form, with the brackets of a bus bit escaped
 proc db_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -378,22 +395,97 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Arrival at the registers of each leaf, from the start
+proc median {values} {
+  set values [lsort -real $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+set leaf_arrival [dict create]
+set start_registers {}
+dict for {name leaf} $leaves {
+  set times {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $start_arrival [$inst getName]]} {
+      set at [dict get $start_arrival [$inst getName]]
+      lappend times $at
+      lappend start_registers [list [location $inst] $at [lindex $leaf 0]]
+    }
+  }
+  if {[llength $times]} {
+    dict set leaf_arrival $name [median $times]
+  }
+}
+
+# The arrival that a group's clock must match: the median at the registers
+# of its source around its centre, or at the nearest sixteen of them
+proc target_arrival {centre source} {
+  set near {}
+  set all {}
+  foreach entry $::start_registers {
+    lassign $entry here at from
+    if {$from ne $source} {
+      continue
+    }
+    set gap [distance $centre $here]
+    lappend all [list $gap $at]
+    if {$gap < $::ECO_CLOCK_REACH * $::dbu} {
+      lappend near $at
+    }
+  }
+  if {[llength $near] < 4} {
+    set near [lmap entry [lrange [lsort -real -index 0 $all] 0 15] {lindex $entry 1}]
+  }
+  median $near
+}
+
+# Parents of leaves: the nets that drive leaf buffers. A new leaf buffer on
+# one is expected to give the arrival of its sibling leaves.
+proc leaf_parents {source} {
+  set parents [dict create]
+  dict for {name leaf} $::leaves {
+    lassign $leaf leaf_source driver
+    if {$leaf_source ne $source || ![dict exists $::leaf_arrival $name]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    dict lappend parents [$parent getName] [list $driver [dict get $::leaf_arrival $name]]
+  }
+  return $parents
+}
+
+proc nearest_pin {net centre} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set gap [distance $centre [location [$iterm getInst]]]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
 # A new register joins the nearest leaf of its source that is below the
-# fanout limit and within reach. The others are grouped by place under new
-# leaf buffers, each fed from the parent net of the nearest leaf that has
-# room, so that no leaf or parent goes past the fanout limit. A group spans
-# no more than the reach, since a leaf wire across the die costs more skew
-# than a buffer.
+# fanout limit and within reach, and whose registers arrive within
+# ECO_CLOCK_JOIN_TOLERANCE of those around it. The others are grouped by
+# place under new leaf buffers, each fed from a parent of leaves that has
+# room and whose leaves arrive as the registers around the group do, so
+# that no leaf or parent goes past the fanout limit and a buffer hung high
+# in the tree does not run early. A group spans no more than the reach,
+# since a leaf wire across the die costs more skew than a buffer.
 set unplaced {}
 set joined 0
 foreach entry $registers {
   lassign $entry inst source
   set here [dict get $place [$inst getName]]
+  set target [target_arrival $here $source]
   set best ""
   set best_distance 0
   dict for {name leaf} $leaves {
     lassign $leaf leaf_source driver
-    if {$leaf_source ne $source || [clock_loads [$block findNet $name]] >= $CLOCK_FANOUT_LIMIT} {
+    if {$leaf_source ne $source || [clock_loads [$block findNet $name]] >= $CLOCK_FANOUT_LIMIT
+        || ![dict exists $leaf_arrival $name]
+        || abs([dict get $leaf_arrival $name] - $target) > $ECO_CLOCK_JOIN_TOLERANCE} {
       continue
     }
     set gap [distance $here [location $driver]]
@@ -411,6 +503,9 @@ foreach entry $registers {
 }
 
 set leaf_buffers 0
+set parent_copies 0
+set copy_parents [dict create]
+set clock_report {}
 while {[llength $unplaced]} {
   lassign [lindex $unplaced 0] seed source
   set seed_place [dict get $place [$seed getName]]
@@ -435,30 +530,81 @@ while {[llength $unplaced]} {
     set ys [expr {$ys + $y}]
   }
   set centre [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]]
+  set target [target_arrival $centre $source]
 
+  # The parent with room whose leaves arrive nearest the target, each
+  # micrometre of new parent wire counted as ECO_CLOCK_WIRE_COST ns; parents
+  # within reach first. Where the parents around are full, a copy of one's
+  # driver on its own parent, if that has room, gives a new parent of the
+  # same depth, at the cost of one more buffer (ECO_CLOCK_COPY_COST ns);
+  # later groups may take that copy too.
   set best ""
-  set best_distance 0
-  dict for {name leaf} $leaves {
-    lassign $leaf leaf_source driver
-    if {$leaf_source ne $source} {
-      continue
+  set candidates {}
+  dict for {name siblings} [leaf_parents $source] {
+    set parent [$block findNet $name]
+    set predicted [median [lmap sibling $siblings {lindex $sibling 1}]]
+    if {[clock_loads $parent] < $CLOCK_FANOUT_LIMIT} {
+      lappend candidates [list $parent $siblings $predicted 0 ""]
     }
-    set parent [[$driver findITerm A] getNet]
-    if {[clock_loads $parent] >= $CLOCK_FANOUT_LIMIT} {
-      continue
+    set driver [lindex $siblings 0 0]
+    set parent_driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+      }
     }
-    set gap [distance $centre [location $driver]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $driver
-      set best_distance $gap
+    if {$parent_driver ne "" && [string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
+      set grand [[$parent_driver findITerm A] getNet]
+      if {[clock_loads $grand] < $CLOCK_FANOUT_LIMIT} {
+        lappend candidates [list $grand $siblings $predicted 1 $parent_driver]
+      }
+    }
+  }
+  dict for {name entry} $copy_parents {
+    lassign $entry copy_source siblings predicted
+    set parent [$block findNet $name]
+    if {$copy_source eq $source && [clock_loads $parent] < $CLOCK_FANOUT_LIMIT} {
+      lappend candidates [list $parent $siblings $predicted 0 ""]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate parent siblings predicted copies parent_driver
+    set gap [expr {[nearest_pin $parent $centre] / double($dbu)}]
+    set score [expr {abs($predicted - $target) + $gap * $ECO_CLOCK_WIRE_COST + $copies * $ECO_CLOCK_COPY_COST
+                     + ($gap > $ECO_CLOCK_PARENT_REACH ? 1000 : 0)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score {*}$candidate $gap]
     }
   }
   if {$best eq ""} {
     error "no parent net with room for a leaf buffer near [$seed getName]"
   }
-  set parent [[$best findITerm A] getNet]
-  set name   ${ECO_FIX_PREFIX}clkbuf_leaf_[incr leaf_buffers]
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  lassign $best score parent siblings predicted copies parent_driver gap
+  set sibling [lindex [lsort -command [list apply {{here a b} {
+      expr {[distance $here [location [lindex $a 0]]] - [distance $here [location [lindex $b 0]]]}
+    }} $centre] $siblings] 0 0]
+  incr leaf_buffers
+  if {$copies} {
+    # The copy of the parent's driver stands at the group's centre too
+    set name   ${ECO_FIX_PREFIX}clkbuf_parent_$leaf_buffers
+    set copy   [odb::dbInst_create $block [$parent_driver getMaster] $name]
+    set branch [odb::dbNet_create $block ${ECO_FIX_PREFIX}clknet_parent_$leaf_buffers]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $branch
+    $copy setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $copy setPlacementStatus PLACED
+    lappend new_insts $copy
+    dict set new_names $name 1
+    dict set place $name $centre
+    dict set touched [$parent getName] 1
+    dict set touched [$branch getName] 1
+    dict set copy_parents [$branch getName] [list $source $siblings $predicted]
+    incr parent_copies
+    set parent $branch
+  }
+  set name   ${ECO_FIX_PREFIX}clkbuf_leaf_$leaf_buffers
+  set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
   set leaf   [odb::dbNet_create $block ${ECO_FIX_PREFIX}clknet_leaf_$leaf_buffers]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -466,16 +612,17 @@ while {[llength $unplaced]} {
   foreach inst $group {
     [$inst findITerm CLK] connect $leaf
   }
-  # The buffer stands beside its sibling leaf, so that the parent net gains
-  # a pin but no wire, and the siblings keep their arrival
-  set beside [location $best]
-  $buffer setLocation [expr {int([lindex $beside 0])}] [expr {int([lindex $beside 1])}]
+  # The buffer stands at the centre of its registers; its parent gains a
+  # branch to it
+  $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
   $buffer setPlacementStatus PLACED
   lappend new_insts $buffer
   dict set new_names $name 1
-  dict set place $name $beside
+  dict set place $name $centre
   dict set touched [$parent getName] 1
   dict set touched [$leaf getName] 1
+  lappend clock_report [format "%-28s %-52s %-16s %3d %8.3f %8.3f %8.1f %6d" $name [$parent getName] \
+    [[$sibling getMaster] getName] [llength $group] $target $predicted $gap $copies]
 }
 
 # ----------------------------------------------------------------------------
@@ -640,6 +787,7 @@ puts $report [format "%-40s %8d" "cells added from the patched netlist" [llength
 puts $report [format "%-40s %8d" "tie cells added" $tie_count]
 puts $report [format "%-40s %8d" "pins on a nearest buffered copy" $copies_taken]
 puts $report [format "%-40s %8d" "leaf clock buffers added" $leaf_buffers]
+puts $report [format "%-40s %8d" "parent clock buffers added" $parent_copies]
 puts $report [format "%-40s %8d" "registers on existing leaves" $joined]
 puts $report [format "%-40s %8d" "registers added" [llength $registers]]
 puts $report [format "%-40s %8d" "cells removed" $removed]
@@ -651,6 +799,13 @@ dict for {master count} $decaps_removed {
 puts $report [format "%-40s %8d" "old logic cells moved aside" $old_moved]
 puts $report [format "%-40s %8d" "new cells legalized over $ECO_PLACE_REACH um" $moved_far]
 puts $report [format "%-40s %8.1f" "largest legalization move um" $largest]
+close $report
+
+set report [open $prefix.clock.txt w]
+puts $report "New leaf clock buffers: parent net, master, registers, target and expected arrival at the"
+puts $report "registers (start layout, slow corner, ns), new parent wire (um), and copies of a parent driver"
+puts $report [format "%-28s %-52s %-16s %3s %8s %8s %8s %6s" buffer parent master regs target expected wire copies]
+puts $report [join $clock_report \n]
 close $report
 
 set report [open $prefix.roots.txt w]

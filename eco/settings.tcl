@@ -35,6 +35,10 @@ set ECO_ANTENNA_ROUNDS      3
 
 set ECO_FIX_PREFIX          eco_fix_
 set ECO_CLOCK_REACH         40
+set ECO_CLOCK_PARENT_REACH  500
+set ECO_CLOCK_WIRE_COST     0.0005
+set ECO_CLOCK_JOIN_TOLERANCE 0.1
+set ECO_CLOCK_COPY_COST     0.05
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
 set ECO_DECAP_REACH         6

@@ -120,16 +120,18 @@ gds   = "build/eco-fix/final.gds"
 # Ports, pin shapes and order, the outline, the clock tree and TopMetal1 with
 # its vias stay as at the start. Logic and placement are left out, since the
 # changed cones are replaced and new cells take free sites. The clock tree
-# gains leaf buffers on the parents of the aligner's leaves, and new
-# registers on the leaves, which the exceptions name.
+# gains leaf buffers on parents of leaves whose registers arrive as those
+# around the new registers do, a copy of a parent's driver where the parents
+# around are full, and new registers on the leaves, which the exceptions
+# name.
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["eco_fix_clkbuf_leaf_*", "gen_track*.u_framer.sync_waiting_event*", "sync_waiting_count*",
+except = ["eco_fix_clkbuf_*", "gen_track*.u_framer.sync_waiting_event*", "sync_waiting_count*",
           "u_aligner.backlog_full_count*", "u_aligner.backlog_full_event*", "u_aligner.skipped*",
           "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
-reason = "the record end's registers and their leaf buffers are added to the clock tree"
+reason = "the record end's registers, their leaf buffers and copies of parent drivers are added to the clock tree"
 
 # ------------------------------------------------------------------------------
 # Size of the ECO

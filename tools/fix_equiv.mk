@@ -29,7 +29,9 @@ define fix_equiv_rules
 $(FIX_EQUIV)/$(1)/%/job.yaml: tools/fix_equiv.yaml tools/fix_equiv.mk $(EQUIV_LIBS)
 	@mkdir -p $$(@D)
 	libs=$$$$(printf "'%s', " $$(realpath $(EQUIV_LIBS))); \
-	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" $$< > $$@
+	claim=$$$$([ $$* = patched ] && echo "mode: settled" || echo "registers: paired"); \
+	sed -e "s|@LIBERTY@|$$$${libs%, }|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	  -e "s|@CLAIM@|$$$$claim|" $$< > $$@
 
 # The patched layout against the patched RTL's netlist
 $(1)-equiv: $(FIX_EQUIV)/$(1)/patched/job.yaml $(FIX_NETLIST) build/$(1)/final.odb

@@ -7,6 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/e6_group.result
 passed=0
 failed=0
 failures=()
@@ -38,6 +39,23 @@ step xcheck    make four-state
 step mutant_benches make mutant-benches
 step mutant_proofs  make mutant-proofs
 
+# Six-engine derivative: its own benches, and its layout through detailed
+# routing and the GDS with the same gates as the base. It shares no build
+# folder with the base's layout and runs beside it; its counts and log come
+# back through build/ci/e6_group.*
+(
+  passed=0
+  failed=0
+  failures=()
+  step e6_recovery make e6-recovery-bench e6-same-cycle-bench e6-full-drop-bench
+  step e6_resets   make reset-bench e6-reset-bench
+  step e6_flow     make e6-final e6-gds
+  step e6_floorplan make e6-check
+  step e6_layout   checks/layout_gate.sh build/e6 signoff/pending abalone_tra_e6
+  echo "$passed $failed ${failures[*]}" > build/ci/e6_group.result
+) > build/ci/e6_group.out 2>&1 &
+e6_group=$!
+
 # Layout at full size through detailed routing and the GDS
 step flow      make final gds picture
 step floorplan make check
@@ -46,14 +64,6 @@ step layout    checks/layout_gate.sh
 step clocks    make -j3 clock-check
 step scan      make scan-flush
 step equiv     make equiv
-
-# Six-engine derivative: its own benches, and its layout through detailed
-# routing and the GDS with the same gates as the base
-step e6_recovery make e6-recovery-bench e6-same-cycle-bench e6-full-drop-bench
-step e6_resets   make reset-bench e6-reset-bench
-step e6_flow     make e6-final e6-gds
-step e6_floorplan make e6-check
-step e6_layout   checks/layout_gate.sh build/e6 signoff/pending abalone_tra_e6
 
 # Timing ECO on the routed base through detailed routing and the GDS
 step eco       make eco
@@ -64,9 +74,23 @@ step eco_equiv make eco-equiv
 # the functional ECO on both routed revisions through the GDS with their
 # gates and equivalence proofs
 step fix_function make fix-source signoff-fix-function
-step fix_layout   make fix-layout eco-fix-layout
+step fix_layout   make -j2 fix-layout eco-fix-layout
 step fix_gate     make fix-gate eco-fix-gate
 step fix_scan     make fix-scan-flush eco-fix-scan-flush
+
+# The derivative's group: a group that ends without its counts fails
+wait "$e6_group"
+cat build/ci/e6_group.out
+if read -r e6_passed e6_failed e6_failures < build/ci/e6_group.result 2> /dev/null; then
+  passed=$((passed + e6_passed))
+  failed=$((failed + e6_failed))
+  for name in $e6_failures; do
+    failures+=("$name")
+  done
+else
+  failed=$((failed + 1))
+  failures+=("e6_group")
+fi
 
 echo
 for name in "${failures[@]}"; do

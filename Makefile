@@ -82,8 +82,8 @@ all: report picture check
 # keeps its date otherwise, because a fresh checkout dates every source anew.
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # $(call stage,NAME,COMMAND)
 define stage
@@ -100,8 +100,8 @@ endef
 INPUTS_synth := $(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD)/defines.txt
 $(BUILD)/defines.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(RTL_DEFINES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(RTL_DEFINES)" > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(STAMPS)/synth.sha256: $(BUILD)/defines.txt $(if $(filter-out rtl,$(RTL_DIR)),$(FIX_SRC)/patched.sha256)
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	$(call stage,1_synth,$(call synthesize,$(BUILD),constraints/$(SDC_NAME)_func.sdc,flat,$(RTL)) > $(LOGS)/1_synth.log 2>&1)
@@ -424,8 +424,8 @@ ECO_SETTINGS := eco/settings.tcl $(ECO_SDC) $(SETTINGS)
 
 $(ECO_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # $(call eco_stage,NAME,SCRIPT); each stage reads the frozen base from BUILD
 define eco_stage
@@ -637,8 +637,8 @@ endef
 define fix_revision
 build/$(1)/stamps/%.sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$(INPUTS_$(subst -,_,$(1))_$$*) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(INPUTS_$(subst -,_,$(1))_$$*) | sha256sum > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 INPUTS_$(subst -,_,$(1))_cones := $(FIX_NETLIST) $(2)/final.v eco/cones.py eco/release_1_2.sha256
 build/$(1)/stamps/cones.sha256: $(FIX_NETLIST) $(2)/final.odb

@@ -340,6 +340,106 @@ foreach root [dict get $patch changed_roots] {
 }
 
 # ----------------------------------------------------------------------------
+# Legalization of new cells only
+# ----------------------------------------------------------------------------
+
+# Every old cell is locked, so that only new cells find sites. Where a new
+# cell lands far from its place, the decap cells around that place are
+# taken out and the new cells are legalized again from their places. Decap
+# cells were placed as fill, and the ECO lays fill cells alone.
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc legalize_new {{movable {}}} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::new_names [$inst getName]] && ![dict exists $free [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $::new_insts {
+    lassign [dict get $::place [$inst getName]] x y
+    set x [expr {max([$::core xMin], min([$::core xMax] - [[$inst getMaster] getWidth], $x - [[$inst getMaster] getWidth] / 2))}]
+    set y [expr {max([$::core yMin], min([$::core yMax] - [[$inst getMaster] getHeight], $y - [[$inst getMaster] getHeight] / 2))}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc far_cells {{aims ""}} {
+  if {$aims eq ""} {
+    set aims $::place
+  }
+  set far {}
+  foreach inst $::new_insts {
+    set gap [expr {[distance [dict get $aims [$inst getName]] [location $inst]] / double($::dbu)}]
+    if {$gap > $::ECO_PLACE_REACH} {
+      lappend far $inst
+    }
+  }
+  return $far
+}
+
+set decaps_removed [dict create]
+legalize_new
+for {set round 1} {$round <= $ECO_DECAP_ROUNDS && [llength [far_cells]]} {incr round} {
+  set reach [expr {int($ECO_DECAP_REACH * $round * $dbu)}]
+  set boxes {}
+  foreach inst [far_cells] {
+    lassign [dict get $place [$inst getName]] x y
+    lappend boxes [odb::Rect [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  }
+  set movable {}
+  foreach other [$block getInsts] {
+    set master [$other getMaster]
+    # Decap cells are spacers in the library, so they are taken before the
+    # test for logic cells
+    set decap [expr {[$master getName] in $DECAP_CELLS}]
+    if {[dict exists $new_names [$other getName]] || (!$decap && ([$master getType] ne "CORE" || [$master isSequential]
+        || [$master getName] in {sg13g2_tiehi sg13g2_tielo}))} {
+      continue
+    }
+    foreach box $boxes {
+      if {[[[$other getBBox] getBox] overlaps $box]} {
+        if {$decap} {
+          dict incr decaps_removed [$master getName]
+          odb::dbInst_destroy $other
+        } elseif {$ECO_MOVE_OLD_CELLS && $round > 1 && ![is_clock_cell $other]} {
+          lappend movable $other
+        }
+        break
+      }
+    }
+  }
+  legalize_new $movable
+}
+
+# The clock and the scan chain of new registers are chosen where the
+# registers landed; the places that the report compares keep the first aim
+set intended $place
+foreach entry $registers {
+  set inst [lindex $entry 0]
+  dict set place [$inst getName] [location $inst]
+}
+
+# ----------------------------------------------------------------------------
 # Clock of new registers
 # ----------------------------------------------------------------------------
 
@@ -666,91 +766,42 @@ foreach entry $registers {
   touch [[$best findITerm SCE] getNet]
 }
 
-# ----------------------------------------------------------------------------
-# Legalization of new cells only
-# ----------------------------------------------------------------------------
 
-# Every old cell is locked, so that only new cells find sites. Where a new
-# cell lands far from its place, the decap cells around that place are
-# taken out and the new cells are legalized again from their places. Decap
-# cells were placed as fill, and the ECO lays fill cells alone.
-proc is_clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc legalize_new {{movable {}}} {
-  set free [dict create]
-  foreach inst $movable {
-    dict set free [$inst getName] 1
-  }
+# The clock cells added above find sites of their own, every other cell
+# locked, with the decap cells under their places taken out where needed
+proc legalize_clock {cells} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {![dict exists $::new_names [$inst getName]] && ![dict exists $free [$inst getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  }
-  foreach inst $::new_insts {
-    lassign [dict get $::place [$inst getName]] x y
-    set x [expr {max([$::core xMin], min([$::core xMax] - [[$inst getMaster] getWidth], $x - [[$inst getMaster] getWidth] / 2))}]
-    set y [expr {max([$::core yMin], min([$::core yMax] - [[$inst getMaster] getHeight], $y - [[$inst getMaster] getHeight] / 2))}]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-
-proc far_cells {} {
-  set far {}
-  foreach inst $::new_insts {
-    set gap [expr {[distance [dict get $::place [$inst getName]] [location $inst]] / double($::dbu)}]
-    if {$gap > $::ECO_PLACE_REACH} {
-      lappend far $inst
-    }
+set clock_cells [lmap inst $new_insts {expr {[string match ${ECO_FIX_PREFIX}clkbuf_* [$inst getName]] ? $inst : [continue]}}]
+legalize_clock $clock_cells
+set reach [expr {int($ECO_DECAP_REACH * $dbu)}]
+foreach inst $clock_cells {
+  set gap [expr {[distance [dict get $place [$inst getName]] [location $inst]] / double($dbu)}]
+  if {$gap <= $ECO_PLACE_REACH} {
+    continue
   }
-  return $far
-}
-
-set decaps_removed [dict create]
-legalize_new
-for {set round 1} {$round <= $ECO_DECAP_ROUNDS && [llength [far_cells]]} {incr round} {
-  set reach [expr {int($ECO_DECAP_REACH * $round * $dbu)}]
-  set boxes {}
-  foreach inst [far_cells] {
-    lassign [dict get $place [$inst getName]] x y
-    lappend boxes [odb::Rect [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
-  }
-  set movable {}
+  lassign [dict get $place [$inst getName]] x y
+  set box [odb::Rect [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
   foreach other [$block getInsts] {
-    set master [$other getMaster]
-    if {[dict exists $new_names [$other getName]] || [$master getType] ne "CORE" || [$master isSequential]
-        || [$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
-      continue
-    }
-    foreach box $boxes {
-      if {[[[$other getBBox] getBox] overlaps $box]} {
-        if {[$master getName] in $DECAP_CELLS} {
-          dict incr decaps_removed [$master getName]
-          odb::dbInst_destroy $other
-        } elseif {$ECO_MOVE_OLD_CELLS && $round > 1 && ![is_clock_cell $other]} {
-          lappend movable $other
-        }
-        break
-      }
+    if {[[$other getMaster] getName] in $DECAP_CELLS && [[[$other getBBox] getBox] overlaps $box]} {
+      dict incr decaps_removed [[$other getMaster] getName]
+      odb::dbInst_destroy $other
     }
   }
-  legalize_new $movable
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
 }
+legalize_clock $clock_cells
+
 check_placement -verbose
 
 dict for {name value} $touched {
@@ -760,7 +811,7 @@ dict for {name value} $touched {
   }
 }
 
-set moved_far [llength [far_cells]]
+set moved_far [llength [far_cells [dict merge $place $intended]]]
 set old_moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -771,9 +822,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set aims [dict merge $place $intended]
 set largest 0
 foreach inst $new_insts {
-  set gap [expr {[distance [dict get $place [$inst getName]] [location $inst]] / double($dbu)}]
+  set gap [expr {[distance [dict get $aims [$inst getName]] [location $inst]] / double($dbu)}]
   set largest [expr {max($largest, $gap)}]
 }
 

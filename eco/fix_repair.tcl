@@ -135,7 +135,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 lappend slacks [slack_line "patched"]
 repair_design
-repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 lappend slacks [slack_line "after setup repair"]
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 lappend slacks [slack_line "after hold repair"]

@@ -27,6 +27,10 @@ set ECO_NAME_PREFIX         eco_
 # ----------------------------------------------------------------------------
 
 set ECO_HOLD_MARGIN         0.05
+# The functional ECO's setup repair aims above zero: its new paths cross the
+# die on long wires, and the sign-off's extraction read one such path 0.72 ns
+# slower than the placement estimate that the repair works on
+set ECO_SETUP_MARGIN        0.6
 set ECO_ANTENNA_ROUNDS      3
 
 # ----------------------------------------------------------------------------
@@ -41,9 +45,9 @@ set ECO_CLOCK_JOIN_TOLERANCE 0.1
 set ECO_CLOCK_COPY_COST     0.05
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
-set ECO_DECAP_REACH         6
-set ECO_DECAP_ROUNDS        6
-set ECO_MOVE_OLD_CELLS      0
+set ECO_DECAP_REACH         10
+set ECO_DECAP_ROUNDS        10
+set ECO_MOVE_OLD_CELLS      1
 
 # ----------------------------------------------------------------------------
 # Checkpoints

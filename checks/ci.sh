@@ -77,6 +77,7 @@ step fix_function make fix-source signoff-fix-function
 step fix_layout   make -j2 fix-layout eco-fix-layout
 step fix_gate     make fix-gate eco-fix-gate
 step fix_scan     make fix-scan-flush eco-fix-scan-flush
+step fix_equiv    make fix-equiv eco-fix-equiv fix-equiv-frozen eco-fix-equiv-frozen
 
 # The derivative's group: a group that ends without its counts fails
 wait "$e6_group"

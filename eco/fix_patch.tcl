@@ -15,6 +15,23 @@ set prefix $REPORTS_DIR/1_patch
 
 source $RESULTS_DIR/cones.tcl
 
+# Setup slack at the start of each net that the patch may take among
+# buffered copies of one function, at the net's driver
+set copy_slack [dict create]
+set copy_names {}
+foreach cell [dict get $patch new_cells] {
+  dict for {pin ref} [dict get $cell pins] {
+    if {[dict exists $ref copies]} {
+      lappend copy_names {*}[dict get $ref copies]
+    }
+  }
+}
+foreach root [dict get $patch changed_roots] {
+  if {[dict exists $root net copies]} {
+    lappend copy_names {*}[dict get $root net copies]
+  }
+}
+
 # Clock arrivals at the start, on its extracted wires, before any edit. A
 # new register takes a clock that arrives as that of the registers around
 # it does.
@@ -31,6 +48,21 @@ foreach inst [$block getInsts] {
   }
   dict set start_arrival [$inst getName] [get_property [sta::find_pin [$clock getName]] arrival_max_rise]
 }
+foreach name [lsort -unique $copy_names] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        dict set copy_slack $name $slack
+      }
+    }
+  }
+}
+puts "copies with start slack: [dict size $copy_slack] of [llength [lsort -unique $copy_names]]"
 
 # Names take the database's form, with the brackets of a bus bit escaped
 proc db_name {name} {
@@ -295,12 +327,23 @@ proc driver_location {net} {
   return ""
 }
 
+# Copies whose driver had less setup slack than ECO_COPY_SLACK at the start
+# are left to their own loads where a copy with more serves
 proc nearest_copy {iterm ref here} {
+  set slack_ok 0
+  foreach name [dict get $ref copies] {
+    if {![dict exists $::copy_slack $name] || [dict get $::copy_slack $name] >= $::ECO_COPY_SLACK} {
+      set slack_ok 1
+    }
+  }
   set best [$iterm getNet]
   set best_distance ""
   foreach name [dict get $ref copies] {
     set net [$::block findNet $name]
     if {$net eq "NULL" || ($net ne [$iterm getNet] && [signal_loads $net] >= $::CLOCK_FANOUT_LIMIT - 1)} {
+      continue
+    }
+    if {$slack_ok && [dict exists $::copy_slack $name] && [dict get $::copy_slack $name] < $::ECO_COPY_SLACK} {
       continue
     }
     set there [driver_location $net]

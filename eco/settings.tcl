@@ -28,8 +28,9 @@ set ECO_NAME_PREFIX         eco_
 
 set ECO_HOLD_MARGIN         0.05
 # The functional ECO's setup repair aims above zero: its new paths cross the
-# die on long wires, and the sign-off's extraction read one such path 0.72 ns
-# slower than the placement estimate that the repair works on
+# die on long wires, and the sign-off times the slow corner with 1.12 times
+# the nominal capacitance, which read one such path 0.72 ns slower than this
+# flow's own final timing
 set ECO_SETUP_MARGIN        0.6
 set ECO_ANTENNA_ROUNDS      3
 
@@ -43,6 +44,9 @@ set ECO_CLOCK_PARENT_REACH  500
 set ECO_CLOCK_WIRE_COST     0.0005
 set ECO_CLOCK_JOIN_TOLERANCE 0.1
 set ECO_CLOCK_COPY_COST     0.05
+# A new load joins a buffered copy of its function only where that copy's
+# driver had this much setup slack at the start, if any copy has
+set ECO_COPY_SLACK          0.5
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
 set ECO_DECAP_REACH         10

@@ -539,15 +539,20 @@ testbench.
      - The backlog needs new flip-flops on the ungated clock, and the
        tree's leaves are at most one sink below the fanout limit of 8.
      - medium
-     - New registers join the nearest leaf below the limit within 40 um;
-       the others are grouped within 40 um under new leaf buffers that
-       stand beside a sibling leaf on its parent net. The base's patch
-       has 122 new registers, 20 of them on existing leaves, and 31 new
-       leaf buffers.
+     - The patch stage reads the start's extracted wires. A new register
+       joins the nearest leaf below the limit within 40 um whose registers
+       arrive within 0.1 ns of those around it; the others are grouped
+       within 40 um under new leaf buffers at their group's centre, each on
+       the parent whose leaves arrive nearest the target, or on a copy of a
+       full parent's driver. The clock is chosen after legalization, where
+       the registers landed. The base's patch has 122 new registers, 25 of
+       them on existing leaves, 32 new leaf buffers and 2 parent copies.
      - ``make fix-clock-check`` and ``make eco-fix-clock-check`` at three
-       corners. A first placement of each new leaf buffer at its group's
-       centre gave 1.25 ns of skew at the slow corner, which the placement
-       beside a sibling removed (*Functional ECO of the record end*).
+       corners pass: skew 0.436 and 0.424 ns at the slow corner, macro local
+       skew at most 0.166 ns. Two earlier choices of parent, the nearest
+       leaf's parent with the buffer at the group's centre and then beside
+       its sibling, gave 1.25 and 1.47 ns (*Functional ECO stages, first
+       trials*, sections 5 and 6).
    * - R41
      - Open in release 1.2: the derivative's sign-off mutant check caught
        24 of 30 against 26.
@@ -567,8 +572,15 @@ testbench.
      - medium
      - The extra deck is run alone on one core on the final GDS of
        ``abalone_tra-fix`` and of the derivative.
-     - Both runs were started on the GDS of this commit and had not ended
-       when it was written; their result is not recorded.
+     - Not closed. On the derivative's final GDS (sha256 ``262c3bb2``) the
+       kit's script ran its main deck on one core in 11,008 s with no
+       marker on 590 rules; its extra deck then ran alone
+       (``checks/drc_extra.py --deck extra``, four threads asked, about one
+       used) for 3 h 56 min without ending, and was stopped to free memory
+       for the derivative's sign-off run, with no result. On the base's
+       final GDS of release 1.3 the extra deck was started and stopped after
+       20 minutes for the same reason. No marker count stands for either
+       (*Functional ECO stages, first trials*, section 6).
    * - R43
      - Open in release 1.2: the strict antenna deck was never run on the
        timing ECO's GDS.
@@ -585,8 +597,12 @@ testbench.
      - The rebuild's own final report gives +0.287 ns at the slow corner,
        now on the read port of track buffer 4 into its capture register:
        the SRAM's clock-to-output of 6.94 ns at the slow corner with the
-       capture clock 0.30 ns ahead of the macro's. The sign-off's figure
-       is still to be taken.
+       capture clock 0.30 ns ahead of the macro's. The sign-off's record
+       run of the rebuild reads +0.213 ns in ``func`` at the slow corner,
+       on the A read port of track buffer 2 into ``a_capture[31]``: the
+       same kind of path, limited by the SRAM's clock-to-output and the
+       capture clock's lead, not by wire. Hold is +0.058 ns at the fast
+       corner.
    * - R45
      - Open in release 1.2: the README says that releases 1.0 and 1.1 stay
        buildable, but their lock check compares them with today's locked
@@ -602,8 +618,11 @@ testbench.
        moved in each revision.
      - medium
      - Cones are found by function against the routed netlist, with a
-       solver for equal-valued cones of unequal support, and new cells
-       take free sites and removed decaps' sites without moving old ones.
-     - Missed: the base's patch changes 2,367 cells (1,896 added, 471
-       removed) and the timing ECO's 2,229, listed in signoff/pending with its three attempts
-       (*Functional ECO of the record end*).
+       solver for equal-valued cones of unequal support; new cells take
+       free sites and removed decaps' sites, and old logic cells move aside
+       where these do not suffice.
+     - Missed: the base's patch changes 3,227 cells (1,705 added, 471
+       removed, 1,051 old cells moved aside so that new registers stand
+       beside their framers) and the timing ECO's 3,191, listed in
+       signoff/pending with the earlier attempts (*Functional ECO stages,
+       first trials*, sections 5 and 6).

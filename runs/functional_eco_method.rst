@@ -123,7 +123,18 @@ sum of waiting sync marks registered (RTL)     2,272    0         -0.302      +0
 losses at a full backlog registered (RTL)      2,222    0         +0.080      +0.056
 decap cells of the base kept                   2,363    0         +0.066      +0.047
 every net taken from the layout proved         2,367    0         +0.101      +0.046
+new leaf buffers on parents chosen by arrival  2,245    0         +0.249      +0.051
+decaps freed, old cells moved aside, clock     3,227    1,051     +0.083      +0.051
+and chains chosen where registers landed
 =============================================  =======  ========  ==========  ==========
+
+The last two rows were run on the timing ECO's revision too (``make
+eco-fix-layout``): 2,204 cells and -0.826 ns of setup, then 3,191 cells,
+1,008 old cells moved aside and +0.248 ns. The slack columns are the ECO's
+own final timing on its extraction, at nominal RC; the sign-off times the
+slow corner with 1.12 times that capacitance, and read the base's layout of
+the second-last row at -0.405 ns where this timing read +0.315 ns (section
+6).
 
 Three causes were found and fixed on the way. Equal random values with
 unequal support (121 changed roots, 39 of them synthesis noise such as
@@ -151,25 +162,89 @@ the new registers and leaf buffers listed as exceptions of the clock tree),
 and failed slack: -0.306 ns of setup into the clock gate of engine 0 and
 -0.035 ns of hold on scan inputs of framer 15.
 
-What is open after these runs:
+What these runs left open was taken up in the runs of section 6.
 
-* The ECO changes 2,367 cells on the base and 2,229 on the timing ECO's
-  revision, against 1,500. The patched synthesis gives 1,358 cells for the
-  82 changed roots, and the 471 removed old cones count as well, so even a
-  layout without repair would miss the figure. A smaller change needs a
-  cone search that reuses the old logic inside a changed cone, which this
-  one does not do.
-* The clock check of the base fails: 1.473 ns of skew at the slow corner
-  (1.150 to 2.623 ns, release 1.2: 0.280 ns) and 0.203 ns of local skew at
-  alignment buffer 3. Every clock net that gains a pin is routed again, so
-  existing sinks move too. The clock nets need to be held with their wiring
-  and only the new branch routed.
-* The proof of the base's layout against the patched synthesis is
-  INCONCLUSIVE: the layout keeps ``u_align_writer.path_request[175]`` and
-  ``[351]``, which the patched synthesis drops, and the kept cones of
-  ``engine_launch`` still read them.
-* The timing ECO's revision needed guides for the 1,107 nets that it
-  reroutes beside changed cells, since its database carries no global
-  route. They are now drawn along each net's own wiring. Its final report
-  gives -0.006 ns of setup, from the sum of the framers' waiting sync marks,
-  whose register stands between the framers and the counter bank.
+6 Clock, placement and proofs of the record end
+===============================================
+
+The runs of this section are from the working checkout of this record's
+commit. Each names the make target that made it.
+
+*Clock.* The clock check of the layout of the last row of section 5 failed:
+1.473 ns of skew at the slow corner. The check's list of sink arrivals
+(``build/clock_check/REVISION/slow.arrivals.csv``) against release 1.2's
+showed every old sink 0.10 to 0.35 ns later and new registers from 1.18 to
+2.94 ns. The cause was the choice of parent for a new leaf buffer: the
+nearest leaf whose parent had room was often a mixed net high in the tree
+(``clknet_7_9`` or a level-2 net), whose wire grew from 548 to 1,490 um
+when the new buffer was added, and a buffer placed beside a far sibling
+drew a 560 um leaf wire to its one register. The patch stage now reads the
+start's SPEF, takes as target the median arrival of the registers around a
+group, joins a leaf only within 0.1 ns of that target, and hangs each new
+leaf buffer, at its group's centre, on the parent whose leaves arrive
+nearest the target (each micrometre of new parent wire counted as 0.5 ps);
+where every parent around is full, a copy of a parent's driver on its own
+parent gives a new parent at the same depth. Its report
+(``reports/1_patch.clock.txt``) lists target and expected arrival for each
+buffer. The skew of the base then fell to 0.505 ns (``make
+fix-clock-check``) with +0.249 ns of setup by the ECO's own timing.
+
+*Placement.* The sign-off run of that layout (``signoff run
+signoff/abalone_tra_fix.toml --release``, 35 min) passed every check but
+slack (-0.405 ns on four bits of the registered sum of waiting sync marks,
+from the sync-mark register of framer 9), the ECO size goal, two pending
+rows that no longer failed, and the record check, which a release run asks
+for and which no ``--record`` run had written. Its worst path crossed the
+die five times on 0.15 pF wires: the sync-mark registers of framers 9 and
+11 to 15 had been legalized 600 um from their framers, and their clock
+buffer stood at the intended place. Two faults were behind it. The
+decap-freeing loop tested a cell's class before its name, and the library
+marks decap cells as spacers, so no decap cell was ever freed; and the
+timing ECO's database holds no decap cells at all. The loop now frees
+decaps first, and from its second round moves old logic cells aside; the
+clock and the scan chain of new registers are chosen after legalization,
+where the registers landed, and the clock buffers are legalized last. The
+timing ECO's revision went from -0.826 to +0.248 ns by its own timing,
+with the sum's path at +1.459 ns, and the base's worst path became the
+core reset's tree into the clock gate of engine 0 (+0.083 ns), whose nets
+gained the new registers' resets and repair buffers.
+
+*Proofs.* The patched synthesis drops ``u_align_writer.path_request[175]``
+and ``[351]``, which the layouts keep in their chains, so the proof against
+it cannot pair registers one to one. It now runs with free registers and
+the designs alike after the settling ticks (``mode: settled``): EQUIVALENT
+for both revisions (``make fix-equiv``, ``eco-fix-equiv``, 12 to 16 s). The
+proofs against release 1.2 outside the changed cones stay paired and strict:
+EQUIVALENT (``make fix-equiv-frozen``, ``eco-fix-equiv-frozen``).
+
+=========================================  =================  =================
+Figure                                     abalone_tra-fix    abalone_tra-eco-fix
+=========================================  =================  =================
+cells added, removed, resized and moved    3,227              3,191
+old logic cells moved aside                1,051              1,008
+decap cells freed                          2,795              none in the start
+new leaf and parent clock buffers          32 and 2           35 and 2
+setup, slow, own final timing              +0.083 ns          +0.248 ns
+hold, fast, own final timing               +0.051 ns          +0.051 ns
+skew, slow corner (clock check)            0.436 ns           0.424 ns
+insertion, slow corner                     2.628 ns           2.617 ns
+macro local skew, largest                  0.162 ns           0.166 ns
+router violations, antennas, faults        0, 0, 0            0, 0, 0
+untouched nets rewired                     0                  0
+chains flushed                             16                 16
+proof against patched synthesis            EQUIVALENT         EQUIVALENT
+proof against release 1.2, outside cones   EQUIVALENT         EQUIVALENT
+=========================================  =================  =================
+
+The ECO size stays over 1,500 in both revisions, as section 5 explains.
+
+*Sign-off runs.* ``signoff run signoff/abalone_tra_e6.toml --record`` on
+the rebuilt derivative ended SIGNOFF OPEN: 28 checks passed, among them
+slack (+0.213 ns setup, +0.058 ns hold at the fast corner), mutants, gatesim,
+ir, lvs and drc, and ``rtl`` failed as listed in signoff/pending; it wrote
+the derivative's figures to ``runs/signoff.csv``. An earlier run of the same
+configuration was stopped by the machine running out of memory. Neither
+patched revision had a whole run on its final layout; ``--only
+slack,electrical`` gave -0.281 ns of setup and -0.003 ns of hold for the
+base (listed) and +0.139 and +0.010 ns for the timing ECO's revision. The
+strict antenna deck was not run on any release 1.3 GDS.

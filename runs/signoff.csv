@@ -42,24 +42,25 @@ abalone_tra-eco,setup_slack_ns,0.247947
 abalone_tra-eco,synth_cells,132483
 abalone_tra-eco,timed_endpoints,82436
 abalone_tra-eco,wire_length_um,8.72593e+06
-abalone_tra_e6,bench_cycles,28931
+abalone_tra_e6,bench_cycles,29161
 abalone_tra_e6,bench_data_set_period_cycles,2063
 abalone_tra_e6,bench_full_drop_latency_linear,355
 abalone_tra_e6,bench_full_drop_latency_random,329
 abalone_tra_e6,bench_full_drop_latency_zero,451
+abalone_tra_e6,bench_least_gap_full_drop,1408
 abalone_tra_e6,bench_missed_mark_latency,22
 abalone_tra_e6,bench_pairs_per_kcycle,1875
-abalone_tra_e6,cell_area_um2,3.3551e+06
+abalone_tra_e6,cell_area_um2,3.39121e+06
 abalone_tra_e6,core_area_um2,6.91858e+06
 abalone_tra_e6,die_area_um2,7.03449e+06
 abalone_tra_e6,die_aspect_ratio,1.40004
-abalone_tra_e6,excepted_endpoints,6436
+abalone_tra_e6,excepted_endpoints,6638
 abalone_tra_e6,exceptions,16
-abalone_tra_e6,hold_slack_ns,0.055369
+abalone_tra_e6,hold_slack_ns,0.0583
 abalone_tra_e6,max_delays_ns,8
 abalone_tra_e6,period_ns,8
-abalone_tra_e6,power_mw,72.0063
-abalone_tra_e6,setup_slack_ns,0.0854
-abalone_tra_e6,synth_cells,161577
-abalone_tra_e6,timed_endpoints,111590
-abalone_tra_e6,wire_length_um,1.35857e+07
+abalone_tra_e6,power_mw,72.9038
+abalone_tra_e6,setup_slack_ns,0.026296
+abalone_tra_e6,synth_cells,162808
+abalone_tra_e6,timed_endpoints,112196
+abalone_tra_e6,wire_length_um,1.33272e+07

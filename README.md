@@ -41,20 +41,26 @@ DEF hashes, and the derivative is rebuilt from the copy. The stages are in
 patched bench passes its 12 runs on the patched RTL and fails on release
 1.2's (`runs/bench_release_1_3.rst`).
 
-The figures of release 1.3 below come from the runs of the working checkout
-of the commit that added this paragraph, and no release run has been made.
+The figures of release 1.3 below come from runs of the working checkout of
+commit 1ef39df, whose layouts (DEF sha256 `f0600970` for `abalone_tra-fix`,
+`10655701` for `abalone_tra-eco-fix`, GDS `262c3bb2` for the derivative)
+later commits leave unchanged; `runs/functional_eco_method.rst`, section 6,
+records them. No release run of the three layouts from one `make signoff`
+has been made.
 
 | Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | derivative | Source |
 |---|---|---|---|---|
-| Setup, slow corner | +0.101 ns (own final report) | -0.006 ns (own final report, listed) | +0.287 ns (flow's final report) | `make fix-gate`, `eco-fix-gate`, `build/e6/reports` |
-| Hold, fast corner | +0.046 ns | +0.051 ns | +0.104 ns | as above |
-| Router violations, antennas, wiring faults | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | as above |
-| ECO size, at most 1,500 | 2,367 (listed) | 2,229 (listed) | | ECO gate |
+| Setup, slow corner, func | -0.281 ns (sign-off, listed); +0.083 ns by the ECO's own timing at nominal RC | +0.139 ns (sign-off); +0.248 ns own | +0.213 ns (sign-off) | `signoff run --only slack,electrical` (derivative: `--record`), `make fix-gate`, `eco-fix-gate` |
+| Hold, fast corner | -0.003 ns on one scan input (sign-off, listed) | +0.010 ns (sign-off) | +0.058 ns (sign-off) | as above |
+| Router violations, antennas, wiring faults | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | ECO gate, layout gate |
+| ECO size, at most 1,500 | 3,227 (listed) | 3,191 (listed) | | ECO gate |
 | Untouched nets rewired | 0 | 0 | | ECO gate |
-| Clock: insertion, skew (slow) | 2.623, 1.473 ns: fails (listed, layout before the last row of the record) | not run | 2.724, 0.333 ns | `make fix-clock-check`, `e6-clock-check` |
+| Clock: insertion, skew, macro local skew (slow) | 2.628, 0.436, 0.162 ns | 2.617, 0.424, 0.166 ns | 2.724, 0.333, 0.176 ns | `make fix-clock-check`, `eco-fix-clock-check`, `e6-clock-check` |
 | Scan, 16 chains | flushed, order kept | flushed, order kept | flushed | `make fix-scan-flush`, `eco-fix-scan-flush`, `e6-scan-flush` |
-| Equivalence to the patched synthesis | INCONCLUSIVE (listed) | not run | not run | `make fix-equiv` |
-| Sign-off | not signed off: equiv, gatesim, slack failed on the layout before the last change of the cone search (listed) | not run | not run | `signoff/pending` |
+| Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` passes; `rtl` fails (listed) | `make fix-equiv`, `eco-fix-equiv` |
+| Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
+| Hand-off views | written | written | not rewritten after the rebuild | `make fix-handoff`, `eco-fix-handoff` |
+| Sign-off | not signed off: a `--release` run of an earlier layout passed 27 checks; slack and ECO size listed | not run whole; `--only slack,electrical` passes | `--record` run: SIGNOFF OPEN, 28 passed (DRC, LVS, IR, mutants, gatesim included), `rtl` listed | `signoff/pending`, `runs/signoff.csv` |
 
 Release 1.3 is not signed off. What stays open is listed in
 `signoff/pending` and at the end of this file.
@@ -230,18 +236,26 @@ tools lives in `tools/`.
 
 ## Open items
 
-- Release 1.3 is in progress (Status). Its ECO changes more than 1,500
-  cells in each revision, the base's clock check fails on skew since the
-  clock nets that gain a pin are routed again, the base's proof against the
-  patched synthesis is INCONCLUSIVE on two registers that the patched
-  synthesis drops, the timing ECO's revision misses setup by 6 ps, and no
-  release run has been made. The derivative's six-engine bench traffic meets
-  its mutant bar (26 of 30 and 16 of 20) in a run of the sign-off's
-  function checks alone, without margin. The kit's extra DRC deck on the final GDS of `abalone_tra-fix` and of the
-  derivative (started, no result yet), the strict antenna deck on the three
-  GDS and the hand-off views and reports of the patched revisions are still
-  to come. The bench mutant of survivor 102 survives the rebuilt
-  `waiting_job` case on the patched RTL (`signoff/pending`).
+- Release 1.3 is in progress (Status) and not signed off. Its ECO changes
+  3,227 and 3,191 cells against 1,500, since the cones come from a fresh
+  synthesis of the patched RTL and new registers needed old cells moved
+  aside to stand beside their framers. The base's layout misses setup by
+  0.281 ns at the sign-off's slow corner, on the core reset's tree into the
+  clock gate of engine 0, which the ECO's own timing at nominal RC reads at
+  +0.083 ns, and hold by 3 ps on one scan input; no closing stage on the
+  routed database was written. The derivative's sign-off `rtl` check fails
+  on the new registers of the aligner and the top, which its synthesis does
+  not keep under their names, and an own proof of its routed netlist
+  against the patched RTL ended INCONCLUSIVE on its budget. The proofs
+  against the patched synthesis free the registers, because that synthesis
+  drops two alignment-writer registers that the layouts keep. The bench
+  mutant of survivor 102 survives the rebuilt `waiting_job` case on the
+  patched RTL. These are listed in `signoff/pending`. The kit's extra DRC
+  deck on the final GDS of `abalone_tra-fix` and of the derivative, and the
+  strict antenna deck on the three GDS, were started or left as the
+  section on release 1.3's runs says (`runs/functional_eco_method.rst`,
+  section 6), and the release runs from one clean `make signoff` were not
+  made.
 
 - In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,

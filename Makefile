@@ -168,7 +168,10 @@ $(STAMPS)/finish.sha256: $(BUILD)/10_route.odb
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call stage,11_final,$(call route,flow/finish.tcl,$(LOGS)/11_final.log) > /dev/null)
 
-# The finishing stage writes final.def beside final.odb
+# The finishing stage writes final.def beside final.odb; the empty rule lets a
+# parallel make find the DEF before the stage has run
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+
 INPUTS_gds := $(BUILD)/final.def flow/gds_merge.py flow/gds_kit_cells.py
 $(STAMPS)/gds.sha256: $(BUILD)/final.odb
 $(BUILD)/final.gds: $(STAMPS)/gds.sha256
@@ -457,6 +460,8 @@ $(ECO)/3_route.odb: $(ECO_STAMPS)/eco_route.sha256
 	$(call eco_stage,3_splice,eco/splice.tcl)
 
 # The final stage writes final.def and final.v beside final.odb
+$(ECO)/final.def $(ECO)/final.v: $(ECO)/final.odb ;
+
 INPUTS_eco_final := $(ECO)/3_route.odb $(BUILD)/final.def eco/final.tcl $(ECO_SETTINGS)
 $(ECO_STAMPS)/eco_final.sha256: $(ECO)/3_route.odb
 $(ECO)/final.odb: $(ECO_STAMPS)/eco_final.sha256
@@ -669,6 +674,8 @@ build/$(1)/3_route.odb: build/$(1)/stamps/route.sha256
 
 # The final stage writes final.def and final.v beside final.odb; the chains
 # are traced on the DEF against the start's
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+
 INPUTS_$(subst -,_,$(1))_final := build/$(1)/3_route.odb $(2)/final.def eco/final.tcl eco/scan_chains.py $(3)_func.sdc $(FIX_SETTINGS)
 build/$(1)/stamps/final.sha256: build/$(1)/3_route.odb
 build/$(1)/final.odb: build/$(1)/stamps/final.sha256

@@ -327,6 +327,18 @@ proc driver_location {net} {
   return ""
 }
 
+# Distance from a place to the nearest pin of a net
+proc nearest_pin {net centre} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set gap [distance $centre [location [$iterm getInst]]]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
 # Copies whose driver had less setup slack than ECO_COPY_SLACK at the start
 # are left to their own loads where a copy with more serves
 proc nearest_copy {iterm ref here} {
@@ -363,15 +375,88 @@ proc nearest_copy {iterm ref here} {
   }
 }
 
+# A function that the layout carries as a buffered tree of at least
+# ECO_TREE_COPIES nets (the core reset) takes no new loads on its nets: a
+# trunk net that gained a group of registers was split by the repair, which
+# put buffers in series ahead of every old load downstream. New loads of
+# such a function are grouped by place instead, up to ECO_TREE_GROUP within
+# ECO_TREE_REACH, each group under a new buffer that taps the copy with
+# room nearest the group's centre.
 set copies_taken 0
+set tree_loads [dict create]
 foreach cell [dict get $patch new_cells] {
   set inst [$block findInst [dict get $cell name]]
   set here [dict get $place [$inst getName]]
   dict for {pin ref} [dict get $cell pins] {
     if {[dict exists $ref copies]} {
-      nearest_copy [$inst findITerm $pin] $ref $here
+      if {[llength [dict get $ref copies]] >= $ECO_TREE_COPIES} {
+        dict lappend tree_loads [lsort [dict get $ref copies]] [list [$inst findITerm $pin] $here]
+      } else {
+        nearest_copy [$inst findITerm $pin] $ref $here
+      }
       incr copies_taken
     }
+  }
+}
+
+set tree_buffers 0
+set tree_report {}
+dict for {family loads} $tree_loads {
+  while {[llength $loads]} {
+    set seed_place [lindex $loads 0 1]
+    set group {}
+    set rest {}
+    foreach load [lsort -command [list apply {{here a b} {
+        expr {[distance $here [lindex $a 1]] - [distance $here [lindex $b 1]]}
+      }} $seed_place] $loads] {
+      if {[llength $group] < $ECO_TREE_GROUP && [distance $seed_place [lindex $load 1]] < $ECO_TREE_REACH * $dbu} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1 0}]] / [llength $group]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1 1}]] / [llength $group]}]]
+    set best ""
+    set best_gap 0
+    foreach name $family {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [signal_loads $net] >= $CLOCK_FANOUT_LIMIT - 1} {
+        continue
+      }
+      set gap [nearest_pin $net $centre]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      error "no copy of [lindex $family 0] with room for a branch near [[[lindex $group 0 0] getInst] getName]"
+    }
+    incr tree_buffers
+    set name   ${ECO_FIX_PREFIX}treebuf_$tree_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster $ECO_TREE_BUFFER] $name]
+    set branch [odb::dbNet_create $block ${ECO_FIX_PREFIX}treenet_$tree_buffers]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $branch
+      if {$old ne "NULL"} {
+        touch $old
+      }
+    }
+    $buffer setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names $name 1
+    dict set place $name $centre
+    touch $best
+    touch $branch
+    lappend tree_report [format "%-28s %-24s %3d %8.1f" $name [$best getName] [llength $group] [expr {$best_gap / double($dbu)}]]
   }
 }
 foreach root [dict get $patch changed_roots] {
@@ -597,16 +682,6 @@ proc leaf_parents {source} {
   return $parents
 }
 
-proc nearest_pin {net centre} {
-  set best ""
-  foreach iterm [$net getITerms] {
-    set gap [distance $centre [location [$iterm getInst]]]
-    if {$best eq "" || $gap < $best} {
-      set best $gap
-    }
-  }
-  return $best
-}
 
 # A new register joins the nearest leaf of its source that is below the
 # fanout limit and within reach, and whose registers arrive within
@@ -881,6 +956,7 @@ puts $report [format "%-40s %8d" "changed root pins" [llength [dict get $patch c
 puts $report [format "%-40s %8d" "cells added from the patched netlist" [llength [dict get $patch new_cells]]]
 puts $report [format "%-40s %8d" "tie cells added" $tie_count]
 puts $report [format "%-40s %8d" "pins on a nearest buffered copy" $copies_taken]
+puts $report [format "%-40s %8d" "branch buffers of buffered trees" $tree_buffers]
 puts $report [format "%-40s %8d" "leaf clock buffers added" $leaf_buffers]
 puts $report [format "%-40s %8d" "parent clock buffers added" $parent_copies]
 puts $report [format "%-40s %8d" "registers on existing leaves" $joined]
@@ -901,6 +977,13 @@ puts $report "New leaf clock buffers: parent net, master, registers, target and 
 puts $report "registers (start layout, slow corner, ns), new parent wire (um), and copies of a parent driver"
 puts $report [format "%-28s %-52s %-16s %3s %8s %8s %8s %6s" buffer parent master regs target expected wire copies]
 puts $report [join $clock_report \n]
+close $report
+
+set report [open $prefix.trees.txt w]
+puts $report "New branch buffers of functions carried as buffered trees: the copy net that each taps,"
+puts $report "its new loads, and the distance from the group's centre to that net's nearest pin (um)"
+puts $report [format "%-28s %-24s %3s %8s" buffer copy loads wire]
+puts $report [join $tree_report \n]
 close $report
 
 set report [open $prefix.roots.txt w]

@@ -132,12 +132,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The worst ends of the start layout lie on held paths that the repair may
+# not change (the track buffers' read paths), and a repair that goes by the
+# worst end alone stops there; each end within reach is closed instead
+set_opt_config -close_reachable 1
 estimate_parasitics -placement
 lappend slacks [slack_line "patched"]
 repair_design
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 lappend slacks [slack_line "after setup repair"]
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+repair_timing -hold -hold_margin $ECO_FIX_HOLD_MARGIN
 lappend slacks [slack_line "after hold repair"]
 
 foreach object $held {

@@ -32,6 +32,17 @@ set ECO_HOLD_MARGIN         0.05
 # the nominal capacitance, which read one such path 0.72 ns slower than this
 # flow's own final timing
 set ECO_SETUP_MARGIN        0.6
+# The functional ECO's hold margin covers the sign-off's fast corner, which
+# reads its wires with less capacitance than this flow's extraction: one
+# new scan input that this flow timed at +0.051 ns read -0.003 ns there
+set ECO_FIX_HOLD_MARGIN     0.1
+# The closing stage on the routed layout: setup margin at the slow corner
+# with the sign-off's wire capacitance, the least gain that a sizing step
+# must bring, the most steps, and the cell that goes ahead of a hold end
+set ECO_CLOSE_SETUP_MARGIN  0.2
+set ECO_CLOSE_LEAST_GAIN    0.002
+set ECO_CLOSE_MOST_CHANGES  400
+set ECO_CLOSE_HOLD_BUFFER   sg13g2_dlygate4sd1_1
 set ECO_ANTENNA_ROUNDS      3
 
 # ----------------------------------------------------------------------------
@@ -47,6 +58,12 @@ set ECO_CLOCK_COPY_COST     0.05
 # A new load joins a buffered copy of its function only where that copy's
 # driver had this much setup slack at the start, if any copy has
 set ECO_COPY_SLACK          0.5
+# A function carried on this many buffered copies or more is a tree (the
+# core reset, on 64): its new loads go in groups under new branch buffers
+set ECO_TREE_COPIES         32
+set ECO_TREE_GROUP          7
+set ECO_TREE_REACH          60
+set ECO_TREE_BUFFER         sg13g2_buf_4
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
 set ECO_DECAP_REACH         10

@@ -625,11 +625,11 @@ $(FIX_NETLIST): fix-source
 	@$(MAKE) --no-print-directory $(FIX_OVERRIDES) synth
 endif
 
-# $(call fix_stage,REVISION,START,SDC,NAME,SCRIPT)
+# $(call fix_stage,REVISION,START,SDC,NAME,SCRIPT[,ENVIRONMENT])
 define fix_stage
 	@mkdir -p build/$(1)/logs
 	@echo "== $(1) $(4)"
-	@start=$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc \
+	@start=$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc $(6) \
 	  $(call route,$(5),build/$(1)/logs/$(4).log) > /dev/null \
 	  && echo "$$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(4).time \
 	  || { tail -n 20 build/$(1)/logs/$(4).log; false; }
@@ -672,14 +672,27 @@ build/$(1)/3_route.odb: build/$(1)/stamps/route.sha256
 	$$(call fix_stage,$(1),$(2),$(3),3_route,eco/route.tcl)
 	$$(call fix_stage,$(1),$(2),$(3),3_splice,eco/splice.tcl)
 
+# Closing on the routed and extracted layout, and the route of the nets that
+# it touched
+INPUTS_$(subst -,_,$(1))_close := build/$(1)/3_route.odb $(2)/final.def eco/fix_close.tcl eco/scale_spef.py $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/close.sha256: build/$(1)/3_route.odb
+build/$(1)/4_close.odb: build/$(1)/stamps/close.sha256
+	$$(call fix_stage,$(1),$(2),$(3),4_close,eco/fix_close.tcl)
+
+INPUTS_$(subst -,_,$(1))_reroute := build/$(1)/4_close.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/reroute.sha256: build/$(1)/4_close.odb
+build/$(1)/5_route.odb: build/$(1)/stamps/reroute.sha256
+	$$(call fix_stage,$(1),$(2),$(3),5_route,eco/route.tcl,ECO_ROUTE_FROM=4_close ECO_ROUTE_STEP=5)
+	$$(call fix_stage,$(1),$(2),$(3),5_splice,eco/splice.tcl,ECO_ROUTE_FROM=4_close ECO_ROUTE_STEP=5)
+
 # The final stage writes final.def and final.v beside final.odb; the chains
 # are traced on the DEF against the start's
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 
-INPUTS_$(subst -,_,$(1))_final := build/$(1)/3_route.odb $(2)/final.def eco/final.tcl eco/scan_chains.py $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/final.sha256: build/$(1)/3_route.odb
+INPUTS_$(subst -,_,$(1))_final := build/$(1)/5_route.odb $(2)/final.def eco/final.tcl eco/scan_chains.py $(3)_func.sdc $(FIX_SETTINGS)
+build/$(1)/stamps/final.sha256: build/$(1)/5_route.odb
 build/$(1)/final.odb: build/$(1)/stamps/final.sha256
-	$$(call fix_stage,$(1),$(2),$(3),4_final,eco/final.tcl)
+	$$(call fix_stage,$(1),$(2),$(3),4_final,eco/final.tcl,ECO_FINAL_FROM=5_route)
 	$(PYTHON_EXE) eco/scan_chains.py --base $(2)/final.def --eco build/$(1)/final.def \
 	  --base-report build/flow/reports/6_scan_chains.txt --out build/$(1)/reports/6_scan_chains.txt \
 	  > build/$(1)/logs/scan_chains.log 2>&1 || { cat build/$(1)/logs/scan_chains.log; rm -f $$@; false; }

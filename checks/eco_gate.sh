@@ -32,11 +32,30 @@ figure() {
 # Figures
 # ----------------------------------------------------------------------------
 
-route=$reports/3_route.summary.txt
+# The route stage, and the second one after a closing stage where it ran;
+# the counts add up
+routes=$reports/3_route.summary.txt
+if [ -e "$reports/4_close.summary.txt" ]; then
+  routes="$routes $reports/5_route.summary.txt"
+fi
 final=$reports/4_final.summary.txt
-violations=$(figure "$route" "router violations")
-antennas=$(figure "$route" "antenna violations")
-wiring=$(figure "$route" "wiring faults")
+violations=0
+antennas=0
+wiring=0
+for route in $routes; do
+  for item in "router violations" "antenna violations" "wiring faults"; do
+    value=$(figure "$route" "$item")
+    if ! [[ $value =~ ^[0-9]+$ ]]; then
+      fail "$item is missing or unreadable in $route"
+      exit 1
+    fi
+    case $item in
+      router*)  violations=$((violations + value)) ;;
+      antenna*) antennas=$((antennas + value)) ;;
+      wiring*)  wiring=$((wiring + value)) ;;
+    esac
+  done
+done
 setup_slow=$(figure "$final" "setup slack slow ns")
 setup_fast=$(figure "$final" "setup slack fast ns")
 hold_slow=$(figure "$final" "hold slack slow ns")
@@ -45,7 +64,7 @@ changed=$(figure "$final" "added, removed, resized and moved")
 
 for value in "$violations" "$antennas" "$wiring" "$setup_slow" "$setup_fast" "$hold_slow" "$hold_fast" "$changed"; do
   if ! [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
-    fail "a figure is missing or unreadable in $route or $final"
+    fail "a figure is missing or unreadable in $routes or $final"
     exit 1
   fi
 done

@@ -4,7 +4,10 @@
 # ============================================================================
 
 source eco/settings.tcl
-load_eco_checkpoint $RESULTS_DIR/3_route.odb
+# The routed layout of the last route stage: 3_route, or 5_route after a
+# closing stage
+set routed [expr {[info exists ::env(ECO_FINAL_FROM)] ? $::env(ECO_FINAL_FROM) : "3_route"}]
+load_eco_checkpoint $RESULTS_DIR/$routed.odb
 
 set block  [ord::get_db_block]
 set prefix $REPORTS_DIR/4_final

@@ -5,7 +5,10 @@
 
 source eco/settings.tcl
 
-set prefix $REPORTS_DIR/3_route
+# The stage routes the nets that the stage FROM touched, as step STEP
+set from   [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : "2_repair"}]
+set step   [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "3"}]
+set prefix $REPORTS_DIR/${step}_route
 
 # ----------------------------------------------------------------------------
 # Held nets
@@ -16,11 +19,11 @@ set prefix $REPORTS_DIR/3_route
 # alone is therefore read as special wiring, which the router keeps, unless
 # its Metal1 or Metal2 lies at a pin of a new cell. Such a net is released
 # so that the pin can be reached.
-puts [exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/2_repair.def \
-  --touched $REPORTS_DIR/2_repair.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
-  --cells $REPORTS_DIR/2_repair.added.txt $REPORTS_DIR/2_repair.resized.txt $REPORTS_DIR/2_repair.moved.txt \
-  --released $prefix.released.txt --guides $RESULTS_DIR/2_repair.guide \
-  --guides-out $RESULTS_DIR/3_held.guide --out $RESULTS_DIR/3_held.def]
+puts [exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/$from.def \
+  --touched $REPORTS_DIR/$from.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
+  --cells $REPORTS_DIR/$from.added.txt $REPORTS_DIR/$from.resized.txt $REPORTS_DIR/$from.moved.txt \
+  --released $prefix.released.txt --guides $RESULTS_DIR/$from.guide \
+  --guides-out $RESULTS_DIR/${step}_held.guide --out $RESULTS_DIR/${step}_held.def]
 
 read_libraries
 read_lef $TECH_LEF
@@ -28,11 +31,11 @@ read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
   read_lef $lef
 }
-read_def $RESULTS_DIR/3_held.def
+read_def $RESULTS_DIR/${step}_held.def
 read_constraints $ECO_SDC_FILE
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
-read_guides $RESULTS_DIR/3_held.guide
+read_guides $RESULTS_DIR/${step}_held.guide
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -67,9 +70,9 @@ while {$antennas > 0 && $round < $ECO_ANTENNA_ROUNDS} {
 # Splice
 # ----------------------------------------------------------------------------
 
-write_def $RESULTS_DIR/3_routed.def
-puts [exec $PYTHON eco/held_nets.py splice --def $RESULTS_DIR/2_repair.def \
-  --routed $RESULTS_DIR/3_routed.def --out $RESULTS_DIR/3_spliced.def]
+write_def $RESULTS_DIR/${step}_routed.def
+puts [exec $PYTHON eco/held_nets.py splice --def $RESULTS_DIR/$from.def \
+  --routed $RESULTS_DIR/${step}_routed.def --out $RESULTS_DIR/${step}_spliced.def]
 
 set report [open $prefix.rounds.txt w]
 puts $report [format "%-32s %8d" "antenna rounds" $round]

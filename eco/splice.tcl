@@ -5,7 +5,8 @@
 
 source eco/settings.tcl
 
-set prefix $REPORTS_DIR/3_route
+set step   [expr {[info exists ::env(ECO_ROUTE_STEP)] ? $::env(ECO_ROUTE_STEP) : "3"}]
+set prefix $REPORTS_DIR/${step}_route
 
 read_libraries
 read_lef $TECH_LEF
@@ -13,7 +14,7 @@ read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
   read_lef $lef
 }
-read_def $RESULTS_DIR/3_spliced.def
+read_def $RESULTS_DIR/${step}_spliced.def
 read_constraints $ECO_SDC_FILE
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_ROUTING_LAYERS
@@ -59,4 +60,4 @@ puts $report [format "%-32s %8d" "nets released" [count_lines $prefix.released.t
 puts $report [format "%-32s %8d" "instances" [llength [$block getInsts]]]
 close $report
 
-save_checkpoint 3_route
+save_checkpoint ${step}_route

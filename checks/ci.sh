@@ -40,7 +40,8 @@ step mutant_benches make mutant-benches
 step mutant_proofs  make mutant-proofs
 
 # Six-engine derivative: its own benches, and its layout through detailed
-# routing and the GDS with the same gates as the base. It shares no build
+# routing and the GDS with the same gates as the base, then the patched
+# copy's function. It shares no build
 # folder with the base's layout and runs beside it; its counts and log come
 # back through build/ci/e6_group.*
 (
@@ -52,6 +53,8 @@ step mutant_proofs  make mutant-proofs
   step e6_flow     make e6-final e6-gds
   step e6_floorplan make e6-check
   step e6_layout   checks/layout_gate.sh build/e6 signoff/pending abalone_tra_e6
+  # Release 1.3: the patched copy's function through the sign-off command
+  step fix_function make fix-source signoff-fix-function
   echo "$passed $failed ${failures[*]}" > build/ci/e6_group.result
 ) > build/ci/e6_group.out 2>&1 &
 e6_group=$!
@@ -70,10 +73,9 @@ step eco       make eco
 step eco_gate  make eco-gate
 step eco_equiv make eco-equiv
 
-# Release 1.3: the patched copy's function through the sign-off command, and
-# the functional ECO on both routed revisions through the GDS with their
-# gates and equivalence proofs
-step fix_function make fix-source signoff-fix-function
+# Release 1.3: the functional ECO on both routed revisions through the GDS
+# with their gates and equivalence proofs (the patched copy's function runs in
+# the derivative's group)
 step fix_layout   make -j2 fix-layout eco-fix-layout
 step fix_gate     make fix-gate eco-fix-gate
 step fix_scan     make fix-scan-flush eco-fix-scan-flush

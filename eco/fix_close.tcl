@@ -227,6 +227,11 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_cou
   if {$net eq "NULL" || (![dict exists $touched_before [$net getName]] && [dict exists $base [$inst getName]])} {
     continue
   }
+  # A delay cell's slow edge breaks an SRAM input's slew limit, and the
+  # SRAMs' inputs hold by their own margins
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
   set setup_before [get_property $pin slack_max]
   set hold_before  [get_property $pin slack_min]
   set index  [expr {[llength $hold_buffers] + 1}]

@@ -39,7 +39,7 @@ set ECO_FIX_HOLD_MARGIN     0.1
 # The closing stage on the routed layout: setup margin at the slow corner
 # with the sign-off's wire capacitance, the least gain that a sizing step
 # must bring, the most steps, and the cell that goes ahead of a hold end
-set ECO_CLOSE_SETUP_MARGIN  0.2
+set ECO_CLOSE_SETUP_MARGIN  0.3
 set ECO_CLOSE_LEAST_GAIN    0.002
 set ECO_CLOSE_MOST_CHANGES  400
 set ECO_CLOSE_HOLD_BUFFER   sg13g2_dlygate4sd1_1

@@ -282,8 +282,23 @@ foreach inst $locked {
 }
 check_placement -verbose
 filler_placement $FILL_CELLS
+# The routed database was read from DEF and holds no connection rules, so
+# the cells' supply pins of new cells and fill are named here
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered} {
+  error "$unpowered supply pins on no net after the global connection"
+}
 
 set largest 0
 dict for {name location} $start {

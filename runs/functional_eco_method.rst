@@ -248,3 +248,89 @@ patched revision had a whole run on its final layout; ``--only
 slack,electrical`` gave -0.281 ns of setup and -0.003 ns of hold for the
 base (listed) and +0.139 and +0.010 ns for the timing ECO's revision. The
 strict antenna deck was not run on any release 1.3 GDS.
+
+7 Reset branches and the closing stage
+======================================
+
+The runs of this section are from the working checkout of commit 95ec4e6
+(``make -j2 fix-layout eco-fix-layout``, then ``make fix-gate
+eco-fix-gate`` and ``signoff run signoff/abalone_tra_fix.toml --only
+slack,electrical`` with the same for ``abalone_tra_eco_fix``).
+
+*The reset path into engine 0's clock gate.* The base's worst path of
+section 6 ran from the core reset synchronizer through 25 buffers of its
+tree to the clock gate of engine 0, whose enable is checked against the
+gate's early clock. At the start it had +1.725 ns by the ECO's own timing.
+In the patched layout six new buffers stood in series on it
+(``fanout58477``, ``fanout58539``, ``fanout58554``, ``load_slew58588``,
+``fanout58567``, ``fanout58570``): the patch had hung the new registers'
+resets on the copy of the reset nearest each, and the nearest copies with
+room were trunk nets with one or two loads; the repair then split those
+nets for fanout and put its buffers ahead of every old load downstream.
+A function carried on at least 32 buffered copies (the core reset has 64)
+now takes no new load on its nets: its new loads go in groups of up to 7
+within 60 um, each under a new ``sg13g2_buf_4`` that taps the copy with
+room nearest the group's centre (31 branch buffers in each revision,
+``reports/1_patch.trees.txt``). The path then met the margin.
+
+*The registered sum of waiting sync marks.* The next worst ends were the
+bits of ``sync_waiting_count``: sixteen single-bit events from framers
+across the die summed in one cycle, on new cells whose nets run up to
+0.15 pF with 0.8 ns edges. The repair before routing saw them with slack
+on estimated wires and left them; the repair goes by the worst end, and
+the worst ends of the start (``u_dispatcher.grant_history``, the track
+buffers' read paths) are held, so its table shows no change at all
+(``logs/2_repair.log``). ``set_opt_config -close_reachable 1`` was added
+and changed nothing there, because on estimated wires these ends do not
+miss. On the routed layout, with the extraction's capacitance times 1.12
+as the sign-off's slow corner reads it, the base's worst end read
+-0.609 ns.
+
+*Closing stage.* A stage on the routed database (``eco/fix_close.tcl``,
+``4_close``) now extracts the layout, times the slow corner on a copy of
+the extraction with 1.12 times its capacitance (``eco/scale_spef.py``) and
+the fast corner on the extraction as it is, and closes each end under
+0.3 ns of setup by sizing up one cell of its path at a time, keeping a
+step only where the end gains at least 2 ps and the design's worst slack
+does not fall; only new cells and old logic cells that drive a touched
+net may change. Each end of a touched net (not an SRAM input) under 0.1 ns
+of hold at the fast corner gets a delay cell ahead of it. The changed cells
+are legalized with every other cell locked, and a second route stage
+(``5_route``, the same ``eco/route.tcl`` and ``eco/splice.tcl`` on the
+closing stage's list) wires only their nets. The first version put a delay
+cell ahead of an SRAM's ``B_ADDR[2]``, whose edge then broke the macro's
+slew limit at the sign-off (0.83 ns against 0.595 ns); SRAM inputs are now
+left out.
+
+=========================================  =================  ===================
+Figure                                     abalone_tra-fix    abalone_tra-eco-fix
+=========================================  =================  ===================
+branch buffers of the core reset           31                 31
+closing: worst setup before, slow x1.12    -0.609 ns          +0.078 ns
+closing: worst setup after                 +0.106 ns          +0.210 ns
+closing: cells sized up, delay cells       7, 8               3, 6
+cells added, removed, resized and moved    3,207              3,212
+old logic cells moved aside                1,030              1,042
+setup, slow, own final timing (nominal)    +0.245 ns          +0.246 ns
+hold, fast, own final timing               +0.053 ns          +0.047 ns
+router violations, antennas, faults        0, 0, 0            0, 0, 0
+untouched nets rewired                     0                  0
+sign-off slack: setup, hold                +0.118, +0.010 ns  +0.154, +0.006 ns
+sign-off electrical                        pass               pass
+proof against patched synthesis            EQUIVALENT         EQUIVALENT
+proof against release 1.2, outside cones   EQUIVALENT         EQUIVALENT
+=========================================  =================  ===================
+
+The worst setup end left after closing in the base is a held start path
+(``u_dispatcher.grant_history``), which the stage may not change. The
+closing stage's sizing changed only new cells, so the count of resized old
+cells stays 0; its delay cells count as added. The hold ends at +0.047 to
++0.053 ns by the own timing are old paths of the counter bank that the ECO
+does not touch; the sign-off reads them at +0.006 to +0.010 ns.
+
+The derivative is built from the same patched copy and has no ECO stage;
+its netlist of the previous record had been synthesized from an earlier
+state of the patch, which is why its ``rtl`` check failed there. Rebuilt
+from this commit's patch, ``signoff run signoff/abalone_tra_e6.toml --only
+rtl`` passed (19 of 81,305 compare points settled by random cycles, a note
+of the check), and its row in signoff/pending was dropped.

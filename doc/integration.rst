@@ -196,3 +196,60 @@ netlist module, the SPEF design and the SDC's ``current_design``.
 ``flow/handoff_level.py`` does the renaming and fails unless each view's
 statements were renamed and no other word of the old name is left. The
 views' limits of section 6 hold for the derivative too.
+
+8 Release 1.3 revisions
+=======================
+
+Release 1.3 fixes the record end after a long ``c1_ready`` stall
+(specification, sections 3.5, 3.6 and 7.3). The fix is made as a functional
+ECO on the routed databases of release 1.2, so the two revisions keep their
+outlines, ports, pins, macros, power grid, clock tree and every old register
+in its scan chain and place; the derivative is rebuilt from the patched RTL.
+
+====================  ======================================================
+Revision              Take it where
+====================  ======================================================
+``abalone_tra-fix``   the chip uses the base: detector inputs at 3.1 ns,
+                      C1 outputs at 3.2 ns, pass-through outputs on the
+                      south edge's west half
+``abalone_tra-eco-    the chip uses the timing ECO's budgets (detector
+fix``                 inputs 3.85 ns, C1 outputs 4.0 ns, ``c1_ready``
+                      3.2 ns) and its pass-through pins on the south
+                      edge's east half
+``abalone_tra_e6``    the drive needs six engines (section 7); it carries
+                      the same record end
+====================  ======================================================
+
+A chip that takes a release 1.2 revision with the same budgets takes the
+matching release 1.3 revision in its place with no change at its edge.
+
+*Ports and pins.* No port is added, removed or renamed, and every pin keeps
+its layer, shape and place (the sign-off's ``frozen`` check against the
+release 1.2 database, and ``checks/pin_order.py``). The port budgets of
+each revision are those of its release 1.2 counterpart.
+
+*Registers.* Two read-only counters are new in the register map (the
+interface, section 4): ``SYNC_WAITING`` at ``0x45`` and ``BACKLOG_FULL`` at
+``0x46``, both 16 bits, reset 0, cleared by ``CLEAR``. A read of
+``SYNC_WAITING`` while the record end waits returns the sync marks counted
+so far. The record end now waits for every data set of the record, so after
+a long stall ``DATA_SETS`` counts every data set, ``OVERRUNS`` counts only
+rows that a later interval overwrote, and the least gap between records of
+section 3.6 of the specification applies: a record that starts sooner is
+lost and counted in ``SYNC_WAITING``.
+
+*Clock and scan.* The ECO adds 122 registers on the core clock, each on a
+leaf whose registers arrive as those around it do, with new leaf buffers
+where the leaves are full; the clock check passes at three corners on both
+revisions (insertion at most 3.0 ns, skew at most 0.6 ns). Each new
+register enters the scan chain of its nearest neighbour, just ahead of it,
+so each of the 16 chains is longer by the registers that joined it and
+keeps its old registers in order; a test program that loads the chains
+takes the chain lengths and orders from the hand-off's netlist.
+
+*Views.* ``make fix-handoff`` and ``make eco-fix-handoff`` write the views
+of section 6 to ``build/fix/handoff`` and ``build/eco-fix/handoff``, with the
+ECO's cell report (``abalone_tra_eco_cells.txt``: cells added, moved and
+removed by kind) and its wiring report (``abalone_tra_eco_wiring.txt``:
+nets rerouted, and the untouched nets, none of which is rewired). The views'
+limits of section 6 hold for both.

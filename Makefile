@@ -399,6 +399,13 @@ gate-report: $(BUILD)/final.odb
 
 # Stricter copy of the kit's antenna deck on the final GDS. It takes half an
 # hour or more and stays out of CI.
+# Cells that the flow adds after synthesis, by kind, and the share of the
+# crossbar's read buses (e6-cell-growth for the derivative)
+.PHONY: cell-growth
+cell-growth: $(BUILD)/final.odb
+	$(PYTHON_EXE) flow/cell_growth.py --def $(BUILD)/final.def --synth $(BUILD)/1_synth.v --out $(BUILD)/reports/cell_growth.txt
+	@cat $(BUILD)/reports/cell_growth.txt
+
 .PHONY: antenna-strict
 antenna-strict: $(BUILD)/final.gds
 	$(PYTHON_EXE) checks/antenna_strict.py --gds $(BUILD)/final.gds --def $(BUILD)/final.def \

@@ -265,6 +265,8 @@ which the whole sign-off run passed.
   worst path, and the route stage that holds the wiring of untouched nets.
 * ``drc_extra_rules.rst``: the kit's DRC deck with its extra rules on the
   final GDS of each revision.
+* ``cell_growth_e6.rst``: the cells that the flow adds to the derivative
+  after synthesis, by kind, and the share of the crossbar's read buses.
 * ``floorplan_e6.rst``: the six-engine derivative's cell count by unit,
   its outline and the floorplan trials judged at global route.
 * ``signoff.csv``: the figures that the sign-off command wrote at the

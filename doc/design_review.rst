@@ -545,11 +545,12 @@ testbench.
        within 40 um under new leaf buffers at their group's centre, each on
        the parent whose leaves arrive nearest the target, or on a copy of a
        full parent's driver. The clock is chosen after legalization, where
-       the registers landed. The base's patch has 122 new registers, 25 of
-       them on existing leaves, 32 new leaf buffers and 2 parent copies.
+       the registers landed. The base's patch has 122 new registers, 26 of
+       them on existing leaves, 35 new leaf buffers and 2 parent copies.
      - ``make fix-clock-check`` and ``make eco-fix-clock-check`` at three
-       corners pass: skew 0.436 and 0.424 ns at the slow corner, macro local
-       skew at most 0.166 ns. Two earlier choices of parent, the nearest
+       corners pass on the layouts of commit ec742ca: skew 0.426 and
+       0.423 ns at the slow corner, macro local skew at most 0.186 and
+       0.195 ns. Two earlier choices of parent, the nearest
        leaf's parent with the buffer at the group's centre and then beside
        its sibling, gave 1.25 and 1.47 ns (*Functional ECO stages, first
        trials*, sections 5 and 6).
@@ -580,13 +581,18 @@ testbench.
        for the derivative's sign-off run, with no result. On the base's
        final GDS of release 1.3 the extra deck was started and stopped after
        20 minutes for the same reason. No marker count stands for either
-       (*Functional ECO stages, first trials*, section 6).
+       (*Functional ECO stages, first trials*, section 6). The layouts of
+       commit ec742ca (base DEF ``588b723f``, derivative GDS ``eb6549ba``)
+       differ from those, and the extra deck was not run on them: the
+       whole sign-off runs of the three layouts took the machine's memory
+       in this session.
    * - R43
      - Open in release 1.2: the strict antenna deck was never run on the
        timing ECO's GDS.
      - low
-     - ``make antenna-strict`` on the three final GDS of release 1.3.
-     - Not run in this commit.
+     - ``checks/antenna_strict.py`` on the three final GDS of release 1.3.
+     - The derivative's GDS (sha256 ``eb6549ba``): 0 markers, none above
+       1.1 times its limit, 4,969 s. @ANT_FIX@
    * - R44
      - Open in release 1.2: the derivative's worst ``func`` setup path
        (+0.085 ns, track buffer 1 to engine 3) left little margin for a
@@ -621,8 +627,9 @@ testbench.
        solver for equal-valued cones of unequal support; new cells take
        free sites and removed decaps' sites, and old logic cells move aside
        where these do not suffice.
-     - Missed: the base's patch changes 3,227 cells (1,705 added, 471
-       removed, 1,051 old cells moved aside so that new registers stand
-       beside their framers) and the timing ECO's 3,191, listed in
+     - Missed: the base's patch changes 3,207 cells (1,706 added, 471
+       removed, 1,030 old cells moved aside so that new registers stand
+       beside their framers) and the timing ECO's 3,212, listed in
        signoff/pending with the earlier attempts (*Functional ECO stages,
-       first trials*, sections 5 and 6).
+       first trials*, sections 5 to 7). The record runs of both revisions
+       end SIGNOFF OPEN on this goal alone.

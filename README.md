@@ -37,30 +37,35 @@ is two patches in `eco/` that `make fix-source` applies to a copy in
 (`abalone_tra-eco-fix`) take it as a functional ECO on their routed release
 1.2 databases, which `make release-databases` rebuilds with their recorded
 DEF hashes, and the derivative is rebuilt from the copy. The stages are in
-`eco/` and their runs in `runs/functional_eco_method.rst`, section 5. The
-patched bench passes its 12 runs on the patched RTL and fails on release
-1.2's (`runs/bench_release_1_3.rst`).
+`eco/` (patch, repair, route, a closing stage on the routed and extracted
+layout, a second route of the nets that it changed, final views) and their
+runs in `runs/functional_eco_method.rst`, sections 5 to 7. The patched
+bench passes its 12 runs on the patched RTL and fails on release 1.2's
+(`runs/bench_release_1_3.rst`). The cells that the flow adds to the
+derivative after synthesis are counted by kind in
+`runs/cell_growth_e6.rst`.
 
 The figures of release 1.3 below come from runs of the working checkout of
-commit 1ef39df, whose layouts (DEF sha256 `f0600970` for `abalone_tra-fix`,
-`10655701` for `abalone_tra-eco-fix`, GDS `262c3bb2` for the derivative)
-later commits leave unchanged; `runs/functional_eco_method.rst`, section 6,
-records them. No release run of the three layouts from one `make signoff`
-has been made.
+commit ec742ca, whose layouts (DEF sha256 `588b723f` for `abalone_tra-fix`,
+`656f717d` for `abalone_tra-eco-fix`, GDS `eb6549ba` for the derivative)
+later commits leave unchanged; `runs/functional_eco_method.rst`, section 7,
+and `runs/signoff_release.rst`, section 8, record them. No release run of
+the three layouts from one `make signoff` has been made.
 
 | Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | derivative | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | -0.281 ns (sign-off, listed); +0.083 ns by the ECO's own timing at nominal RC | +0.139 ns (sign-off); +0.248 ns own | +0.213 ns (sign-off) | `signoff run --only slack,electrical` (derivative: `--record`), `make fix-gate`, `eco-fix-gate` |
-| Hold, fast corner | -0.003 ns on one scan input (sign-off, listed) | +0.010 ns (sign-off) | +0.058 ns (sign-off) | as above |
+| Setup, slow corner, func | +0.118 ns (sign-off); +0.245 ns by the ECO's own timing at nominal RC | +0.154 ns (sign-off); +0.246 ns own | @E6_SETUP@ | sign-off `slack` (`--record` runs), `make fix-gate`, `eco-fix-gate` |
+| Hold, fast corner | +0.010 ns (sign-off) | +0.006 ns (sign-off) | @E6_HOLD@ | as above |
 | Router violations, antennas, wiring faults | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | ECO gate, layout gate |
-| ECO size, at most 1,500 | 3,227 (listed) | 3,191 (listed) | | ECO gate |
+| ECO size, at most 1,500 | 3,207 (listed) | 3,212 (listed) | | ECO gate, sign-off `goals` |
 | Untouched nets rewired | 0 | 0 | | ECO gate |
-| Clock: insertion, skew, macro local skew (slow) | 2.628, 0.436, 0.162 ns | 2.617, 0.424, 0.166 ns | 2.724, 0.333, 0.176 ns | `make fix-clock-check`, `eco-fix-clock-check`, `e6-clock-check` |
+| Clock: insertion, skew, macro local skew (slow) | 2.618, 0.426, 0.186 ns | 2.618, 0.423, 0.195 ns | 2.692, 0.330, 0.113 ns | `make fix-clock-check`, `eco-fix-clock-check`, `e6-clock-check` |
 | Scan, 16 chains | flushed, order kept | flushed, order kept | flushed | `make fix-scan-flush`, `eco-fix-scan-flush`, `e6-scan-flush` |
-| Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` passes; `rtl` fails (listed) | `make fix-equiv`, `eco-fix-equiv` |
+| Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` and `rtl` pass | `make fix-equiv`, `eco-fix-equiv` |
 | Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
-| Hand-off views | written | written | not rewritten after the rebuild | `make fix-handoff`, `eco-fix-handoff` |
-| Sign-off | not signed off: a `--release` run of an earlier layout passed 27 checks; slack and ECO size listed | not run whole; `--only slack,electrical` passes | `--record` run: SIGNOFF OPEN, 28 passed (DRC, LVS, IR, mutants, gatesim included), `rtl` listed | `signoff/pending`, `runs/signoff.csv` |
+| Strict antenna deck | @FIX_ANT@ | @ECO_ANT@ | 0 markers (4,969 s) | `checks/antenna_strict.py` |
+| Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
+| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | @E6_SO@ | `signoff/pending`, `runs/signoff.csv` |
 
 Release 1.3 is not signed off. What stays open is listed in
 `signoff/pending` and at the end of this file.
@@ -210,6 +215,9 @@ results go to `build/`. A clean run of `.ci/run` on a clone of commit 39659c4, w
 | `gate-report` | clock gates of the final layout by kind: registers, enable slack, clock arrivals |
 | `activity-power`, `eco-activity-power` | power of a revision's final layout from one bench run's activity (`ACTIVITY_RUN`, full drop by default) on the final netlist |
 | `signoff-function`, `early` | the sign-off command's function checks; its early run on the placed design |
+| `fix-source`, `release-databases`, `fix-layout`, `eco-fix-layout` | release 1.3: the patched copy in `build/fix-src`; both release 1.2 databases checked by their DEF hashes; the functional ECO of each revision in `build/fix` and `build/eco-fix` (cones, patch, repair, route, closing, second route, final views, GDS, pin order) |
+| `fix-gate`, `fix-clock-check`, `fix-scan-flush`, `fix-equiv`, `fix-equiv-frozen`, `fix-handoff`, `fix-mutant-benches`, `signoff-fix-function` | release 1.3's checks of `abalone_tra-fix` (and `eco-fix-*` for `abalone_tra-eco-fix`): ECO gate, clock, scan, proofs against the patched synthesis and against release 1.2 outside the changed cones, views with the ECO's cell and wiring reports, bench mutants, the sign-off command's function checks |
+| `cell-growth` | cells added after synthesis by kind, and the share of the crossbar's read buses (`e6-cell-growth` for the derivative) |
 | `e6-TARGET` | any target above for the six-engine derivative (`VARIANT=e6`, in `build/e6`), such as `e6-final`, `e6-handoff`, `e6-clock-check`; its own benches `e6-same-cycle-bench`, `e6-full-drop-bench`, `e6-reset-bench` (and `reset-bench`, `full-drop-bench` for the base) |
 | `signoff` | the base, its ECO and the derivative to GDS and their views, the own checks of each (among them `release-equiv`, `gate-report`, the mutant targets and the power of the full-drop run), the sign-off command's run of each configuration (`SIGNOFF_FLAGS`, `--release` by default) and the report sets; fails unless all pass and all three verdicts are SIGNOFF PASS |
 
@@ -237,25 +245,20 @@ tools lives in `tools/`.
 ## Open items
 
 - Release 1.3 is in progress (Status) and not signed off. Its ECO changes
-  3,227 and 3,191 cells against 1,500, since the cones come from a fresh
-  synthesis of the patched RTL and new registers needed old cells moved
-  aside to stand beside their framers. The base's layout misses setup by
-  0.281 ns at the sign-off's slow corner, on the core reset's tree into the
-  clock gate of engine 0, which the ECO's own timing at nominal RC reads at
-  +0.083 ns, and hold by 3 ps on one scan input; no closing stage on the
-  routed database was written. The derivative's sign-off `rtl` check fails
-  on the new registers of the aligner and the top, which its synthesis does
-  not keep under their names, and an own proof of its routed netlist
-  against the patched RTL ended INCONCLUSIVE on its budget. The proofs
+  3,207 and 3,212 cells against 1,500, since the cones come from a fresh
+  synthesis of the patched RTL (1,358 new cells, 471 removed) and new
+  registers needed old cells moved aside to stand beside their framers;
+  this goal keeps both patched revisions at SIGNOFF OPEN. The proofs
   against the patched synthesis free the registers, because that synthesis
   drops two alignment-writer registers that the layouts keep. The bench
   mutant of survivor 102 survives the rebuilt `waiting_job` case on the
-  patched RTL. These are listed in `signoff/pending`. The kit's extra DRC
-  deck on the final GDS of `abalone_tra-fix` and of the derivative, and the
-  strict antenna deck on the three GDS, were started or left as the
-  section on release 1.3's runs says (`runs/functional_eco_method.rst`,
-  section 6), and the release runs from one clean `make signoff` were not
-  made.
+  patched RTL. These are listed in `signoff/pending`. The closing stage
+  times the slow corner on the extraction with 1.12 times its capacitance
+  and has closed every end that it may change, but the sign-off still reads
+  the base's setup 0.12 ns and its hold 10 ps from zero, and the timing
+  ECO's hold 6 ps from zero, on old paths of the counter bank that the ECO
+  does not touch. The kit's extra DRC deck was not run on any release 1.3
+  GDS, and no release run from one clean `make signoff` was made.
 
 - In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,

@@ -96,17 +96,17 @@ abalone_tra_e6,bench_full_drop_latency_zero,451
 abalone_tra_e6,bench_least_gap_full_drop,1408
 abalone_tra_e6,bench_missed_mark_latency,22
 abalone_tra_e6,bench_pairs_per_kcycle,1875
-abalone_tra_e6,cell_area_um2,3.39121e+06
+abalone_tra_e6,cell_area_um2,3.38512e+06
 abalone_tra_e6,core_area_um2,6.91858e+06
 abalone_tra_e6,die_area_um2,7.03449e+06
 abalone_tra_e6,die_aspect_ratio,1.40004
-abalone_tra_e6,excepted_endpoints,6638
+abalone_tra_e6,excepted_endpoints,6680
 abalone_tra_e6,exceptions,16
-abalone_tra_e6,hold_slack_ns,0.0583
+abalone_tra_e6,hold_slack_ns,0.085603
 abalone_tra_e6,max_delays_ns,8
 abalone_tra_e6,period_ns,8
-abalone_tra_e6,power_mw,72.9038
-abalone_tra_e6,setup_slack_ns,0.026296
-abalone_tra_e6,synth_cells,162808
-abalone_tra_e6,timed_endpoints,112196
-abalone_tra_e6,wire_length_um,1.33272e+07
+abalone_tra_e6,power_mw,73.4481
+abalone_tra_e6,setup_slack_ns,0.132396
+abalone_tra_e6,synth_cells,162393
+abalone_tra_e6,timed_endpoints,112322
+abalone_tra_e6,wire_length_um,1.35118e+07

@@ -566,7 +566,9 @@ testbench.
        of 20 in control logic, with the bench at 34.8 s of its 40 s on a
        loaded machine. The kill of survivor 31 depends on cycle-level
        contention in engine 4's queue, so the bar is met without margin.
-       The derivative's release run has not been made.
+       The record run of the derivative rebuilt at commit ec742ca caught
+       26 of 30 (survivors 4, 7, 11 and 22) and 16 of 20 in control logic,
+       with SIGNOFF PASS; its release run has not been made.
    * - R42
      - Open in release 1.2: the kit's extra DRC deck has no result on any
        release 1.2 or later GDS.
@@ -608,7 +610,13 @@ testbench.
        on the A read port of track buffer 2 into ``a_capture[31]``: the
        same kind of path, limited by the SRAM's clock-to-output and the
        capture clock's lead, not by wire. Hold is +0.058 ns at the fast
-       corner.
+       corner. The derivative rebuilt at commit ec742ca, from the patch
+       that the base's revisions carry (GDS ``eb6549ba``), reads +0.132 ns
+       in its record run, on the alignment writer's held queue into
+       ``ram_mask_high[1]``, with +0.145 ns from framer 3 into the
+       dispatcher's grant history and +0.149 ns on alignment buffer 2's
+       read; hold +0.086 ns at the fast corner, into track buffer 3's
+       address. The run passed every check (SIGNOFF PASS, 29 passed).
    * - R45
      - Open in release 1.2: the README says that releases 1.0 and 1.1 stay
        buildable, but their lock check compares them with today's locked

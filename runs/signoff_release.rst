@@ -563,3 +563,61 @@ The kit's extra DRC deck was not run on release 1.2's GDS, and the strict
 antenna deck not on the ECO's. The derivative's ``rtl`` check rests 14 of
 80,939 compare points, the wide grant's queue places, on 20,000 random
 cycles.
+
+8 Release 1.3
+=============
+
+8.1 Record runs
+---------------
+
+The three layouts of release 1.3 were built in the working checkout of
+commit ec742ca (``make -j2 fix-layout eco-fix-layout``, ``make e6-final
+e6-gds``): DEF sha256 ``588b723f`` and GDS ``8407599b`` for
+``abalone_tra-fix``, DEF ``656f717d`` and GDS ``c1be18bf`` for
+``abalone_tra-eco-fix``, GDS ``eb6549ba`` for the derivative. Each then had
+one whole run of the sign-off command with ``--record``, one at a time,
+which wrote its figures to ``runs/signoff.csv`` (the figures below are read
+from it, to its six digits):
+
+.. code-block:: text
+
+   SIGNOFF OPEN abalone_tra-fix (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN abalone_tra-eco-fix (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS abalone_tra_e6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The open goal of both patched revisions is the ECO size (``eco_cells``
+3,207 and 3,212 against 1,500), listed in ``signoff/pending``. The runs took
+1,549 s, 1,484 s and 2,367 s to their last check; the derivative's
+peaked at 44 GB of the machine's 47 GB.
+
+===============================  ================  ===================  ===============
+Figure                           abalone_tra-fix   abalone_tra-eco-fix  derivative
+===============================  ================  ===================  ===============
+setup slack, ns                  +0.118            +0.154               +0.132
+hold slack, ns                   +0.010            +0.006               +0.086
+power, typical corner, mW        73.06             73.90                73.45
+wire length, um                  8,837,950         8,917,020            13,511,800
+cell area, um2                   2,208,050         2,209,800            3,385,120
+synthesized cells                94,121            94,121               162,393
+die area, um2                    5,534,420         5,534,420            7,034,490
+mutants caught                   27 of 30; 15 of   27 of 30; 15 of      26 of 30; 16 of
+                                 20 in control     20 in control        20 in control
+least gap after a full drop,     2,168             2,168                1,408
+cycles (bench)
+===============================  ================  ===================  ===============
+
+The base's worst setup path is the registered sum of waiting sync marks
+(``sync_waiting_count``), which the closing stage sized; its worst hold
+end is a scan input in shift mode (``u_dispatcher.grant_history[102]`` to
+``gen_track[15].u_framer.post_job[30]``). The derivative's worst setup
+path runs from the alignment writer's held queue into ``ram_mask_high[1]``
+and its worst hold end is track buffer 3's address from the read
+crossbar.
+
+8.2 Not run
+-----------
+
+No ``--release`` run of the three layouts, and no ``make signoff`` from a
+clean checkout, was made for release 1.3: the two patched revisions stay
+open on the ECO size, which a release cannot leave open. The kit's extra
+DRC deck was not run on any release 1.3 GDS.

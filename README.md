@@ -54,8 +54,8 @@ the three layouts from one `make signoff` has been made.
 
 | Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | derivative | Source |
 |---|---|---|---|---|
-| Setup, slow corner, func | +0.118 ns (sign-off); +0.245 ns by the ECO's own timing at nominal RC | +0.154 ns (sign-off); +0.246 ns own | @E6_SETUP@ | sign-off `slack` (`--record` runs), `make fix-gate`, `eco-fix-gate` |
-| Hold, fast corner | +0.010 ns (sign-off) | +0.006 ns (sign-off) | @E6_HOLD@ | as above |
+| Setup, slow corner, func | +0.118 ns (sign-off); +0.245 ns by the ECO's own timing at nominal RC | +0.154 ns (sign-off); +0.246 ns own | +0.132 ns (sign-off) | sign-off `slack` (`--record` runs), `make fix-gate`, `eco-fix-gate` |
+| Hold, fast corner | +0.010 ns (sign-off) | +0.006 ns (sign-off) | +0.086 ns (sign-off) | as above |
 | Router violations, antennas, wiring faults | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | ECO gate, layout gate |
 | ECO size, at most 1,500 | 3,207 (listed) | 3,212 (listed) | | ECO gate, sign-off `goals` |
 | Untouched nets rewired | 0 | 0 | | ECO gate |
@@ -65,7 +65,7 @@ the three layouts from one `make signoff` has been made.
 | Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
 | Strict antenna deck | @FIX_ANT@ | @ECO_ANT@ | 0 markers (4,969 s) | `checks/antenna_strict.py` |
 | Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
-| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | @E6_SO@ | `signoff/pending`, `runs/signoff.csv` |
+| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic) | `signoff/pending`, `runs/signoff.csv` |
 
 Release 1.3 is not signed off. What stays open is listed in
 `signoff/pending` and at the end of this file.

@@ -64,6 +64,7 @@ the three layouts from one `make signoff` has been made.
 | Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` and `rtl` pass | `make fix-equiv`, `eco-fix-equiv` |
 | Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
 | Strict antenna deck | @FIX_ANT@ | @ECO_ANT@ | 0 markers (4,969 s) | `checks/antenna_strict.py` |
+| Derivative benches: latency with six jobs posted in one cycle (at most 11), full drop with every mark displaced (last job 468, first word 568) | | | 11 cycles worst; 468 and 486 cycles | `make e6-same-cycle-bench`, `e6-full-drop-bench` (CI run of commit 340fc18) |
 | Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
 | Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic) | `signoff/pending`, `runs/signoff.csv` |
 
@@ -193,7 +194,7 @@ gate; and for release 1.3 the sign-off command's function checks on the
 patched copy, the functional ECO of both revisions through detailed
 routing and the GDS, their ECO gates and the scan flush of both patched
 netlists. Stages rerun only when the content of their inputs changes, and all
-results go to `build/`. A clean run of `.ci/run` on a clone of commit 39659c4, with an empty home folder, took 1,499 s beside other runs (21 steps passed).
+results go to `build/`. A clean run of `.ci/run` on a clone of commit 340fc18, with an empty home folder, took about 30 minutes beside two strict antenna runs (26 steps passed), and its three release 1.3 layouts came out with the DEF and GDS hashes that the Status names.
 
 | Make target | What it builds |
 |---|---|

@@ -29,7 +29,8 @@ these buses end in the engines.
 
 Release 1.2 placed 222,153 cells from 161,577 synthesized. The rebuild of
 release 1.3 from the patched RTL places 223,651 cells (fill and decap left
-out) from 162,405 synthesized, of which 145,052 are kept and 17,353 were
+out) from 162,405 instances of the synthesized netlist (the sign-off's
+``size`` check counts 162,393 cells in it), of which 145,052 are kept and 17,353 were
 taken out or rebuilt by the repairs; 78,599 cells were added.
 
 =================================  =========  ============================

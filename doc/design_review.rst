@@ -594,7 +594,10 @@ testbench.
      - low
      - ``checks/antenna_strict.py`` on the three final GDS of release 1.3.
      - The derivative's GDS (sha256 ``eb6549ba``): 0 markers, none above
-       1.1 times its limit, 4,969 s. @ANT_FIX@
+       1.1 times its limit, 4,969 s. ``abalone_tra-fix`` (GDS
+       ``8407599b``): 0 markers, 2,318 s; ``abalone_tra-eco-fix`` (GDS
+       ``c1be18bf``): 0 markers, 2,165 s; each run with four threads from
+       the working checkout of commit ec742ca's layouts.
    * - R44
      - Open in release 1.2: the derivative's worst ``func`` setup path
        (+0.085 ns, track buffer 1 to engine 3) left little margin for a

@@ -176,3 +176,18 @@ beside the pin, and the last run shows no marker on them. The 20 macro
 clock pins have no diode either. The sign-off command's antenna, DRC and LVS
 checks passed on the release layout (record of the sign-off of both
 revisions).
+
+Release 1.3
+===========
+
+``checks/antenna_strict.py --gds build/REV/final.gds --def
+build/REV/final.def --out build/antenna_strict/REV --threads 4`` on the
+three layouts built at commit ec742ca, each beside other runs:
+
+====================  ===============  =======  ========
+Layout                GDS sha256       Markers  Run time
+====================  ===============  =======  ========
+abalone_tra-fix       ``8407599b``     0        2,318 s
+abalone_tra-eco-fix   ``c1be18bf``     0        2,165 s
+abalone_tra_e6        ``eb6549ba``     0        4,969 s
+====================  ===============  =======  ========

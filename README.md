@@ -63,7 +63,7 @@ the three layouts from one `make signoff` has been made.
 | Scan, 16 chains | flushed, order kept | flushed, order kept | flushed | `make fix-scan-flush`, `eco-fix-scan-flush`, `e6-scan-flush` |
 | Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` and `rtl` pass | `make fix-equiv`, `eco-fix-equiv` |
 | Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
-| Strict antenna deck | @FIX_ANT@ | @ECO_ANT@ | 0 markers (4,969 s) | `checks/antenna_strict.py` |
+| Strict antenna deck | 0 markers (2,318 s) | 0 markers (2,165 s) | 0 markers (4,969 s) | `checks/antenna_strict.py` |
 | Derivative benches: latency with six jobs posted in one cycle (at most 11), full drop with every mark displaced (last job 468, first word 568) | | | 11 cycles worst; 468 and 486 cycles | `make e6-same-cycle-bench`, `e6-full-drop-bench` (CI run of commit 340fc18) |
 | Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
 | Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic) | `signoff/pending`, `runs/signoff.csv` |
@@ -322,7 +322,7 @@ tools lives in `tools/`.
   or `-to`; the sign-off command extracts its own parasitics for each
   corner.
 - Macro inputs driven through hold buffers, and the 20 macro clock pins,
-  carry no diode. The stricter antenna deck found no marker on release 1.2's final GDS of the base (1,823 s) and of the derivative (3,624 s) (`runs/antenna_strict.rst`); it was not run on the ECO's.
+  carry no diode. The stricter antenna deck found no marker on release 1.2's final GDS of the base (1,823 s) and of the derivative (3,624 s) (`runs/antenna_strict.rst`), nor on the three GDS of release 1.3 (Status); it was not run on release 1.2's ECO GDS.
 - The static drop feeds each rail along all of its TopMetal1 pins; the
   chip's drop above them is not included.
 - The sign-off `rtl` check proves 18,542 of the base's 18,555 registers'

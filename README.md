@@ -254,12 +254,13 @@ tools lives in `tools/`.
   drops two alignment-writer registers that the layouts keep. The bench
   mutant of survivor 102 survives the rebuilt `waiting_job` case on the
   patched RTL. These are listed in `signoff/pending`. The closing stage
-  times the slow corner on the extraction with 1.12 times its capacitance
-  and has closed every end that it may change, but the sign-off still reads
-  the base's setup 0.12 ns and its hold 10 ps from zero, and the timing
-  ECO's hold 6 ps from zero, on old paths of the counter bank that the ECO
-  does not touch. The kit's extra DRC deck was not run on any release 1.3
-  GDS, and no release run from one clean `make signoff` was made.
+  times the slow corner on the extraction with 1.12 times its capacitance,
+  and the sign-off's margins stay small: setup +0.118 ns in the base, on
+  the registered sum of waiting sync marks, and hold +0.010 ns in the base
+  and +0.006 ns in the timing ECO's revision, on scan inputs in shift
+  mode. The kit's extra DRC deck was not run on any release 1.3 GDS, and no
+  release run from one clean `make signoff` was made; the two patched
+  revisions cannot pass a release run while the ECO size stays open.
 
 - In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,

@@ -568,7 +568,10 @@ testbench.
        contention in engine 4's queue, so the bar is met without margin.
        The record run of the derivative rebuilt at commit ec742ca caught
        26 of 30 (survivors 4, 7, 11 and 22) and 16 of 20 in control logic,
-       with SIGNOFF PASS; its release run has not been made.
+       with SIGNOFF PASS. Its release run passed 30 checks and caught
+       none of the 4 planted faults, which did not reach the patched copy
+       that the derivative reads; the configuration was corrected and the
+       release run not repeated.
    * - R42
      - Open in release 1.2: the kit's extra DRC deck has no result on any
        release 1.2 or later GDS.

@@ -614,10 +614,33 @@ path runs from the alignment writer's held queue into ``ram_mask_high[1]``
 and its worst hold end is track buffer 3's address from the read
 crossbar.
 
-8.2 Not run
+8.2 Release run of the derivative
+---------------------------------
+
+``signoff run signoff/abalone_tra_e6.toml --release`` on the same layout
+(commit 71fd1e6's checkout, 1,837 s to its last check) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL abalone_tra_e6 (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
+
+Its record check held 24 of 24 figures and its goals 4 of 4, and every
+other check passed as in the record run. The four planted faults of the
+review's findings R1, R2, R5 and R10 were caught by none of their runs
+(0 of 4). Each fault is a patch of ``rtl/``, and the derivative's design
+reads the patched copy in ``build/fix-src``, which the fault's copy of the
+project did not lay anew, so every bench ran on the unfaulted RTL. The
+patched revisions' configurations already had each fault run ``make
+fix-source`` after its patch; the derivative's now does too. In a clone of
+the checkout, the fault of R1 applied to ``rtl/aligner.sv`` followed by
+``make fix-source`` changed ``build/fix-src/rtl/aligner.sv`` as the patch
+does, and taking the patch out restored the file. The release run was not
+repeated after this change, so the derivative is not signed off.
+
+8.3 Not run
 -----------
 
-No ``--release`` run of the three layouts, and no ``make signoff`` from a
-clean checkout, was made for release 1.3: the two patched revisions stay
-open on the ECO size, which a release cannot leave open. The kit's extra
+No ``--release`` run of the two patched revisions, and no ``make signoff``
+from a clean checkout, was made for release 1.3: the two patched revisions
+stay open on the ECO size, which a release cannot leave open. The kit's extra
 DRC deck was not run on any release 1.3 GDS.

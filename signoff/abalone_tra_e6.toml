@@ -146,26 +146,33 @@ reason = "held until the acknowledge is dropped; the ring takes them on the sync
 # Faults of the review's high findings
 # ------------------------------------------------------------------------------
 
+# The derivative reads the patched copy in build/fix-src, so each fault,
+# planted in rtl/, reaches its design only once make lays the copy anew
+
 # Finding R1: c1_ready registered at its pin
 [[fault]]
 patch   = "tests/cases/faults/c1_ready_registered.patch"
 fails   = "bench:run/test=c1_stall,seed=1"
+build   = "make fix-source"
 release = true
 
 # Finding R2: no displaced job, so misframed words below L leave clear
 [[fault]]
 patch   = "tests/cases/faults/displaced_rule_removed.patch"
 fails   = "bench:run/test=slips,seed=1"
+build   = "make fix-source"
 release = true
 
 # Finding R5: one more stage on the track buffers' read data
 [[fault]]
 patch   = "tests/cases/faults/recovery_read_stage.patch"
 fails   = "bench:run/test=full_drop,seed=1"
+build   = "make fix-source"
 release = true
 
 # Finding R10: a missed mark erases nothing
 [[fault]]
 patch   = "tests/cases/faults/missed_mark_kept.patch"
 fails   = "bench:run/test=missed_marks,seed=1"
+build   = "make fix-source"
 release = true

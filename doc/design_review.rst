@@ -570,8 +570,9 @@ testbench.
        26 of 30 (survivors 4, 7, 11 and 22) and 16 of 20 in control logic,
        with SIGNOFF PASS. Its release run passed 30 checks and caught
        none of the 4 planted faults, which did not reach the patched copy
-       that the derivative reads; the configuration was corrected and the
-       release run not repeated.
+       that the derivative reads; with the configuration corrected, the
+       release run at commit 60542f1 gave SIGNOFF PASS, 31 passed, faults
+       4 of 4.
    * - R42
      - Open in release 1.2: the kit's extra DRC deck has no result on any
        release 1.2 or later GDS.

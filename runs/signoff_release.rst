@@ -634,8 +634,17 @@ patched revisions' configurations already had each fault run ``make
 fix-source`` after its patch; the derivative's now does too. In a clone of
 the checkout, the fault of R1 applied to ``rtl/aligner.sv`` followed by
 ``make fix-source`` changed ``build/fix-src/rtl/aligner.sv`` as the patch
-does, and taking the patch out restored the file. The release run was not
-repeated after this change, so the derivative is not signed off.
+does, and taking the patch out restored the file. The release run was then
+repeated on the same layout from commit 60542f1's checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS abalone_tra_e6: 31 passed; not applicable: frozen, rebuilt, levels
+
+Faults caught 4 of 4 (353 s), the record check held 24 of 24 figures, and
+the goals 4 of 4, ``die_area_um2`` among them. The derivative of release
+1.3 is signed off by this run; it was not made from one clean ``make
+signoff``.
 
 8.3 Not run
 -----------

@@ -66,7 +66,7 @@ the three layouts from one `make signoff` has been made.
 | Strict antenna deck | 0 markers (2,318 s) | 0 markers (2,165 s) | 0 markers (4,969 s) | `checks/antenna_strict.py` |
 | Derivative benches: latency with six jobs posted in one cycle (at most 11), full drop with every mark displaced (last job 468, first word 568) | | | 11 cycles worst; 468 and 486 cycles | `make e6-same-cycle-bench`, `e6-full-drop-bench` (CI run of commit 340fc18) |
 | Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
-| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic); `--release`: SIGNOFF FAIL, 30 passed, faults 0 of 4, since the faults reached `rtl/` but not the patched copy that the derivative reads; the configuration now lays the copy anew after each fault, and the release run was not repeated | `signoff/pending`, `runs/signoff.csv` |
+| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic); `--release` (commit 60542f1): SIGNOFF PASS, 31 passed, faults 4 of 4, record 24 of 24; a first release run had caught 0 of 4 faults, which reached `rtl/` but not the patched copy that the derivative reads, until the configuration laid the copy anew after each fault | `signoff/pending`, `runs/signoff.csv` |
 
 Release 1.3 is not signed off. What stays open is listed in
 `signoff/pending` and at the end of this file.
@@ -261,10 +261,11 @@ tools lives in `tools/`.
   mode. The kit's extra DRC deck was not run on any release 1.3 GDS, and no
   release run from one clean `make signoff` was made; the two patched
   revisions cannot pass a release run while the ECO size stays open. The
-  derivative's release run failed its planted faults (0 of 4), because its
-  configuration planted them in `rtl/` without laying the patched copy
-  anew; that was changed and the run was not repeated, so the derivative
-  is not signed off (`runs/signoff_release.rst`, section 8.2).
+  derivative's first release run failed its planted faults (0 of 4),
+  because its configuration planted them in `rtl/` without laying the
+  patched copy anew; after that change its release run gave SIGNOFF PASS
+  (`runs/signoff_release.rst`, section 8.2), though not from one clean
+  `make signoff`.
 
 - In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,

@@ -723,6 +723,12 @@ $(1)-layout: build/$(1)/final.gds build/$(1)/pin_order.csv
 $(1)-gate: build/$(1)/final.odb
 	checks/eco_gate.sh build/$(1) $(2) signoff/pending abalone_tra-$(1)
 
+# The new logic cells of the cones charged to the register groups they feed
+.PHONY: $(1)-cone-shares
+$(1)-cone-shares: build/$(1)/cones.tcl eco/cone_shares.py
+	$(PYTHON_EXE) eco/cone_shares.py --cones build/$(1)/cones.json --out build/$(1)/reports/0_cone_shares.txt
+	@cat build/$(1)/reports/0_cone_shares.txt
+
 $(1)-clock-check: build/$(1)/final.odb
 	$$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=build/$(1)/final.def CLOCK_CHECK=build/clock_check/$(1)
 

@@ -334,3 +334,53 @@ state of the patch, which is why its ``rtl`` check failed there. Rebuilt
 from this commit's patch, ``signoff run signoff/abalone_tra_e6.toml --only
 rtl`` passed (19 of 81,305 compare points settled by random cycles, a note
 of the check), and its row in signoff/pending was dropped.
+
+8 Where the cones' cells come from
+==================================
+
+``make fix-cone-shares`` (and ``eco-fix-cone-shares``) runs
+``eco/cone_shares.py`` on the cones file of a revision and charges each new
+logic cell to the register inputs that it feeds through other new cells,
+with the bits and tracks of one register name taken as one group. On the
+cones of the layouts of commit ec742ca (the same file for both revisions,
+since both start from netlists of the same RTL) it printed:
+
+=====================================================  ======
+New logic cells by what they feed                      Cells
+=====================================================  ======
+aligner: backlog offset ``skipped`` (16 x 3 bits)      196
+aligner: ``overrun_now``                               147
+aligner: ``present``, ``finished``                     49
+aligner: shared by the above and the overrun events    359
+aligner: sum of lost interval ends (5 bits)            61
+framers: ``mode`` and the waiting sync-mark event      161
+counter bank: the two new event counters by track      117
+counter bank: read multiplexer (``misc_read``)         79
+top: sum of waiting sync marks (5 bits)                62
+register file: decode of the new register              5
+total new logic cells                                  1,236
+new registers                                          122
+old cells removed (they fed only the changed inputs)   471
+=====================================================  ======
+
+The aligner's new backlog (the interval count ahead of the data set plus a
+per-track offset, a three-bit add and a three-bit up and down count in
+each of 16 tracks) and what it decides take 812 of the 1,236 cells. The
+cones reuse every net of the routed netlist whose function they need:
+``eco/cones.py`` takes an old net wherever its values under random
+register values agree and the solver proves it equal (1,434 of 1,452
+candidate nets were proved), so the new cells are logic whose function
+the routed netlist does not hold.
+
+The count of section 7 therefore starts from 1,358 added and 471 removed
+cells, 1,829 in all, before any clock buffer, reset branch, repair buffer
+or moved cell. By reasoning on these figures, not by a run: leaving the
+dead old cells in place would take the 471 off the count but leave them
+switching on their inputs, and even a layout with no removed, moved or
+repair cell would count the 1,358 cone cells with the 31 reset branches
+and 37 clock buffers, 1,426 of the 1,500. The figure could be met only
+with fewer new cells for the same function, for instance cones rebuilt
+over the nets of the old cones that they replace (a resubstitution that
+``eco/cones.py`` does not make), or a patch whose backlog reuses more of
+the old interval compare. Neither was tried, and the ECO size stays open
+for both revisions in signoff/pending with the count of section 7.

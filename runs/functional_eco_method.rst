@@ -342,8 +342,8 @@ of the check), and its row in signoff/pending was dropped.
 ``eco/cone_shares.py`` on the cones file of a revision and charges each new
 logic cell to the register inputs that it feeds through other new cells,
 with the bits and tracks of one register name taken as one group. On the
-cones of the layouts of commit ec742ca (the same file for both revisions,
-since both start from netlists of the same RTL) it printed:
+cones of the layouts of commit ec742ca it printed the same figures for
+both revisions:
 
 =====================================================  ======
 New logic cells by what they feed                      Cells

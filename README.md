@@ -217,7 +217,7 @@ results go to `build/`. A clean run of `.ci/run` on a clone of commit 340fc18, w
 | `activity-power`, `eco-activity-power` | power of a revision's final layout from one bench run's activity (`ACTIVITY_RUN`, full drop by default) on the final netlist |
 | `signoff-function`, `early` | the sign-off command's function checks; its early run on the placed design |
 | `fix-source`, `release-databases`, `fix-layout`, `eco-fix-layout` | release 1.3: the patched copy in `build/fix-src`; both release 1.2 databases checked by their DEF hashes; the functional ECO of each revision in `build/fix` and `build/eco-fix` (cones, patch, repair, route, closing, second route, final views, GDS, pin order) |
-| `fix-gate`, `fix-clock-check`, `fix-scan-flush`, `fix-equiv`, `fix-equiv-frozen`, `fix-handoff`, `fix-mutant-benches`, `signoff-fix-function` | release 1.3's checks of `abalone_tra-fix` (and `eco-fix-*` for `abalone_tra-eco-fix`): ECO gate, clock, scan, proofs against the patched synthesis and against release 1.2 outside the changed cones, views with the ECO's cell and wiring reports, bench mutants, the sign-off command's function checks |
+| `fix-gate`, `fix-clock-check`, `fix-scan-flush`, `fix-equiv`, `fix-equiv-frozen`, `fix-handoff`, `fix-mutant-benches`, `fix-cone-shares`, `signoff-fix-function` | release 1.3's checks of `abalone_tra-fix` (and `eco-fix-*` for `abalone_tra-eco-fix`): ECO gate, clock, scan, proofs against the patched synthesis and against release 1.2 outside the changed cones, views with the ECO's cell and wiring reports, bench mutants, the cones' new cells by the registers they feed, the sign-off command's function checks |
 | `cell-growth` | cells added after synthesis by kind, and the share of the crossbar's read buses (`e6-cell-growth` for the derivative) |
 | `e6-TARGET` | any target above for the six-engine derivative (`VARIANT=e6`, in `build/e6`), such as `e6-final`, `e6-handoff`, `e6-clock-check`; its own benches `e6-same-cycle-bench`, `e6-full-drop-bench`, `e6-reset-bench` (and `reset-bench`, `full-drop-bench` for the base) |
 | `signoff` | the base, its ECO and the derivative to GDS and their views, the own checks of each (among them `release-equiv`, `gate-report`, the mutant targets and the power of the full-drop run), the sign-off command's run of each configuration (`SIGNOFF_FLAGS`, `--release` by default) and the report sets; fails unless all pass and all three verdicts are SIGNOFF PASS |

@@ -736,8 +736,10 @@ $(1)-scan-flush: build/$(1)/final.odb
 	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/$(1)/final.v \
 	  SCAN_CHAINS=build/$(1)/reports/6_scan_chains.txt SCAN_BUILD=build/scan_flush/$(1)
 
+# The bench and RTL of the patched copy; the layout's settings are the base's,
+# since the ECO starts from the base's flow and has no settings file of its own
 $(1)-activity-power: build/$(1)/final.odb fix-source
-	$$(MAKE) --no-print-directory $(FIX_OVERRIDES) activity-power ACTIVITY_RESULTS=build/$(1)
+	$$(MAKE) --no-print-directory $(FIX_OVERRIDES) FLOW_VARIANT=base activity-power ACTIVITY_RESULTS=build/$(1)
 
 $(HANDOFF_CORNERS:%=$(1)-handoff-%): $(1)-handoff-%: build/$(1)/final.odb
 	$$(call handoff_session,build/$(1),$(3)_func.sdc,$$*,HANDOFF_CORNER=$$*)

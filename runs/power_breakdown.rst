@@ -295,3 +295,33 @@ engines share the work of the 16 jobs that two engines do in the base, in
 a shorter time. The sign-off's breakdown of the derivative's workload gives
 30.07 mW in sequential cells, 15.41 mW in the clock network, 15.24 mW in
 the macros and 11.30 mW in combinational logic.
+
+7 Release 1.3
+=============
+
+``make fix-activity-power`` and ``eco-fix-activity-power`` run the
+full-drop run of the patched bench on the final netlist of each patched
+revision. In the first ``make signoff`` from a clean checkout (commit
+3b3bc64) both failed before any power was read: the targets passed the
+revision's name as the flow variant, and the flow's settings then looked
+for a settings file of that name, which the ECO revisions do not have
+(they start from the base's flow). The targets now keep the base's flow
+settings with the patched copy's RTL and bench. Run from the working
+checkout of the commit that brings this section, on the layouts of commit ec742ca
+(DEF ``588b723f`` and ``656f717d``), each annotated every pin but 230 of
+about 440,000, and read:
+
+=====================  ==========  ===========  ======  =====  ======
+Layout, full drop      Sequential  Combinat.    Clock   Macro  Total
+                       (mW)        (mW)         (mW)    (mW)   (mW)
+=====================  ==========  ===========  ======  =====  ======
+``abalone_tra-fix``    20.2        9.26         17.0    15.1   61.6
+``abalone_tra-eco-fix``  20.2      10.1         17.0    15.1   62.4
+=====================  ==========  ===========  ======  =====  ======
+
+The patched base reads 0.8 mW more than release 1.2's base on the same run
+(60.8 mW, section 6); the patched bench's full drop is not the same
+stimulus as release 1.2's, and the share of the 122 new registers was not
+separated. The sign-off's power check of the record runs read 73.06 and
+73.90 mW on the workload (*Sign-off of the base, the ECO revision and the
+derivative*, section 8.1).

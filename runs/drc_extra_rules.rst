@@ -182,11 +182,37 @@ left as drawn, because a fix would change the kit's memory layout, and a
 chip that uses the kit's two-port SRAM meets them in every copy. No marker
 lies in the block's own cells, wiring or grid.
 
-7 Not run
-=========
+7 Release 1.2
+=============
 
 The extra deck was not run on release 1.2's GDS of any layout. The
 derivative's GDS holds the same kit cells, and a run on it would take
 about three hours on one core beside its sign-off, which needs the
 machine's memory. Density and the kit's antenna deck were not part of
 these runs.
+
+8 Release 1.3
+=============
+
+The extra deck ran alone (``checks/drc_extra.py --deck extra --threads
+4``) on copies of the final GDS of ``abalone_tra-fix`` (sha256
+``8407599b``) and of the derivative (``eb6549ba``), the layouts of commit
+ec742ca that the release's sign-off runs read, both started at 09:36 in
+one session, each in its own KLayout session, beside the runs of one
+``make signoff``.
+
+.. code-block:: text
+
+   abalone_tra-fix, GDS 8407599b
+   run time  9221 s
+   rules     272
+   markers   4
+     M2.c1                                   4
+   FAIL drc_extra: 4 markers on 1 rules, 9221 s
+
+The session grew to 5.4 GB. Its four markers are the four of release 1.1
+(section 6): rule M2.c1 in the kit's cell ``RM_IHPSG13_2P_ROWDEC7`` of the
+two-port SRAM, at the same two boxes in the cell's own coordinates, each
+reported twice. No marker lies in the block's own cells, wiring, grid or in
+the cells and wires that the functional ECO added. They are left as drawn,
+for the reason of section 6.

@@ -332,7 +332,7 @@ ci:
 # functional ECO on each, the derivative from the patched copy, their
 # hand-off views, the project's own checks of what the sign-off command does
 # not measure, the command's release run of both patched revisions and the
-# derivative, and the report sets of the release 1.2 revisions and the
+# derivative, and the report sets of the two patched revisions and the
 # derivative. Every part runs; the target fails when any of them fails or when a
 # verdict is not SIGNOFF PASS.
 SIGNOFF_LOGS  := build/signoff-make
@@ -361,7 +361,7 @@ signoff:
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS " || failed="$$failed $$config"; \
 	done; \
-	for target in handoff-reports eco-handoff-reports e6-handoff-reports; do \
+	for target in fix-handoff-reports eco-fix-handoff-reports e6-handoff-reports; do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
@@ -728,6 +728,15 @@ $(1)-gate: build/$(1)/final.odb
 $(1)-cone-shares: build/$(1)/cones.tcl eco/cone_shares.py
 	$(PYTHON_EXE) eco/cone_shares.py --cones build/$(1)/cones.json --out build/$(1)/reports/0_cone_shares.txt
 	@cat build/$(1)/reports/0_cone_shares.txt
+
+# The report set of the revision from its sign-off run, as for the release
+# 1.2 revisions
+.PHONY: $(1)-handoff-reports
+$(1)-handoff-reports:
+	@mkdir -p build/$(1)/handoff
+	$(PYTHON_EXE) flow/handoff_reports.py --revision $(1) --results build/$(1) \
+	  --signoff build/signoff/abalone_tra-$(1)/report.json --clock-check build/clock_check/$(1)/summary.txt \
+	  --changes build/$(1)/reports/4_final.changes.txt --out build/$(1)/handoff/abalone_tra_reports.txt
 
 $(1)-clock-check: build/$(1)/final.odb
 	$$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=build/$(1)/final.def CLOCK_CHECK=build/clock_check/$(1)

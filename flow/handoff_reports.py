@@ -14,8 +14,11 @@ import sys
 DESIGN = "abalone_tra"
 
 # Sign-off run and hand-off level of each revision
-RUN_NAMES = {"base": "abalone_tra-base", "eco": "abalone_tra-eco", "e6": "abalone_tra_e6"}
-LEVELS    = {"base": DESIGN, "eco": DESIGN, "e6": "abalone_tra_e6"}
+RUN_NAMES = {"base": "abalone_tra-base", "eco": "abalone_tra-eco", "e6": "abalone_tra_e6",
+             "fix": "abalone_tra-fix", "eco-fix": "abalone_tra-eco-fix"}
+LEVELS    = {"base": DESIGN, "eco": DESIGN, "e6": "abalone_tra_e6", "fix": DESIGN, "eco-fix": DESIGN}
+# Revisions made by an ECO on a routed database, whose set lists its changes
+ECO_REVISIONS = ("eco", "fix", "eco-fix")
 MODES = ("func", "shift")
 CLOCK_CORNERS = ("slow", "typ", "fast")
 RULE = "-" * 76
@@ -252,13 +255,18 @@ def changes_section(path, problems):
         return lines
     totals = {}
     cells = {}
+    # Decap cells that an ECO takes out to free sites are listed on their
+    # own, and the last line sums every kind that the count includes
     for row in rows[1:]:
         if len(row) == 3 and row[2].isdigit():
             if row[1] == "total":
                 totals[row[0]] = int(row[2])
             else:
                 cells.setdefault(row[0], []).append((row[1], int(row[2])))
-        elif not (row[:-1] == ["added,", "resized", "and", "moved"] and row[-1].isdigit()):
+        elif len(row) == 4 and row[:2] == ["decap", "removed"] and row[3].isdigit():
+            cells.setdefault("decap removed", []).append((row[2], int(row[3])))
+        elif not (row[:-1] in (["added,", "resized", "and", "moved"],
+                               ["added,", "removed,", "resized", "and", "moved"]) and row[-1].isdigit()):
             problems.append(f"{path}: line not parsed: {' '.join(row)}")
     lines.append(f"{'kind':<9} {'cell':<24} {'count':>6}")
     for kind in ("added", "resized", "moved", "removed"):
@@ -271,6 +279,8 @@ def changes_section(path, problems):
         for cell, count in cells.get(kind, []):
             lines.append(f"{kind:<9} {cell:<24} {count:6d}")
         lines.append(f"{kind:<9} {'total':<24} {totals[kind]:6d}")
+    for cell, count in cells.get("decap removed", []):
+        lines.append(f"{'decap removed':<13} {cell:<20} {count:6d}")
     return lines
 
 
@@ -280,7 +290,7 @@ def changes_section(path, problems):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--revision", choices=("base", "eco", "e6"), required=True)
+    parser.add_argument("--revision", choices=sorted(RUN_NAMES), required=True)
     parser.add_argument("--results", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--clock-check", required=True)
@@ -290,8 +300,8 @@ def main():
 
     if os.path.exists(args.out):
         os.remove(args.out)
-    if args.revision == "eco" and not args.changes:
-        parser.error("the ECO's report set needs --changes")
+    if args.revision in ECO_REVISIONS and not args.changes:
+        parser.error(f"the report set of {args.revision}, made by an ECO, needs --changes")
 
     problems = []
     try:

@@ -579,19 +579,18 @@ testbench.
      - medium
      - The extra deck is run alone on one core on the final GDS of
        ``abalone_tra-fix`` and of the derivative.
-     - Not closed. On the derivative's final GDS (sha256 ``262c3bb2``) the
-       kit's script ran its main deck on one core in 11,008 s with no
-       marker on 590 rules; its extra deck then ran alone
-       (``checks/drc_extra.py --deck extra``, four threads asked, about one
-       used) for 3 h 56 min without ending, and was stopped to free memory
-       for the derivative's sign-off run, with no result. On the base's
-       final GDS of release 1.3 the extra deck was started and stopped after
-       20 minutes for the same reason. No marker count stands for either
-       (*Functional ECO stages, first trials*, section 6). The layouts of
-       commit ec742ca (base DEF ``588b723f``, derivative GDS ``eb6549ba``)
-       differ from those, and the extra deck was not run on them: the
-       whole sign-off runs of the three layouts took the machine's memory
-       in this session.
+     - Closed: run and recorded. The extra deck ran alone
+       (``checks/drc_extra.py --deck extra``, four threads asked, about
+       one used) on the final GDS of ``abalone_tra-fix`` (sha256
+       ``8407599b``, 9,221 s, 5.4 GB) and of the derivative (``eb6549ba``,
+       13,473 s, 7.7 GB), the layouts of commit ec742ca: 272 rules and 4
+       markers each, all of rule M2.c1 in the kit's two-port SRAM cell
+       ``RM_IHPSG13_2P_ROWDEC7``, the markers of release 1.1, none in the
+       block's own drawing (*Kit DRC rules beyond the main deck*, section
+       8). They stay as the kit draws them. An earlier attempt in release
+       1.3 on a previous derivative GDS had been stopped after 3 h 56 min
+       for memory, with no result. The timing ECO's GDS of release 1.3 was
+       not run.
    * - R43
      - Open in release 1.2: the strict antenna deck was never run on the
        timing ECO's GDS.
@@ -647,4 +646,10 @@ testbench.
        beside their framers) and the timing ECO's 3,212, listed in
        signoff/pending with the earlier attempts (*Functional ECO stages,
        first trials*, sections 5 to 7). The record runs of both revisions
-       end SIGNOFF OPEN on this goal alone.
+       end SIGNOFF OPEN on this goal alone, and their release runs in one
+       clean ``make signoff`` fail on it alone (*Sign-off of the base, the
+       ECO revision and the derivative*, section 9.2). The cones' own new
+       cells (1,236 logic cells and 122 registers, 812 of them the
+       aligner's per-track backlog) and the 471 old cells they replace
+       already exceed the figure (*Functional ECO stages, first trials*,
+       section 8).

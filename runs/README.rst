@@ -245,7 +245,10 @@ which the whole sign-off run passed.
   ``stash_low`` mutant and on a copy whose abandoned job erases nothing.
 * ``signoff_release.rst``: the recorded and release sign-off runs of both
   revisions, the ECO's figures against the base's, and ``make signoff``
-  from a clean checkout.
+  from a clean checkout (release 1.3's in section 9).
+* ``reports_1_3/``: the report sets of release 1.3's three layouts from
+  their release runs in one ``make signoff`` (written by
+  ``flow/handoff_reports.py``; ``signoff_release.rst``, section 9.4).
 * ``reset_tree.rst``: the core reset as a balanced buffer tree, with the
   recovery paths before and after.
 * ``decap_cells.rst``: decap cells placed with the fill before detailed

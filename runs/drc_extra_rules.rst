@@ -210,9 +210,17 @@ one session, each in its own KLayout session, beside the runs of one
      M2.c1                                   4
    FAIL drc_extra: 4 markers on 1 rules, 9221 s
 
-The session grew to 5.4 GB. Its four markers are the four of release 1.1
+   abalone_tra_e6, GDS eb6549ba
+   run time  13473 s
+   rules     272
+   markers   4
+     M2.c1                                   4
+   FAIL drc_extra: 4 markers on 1 rules, 13473 s
+
+The sessions grew to 5.4 and 7.7 GB. The four markers of each GDS are the four of release 1.1
 (section 6): rule M2.c1 in the kit's cell ``RM_IHPSG13_2P_ROWDEC7`` of the
 two-port SRAM, at the same two boxes in the cell's own coordinates, each
-reported twice. No marker lies in the block's own cells, wiring, grid or in
-the cells and wires that the functional ECO added. They are left as drawn,
+reported twice. No marker lies in the block's own cells, wiring or grid, in
+the cells and wires that the functional ECO added, or in the derivative's
+rebuilt layout. They are left as drawn,
 for the reason of section 6.

@@ -649,7 +649,106 @@ signoff``.
 8.3 Not run
 -----------
 
-No ``--release`` run of the two patched revisions, and no ``make signoff``
-from a clean checkout, was made for release 1.3: the two patched revisions
-stay open on the ECO size, which a release cannot leave open. The kit's extra
-DRC deck was not run on any release 1.3 GDS.
+Before section 9, no ``--release`` run of the two patched revisions and no
+``make signoff`` from a clean checkout had been made for release 1.3.
+
+9 Release 1.3 from one make signoff
+===================================
+
+A clone of commit 3b3bc64, with an empty build folder and an empty home
+folder, ran ``make signoff`` from 09:37, beside the kit's extra DRC deck on
+two GDS (*Kit DRC rules beyond the main deck*, section 8). The clone lies
+outside the project's working folder, so the sign-off's lock check had no
+locked limits beside it and reports not applicable; ``signoff lock`` in the
+working checkout passes.
+
+9.1 Own checks
+--------------
+
+50 of the 53 own targets passed: the base's and the timing ECO's checks of
+release 1.2 (``final`` to ``activity-power``, ``eco`` to
+``eco-activity-power``), both release 1.2 databases rebuilt with their
+recorded hashes, both functional ECOs with their gates, clock checks, scan
+flushes, both proofs each and hand-off views, and every check of the
+derivative. Three failed:
+
+* ``fix-mutant-benches``: 30 of 33 runs as expected; the bench mutant of
+  survivor 102 passes the rebuilt ``waiting_job`` case, as listed in
+  signoff/pending.
+* ``fix-activity-power`` and ``eco-fix-activity-power``: the targets
+  passed the revision's name as the flow variant, and the flow's settings
+  looked for a settings file of that name. Commit 84272ca keeps the base's
+  flow settings for them; run there on the same layouts both passed
+  (61.6 and 62.4 mW on the full drop, *Power breakdown*, section 7).
+
+9.2 Release runs of the patched revisions
+-----------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL abalone_tra-fix (not signed off): 30 passed; failed: goals; not applicable: lock, rebuilt, levels
+   SIGNOFF FAIL abalone_tra-eco-fix (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
+
+A release run fails on a goal that signoff/pending lists, and the one goal
+that failed in each is the ECO size (``eco_cells`` 3,207 and 3,212 against
+1,500). Every other check passed: slack (setup +0.118 and +0.154 ns, hold
++0.010 and +0.006 ns), frozen, equivalence, routing, DRC with the kit's
+main rules, LVS, IR drop, power (73.06 and 73.90 mW), mutants (27 of 30 and
+15 of 20 in control logic in each), the record (25 of 25 figures
+each), and in the base the four planted faults of the review's findings R1,
+R2, R5 and R10, each laid into the patched copy (4 of 4, 464 s). The timing
+ECO's configuration lists no fault, as the release 1.2 ECO's did not; the
+two revisions share the patched RTL and bench, which the base's faults
+exercise. The runs took 1,362 s and 1,418 s to their last check, and the
+figures equal those of the record runs of section 8.1.
+
+9.3 Release run of the derivative
+---------------------------------
+
+The derivative's release run waited from 11:30 to 13:20, stopped at its
+start, until the extra DRC deck on the derivative's GDS had ended, since
+the two together would have needed more than the machine's 47 GB; it then
+ran on unchanged and peaked at 45 GB.
+
+.. code-block:: text
+
+   SIGNOFF PASS abalone_tra_e6: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Every check passed (slack +0.132 ns setup, +0.086 ns hold; power 73.45 mW;
+DRC with the kit's main rules, LVS, routing, IR drop, mutants, gate-level
+simulation), the goals 4 of 4 (``die_area_um2`` 7,034,490 against
+7,035,000), the planted faults 4 of 4 (374 s) and the record 24 of 24, in
+1,613 s to its last check. The figures equal those of section 8.1.
+
+9.4 Report sets
+---------------
+
+The last part of ``make signoff`` asked for the report sets of release
+1.2's base and timing ECO, whose sign-off runs it no longer makes, and
+failed on their missing reports; the derivative's set was written. Commit
+b3c4217 makes it write the sets of the three layouts that it signs off
+(``fix-handoff-reports``, ``eco-fix-handoff-reports``,
+``e6-handoff-reports``), and the report script now takes the patched
+revisions and the ECO's rows of removed decap cells. Run in the clone on
+the runs above, both new sets were written (``PASS handoff reports``).
+The three sets are copied into ``runs/reports_1_3/`` (written by
+``flow/handoff_reports.py``).
+
+9.5 Outcome
+-----------
+
+``make signoff`` ended after 4 h 17 min, 1 h 50 min of it the derivative's
+run held back:
+
+.. code-block:: text
+
+   make signoff: not signed off: fix-mutant-benches fix-activity-power eco-fix-activity-power abalone_tra_fix abalone_tra_eco_fix handoff-reports eco-handoff-reports
+
+Of these, the two activity-power targets and the two report sets failed in
+the make file itself and pass at commit b3c4217 on the same layouts; the
+mutant benches and the two patched revisions' release runs fail on items
+listed in signoff/pending (survivor 102; the ECO size). The derivative is
+signed off by a release run of one clean ``make signoff``; the two patched
+revisions are not signed off. A second clean ``make signoff`` at commit
+b3c4217 was not run.
+

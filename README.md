@@ -28,7 +28,9 @@ route congestion map and its routed layout are in
 
 ## Status
 
-Release 1.3 is in progress and is not declared. It fixes the record end
+Release 1.3 is commit b3c4217; later commits add documents and records
+only. It signs off the six-engine derivative, and hands off the two patched
+revisions with the ECO size and one bench mutant open (below). It fixes the record end
 (`doc/specification.rst`, sections 3.5, 3.6 and 7.3): after a `c1_ready`
 stall of more than about four intervals, releases 1.0 to 1.2 sent data set
 0 and ended the record. `rtl/` and `tb/` stay as released, and the change
@@ -49,8 +51,16 @@ The figures of release 1.3 below come from runs of the working checkout of
 commit ec742ca, whose layouts (DEF sha256 `588b723f` for `abalone_tra-fix`,
 `656f717d` for `abalone_tra-eco-fix`, GDS `eb6549ba` for the derivative)
 later commits leave unchanged; `runs/functional_eco_method.rst`, section 7,
-and `runs/signoff_release.rst`, section 8, record them. No release run of
-the three layouts from one `make signoff` has been made.
+and `runs/signoff_release.rst`, section 8, record them. A clone of commit
+3b3bc64 then ran one clean `make signoff` (`runs/signoff_release.rst`,
+section 9): it rebuilt the same layouts, and the release runs gave SIGNOFF
+PASS for the derivative (30 passed, faults 4 of 4) and SIGNOFF FAIL for
+both patched revisions on the ECO size goal alone (30 and 29 passed). Four
+of its own targets failed in the make file itself (the patched revisions'
+activity power and report sets) and pass at commit b3c4217 on the same
+layouts; the bench mutants of the patched copy fail on survivor 102, as
+listed. The report sets of the three release runs are in
+`runs/reports_1_3/`.
 
 | Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | derivative | Source |
 |---|---|---|---|---|
@@ -64,12 +74,15 @@ the three layouts from one `make signoff` has been made.
 | Proof against the patched synthesis | EQUIVALENT (registers free, after the settling ticks) | EQUIVALENT | sign-off `equiv` and `rtl` pass | `make fix-equiv`, `eco-fix-equiv` |
 | Proof against release 1.2 outside the changed cones | EQUIVALENT (registers paired) | EQUIVALENT | | `make fix-equiv-frozen`, `eco-fix-equiv-frozen` |
 | Strict antenna deck | 0 markers (2,318 s) | 0 markers (2,165 s) | 0 markers (4,969 s) | `checks/antenna_strict.py` |
+| Kit DRC, extra deck | 4 markers of M2.c1 on 272 rules, all in the kit's 2P SRAM cell (9,221 s) | not run | the same 4 markers (13,473 s) | `checks/drc_extra.py --deck extra`, `runs/drc_extra_rules.rst`, section 8 |
 | Derivative benches: latency with six jobs posted in one cycle (at most 11), full drop with every mark displaced (last job 468, first word 568) | | | 11 cycles worst; 468 and 486 cycles | `make e6-same-cycle-bench`, `e6-full-drop-bench` (CI run of commit 340fc18) |
-| Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff` |
-| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic); `--release` (commit 60542f1): SIGNOFF PASS, 31 passed, faults 4 of 4, record 24 of 24; a first release run had caught 0 of 4 faults, which reached `rtl/` but not the patched copy that the derivative reads, until the configuration laid the copy anew after each fault | `signoff/pending`, `runs/signoff.csv` |
+| Hand-off views | written | written | written | `make fix-handoff`, `eco-fix-handoff`, `e6-handoff`; report sets in `runs/reports_1_3/` |
+| Sign-off | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed); `--release` in `make signoff`: SIGNOFF FAIL on that goal alone, 30 passed, faults 4 of 4 | `--record`: SIGNOFF OPEN, 29 passed, open on the ECO size goal alone (listed); `--release` in `make signoff`: SIGNOFF FAIL on that goal alone, 29 passed (the configuration lists no fault) | `--record`: SIGNOFF PASS, 29 passed (mutants 26 of 30, 16 of 20 in control logic); `--release` (commit 60542f1): SIGNOFF PASS, 31 passed, faults 4 of 4, record 24 of 24; a first release run had caught 0 of 4 faults, which reached `rtl/` but not the patched copy that the derivative reads, until the configuration laid the copy anew after each fault; `--release` in `make signoff`: SIGNOFF PASS, 30 passed (lock not applicable outside the project folder), faults 4 of 4, record 24 of 24 | `signoff/pending`, `runs/signoff.csv`, `runs/signoff_release.rst`, section 9 |
 
-Release 1.3 is not signed off. What stays open is listed in
-`signoff/pending` and at the end of this file.
+Release 1.3 signs off the derivative, by the release run of one clean
+`make signoff`; `abalone_tra-fix` and `abalone_tra-eco-fix` are not signed
+off. What stays open is listed in `signoff/pending` and at the end of this
+file.
 
 Release 1.2 adds the six-engine derivative `abalone_tra_e6`, built from the
 same RTL with the engine count defined as 6 at build time (`make
@@ -204,7 +217,7 @@ results go to `build/`. A clean run of `.ci/run` on a clone of commit 340fc18, w
 | `cts`, `groute`, `droute`, `final` | clock trees, global route with repair, macro diodes and antennas, fill and detailed routing, repair on extracted wires and final views |
 | `gds`, `picture`, `floorplan_picture`, `doc-images` | merged GDS, with its kit cells compared against the kit's GDS; layout pictures; the floorplan picture; both pictures into `doc/images` |
 | `handoff`, `eco-handoff` | views of each revision: GDS, LEF, Liberty and SPEF at three corners, SDC of each mode, netlist and pin order |
-| `handoff-reports`, `eco-handoff-reports` | short report set of each revision from its sign-off run |
+| `handoff-reports`, `eco-handoff-reports` | short report set of each revision from its sign-off run (`fix-`, `eco-fix-` and `e6-handoff-reports` for release 1.3's layouts) |
 | `report`, `check`, `clock-check`, `scan-flush`, `equiv` | placed timing and congestion; floorplan, clock-tree, scan and equivalence checks |
 | `eco-pins`, `eco-repair`, `eco-route`, `eco-final`, `eco-gds`, `eco` | timing ECO on the frozen base in `build/eco`: ECO constraints and moved pins; port buffers, repair and incremental global route; detailed route and antennas; final views and cell changes; GDS; all of these with the pin order tables and the budget check |
 | `eco-gate`, `eco-equiv`, `eco-budgets`, `eco-clock-check`, `pin-order` | ECO layout gate; proof of the ECO netlist against the frozen one; ECO port budgets against the base's in both modes; clock-tree check of the ECO; pin order tables of both revisions |
@@ -220,7 +233,7 @@ results go to `build/`. A clean run of `.ci/run` on a clone of commit 340fc18, w
 | `fix-gate`, `fix-clock-check`, `fix-scan-flush`, `fix-equiv`, `fix-equiv-frozen`, `fix-handoff`, `fix-mutant-benches`, `fix-cone-shares`, `signoff-fix-function` | release 1.3's checks of `abalone_tra-fix` (and `eco-fix-*` for `abalone_tra-eco-fix`): ECO gate, clock, scan, proofs against the patched synthesis and against release 1.2 outside the changed cones, views with the ECO's cell and wiring reports, bench mutants, the cones' new cells by the registers they feed, the sign-off command's function checks |
 | `cell-growth` | cells added after synthesis by kind, and the share of the crossbar's read buses (`e6-cell-growth` for the derivative) |
 | `e6-TARGET` | any target above for the six-engine derivative (`VARIANT=e6`, in `build/e6`), such as `e6-final`, `e6-handoff`, `e6-clock-check`; its own benches `e6-same-cycle-bench`, `e6-full-drop-bench`, `e6-reset-bench` (and `reset-bench`, `full-drop-bench` for the base) |
-| `signoff` | the base, its ECO and the derivative to GDS and their views, the own checks of each (among them `release-equiv`, `gate-report`, the mutant targets and the power of the full-drop run), the sign-off command's run of each configuration (`SIGNOFF_FLAGS`, `--release` by default) and the report sets; fails unless all pass and all three verdicts are SIGNOFF PASS |
+| `signoff` | the base, its ECO and the derivative to GDS and their views, both release 1.2 databases and the functional ECO on each, the own checks of every layout (among them `release-equiv`, `gate-report`, the mutant targets and the power of the full-drop run), the sign-off command's run of `abalone_tra-fix`, `abalone_tra-eco-fix` and the derivative (`SIGNOFF_FLAGS`, `--release` by default) and their report sets; fails unless all pass and all three verdicts are SIGNOFF PASS |
 
 ## Tools
 
@@ -245,27 +258,33 @@ tools lives in `tools/`.
 
 ## Open items
 
-- Release 1.3 is in progress (Status) and not signed off. Its ECO changes
-  3,207 and 3,212 cells against 1,500, since the cones come from a fresh
-  synthesis of the patched RTL (1,358 new cells, 471 removed) and new
-  registers needed old cells moved aside to stand beside their framers;
-  this goal keeps both patched revisions at SIGNOFF OPEN. The proofs
-  against the patched synthesis free the registers, because that synthesis
-  drops two alignment-writer registers that the layouts keep. The bench
-  mutant of survivor 102 survives the rebuilt `waiting_job` case on the
-  patched RTL. These are listed in `signoff/pending`. The closing stage
-  times the slow corner on the extraction with 1.12 times its capacitance,
-  and the sign-off's margins stay small: setup +0.118 ns in the base, on
-  the registered sum of waiting sync marks, and hold +0.010 ns in the base
-  and +0.006 ns in the timing ECO's revision, on scan inputs in shift
-  mode. The kit's extra DRC deck was not run on any release 1.3 GDS, and no
-  release run from one clean `make signoff` was made; the two patched
-  revisions cannot pass a release run while the ECO size stays open. The
-  derivative's first release run failed its planted faults (0 of 4),
-  because its configuration planted them in `rtl/` without laying the
-  patched copy anew; after that change its release run gave SIGNOFF PASS
-  (`runs/signoff_release.rst`, section 8.2), though not from one clean
-  `make signoff`.
+- Release 1.3 (commit b3c4217) signs off the derivative but not the two
+  patched revisions. Their ECO changes 3,207 and 3,212 cells against
+  1,500: the cones' own new logic (1,236 cells and 122 registers, 812 of
+  the cells in the aligner's per-track backlog, with no equal net in the
+  routed netlist) and the 471 old cells they replace already exceed the
+  figure, before clock, reset-branch and repair buffers and the old cells
+  moved aside (`runs/functional_eco_method.rst`, section 8); the goal
+  keeps both at SIGNOFF OPEN in record runs and SIGNOFF FAIL in release
+  runs. A smaller cone for the same function (rebuilt over the old cones'
+  nets, or a patch that reuses more of the old interval compare) was not
+  tried. The proofs against the patched synthesis free the registers,
+  because that synthesis drops two alignment-writer registers that the
+  layouts keep. The bench mutant of survivor 102 survives the rebuilt
+  `waiting_job` case on the patched RTL, and no proof that it is
+  equivalent there was made. These are listed in `signoff/pending`. The
+  closing stage times the slow corner on the extraction with 1.12 times its
+  capacitance, and the sign-off's margins stay small: setup +0.118 ns in
+  the base, on the registered sum of waiting sync marks, and hold +0.010 ns
+  in the base and +0.006 ns in the timing ECO's revision at the fast
+  corner, on a scan input (`SCD`) in both modes. The timing ECO's
+  configuration lists no planted fault; the base's, which shares its RTL
+  and bench, caught 4 of 4. The kit's extra DRC deck ran on the base's and
+  the derivative's GDS of release 1.3 (4 markers each, in the kit's SRAM
+  cell), not on the timing ECO's. The one clean `make signoff` ran at
+  commit 3b3bc64; four of its own targets failed in the make file and were
+  mended and rerun at b3c4217, and a second clean run there was not made
+  (`runs/signoff_release.rst`, section 9).
 
 - In release 1.2, the derivative's sign-off mutant check caught 24 of 30 against its bar of
   26 (`signoff/pending`). Survivors 22, 26 and 31 sit in engines 3 to 5,
@@ -322,7 +341,9 @@ tools lives in `tools/`.
   rule M2.c1, all inside the kit's two-port SRAM cell
   `RM_IHPSG13_2P_ROWDEC7`, which the block copies unchanged; they are left
   as drawn (`runs/drc_extra_rules.rst`). The deck was not run on release
-  1.2's GDS. No metal fill is drawn, and density is the chip's.
+  1.2's GDS; on release 1.3's GDS of the base's patched revision and of
+  the derivative it found the same 4 markers and nothing else (section 8
+  of that record). No metal fill is drawn, and density is the chip's.
 - The hand-off SPEF is extracted with the one nominal rule set at every
   corner, and the Liberty views leave out path exceptions with `-through`
   or `-to`; the sign-off command extracts its own parasitics for each

@@ -53,12 +53,13 @@ commit ec742ca, whose layouts (DEF sha256 `588b723f` for `abalone_tra-fix`,
 later commits leave unchanged; `runs/functional_eco_method.rst`, section 7,
 and `runs/signoff_release.rst`, section 8, record them. A clone of commit
 3b3bc64 then ran one clean `make signoff` (`runs/signoff_release.rst`,
-section 9): it rebuilt the same layouts, and the release runs gave SIGNOFF
+section 9): it rebuilt the same layouts (the DEF and GDS hashes above, and GDS
+`8407599b` and `c1be18bf` of the patched revisions), and the release runs gave SIGNOFF
 PASS for the derivative (30 passed, faults 4 of 4) and SIGNOFF FAIL for
 both patched revisions on the ECO size goal alone (30 and 29 passed). Four
 of its own targets failed in the make file itself (the patched revisions'
-activity power and report sets) and pass at commit b3c4217 on the same
-layouts; the bench mutants of the patched copy fail on survivor 102, as
+activity power, and report sets asked for release 1.2's revisions in place
+of release 1.3's) and pass at commit b3c4217 on the same layouts; the bench mutants of the patched copy fail on survivor 102, as
 listed. The report sets of the three release runs are in
 `runs/reports_1_3/`.
 

@@ -253,3 +253,14 @@ ECO's cell report (``abalone_tra_eco_cells.txt``: cells added, moved and
 removed by kind) and its wiring report (``abalone_tra_eco_wiring.txt``:
 nets rerouted, and the untouched nets, none of which is rewired). The views'
 limits of section 6 hold for both.
+
+*Sign-off state.* The derivative of release 1.3 is signed off (SIGNOFF PASS
+in the release run of one clean ``make signoff``). ``abalone_tra-fix`` and
+``abalone_tra-eco-fix`` pass every check of their release runs but the
+ECO size goal (3,207 and 3,212 cells changed against 1,500), so they are
+handed off unsigned: their timing, clock, equivalence, routing, DRC, LVS,
+IR and frozen-edge checks passed, and the goal concerns how much of the
+layout the ECO changed, not the block's function or timing. A chip that
+needs a signed-off revision with the fixed record end takes the derivative
+where its size and six engines fit, or waits for a patched revision with a
+smaller ECO.

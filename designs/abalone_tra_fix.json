@@ -9,6 +9,7 @@
     "build/fix-src/rtl/clock_gate.sv",
     "build/fix-src/rtl/codeword_decoder.sv",
     "build/fix-src/rtl/counter_bank.sv",
+    "build/fix-src/rtl/event_serializer.sv",
     "build/fix-src/rtl/forward_decoder.sv",
     "build/fix-src/rtl/pass_through.sv",
     "build/fix-src/rtl/read_crossbar.sv",

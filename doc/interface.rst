@@ -197,12 +197,16 @@ returns a snapshot taken in the core domain. A read of ``CLEAR`` returns zero.
 has ended or left the record and before the record end (specification,
 section 3.6). ``BACKLOG_FULL`` counts one for each interval end that a track
 loses at a full backlog (specification, section 7.3). Both are cleared with
-the other counters by ``CLEAR``. They are not taken through the counter
-bank's gated sample stage, so they can move one cycle apart from the other
-counters. An event in the cycle of a clear is discarded for them as for the
-others. A read while the record end waits returns the sync marks
-counted so far, and ``STATUS`` then still reads the record active and
-closing.
+the other counters by ``CLEAR``. The events of both are held for each
+track and taken one track a cycle, in a round of 16 cycles, so an event
+shows in its counter 3 to 18 cycles after the cycle in which it occurs
+(3 cycles in release 1.3), and the two can move that much apart from the
+other counters. A track's events of one kind lie at least an interval
+apart, so none is lost in the round. An event is discarded only when it
+reaches the counter in the cycle of a clear, so an event of up to 18 cycles
+before a ``CLEAR`` can be counted after it. A read while the record end
+waits returns the sync marks counted so far, and ``STATUS`` then still
+reads the record active and closing.
 
 Addresses ``0x45`` and ``0x46`` are mapped from release 1.3 on. In releases
 1.0 to 1.2 they are unmapped, so a read of either is refused with status 03

@@ -1,5 +1,5 @@
 diff --git a/rtl/abalone_tra.sv b/rtl/abalone_tra.sv
-index b184043..787f7ec 100644
+index b184043..d656953 100644
 --- a/rtl/abalone_tra.sv
 +++ b/rtl/abalone_tra.sv
 @@ -102,6 +102,8 @@ module abalone_tra
@@ -22,196 +22,202 @@ index b184043..787f7ec 100644
    );
  
    // ==========================================================================
-@@ -166,11 +170,13 @@ module abalone_tra
+@@ -166,11 +170,15 @@ module abalone_tra
    job_t [TRACK_COUNT-1:0]            post_job;
    logic [TRACK_COUNT-1:0]            loss_event;
    logic [TRACK_COUNT-1:0]            missed_event;
-+  logic [TRACK_COUNT-1:0]            sync_waiting_event;
++  logic [TRACK_COUNT-1:0]            sync_waiting;
    logic [TRACK_COUNT-1:0]            forward_valid;
    align_request_t [TRACK_COUNT-1:0]  forward_request;
    logic [TRACK_COUNT-1:0][3:0]       forward_pending;
    logic [TRACK_COUNT-1:0]            forward_pop;
    logic [TRACK_COUNT-1:0][2:0]       interval_count;
 +  logic [TRACK_COUNT-1:0]            interval_end;
++  logic [TRACK_COUNT-1:0]            interval_hold;
++  logic [TRACK_COUNT-1:0]            backlog_loss;
    logic [TRACK_COUNT-1:0][5:0]       words_posted;
    logic [TRACK_COUNT-1:0]            final_state;
    logic [TRACK_COUNT-1:0]            cut_valid;
-@@ -257,7 +263,8 @@ module abalone_tra
+@@ -257,7 +265,8 @@ module abalone_tra
        .post_valid     (post_valid[track]),
        .post_job       (post_job[track]),
        .loss_event     (loss_event[track]),
 -      .missed_event   (missed_event[track])
 +      .missed_event   (missed_event[track]),
-+      .sync_waiting_event (sync_waiting_event[track])
++      .sync_waiting   (sync_waiting[track])
      );
  
      track_merge #(
-@@ -282,6 +289,7 @@ module abalone_tra
+@@ -282,6 +291,8 @@ module abalone_tra
        .forward_pending       (forward_pending[track]),
        .forward_pop           (forward_pop[track]),
        .interval_count        (interval_count[track]),
 +      .interval_end          (interval_end[track]),
++      .interval_hold         (interval_hold[track]),
        .words_posted          (words_posted[track]),
        .final_state           (final_state[track])
      );
-@@ -495,6 +503,7 @@ module abalone_tra
+@@ -495,6 +506,8 @@ module abalone_tra
      .joined_mask    (joined_mask),
      .record_done    (record_done),
      .interval_count (interval_count),
 +    .interval_end   (interval_end),
++    .interval_hold  (interval_hold),
      .words_posted   (words_posted),
      .final_state    (final_state),
      .job_pending    (job_pending),
-@@ -512,7 +521,8 @@ module abalone_tra
+@@ -512,7 +525,8 @@ module abalone_tra
      .c1_ready       (c1_ready),
      .erased_event   (erased_event),
      .data_set_event (data_set_event),
 -    .overrun_count  (overrun_count)
 +    .overrun_count  (overrun_count),
-+    .backlog_full_count (backlog_full_count)
++    .backlog_loss   (backlog_loss)
    );
  
    // ==========================================================================
-@@ -539,4 +549,23 @@ module abalone_tra
+@@ -539,4 +553,23 @@ module abalone_tra
      events.record_started      = record_started;
    end
  
-+  // One sync mark of each waiting track. The sum is registered here, since
-+  // the framers lie across the die from the counter bank.
-+  logic [4:0] sync_waiting_sum;
++  // Events of the record end, one track a cycle
++  logic [TRACK_COUNT-1:0] sync_waiting_joined;
++  logic                   sync_waiting_taken;
++  logic                   backlog_full_taken;
 +
-+  always_comb begin
-+    sync_waiting_sum = 5'd0;
-+    for (int track = 0; track < TRACK_COUNT; track++) begin
-+      sync_waiting_sum = sync_waiting_sum + {4'b0, sync_waiting_event[track]};
-+    end
-+  end
++  assign sync_waiting_joined = sync_waiting & joined_mask;
 +
-+  always_ff @(posedge clk_core or negedge core_reset_n) begin
-+    if (!core_reset_n) begin
-+      sync_waiting_count <= 5'd0;
-+    end else begin
-+      sync_waiting_count <= sync_waiting_sum;
-+    end
-+  end
++  event_serializer u_event_serializer (
++    .clock      (clk_core),
++    .reset_n    (core_reset_n),
++    .sync_event (sync_waiting_joined),
++    .loss_event (backlog_loss),
++    .sync_count (sync_waiting_taken),
++    .loss_count (backlog_full_taken)
++  );
++
++  assign sync_waiting_count = {4'd0, sync_waiting_taken};
++  assign backlog_full_count = {4'd0, backlog_full_taken};
 +
  endmodule
 diff --git a/rtl/aligner.sv b/rtl/aligner.sv
-index 16e832d..cbd15f4 100644
+index 16e832d..fc91011 100644
 --- a/rtl/aligner.sv
 +++ b/rtl/aligner.sv
-@@ -17,6 +17,7 @@ module aligner
+@@ -17,6 +17,8 @@ module aligner
  
    // Track progress
    input  logic [TRACK_COUNT-1:0][2:0]          interval_count,
 +  input  logic [TRACK_COUNT-1:0]               interval_end,
++  output logic [TRACK_COUNT-1:0]               interval_hold,
    input  logic [TRACK_COUNT-1:0][5:0]          words_posted,
    input  logic [TRACK_COUNT-1:0]               final_state,
    input  logic [TRACK_COUNT-1:0]               job_pending,
-@@ -40,7 +41,8 @@ module aligner
+@@ -40,7 +42,8 @@ module aligner
    // Counter events
    output logic [TRACK_COUNT-1:0]               erased_event,
    output logic                                 data_set_event,
 -  output logic [4:0]                           overrun_count
 +  output logic [4:0]                           overrun_count,
-+  output logic [4:0]                           backlog_full_count
++  output logic [TRACK_COUNT-1:0]               backlog_loss
  );
  
    // ==========================================================================
-@@ -62,20 +64,48 @@ module aligner
-   // Interval numbers are compared with the data set number modulo 8
+@@ -58,8 +61,10 @@ module aligner
+   logic                    set_start;
+   logic                    set_end;
+   logic [5:0]              fetch_row;
++  logic [TRACK_COUNT-1:0]  set_absent;
+ 
+-  // Interval numbers are compared with the data set number modulo 8
++  // Intervals ended and not yet sent, from the interval count that the
++  // merge holds at a backlog of 7
    logic [TRACK_COUNT-1:0][2:0] ahead;
  
-+  // Backlog: intervals ended by the merge and not yet sent. It is kept as
-+  // ahead plus an offset, which goes up by one for each data set that did
-+  // not count the track down and down by one for each interval end lost at
-+  // a backlog of 7, so that the interval counts and the data set number
-+  // keep their meaning.
-+  logic [TRACK_COUNT-1:0][2:0] skipped;
-+  logic [TRACK_COUNT-1:0][2:0] backlog;
-+  logic [TRACK_COUNT-1:0]      backlog_full;
-+  logic [TRACK_COUNT-1:0]      set_absent;
-+
    always_comb begin
-     for (int track = 0; track < TRACK_COUNT; track++) begin
-       ahead[track] = interval_count[track] - set_index;
-+      backlog[track]      = ahead[track] + skipped[track];
-+      backlog_full[track] = interval_end[track] && (backlog[track] == 3'd7)
-+                            && !(set_end && !set_absent[track]);
+@@ -68,14 +73,63 @@ module aligner
      end
    end
  
++  // Backlog limit
++  logic [TRACK_COUNT-1:0] set_taken;
++  logic [TRACK_COUNT-1:0] backlog_full;
++  logic [TRACK_COUNT-1:0] backlog_lost;
++
++  always_comb begin
++    for (int track = 0; track < TRACK_COUNT; track++) begin
++      set_taken[track]     = set_end && !set_absent[track];
++      interval_hold[track] = backlog_full[track] && !set_taken[track];
++      backlog_loss[track]  = interval_end[track] && interval_hold[track];
++    end
++  end
++
++  // The merges hold their interval count on this registered term, so that
++  // no path runs from the merges to the aligner and back in one cycle. It
++  // is exact because a track's interval ends lie about 2,000 cycles apart.
 +  always_ff @(posedge clock or negedge reset_n) begin
 +    if (!reset_n) begin
-+      skipped <= '0;
-+    end else if (record_started) begin
-+      skipped <= '0;
++      backlog_full <= '0;
 +    end else begin
 +      for (int track = 0; track < TRACK_COUNT; track++) begin
-+        skipped[track] <= skipped[track] + {2'b00, set_end && set_absent[track]}
-+                          - {2'b00, backlog_full[track]};
++        backlog_full[track] <= (ahead[track] == 3'd7) && !set_taken[track];
 +      end
 +    end
 +  end
 +
-+  // A present track has an offset only after it lost an interval end. Its
-+  // data sets then read intervals that belong to later ones, so its rows
-+  // are erased until the record ends.
++  always_ff @(posedge clock or negedge reset_n) begin
++    if (!reset_n) begin
++      backlog_lost <= '0;
++    end else if (record_started) begin
++      backlog_lost <= '0;
++    end else begin
++      backlog_lost <= backlog_lost | backlog_loss;
++    end
++  end
++
++  // A track that has ended and is absent from one data set stays absent,
++  // since its difference wraps as the data sets go on
    always_ff @(posedge clock) begin
      for (int track = 0; track < TRACK_COUNT; track++) begin
--      present[track]     <= joined_mask[track]
+       present[track]     <= joined_mask[track]
 -                            && (!final_state[track] || ((ahead[track] != 3'd0) && (ahead[track] <= 3'd4)));
 -      finished[track]    <= (ahead[track] != 3'd0) && (ahead[track] <= 3'd4)
 -                            && !(job_pending[track] && (ahead[track] == 3'd1));
 -      overrun_now[track] <= ((ahead[track] == 3'd2) && ({1'b0, words_posted[track]} + 7'd2 > {1'b0, fetch_row}))
 -                            || ((ahead[track] >= 3'd3) && (ahead[track] <= 3'd5));
-+      present[track]     <= joined_mask[track] && (!final_state[track] || (backlog[track] != 3'd0));
-+      finished[track]    <= (backlog[track] != 3'd0) && !(job_pending[track] && (backlog[track] == 3'd1));
-+      overrun_now[track] <= (backlog[track] >= 3'd3) || (skipped[track] != 3'd0)
-+                            || ((backlog[track] == 3'd2) && !final_state[track]
++                            && !(final_state[track] && ((ahead[track] == 3'd0) || set_absent[track]));
++      finished[track]    <= (ahead[track] != 3'd0) && !(job_pending[track] && (ahead[track] == 3'd1));
++      overrun_now[track] <= backlog_lost[track] || (ahead[track] >= 3'd3)
++                            || ((ahead[track] == 3'd2) && !final_state[track]
 +                                && ({1'b0, words_posted[track]} + 7'd2 > {1'b0, fetch_row}));
++    end
++  end
++
++  always_ff @(posedge clock) begin
++    if (reset_n) begin
++      for (int track = 0; track < TRACK_COUNT; track++) begin
++        if (interval_end[track]) begin
++          assert (interval_hold[track] == ((ahead[track] == 3'd7) && !set_taken[track]))
++            else $error("track %0d interval end against a stale backlog limit", track);
++        end
++      end
      end
    end
  
-@@ -121,8 +151,6 @@ module aligner
+@@ -121,10 +175,10 @@ module aligner
      end
    end
  
 -  logic [TRACK_COUNT-1:0] set_absent;
 -
    always_ff @(posedge clock) begin
-     if (set_start) begin
+-    if (set_start) begin
++    if (record_started) begin
++      set_absent <= '0;
++    end else if (set_start) begin
        set_absent <= ~present;
-@@ -220,6 +248,29 @@ module aligner
      end
    end
- 
-+  // Interval ends lost at a full backlog. The losses are registered by track
-+  // before they are summed, since the interval ends and the backlog already
-+  // fill the cycle.
-+  logic [TRACK_COUNT-1:0] backlog_full_event;
-+  logic [4:0]             backlog_full_sum;
-+
-+  always_comb begin
-+    backlog_full_sum = 5'd0;
-+    for (int track = 0; track < TRACK_COUNT; track++) begin
-+      backlog_full_sum = backlog_full_sum + {4'b0, backlog_full_event[track]};
-+    end
-+  end
-+
-+  always_ff @(posedge clock or negedge reset_n) begin
-+    if (!reset_n) begin
-+      backlog_full_event <= '0;
-+      backlog_full_count <= 5'd0;
-+    end else begin
-+      backlog_full_event <= backlog_full;
-+      backlog_full_count <= backlog_full_sum;
-+    end
-+  end
-+
-   // ==========================================================================
-   // Fetch bank
-   // ==========================================================================
 diff --git a/rtl/counter_bank.sv b/rtl/counter_bank.sv
 index 9d8daac..e49c3d1 100644
 --- a/rtl/counter_bank.sv
@@ -269,6 +275,70 @@ index 9d8daac..e49c3d1 100644
      end else begin
        misc_read <= 16'd0;
      end
+diff --git a/rtl/event_serializer.sv b/rtl/event_serializer.sv
+new file mode 100644
+index 0000000..d7e073b
+--- /dev/null
++++ b/rtl/event_serializer.sv
+@@ -0,0 +1,58 @@
++// ============================================================================
++// event_serializer.sv
++// Per-track counter events taken one track a cycle
++// ============================================================================
++
++module event_serializer
++  import tra_pkg::*;
++(
++  input  logic                   clock,
++  input  logic                   reset_n,
++  input  logic [TRACK_COUNT-1:0] sync_event,
++  input  logic [TRACK_COUNT-1:0] loss_event,
++  output logic                   sync_count,
++  output logic                   loss_count
++);
++
++  // One pending flag for each track and kind holds an event until the
++  // track's turn. A track's events of one kind lie at least an interval
++  // apart, which is far longer than the 16 cycles of a round.
++  logic [3:0]             turn;
++  logic [TRACK_COUNT-1:0] turn_track;
++  logic [TRACK_COUNT-1:0] sync_pending;
++  logic [TRACK_COUNT-1:0] loss_pending;
++
++  always_comb begin
++    for (int track = 0; track < TRACK_COUNT; track++) begin
++      turn_track[track] = (turn == 4'(track));
++    end
++  end
++
++  always_ff @(posedge clock or negedge reset_n) begin
++    if (!reset_n) begin
++      turn         <= 4'd0;
++      sync_pending <= '0;
++      loss_pending <= '0;
++      sync_count   <= 1'b0;
++      loss_count   <= 1'b0;
++    end else begin
++      turn         <= turn + 4'd1;
++      sync_pending <= sync_event | (sync_pending & ~turn_track);
++      loss_pending <= loss_event | (loss_pending & ~turn_track);
++      sync_count   <= sync_pending[turn];
++      loss_count   <= loss_pending[turn];
++    end
++  end
++
++  always_ff @(posedge clock) begin
++    if (reset_n) begin
++      for (int track = 0; track < TRACK_COUNT; track++) begin
++        assert (!(sync_event[track] && sync_pending[track] && !turn_track[track]))
++          else $error("track %0d sync mark while one is pending", track);
++        assert (!(loss_event[track] && loss_pending[track] && !turn_track[track]))
++          else $error("track %0d backlog loss while one is pending", track);
++      end
++    end
++  end
++
++endmodule
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
 index 60f033a..f4438fb 100644
 --- a/rtl/register_file.sv
@@ -316,80 +386,44 @@ index 4718b28..6844183 100644
      .read_address (access_address),
      .read_data    (counter_read_data)
 diff --git a/rtl/track_framer.sv b/rtl/track_framer.sv
-index d8c64d8..ccbd6b1 100644
+index d8c64d8..3f056c8 100644
 --- a/rtl/track_framer.sv
 +++ b/rtl/track_framer.sv
-@@ -55,13 +55,17 @@ module track_framer
+@@ -55,7 +55,8 @@ module track_framer
  
    // Counter events
    output logic        loss_event,
 -  output logic        missed_event
 +  output logic        missed_event,
-+  output logic        sync_waiting_event
++  output logic        sync_waiting
  );
  
-+  // DONE holds a track that missed the join, WAITING one that ended or
-+  // left the record
    typedef enum logic [1:0] {
-     SEARCH,
-     ACTIVE,
--    DONE
-+    DONE,
-+    WAITING
-   } mode_t;
- 
-   mode_t       mode;
-@@ -102,6 +106,12 @@ module track_framer
+@@ -102,6 +103,10 @@ module track_framer
    assign sync_late      = search_allowed && !sync_early && late_mark && (late_kind == 2'b11);
    assign sync_found     = sync_early || sync_late;
  
-+  // Sync marks while the record end waits, counted and otherwise ignored
-+  logic sync_waiting;
-+
-+  assign sync_waiting   = (mode == WAITING) && bits_valid
++  // Sync mark while the record end waits, counted and otherwise ignored
++  assign sync_waiting   = (mode == DONE) && bits_valid
 +                          && ((early_mark && (early_kind == 2'b11)) || (late_mark && (late_kind == 2'b11)));
 +
    // Resync or closing mark in the window around the predicted position
    logic early_in_window;
    logic late_in_window;
-@@ -276,7 +286,7 @@ module track_framer
-         end
-         ACTIVE: begin
-           if (decided && (ends_record || leaves_record)) begin
--            mode <= DONE;
-+            mode <= WAITING;
-           end
-         end
-         default: begin
-@@ -384,6 +394,7 @@ module track_framer
-       post_valid    <= 1'b0;
-       loss_event    <= 1'b0;
-       missed_event  <= 1'b0;
-+      sync_waiting_event <= 1'b0;
-     end else begin
-       joined        <= sync_found;
-       closing_found <= found && (found_kind == 2'b10);
-@@ -393,6 +404,7 @@ module track_framer
-       post_valid    <= found && (lost || !at_predicted);
-       loss_event    <= declare || (decided && mark_loss);
-       missed_event  <= missed;
-+      sync_waiting_event <= sync_waiting;
-     end
-   end
- 
 diff --git a/rtl/track_merge.sv b/rtl/track_merge.sv
-index 1edefc3..6509a48 100644
+index 1edefc3..442e876 100644
 --- a/rtl/track_merge.sv
 +++ b/rtl/track_merge.sv
-@@ -38,6 +38,7 @@ module track_merge
+@@ -38,6 +38,8 @@ module track_merge
  
    // Progress for the aligner
    output logic [2:0]     interval_count,
 +  output logic           interval_end,
++  input  logic           interval_hold,
    output logic [5:0]     words_posted,
    output logic           final_state
  );
-@@ -131,6 +132,7 @@ module track_merge
+@@ -131,6 +133,7 @@ module track_merge
    logic        load_erase;
  
    assign process_end = end_pending && last_seen;
@@ -397,3 +431,14 @@ index 1edefc3..6509a48 100644
  
    // A popped slot loads again in the next cycle, which keeps the pop out of
    // the load decision
+@@ -314,7 +317,9 @@ module track_merge
+         last_seen      <= 1'b0;
+         lost           <= 1'b0;
+         parity         <= !parity;
+-        interval_count <= interval_count + 3'd1;
++        if (!interval_hold) begin
++          interval_count <= interval_count + 3'd1;
++        end
+         words_posted   <= 6'd0;
+         if (pending_final) begin
+           active      <= 1'b0;

@@ -128,8 +128,7 @@ gds   = "build/eco-fix/final.gds"
 start  = "build/eco/final.def"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["eco_fix_clkbuf_*", "gen_track*.u_framer.sync_waiting_event*", "sync_waiting_count*",
-          "u_aligner.backlog_full_count*", "u_aligner.backlog_full_event*", "u_aligner.skipped*",
+except = ["eco_fix_clkbuf_*", "u_aligner.backlog_full*", "u_aligner.backlog_lost*", "u_event_serializer.*",
           "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
 reason = "the record end's registers, their leaf buffers and copies of parent drivers are added to the clock tree"
 
@@ -196,3 +195,35 @@ reason = "held while the request is raised; the core takes them on the synchroni
 scheme = "qualified"
 from   = ["*u_register_file.response_data", "*u_register_file.response_refused"]
 reason = "held until the acknowledge is dropped; the ring takes them on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Faults of the review's high findings
+# ------------------------------------------------------------------------------
+
+# Finding R1: c1_ready registered at its pin
+[[fault]]
+patch   = "tests/cases/faults/c1_ready_registered.patch"
+fails   = "bench:run/test=c1_stall,seed=1"
+build   = "make fix-source"
+release = true
+
+# Finding R2: no displaced job, so misframed words below L leave clear
+[[fault]]
+patch   = "tests/cases/faults/displaced_rule_removed.patch"
+fails   = "bench:run/test=slips,seed=1"
+build   = "make fix-source"
+release = true
+
+# Finding R5: one more stage on the track buffers' read data
+[[fault]]
+patch   = "tests/cases/faults/recovery_read_stage.patch"
+fails   = "bench:run/test=full_drop,seed=1"
+build   = "make fix-source"
+release = true
+
+# Finding R10: a missed mark erases nothing
+[[fault]]
+patch   = "tests/cases/faults/missed_mark_kept.patch"
+fails   = "bench:run/test=missed_marks,seed=1"
+build   = "make fix-source"
+release = true

@@ -102,8 +102,7 @@ gds   = "build/fix/final.gds"
 start  = "build/flow/final.def"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["eco_fix_clkbuf_*", "gen_track*.u_framer.sync_waiting_event*", "sync_waiting_count*",
-          "u_aligner.backlog_full_count*", "u_aligner.backlog_full_event*", "u_aligner.skipped*",
+except = ["eco_fix_clkbuf_*", "u_aligner.backlog_full*", "u_aligner.backlog_lost*", "u_event_serializer.*",
           "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
 reason = "the record end's registers, their leaf buffers and copies of parent drivers are added to the clock tree"
 

@@ -134,7 +134,31 @@ set tie_pins [dict create 1 L_HI 0 L_LO]
 set tie_count 0
 set new_insts {}
 
-proc net_of {ref} {
+# A constant at a rewired pin of an old cell takes the nearest tie cell of
+# the base that gives it, so that no tie cell is added there
+set base_ties [dict create 1 {} 0 {}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_tiehi"} {
+    dict lappend base_ties 1 $inst
+  } elseif {$master eq "sg13g2_tielo"} {
+    dict lappend base_ties 0 $inst
+  }
+}
+
+proc nearest_tie {value here} {
+  set best ""
+  foreach tie [dict get $::base_ties $value] {
+    set gap [distance $here [location $tie]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $tie
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+proc net_of {ref {here ""}} {
   if {[dict exists $ref old]} {
     set net [$::block findNet [dict get $ref old]]
     if {$net eq "NULL"} {
@@ -150,6 +174,12 @@ proc net_of {ref} {
     return $net
   }
   set value [dict get $ref const]
+  if {$here ne ""} {
+    set tie [nearest_tie $value $here]
+    if {$tie ne ""} {
+      return [[$tie findITerm [dict get $::tie_pins $value]] getNet]
+    }
+  }
   set name $::ECO_FIX_PREFIX[format tie_%04d [incr ::tie_count]]
   set tie [odb::dbInst_create $::block [$::db findMaster [dict get $::ties $value]] $name]
   lappend ::new_insts $tie
@@ -189,7 +219,7 @@ foreach root [dict get $patch changed_roots] {
   set iterm [$inst findITerm [dict get $root pin]]
   touch [$iterm getNet]
   $iterm disconnect
-  set net [net_of [dict get $root net]]
+  set net [net_of [dict get $root net] [location $inst]]
   $iterm connect $net
   touch $net
   dict set root_nets [$net getName] 1
@@ -878,10 +908,27 @@ foreach entry $registers {
   [$best findITerm SCD] disconnect
   [$inst findITerm SCD] connect $scan_in
   [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+
+  # The scan enable comes from the nearest copy of the enable with a load
+  # to spare, since the copies at their fanout limit would each take a
+  # repair buffer
+  set enable [[$best findITerm SCE] getNet]
+  set enable_distance ""
+  foreach other $scan_flops {
+    set net [[$other findITerm SCE] getNet]
+    if {[signal_loads $net] >= $CLOCK_FANOUT_LIMIT} {
+      continue
+    }
+    set gap [distance $here [location $other]]
+    if {$gap < $ECO_SCAN_ENABLE_REACH * $dbu && ($enable_distance eq "" || $gap < $enable_distance)} {
+      set enable $net
+      set enable_distance $gap
+    }
+  }
+  [$inst findITerm SCE] connect $enable
   touch $scan_in
   touch [[$inst findITerm Q] getNet]
-  touch [[$best findITerm SCE] getNet]
+  touch $enable
 }
 
 
@@ -942,9 +989,21 @@ foreach inst [$block getInsts] {
 }
 set aims [dict merge $place $intended]
 set largest 0
+set far_report {}
+set far_counts [dict create 50 0 100 0 200 0]
 foreach inst $new_insts {
   set gap [expr {[distance [dict get $aims [$inst getName]] [location $inst]] / double($dbu)}]
   set largest [expr {max($largest, $gap)}]
+  foreach limit [dict keys $far_counts] {
+    if {$gap > $limit} {
+      dict incr far_counts $limit
+    }
+  }
+  if {$gap > $ECO_PLACE_REACH} {
+    lassign [dict get $aims [$inst getName]] x y
+    lappend far_report [format "%-44s %-22s %10.1f %10.1f %8.1f" [$inst getName] [[$inst getMaster] getName] \
+                          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $gap]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -969,7 +1028,16 @@ dict for {master count} $decaps_removed {
 }
 puts $report [format "%-40s %8d" "old logic cells moved aside" $old_moved]
 puts $report [format "%-40s %8d" "new cells legalized over $ECO_PLACE_REACH um" $moved_far]
+dict for {limit count} $far_counts {
+  puts $report [format "%-40s %8d" "new cells legalized over $limit um" $count]
+}
 puts $report [format "%-40s %8.1f" "largest legalization move um" $largest]
+close $report
+
+set report [open $prefix.far.txt w]
+puts $report "New cells that landed more than $ECO_PLACE_REACH um from their aim: aim (um) and distance (um)"
+puts $report [format "%-44s %-22s %10s %10s %8s" cell master x y gap]
+puts $report [join $far_report \n]
 close $report
 
 set report [open $prefix.clock.txt w]

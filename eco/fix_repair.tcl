@@ -139,7 +139,7 @@ set_opt_config -close_reachable 1
 estimate_parasitics -placement
 lappend slacks [slack_line "patched"]
 repair_design
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+repair_timing -setup -setup_margin $ECO_FIX_SETUP_MARGIN
 lappend slacks [slack_line "after setup repair"]
 repair_timing -hold -hold_margin $ECO_FIX_HOLD_MARGIN
 lappend slacks [slack_line "after hold repair"]

@@ -36,6 +36,7 @@ set ECO_SETUP_MARGIN        0.6
 # reads its wires with less capacitance than this flow's extraction: one
 # new scan input that this flow timed at +0.051 ns read -0.003 ns there
 set ECO_FIX_HOLD_MARGIN     0.1
+set ECO_FIX_SETUP_MARGIN    0.3
 # The closing stage on the routed layout: setup margin at the slow corner
 # with the sign-off's wire capacitance, the least gain that a sizing step
 # must bring, the most steps, and the cell that goes ahead of a hold end
@@ -64,11 +65,12 @@ set ECO_TREE_COPIES         32
 set ECO_TREE_GROUP          7
 set ECO_TREE_REACH          60
 set ECO_TREE_BUFFER         sg13g2_buf_4
+set ECO_SCAN_ENABLE_REACH   150
 set CLOCK_FANOUT_LIMIT      8
 set ECO_PLACE_REACH         20
 set ECO_DECAP_REACH         10
 set ECO_DECAP_ROUNDS        10
-set ECO_MOVE_OLD_CELLS      1
+set ECO_MOVE_OLD_CELLS      [expr {[info exists ::env(ECO_MOVE_OLD_CELLS)] ? $::env(ECO_MOVE_OLD_CELLS) : 0}]
 
 # ----------------------------------------------------------------------------
 # Checkpoints

@@ -266,3 +266,130 @@ not proved, and the runs of survivor 102 cannot fail on release 1.3's RTL.
   from the framers and the aligner only in the top-level testbench.
 * The testbench of release 1.3 was run neither on a netlist nor through the
   sign-off command's coverage and mutant checks.
+
+6 Stall limit bench of release 1.4
+===================================
+
+The stall limit bench (``make stall-limit-bench``) holds ``c1_ready`` low in
+data set 1 of a 12-interval record at zero skew, at the limit of 13,348
+cycles given in section 7.3 of the *Abalone-TRA functional specification*
+and one cycle past it. It builds each record from the model package's
+classes, drives the detectors and takes C1 itself, and judges every word of
+every data set by the model's overrun rule, as the top-level testbench does
+(section 1.1). After each record it reads ``DATA_SETS``, ``OVERRUNS``,
+``BACKLOG_FULL`` and ``RECORDS`` through the register ring, checks them
+exactly and clears them. The tasks of the top-level testbench are not
+called, because that module always runs one of its own tests on its design
+and then ends the simulation.
+
+6.1 Stall start
+---------------
+
+``c1_ready`` falls in the first cycle in which the chosen word of data set
+1 is offered and stays low for exactly the stall length. Start words 0 to
+959 were swept on copies of the bench (not part of the target). Only words
+0 to 8 give the figures of the specification's table. From word 9 on, the
+fetch holds a third row of data set 1 before the stall, ``OVERRUNS`` falls
+by 16 for each further row, and 13,349 cycles no longer lose the ends. The
+bench starts at word 0.
+
+The table counts the last word at the rising edge that takes it. Counted at
+the falling edge before it, five rows of the table at zero skew (all but the
+stall to the closing mark) come out one cycle lower (3,711, 2,776, 4,405,
+5,517 and 6,510 cycles), with the same data sets, ``OVERRUNS`` and
+``BACKLOG_FULL``.
+
+6.2 Results
+-----------
+
+The runs were made on the patched copy of the redesigned record end patch
+of commit f6db3ea, with the commands below::
+
+    make fix-stall-limit-bench
+    make e6-stall-limit-bench
+
+Both passed with the same figures at two and at six engines, in about 2 s
+of wall time each with the build. The table below gives them. The last
+word is counted from the latest closing mark, and the set end from the
+aligner's end of data set 1 to the cycle in which the 16 merges end
+interval 8.
+
+==========  =====  ====  ========  ============  =========  =========  ==========
+Stall       Start  Sets  OVERRUNS  BACKLOG_FULL  Last word  Set end    Model's
+(cycles)    word                                            before     lost ends
+                                                            (cycles)
+==========  =====  ====  ========  ============  =========  =========  ==========
+13,348      0      12    8,608     0             3,712      3          16
+13,349      0      11    9,568     16            2,777      -6         16
+13,350      600    12    8,016     0             3,712      0          16
+13,351      600    11    8,976     16            2,735      -1         16
+==========  =====  ====  ========  ============  =========  =========  ==========
+
+The first two rows equal the specification's table. The bench leaves 64 rows
+of each stalled data set to the fetch time.
+
+6.3 Findings
+------------
+
+At 13,348 cycles data set 1 does not end in the cycle of the interval ends.
+The aligner ends it 3 cycles before the merges end interval 8, and at 13,349
+cycles 6 cycles after them. The end moves in steps as the stall grows. From
+word 0 it comes 6, 6, 6, 5, 5, 3, 3, 3, 3, -6 and -10 cycles before the
+interval ends for stalls of 13,340 to 13,350 cycles, and later still up to
+13,363, so from that start no stall length ends data set 1 in their cycle.
+The cause of the steps was not traced. The two runs of the table therefore
+never use the term of ``interval_hold`` that lets a data set end in the same
+cycle take the count down. The bench adds two runs from word 600, where
+13,350 cycles end data set 1 in that cycle and 13,351 one cycle after it.
+They cover the interval end in the cycle of a data set end that section 5
+lists as not run. Scans from words 0, 300, 600 and 900 put the longest stall
+that ends data set 1 no later than the interval ends at 13,348, 13,349,
+13,350 and 13,352 cycles (copies of the bench, not part of the target).
+
+The reference model takes a data set as sent before an interval end only if
+its last word was taken at C1 before the cycle of the mark's last bit. The
+aligner ends a data set 2 cycles before its last word is taken, and the
+merges end an interval 2 cycles after the mark's last bit, with the same
+cycle allowed. The model therefore loses every interval end that follows a
+data set end by 4 cycles or less, and it loses 16 in each of the four runs.
+The specification's table gives none at 13,348 cycles, and at 13,350 from
+word 600 the data set end in the same cycle takes the count down. The
+bench places the specified loss in the model (each track erased from the end
+of interval 8 in the runs that lose it) and only prints the model's count.
+The model was not changed. The top-level testbench works out the lost ends
+at the release, which comes before interval 8 ends in all four runs, so its
+method would expect 12 data sets at 13,349 cycles.
+
+6.4 Seen to fail
+----------------
+
+Each change below was made in a copy of the patched RTL or of the bench (not
+committed) and run with ``VARIANT=fix``. The table gives the outcome.
+
+=====================================================  ===============================================
+Change                                                 Outcome
+=====================================================  ===============================================
+``!set_taken`` left out of ``interval_hold``           13,348 and 13,349 pass, 13,350 from word 600
+                                                       fails (11 data sets, ``BACKLOG_FULL`` 16), and
+                                                       the aligner's assertion fires for every track
+``ahead == 6`` for the backlog limit                   all four runs fail, 11 data sets and
+                                                       ``BACKLOG_FULL`` 16 already at 13,348
+``BACKLOG_FULL`` of 15 expected at 13,349              that read alone fails
+=====================================================  ===============================================
+
+The lines below come from the first two changes::
+
+    FAIL data set 10 word 0 (track 0 codeword 0) at cycle 87493: got 0000 erase 1, expected 7a00 erase 0
+    FAIL stall_13350_word600: BACKLOG_FULL (46) reads 16 status 01, expected 0
+    FAIL stall_13348: 11 data sets and 0 words at C1, 12 expected
+    FAIL stall_13348: OVERRUNS (41) reads 9568 status 01, expected 8608
+
+6.5 What was not run
+--------------------
+
+* Skewed records at the limit (13,189 cycles at 128 cycles of skew), stalls
+  with jobs and stalls in other data sets.
+* The start word sweep and the length scans ran at two engines only.
+* The runs from word 600 have no figures in the specification. Their
+  ``OVERRUNS`` is checked against the bench's row count alone.
+* The bench was run neither on a netlist nor in the sign-off command.

@@ -46,3 +46,15 @@ reset-bench:
 	  grep -E '^FIGURE' $$log || true; \
 	done; \
 	[ -z "$$failed" ]
+
+# c1_ready low in data set 1 of a 12-interval record at zero skew, at the
+# backlog limit and one cycle past it: 13,348 and 13,349 cycles from word 0,
+# 13,350 and 13,351 from word 600
+STALL_LIMIT_LOG = $(SIM_LOGS)/stall_limit$(BENCH_VARIANT).log
+
+.PHONY: stall-limit-bench
+stall-limit-bench:
+	@mkdir -p $(SIM_LOGS)
+	@$(call simulate,stall_limit_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/stall_limit_tb.sv,,$(STALL_LIMIT_LOG)) \
+	  || { grep -E '^(\[.*\] FAIL|FIGURE|BENCH)' $(STALL_LIMIT_LOG); false; }
+	@grep -E '^FIGURE' $(STALL_LIMIT_LOG)

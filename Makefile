@@ -341,10 +341,10 @@ BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock
                  release-equiv gate-report mutant-benches mutant-proofs activity-power
 ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff eco-activity-power
 FIX_CHECKS    := release-databases fix-layout fix-gate fix-clock-check fix-scan-flush fix-equiv fix-equiv-frozen \
-                 fix-mutant-benches fix-activity-power fix-handoff eco-fix-layout eco-fix-gate eco-fix-clock-check \
+                 fix-mutant-benches fix-stall-limit-bench fix-activity-power fix-handoff eco-fix-layout eco-fix-gate eco-fix-clock-check \
                  eco-fix-scan-flush eco-fix-equiv eco-fix-equiv-frozen eco-fix-activity-power eco-fix-handoff
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
-                 e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-clock-check e6-scan-flush \
+                 e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-clock-check e6-scan-flush \
                  e6-gate-report e6-activity-power
 
 signoff:

@@ -55,6 +55,7 @@ step mutant_proofs  make mutant-proofs
   step e6_layout   checks/layout_gate.sh build/e6 signoff/pending abalone_tra_e6
   # Release 1.3: the patched copy's function through the sign-off command
   step fix_function make fix-source signoff-fix-function
+  step stall_limit  make fix-stall-limit-bench e6-stall-limit-bench
   echo "$passed $failed ${failures[*]}" > build/ci/e6_group.result
 ) > build/ci/e6_group.out 2>&1 &
 e6_group=$!

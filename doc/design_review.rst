@@ -44,6 +44,10 @@ record end as a functional ECO on both routed revisions of release 1.2 and
 rebuilds the derivative from the patched RTL. Rows R41 to R46 take up the
 items that release 1.2 left open, and the ECO's size.
 
+Findings R47 to R50 came from the plan of release 1.4, which redesigns the
+record-end patch for the ECO's size with the same function. Rows R51 to
+R55 take up the items that release 1.3 left open.
+
 2 Findings
 ==========
 
@@ -653,3 +657,93 @@ testbench.
        aligner's per-track backlog) and the 471 old cells they replace
        already exceed the figure (*Functional ECO stages, first trials*,
        section 8).
+   * - R47
+     - The timing ECO's start database holds no decap cells, and in release
+       1.3 a placement with every old cell held put the framers' new
+       registers 600 um from their framers; release 1.3 then moved 0.61
+       old cells for each added cell, so a count that holds old cells in
+       place cannot be assumed.
+     - high
+     - The count is measured first on each revision: the cone shares and a
+       placement trial with every old cell held. Every new cell of the
+       redesigned patch found a site; the far ones are mostly the
+       serializer's and counters' registers, whose paths are short in
+       logic, so no old cell moves and their paths are timed.
+     - Placement trial of both revisions (*Functional ECO stages, first
+       trials*, section 9): 190 and 189 new cells more than 50 um from
+       their aims, largest 295.8 um. Final layouts with 0 old cells moved,
+       1,398 and 1,389 cells changed (``make fix-gate eco-fix-gate``).
+   * - R48
+     - The plan's budget did not add up against release 1.3's groups: the
+       counters and sums are 485 cells, presence, finish and overrun 196,
+       removed cells 471 without resubstitution, repair about 280.
+     - medium
+     - The counters take per-track events one track a cycle, so the
+       counter bank adds at most one a cycle and no five-bit sum is built;
+       the cone search gains resubstitution, which keeps old cones where a
+       rewired net or one gate gives the new function.
+     - Cone shares of three designs on both revisions, before any
+       placement: 1,575, 1,122 and 1,096 cells of cones and removed cells
+       on the base (*Functional ECO stages, first trials*, section 9).
+   * - R49
+     - The stall limit of section 7.3: 13,348 cycles of ``c1_ready`` low in
+       data set 1 of a 12-interval record are held and 13,349 lose 16
+       interval ends. A hold on "difference is 7" alone would lose an
+       interval end that meets a data set end in the same cycle.
+     - medium
+     - An interval end is lost only when the registered difference is 7
+       and no data set end in the same cycle takes the track down; the
+       hold, the loss flag and the ``BACKLOG_FULL`` event come from that
+       one term. An assertion in the aligner checks at every interval end
+       that the registered term equals the exact one.
+     - ``make fix-stall-limit-bench`` and ``e6-stall-limit-bench``: 12 data
+       sets with ``BACKLOG_FULL`` 0 at 13,348 and 11 with 16 at 13,349, every
+       word judged (*Release 1.3 bench runs*, section 6). At these stall
+       lengths the data set end does not meet the interval ends in one
+       cycle; two more runs that start the stall at word 600 (13,350 and
+       13,351 cycles) place it in that cycle and one cycle later, and the
+       first of them fails when the same-cycle term is left out.
+   * - R50
+     - A hold computed in the aligner from the merges' counts and fed back
+       to the merges crosses the die twice in one cycle.
+     - medium
+     - The aligner registers per track that the difference is 7; the
+       merges' increment is gated by that register and the data set end,
+       so every path into the merges starts at aligner registers.
+     - Sign-off setup at the slow corner of both patched revisions and the
+       derivative, with the worst path into the merges reported (*Sign-off
+       of the base, the ECO revision and the derivative*, section 10).
+   * - R51
+     - Open in release 1.3: survivor 102 of the mutant benches passes the
+       rebuilt ``waiting_job`` case on the patched RTL.
+     - medium
+     - A kill by a stronger case in a bench that is not locked, or a proof
+       that the mutant is equivalent on the patched RTL.
+     - See *Mutant benches*, the section of release 1.4.
+   * - R52
+     - Open in release 1.3: the timing ECO's patched configuration planted
+       no fault, so its release run judged none.
+     - medium
+     - The configuration plants the base's four faults (R1, R2, R5, R10).
+     - The release run of ``abalone_tra-eco-fix`` (*Sign-off of the base,
+       the ECO revision and the derivative*, section 10).
+   * - R53
+     - Open in release 1.3: the kit's extra DRC deck was never run on a GDS
+       of the timing ECO's revision.
+     - low
+     - The deck runs on this release's final GDS of that revision.
+     - *Kit DRC rules beyond the main deck*, the section of release 1.4.
+   * - R54
+     - Open in release 1.3: the strict antenna deck was not run on the
+       final GDS of the release.
+     - low
+     - The deck runs on the three final GDS of this release.
+     - *Antennas at the macros: strict deck*, the section of release 1.4.
+   * - R55
+     - Open in release 1.3: hold margins of +0.010 and +0.006 ns at the fast
+       corner on scan inputs, below what the ECO's own timing read.
+     - medium
+     - The closing stage times both corners with the sign-off's
+       parasitics.
+     - Sign-off hold of both patched revisions (*Sign-off of the base, the
+       ECO revision and the derivative*, section 10).

@@ -212,7 +212,8 @@ lappend slacks [close_line "after sizing"]
 set hold_buffers {}
 set hold_master [$db findMaster $ECO_CLOSE_HOLD_BUFFER]
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $ECO_FIX_HOLD_MARGIN -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max [expr {max($ECO_FIX_HOLD_MARGIN, $ECO_FIX_SCAN_HOLD_MARGIN)}] \
+                    -sort_by_slack] {
   set pin  [$path_end pin]
   set name [get_full_name $pin]
   if {[string first / $name] < 0} {
@@ -224,7 +225,21 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_cou
   }
   set net  [$iterm getNet]
   set inst [$iterm getInst]
-  if {$net eq "NULL" || (![dict exists $touched_before [$net getName]] && [dict exists $base [$inst getName]])} {
+  if {$net eq "NULL"} {
+    continue
+  }
+
+  # Scan inputs of old registers take a delay cell too: the new clock
+  # buffers and the new wires beside the clock nets move the launch and
+  # capture of chain links between old registers, and the sign-off read
+  # their hold up to 0.06 ns below this timing, while shift setup is free
+  set end_hold  [get_property $pin slack_min]
+  set scan_link [expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"}]
+  set untouched [expr {![dict exists $touched_before [$net getName]] && [dict exists $base [$inst getName]]}]
+  if {$untouched && !($scan_link && $end_hold < $ECO_FIX_SCAN_HOLD_MARGIN)} {
+    continue
+  }
+  if {!$untouched && $end_hold >= $ECO_FIX_HOLD_MARGIN} {
     continue
   }
   # A delay cell's slow edge breaks an SRAM input's slew limit, and the

@@ -37,6 +37,7 @@ set ECO_SETUP_MARGIN        0.6
 # new scan input that this flow timed at +0.051 ns read -0.003 ns there
 set ECO_FIX_HOLD_MARGIN     0.1
 set ECO_FIX_SETUP_MARGIN    0.3
+set ECO_FIX_SCAN_HOLD_MARGIN 0.08
 # The closing stage on the routed layout: setup margin at the slow corner
 # with the sign-off's wire capacitance, the least gain that a sizing step
 # must bring, the most steps, and the cell that goes ahead of a hold end

@@ -384,3 +384,140 @@ over the nets of the old cones that they replace (a resubstitution that
 ``eco/cones.py`` does not make), or a patch whose backlog reuses more of
 the old interval compare. Neither was tried, and the ECO size stays open
 for both revisions in signoff/pending with the count of section 7.
+
+9 The patch redesigned for size
+================================
+
+Release 1.4 keeps the function of release 1.3's patch and redesigns it for
+the ECO's size of 1,500 cells. The runs of this section are from the
+working checkout of the commits that brought each design in, on both
+release 1.2 databases, with ``make fix-cone-shares`` and
+``eco-fix-cone-shares`` for the cones and ``make -j2 fix-layout
+eco-fix-layout`` for the layouts.
+
+*The design.* The merges hold their interval count when an interval end
+would take a track's backlog past 7, so the three-bit difference between
+interval count and data set number is the backlog itself for a track still
+in the record. The hold is a register in the aligner for each track
+(``backlog_full``, the difference is 7 and no data set end takes the track
+down), gated in the cycle of use by the data set end, so that an interval
+end that meets a data set end in the same cycle is kept, as in release
+1.3. A loss sets a second register for each track (``backlog_lost``),
+whose rows are sent erased for the rest of the record. A track that has
+ended and was absent from one data set stays absent through the data
+set's own absent mask, cleared at the record start, since its difference
+wraps as the data sets go on. Presence, finish and overrun read the
+existing difference, with no adder. The framers flag a sync mark seen
+while they wait for the record end, and the counters' events of both kinds
+are held one flag for each track and taken one track a cycle
+(``event_serializer``), so the counter bank adds at most one a cycle and
+needs no five-bit sum.
+
+*Resubstitution.* The first measure of the design rebuilt every changed
+cone from the patched netlist. The cone search now first tries to keep a
+changed root's old cone: it takes the readers of one net of that cone to a
+net of the patched netlist or a constant, or puts one gate after the old
+root, wherever the values of all roots that the rewiring reaches then equal
+the patched ones, and the solver proves each such choice before it is
+taken. The merges' interval counts keep their old incrementers with the
+increment's enable taken to the new net, and presence, finish and overrun
+mostly keep their old compare with one gate.
+
+*Cone shares.* The table below gives each design's cone shares on the base
+before any placement (the timing ECO's revision gave the same within 20
+cells). The first design's counts went to the counter bank as five-bit
+amounts in registers, whose upper bits synthesis kept; the second takes a
+one-bit count; the third gives ``backlog_full`` a reset, so that its
+registers need no tie cell.
+
+======================================================  ========  ========  ========  ========
+Cone figure                                             Design 1  Design 1  Design 2  Design 3
+                                                                  resub.
+======================================================  ========  ========  ========  ========
+new logic cells                                         971       830       826       807
+new registers                                           110       110       102       102
+old cells removed                                       494       200       194       187
+total before clock, reset, repair and placement         1,575     1,140     1,122     1,096
+======================================================  ========  ========  ========  ========
+
+The third design's new logic cells by the registers they feed, on the timing
+ECO's revision (``reports/0_cone_shares.txt``)::
+
+      83  u_event_serializer.sync_pending[]      (the framers' waiting sync marks)
+      72  gen_track[].u_merge.interval_count[]   (the hold, kept incrementers)
+      50  u_register_ring.u_counter_bank.backlog_full[]
+      50  u_register_ring.u_counter_bank.sync_waiting[]
+      40  u_register_ring.u_counter_bank.misc_read[]
+      32  u_event_serializer.loss_pending[]
+      27  u_aligner.backlog_full[]
+     199  shared between groups, and 1 to 10 at each old cell kept by resubstitution
+
+The cone search kept 102 roots by resubstitution on each revision, with 68
+old pins rewired and 42 gates after old roots; 1,176 of 1,179 solver calls
+proved their nets equal.
+
+*Placement trial.* With every old cell held (``ECO_MOVE_OLD_CELLS`` at 0)
+the second design's new cells were legalized into free sites and, on the
+base, into the sites of 2,432 decap cells taken out beside their loads.
+Every new cell found a site. The table below gives how far the cells
+landed from their aims (``reports/1_patch.summary.txt`` and
+``1_patch.far.txt``).
+
+=====================================  ========  ========
+New cells legalized                    Base      Timing
+                                                 ECO
+=====================================  ========  ========
+more than 20 um from their aim         275       274
+more than 50 um                        189       190
+more than 100 um                       145       145
+more than 200 um                       29        28
+largest distance                       295.8 um  295.8 um
+=====================================  ========  ========
+
+The far cells are mostly the serializer's and the counters' registers, whose
+aims lie in the dense rows around the register ring and the aligner (58 of
+the 190 beyond 50 um are registers). Since their paths are short in
+logic, no old cell was moved for them: the layouts below hold every old
+cell in place, and their paths were timed. With decaps freed and old cells
+moved aside, release 1.3 had moved 1,030 and 1,042 old cells.
+
+*Layouts.* The table below gives the count by kind of each layout, from
+``reports/4_final.changes.txt`` and the stage reports. The first two rows
+are the second design with the setup repair at the timing ECO's margin
+(0.6 ns) and at 0.3 ns; the third is the third design, which also takes a
+scan enable copy below the fanout limit for each new register and the
+nearest tie cell of the base for a constant at a rewired pin.
+
+==========================================  ==========  ==========
+Layout                                      Base        Timing ECO
+==========================================  ==========  ==========
+design 2, setup repair margin 0.6 ns        1,523       1,532
+design 2, margin 0.3 ns                     1,478       1,455
+design 3                                    1,398       1,389
+==========================================  ==========  ==========
+
+The third design's count, by kind:
+
+============================================  ==========  ==========
+Cells                                         Base        Timing ECO
+============================================  ==========  ==========
+cone cells from the patched netlist           905         906
+leaf and parent clock buffers                 30 and 4    28 and 3
+branch buffers of the core reset              26          26
+repair: slew and fanout buffers               153 and 77  150 and 76
+repair: remapped gates, hold buffers          8, 6        6, 6
+added in all                                  1,209       1,201
+removed                                       187         187
+resized (closing stage, old drivers)          2           1
+moved                                         0           0
+added, removed, resized and moved             1,398       1,389
+============================================  ==========  ==========
+
+By the ECO's own timing at nominal RC the base has +0.229 ns of setup at
+the slow corner and +0.036 ns of hold at the fast one, the timing ECO's
+revision +0.279 and +0.034 ns. ``make fix-gate eco-fix-gate`` passed on
+both (0 router violations, 0 antennas, 0 wiring faults, 0 untouched nets
+rewired), and the four proofs passed: each patched layout EQUIVALENT to the
+patched synthesis with ``scan_en`` at 0, and to its release 1.2 database
+outside the changed cones, registers paired (``make fix-equiv
+eco-fix-equiv fix-equiv-frozen eco-fix-equiv-frozen``).

@@ -19,11 +19,17 @@ MUTANT_TIMEOUT := 3000
 # ----------------------------------------------------------------------------
 
 # $(call mutant_copies,CASE,DIR): the unit's sources as they stand in golden/,
-# and with the case's patch in mutant/; the patch must apply without fuzz
+# and with the case's patch in mutant/; the patch must apply without fuzz.
+# Files under rtl/ come from the variant's RTL, the patched copy with
+# VARIANT=fix, and the harnesses from tests/.
+MUTANT_RTL_ROOT = $(if $(filter rtl,$(RTL_DIR)),.,$(patsubst %/rtl,%,$(RTL_DIR)))
+
 define mutant_copies
 	rm -rf $(2) && mkdir -p $(2)/golden $(2)/mutant && \
-	cp --parents $($(1).sources) $(2)/golden && \
-	cp --parents $($(1).sources) $(2)/mutant && \
+	for source in $($(1).sources); do \
+	  case $$source in rtl/*) root=$(MUTANT_RTL_ROOT) ;; *) root=. ;; esac; \
+	  ( cd $$root && cp --parents $$source $(CURDIR)/$(2)/golden && cp --parents $$source $(CURDIR)/$(2)/mutant ) || exit 1; \
+	done && \
 	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(2)/mutant < $(MUTANT_CASES)/$(or $($(1).patch),$(1)).patch
 endef
 
@@ -96,12 +102,15 @@ endef
 # A guarantee that a pdr case assumes is proved on the RTL as it stands: the
 # case's harness asserts it of the units that really drive the mutated
 # module, and PDR must prove it from reset. The copy read is golden/, or
-# the case's side (mutant/ for a fault that must break the guarantee).
+# the case's side (mutant/ for a fault that must break the guarantee). A
+# case with SRAM stand-ins names the model that frees their read data, and
+# may give defines (TRA_ENGINE_COUNT=6) to that model.
 define mutant_property
 	cd $(2) && \
 	sed -e 's|@TOP@|$($(1).top)|g' -e 's|@CLOCK@|$($(1).clock)|' -e 's|@RESET@|$($(1).reset)|' \
+	    -e 's|@DEFINES@|$(addprefix -D ,$($(1).defines))|' \
 	    -e "s|@SOURCES@|$(addprefix $(or $($(1).side),golden)/,$($(1).sources))|" \
-	    $(CURDIR)/tools/property_model.ys > model.ys && \
+	    $(CURDIR)/tools/$(or $($(1).model),property_model).ys > model.ys && \
 	yosys -q -l model.log -s model.ys > /dev/null 2>&1 && \
 	cp $(CURDIR)/tools/mutant_proof.sby proof.sby && \
 	{ timeout $(MUTANT_TIMEOUT) sby -f proof.sby > proof.out 2>&1; echo "$$?" > proof.exit; } && \

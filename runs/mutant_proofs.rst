@@ -313,3 +313,178 @@ MUTANT_PROOFS=counter_bank_misc_data_set``), which printed::
   (*Mutant bench runs*, section 5). If the aligner sent every data set
   before the end of a record, the job would be granted before the next
   sync mark and this path would not show the mutant.
+
+8 Release 1.3 survivor 102
+==========================
+
+Survivor 102 (``rtl/track_framer.sv``, ``decided`` stuck at 1 as the load
+condition of ``post_job``, ``end_erase`` and ``end_final`` of track 2) was
+killed on release 1.2 by the stall of section 7.2. On the patched copy of
+release 1.3 the bench runs of the mutant (``post_load``, ``post_load_ones``
+and ``e6_post_load``) pass the rebuilt ``waiting_job`` test, and ``make
+mutant-benches`` with ``VARIANT=fix`` ends with 30 of 33 runs as expected.
+The survivor is therefore taken up by proof here, on the record-end patch as
+committed at e6f7c5e.
+
+8.1 Reachability
+----------------
+
+With the scan enable low the interval gate opens only on ``sync_found`` or
+``decided``, so the mutant adds a load on a sync mark alone, and a sync mark
+is found only in SEARCH. In the patched copy a framer comes back to SEARCH
+from an ended record only through DONE and ``record_end``, and the aligner
+ends the record only when every joined track has ended and is no longer
+present. A track stops being present only after the data set in which it
+is one interval ahead, and that data set starts only once the track has no
+job pending. The track posts no job after its final mark, so no job of
+track 2 waits when it finds the next sync mark. An erasure of a missed
+closing mark is written before that data set reads the track's flag words,
+because the alignment writer holds those reads behind it. The mutant's
+values are then loaded again at the next mark decision before anything reads
+them.
+
+This rests on ``job_pending`` covering every waiting job. It does because a
+job ends, or is abandoned, within 1,792 cycles of its mark, while the same
+track's next mark comes at least 2,040 cycles later, so no engine still
+finishes a track's earlier job when that track posts again.
+
+8.2 Method
+----------
+
+The proof is split where the block reads the three fields, in the manner of
+mutant 92 (section 2). Both parts read the same unread window of track 2's
+framer, from reset to the first mark decision and from each sync mark (the
+cycle of ``joined``) up to the next decision (the cycle before
+``end_valid``). The table below gives the cases of ``tests/cases/mutants/``,
+which ``make mutant-proofs VARIANT=fix`` runs on the patched copy.
+
+===================================  ==========  ============================================
+Case                                 Method      Claim
+===================================  ==========  ============================================
+``track_framer_post_load_read``      netlists    the framer and its mutant agree on every
+                                                 output, the three fields hidden in the
+                                                 unread window (``track_framer_read.sv``)
+``track_framer_post_load_guard``     property    in the whole block, no grant of track 2's
+                                                 job, no erasure load or drain of its merge
+                                                 and no ``end_valid`` falls in the window
+                                                 (``track_framer_read_guard.sv``)
+``track_framer_post_load_guard_e6``  property    the same at ``TRA_ENGINE_COUNT`` 6
+===================================  ==========  ============================================
+
+The framer case plants the change with ``track_framer_post_load_unit.patch``,
+which leaves out the track parameter of the bench patch because the unit is
+track 2's framer. Both copies are synthesized with the kit's clock gate, and
+the equivalence checker compares the netlists from reset with registers
+free, the scan enable held at 0 and each gate read as its enable, as for
+mutant 93.
+
+The guard cases hold the patched block with free detector, C1, ring and
+reset inputs. Clock gates are the open stand-in, and the SRAM macros are
+stand-ins (``sram_free.sv``) whose read data the model ``tools/guard_model.ys``
+leaves free in every cycle, which covers any data the buffers could return.
+Both clocks take one clock, and scan and test mode are held at 0. PDR must
+prove the three assertions from reset, as for the other property cases.
+
+Together the parts would give the mutant equal to the patched block from
+reset. The base's grant register also loads ``post_job`` in cycles without
+a grant, but an engine takes its job only in the cycle after a grant, so
+those loads reach nothing.
+
+8.3 Results
+-----------
+
+Each case ran as its own target on a copy patched at e6f7c5e, the two guards
+side by side, with ``make VARIANT=fix FIX_SRC=build/m102-src
+MUTANT_BENCH_BUILD=build/mutant-benches/m102
+MUTANT_BUILD=build/mutant-proofs/m102-head mutant-proof-CASE`` after ``make
+fix-source FIX_SRC=build/m102-src``. The table below gives the runs. Times
+are wall time, with 4 threads for the equivalence checker and one for PDR.
+Sampled once a minute, no PDR run held more than 0.9 GB.
+
+===================================  =========================================  =========  ================================
+Case                                 Tool                                       Time       Verdict
+===================================  =========================================  =========  ================================
+``track_framer_post_load_read``      equivalence checker 0.14.0, netlists,      2 s        EQUIVALENT
+                                     mode reset
+``track_framer_post_load_guard``     Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``  3,006 s    undecided at the limit, last
+                                                                                (limit)    frame 53
+``track_framer_post_load_guard_e6``  Yosys 0.69, SymbiYosys v0.68, ABC ``pdr``  3,011 s    undecided at the limit, last
+                                                                                (limit)    frame 77
+===================================  =========================================  =========  ================================
+
+The targets printed::
+
+    track_framer_post_load_read netlists 2 s: proved
+    track_framer_post_load_guard property 3006 s: NOT PROVED
+    track_framer_post_load_guard_e6 property 3011 s: NOT PROVED
+
+and the equivalence checker::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+    mode reset, with registers free (not paired one to one), assuming inputs
+    held at constants: scan_enable=0; the run starts from a reset, 1 ticks of
+    clock: reset_n=0; clock_gates: as_enables (a library clock gate may stand
+    for the enable of its flip-flops); the control rule is a best-effort
+    guard, no clock-crossing sign-off
+
+The guard models hold 7,734 registers, 1,252 inputs and 95,134 AND gates at
+two engines, and 11,435 registers, 1,516 inputs and 209,673 AND gates at
+six. Both PDR runs were stopped by the limit of 3,000 s with no
+counterexample and no proof. The same three cases gave the same verdicts on
+a copy made earlier from the working copy of the record-end patch, whose
+counter events were five bits wide and whose backlog term had no reset (2 s,
+and 3,008 s at frame 85 and 3,012 s at frame 12 for the guards). ``make
+mutant-benches`` on the copy patched at e6f7c5e printed ``mutant-benches:
+30 of 33 runs as expected``, the three runs of the mutant still passing, and
+``make mutant-proofs`` on the base still proves its four cases.
+
+The table below gives the state of the survivor before and after these
+runs.
+
+==================================  ===========================  ===========================
+Item                                Before                       After
+==================================  ===========================  ===========================
+Bench runs of the mutant            pass, 30 of 33 as expected   unchanged
+Framer with the fields as read      not run                      proved, 2 s
+Guard of the whole block            not run                      undecided at 3,000 s, two
+                                                                 and six engines
+Survivor 102                        open, no proof               open, proof undecided
+==================================  ===========================  ===========================
+
+8.4 Seen failing
+----------------
+
+Both parts were run once on an edited copy that is not committed.
+
+* On a copy of the framer harness whose unread window leaves out the cycle
+  of ``joined``, the equivalence checker reported NOT-EQUIVALENT (exit 1),
+  ``Found difference for PO: read_end_erase``, with ``u_framer.post_job``
+  among the points that differ. The mutant's load on a sync mark shows
+  there.
+* On a copy of the patched RTL whose merges leave reset with
+  ``erase_valid`` set, PDR on the two-engine guard failed after 37 s. ABC
+  printed ``Output 1 of miter "model/design_aiger" was asserted in frame
+  0``, and SymbiYosys ``engine_0 (abc pdr) returned FAIL``. SymbiYosys then
+  stopped in its conversion of the trace with an ``AssertionError`` and
+  ended the task as ERROR (rc 16), so no trace was written. The target
+  counts either ending as not proved.
+
+8.5 What rests on reasoning
+---------------------------
+
+* Survivor 102 is not proved. The guard gave no answer at either engine
+  count, so its claim rests on the reasoning of section 8.1, and the framer
+  part alone shows only where the mutant can differ.
+* The reasoning takes every job to end before its deadline, 1,792 cycles
+  after its mark, which the *Abalone-TRA functional specification*, section
+  4.3, states for every input that it allows. A fault that holds an engine
+  past the deadline, as the force in the engine cases bench does, is outside
+  it.
+* The guard model takes both clocks as one, starts the registers that have
+  no reset at zero and leaves the SRAM read data free in every cycle.
+* With the scan enable high the interval gate opens in every cycle, and the
+  mutant loads the fields in every cycle, so a grant after a shift would
+  differ. The function modes hold ``scan_en`` low (*Abalone-TRA physical
+  design*, section 7.1), and every functional proof holds it at 0.
+* No bench case was written to kill the mutant, since section 8.1 finds no
+  path. The three bench runs stay in the cases as misses.

@@ -4,9 +4,13 @@
 # ============================================================================
 
 # Survivors of the sign-off mutant check; each must be proved, with every
-# guarantee that its proof assumes
-MUTANT_PROOFS ?= align_writer_range_mask track_merge_final_active track_merge_final_active_guarantees \
-                 counter_bank_misc_enable
+# guarantee that its proof assumes. VARIANT=fix proves release 1.3's survivor
+# on the patched copy instead.
+MUTANT_PROOFS_BASE := align_writer_range_mask track_merge_final_active track_merge_final_active_guarantees \
+                      counter_bank_misc_enable
+MUTANT_PROOFS_FIX  := track_framer_post_load_read track_framer_post_load_guard \
+                      track_framer_post_load_guard_e6
+MUTANT_PROOFS      ?= $(if $(filter fix,$(VARIANT)),$(MUTANT_PROOFS_FIX),$(MUTANT_PROOFS_BASE))
 
 # Each case names its patch (NAME.patch beside this file), the unit that
 # holds the mutant and every register it can reach, the unit's clock and
@@ -79,6 +83,48 @@ counter_bank_misc_enable.clock   := clock
 counter_bank_misc_enable.reset   := reset_n
 counter_bank_misc_enable.scan    := scan_enable
 counter_bank_misc_enable.method  := netlists
+
+# ----------------------------------------------------------------------------
+# Release 1.3 survivor
+# ----------------------------------------------------------------------------
+
+# Survivor 102 in track 2's framer, split where the block reads the job
+# fields. The pair compares the framer with its mutant, the fields shown only
+# where they are read. The guard proves of the whole patched block that no
+# read falls where they are hidden; its SRAM stand-ins give free read data.
+track_framer_post_load_read.patch    := track_framer_post_load_unit
+track_framer_post_load_read.top      := track_framer_read
+track_framer_post_load_read.sources  := rtl/tra_pkg.sv rtl/clock_gate.sv rtl/track_framer.sv \
+                                        tests/cases/mutants/track_framer_read.sv
+track_framer_post_load_read.clock    := clock
+track_framer_post_load_read.reset    := reset_n
+track_framer_post_load_read.scan     := scan_enable
+track_framer_post_load_read.method   := netlists
+
+track_framer_post_load_guard.patch   := track_framer_post_load_unit
+track_framer_post_load_guard.top     := track_framer_read_guard
+track_framer_post_load_guard.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv tests/cases/mutants/sram_free.sv \
+                                        rtl/abalone_tra.sv rtl/align_buffer_ram.sv rtl/align_writer.sv rtl/aligner.sv \
+                                        rtl/codeword_decoder.sv rtl/counter_bank.sv rtl/event_serializer.sv \
+                                        rtl/forward_decoder.sv rtl/pass_through.sv rtl/read_crossbar.sv \
+                                        rtl/record_control.sv rtl/recovery_dispatcher.sv rtl/recovery_engine.sv \
+                                        rtl/register_file.sv rtl/register_ring.sv rtl/reset_sync.sv rtl/ring_bridge.sv \
+                                        rtl/ring_node.sv rtl/sync_cell.sv rtl/track_buffer_ram.sv rtl/track_framer.sv \
+                                        rtl/track_merge.sv rtl/track_writer.sv \
+                                        tests/cases/mutants/track_framer_read_guard.sv
+track_framer_post_load_guard.model   := guard_model
+track_framer_post_load_guard.clock   := clock
+track_framer_post_load_guard.reset   := reset_n
+track_framer_post_load_guard.method  := property
+
+track_framer_post_load_guard_e6.patch   := track_framer_post_load_unit
+track_framer_post_load_guard_e6.top     := track_framer_read_guard
+track_framer_post_load_guard_e6.sources := $(track_framer_post_load_guard.sources)
+track_framer_post_load_guard_e6.model   := guard_model
+track_framer_post_load_guard_e6.defines := TRA_ENGINE_COUNT=6
+track_framer_post_load_guard_e6.clock   := clock
+track_framer_post_load_guard_e6.reset   := reset_n
+track_framer_post_load_guard_e6.method  := property
 
 # ----------------------------------------------------------------------------
 # Mutants that change outputs, for seeing each method fail

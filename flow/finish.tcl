@@ -57,7 +57,8 @@ lappend slacks [slack_line "routed"]
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed_timing -setup_margin $SETUP_SLACK_MARGIN -hold_margin $ROUTE_HOLD_MARGIN \
+set final_margin [expr {[info exists FINAL_SETUP_MARGIN] ? $FINAL_SETUP_MARGIN : $SETUP_SLACK_MARGIN}]
+repair_routed_timing -setup_margin $final_margin -hold_margin $ROUTE_HOLD_MARGIN \
   -extract_args [list -ext_model_file $RCX_RULES -exact]
 lappend slacks [slack_line "after routed repair"]
 

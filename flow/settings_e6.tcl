@@ -42,6 +42,11 @@ set MACRO_GCELL_OFFSET      3.84
 # six engines' job registers 0.13 ns slower than the flow did
 set SETUP_SLACK_MARGIN      0.15
 
+# The repair on extracted wires aims higher: the core reset reaches the
+# engines' clock gates through some 6 ns of repeated wire, which the
+# sign-off's slow corner read 0.385 ns slower than the flow's extraction
+set FINAL_SETUP_MARGIN      0.5
+
 # Placement swells cells where the global route crowds, so that the mouths
 # of the track-buffer channels keep room for the read and job buses
 set GPL_ROUTABILITY_DRIVEN  1

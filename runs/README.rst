@@ -249,6 +249,7 @@ which the whole sign-off run passed.
 * ``reports_1_3/``: the report sets of release 1.3's three layouts from
   their release runs in one ``make signoff`` (written by
   ``flow/handoff_reports.py``; ``signoff_release.rst``, section 9.4).
+* ``release_record.rst``: releases 1.0 to 1.3, their verdicts and figures.
 * ``reset_tree.rst``: the core reset as a balanced buffer tree, with the
   recovery paths before and after.
 * ``decap_cells.rst``: decap cells placed with the fill before detailed

@@ -494,9 +494,11 @@ Layout                                      Base        Timing ECO
 design 2, setup repair margin 0.6 ns        1,523       1,532
 design 2, margin 0.3 ns                     1,478       1,455
 design 3                                    1,398       1,389
+design 3, scan links held to 0.08 ns        1,434       1,424
 ==========================================  ==========  ==========
 
-The third design's count, by kind:
+The fourth row adds the closing stage's delay cells on scan inputs,
+described below. The third design's count before them, by kind:
 
 ============================================  ==========  ==========
 Cells                                         Base        Timing ECO
@@ -521,3 +523,35 @@ rewired), and the four proofs passed: each patched layout EQUIVALENT to the
 patched synthesis with ``scan_en`` at 0, and to its release 1.2 database
 outside the changed cones, registers paired (``make fix-equiv
 eco-fix-equiv fix-equiv-frozen eco-fix-equiv-frozen``).
+
+*Hold on scan links.* ``signoff run ... --only slack,electrical`` on the
+third design's layouts failed hold at the fast corner on scan inputs of old
+registers: -0.017 ns from ``u_dispatcher.grant_history[102]`` to
+``gen_track[15].u_framer.post_job[30]/SCD`` on the base, -0.016 ns into
+``gen_track[14].u_framer.end_final/SCD`` on the timing ECO's revision. These
+chain links were +0.010 and +0.006 ns in release 1.3. Neither net was
+touched. The capture clock of framer 15's interval gate tree arrived 11 ps
+later and the launch 17 ps earlier than in release 1.3, on unchanged
+connections, from new wires beside the clock nets and the new clock
+buffers. The closing stage read the same link at +0.041 ns, so the sign-off
+reads such links up to 0.06 ns lower. The closing stage now puts a delay
+cell ahead of every scan input of an old register under 0.08 ns of hold at
+the fast corner; shift setup on these links stays above 6.6 ns. A first
+version compared a path's slack in the timer's own units with the margin
+in ns and took all 111 scan inputs under the search limit (1,506 cells);
+at 0.065 ns the timing ECO's revision still failed by -0.010 ns on
+``gen_track[13].u_framer.post_job[1]/SCD``. At 0.08 ns the stage added 39
+delay cells on each revision.
+
+=========================================  =================  ===================
+Sign-off ``--only slack,electrical``       abalone_tra-fix    abalone_tra-eco-fix
+=========================================  =================  ===================
+setup, slow corner                         +0.170 ns          +0.114 ns
+hold, fast corner                          +0.024 ns          +0.021 ns
+electrical                                 pass               pass
+cells added, removed, resized and moved    1,434              1,424
+=========================================  =================  ===================
+
+The ECO gates, the scan flush of all 16 chains and the four proofs passed
+again on these layouts. The worst setup end of the base is a held path of
+release 1.2, as in section 7.

@@ -752,3 +752,78 @@ signed off by a release run of one clean ``make signoff``; the two patched
 revisions are not signed off. A second clean ``make signoff`` at commit
 b3c4217 was not run.
 
+
+10 Release 1.4 layouts in the working checkout
+==============================================
+
+The redesigned record-end patch (*Functional ECO stages, first trials*,
+section 9) was signed off on both patched revisions by whole runs of the
+sign-off command in the working checkout of commit 646621b, on the
+layouts that ``make -j2 fix-layout eco-fix-layout`` built there. These are not the runs of a clean ``make signoff``, which release
+1.4 still needs.
+
+10.1 Release run before the record
+----------------------------------
+
+``signoff run signoff/abalone_tra_fix.toml --release`` (about 28 min)
+passed every check but the record, whose figures were still release 1.3's:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 356 s
+   PASS  frozen       8 of 8 items passed, 609 s
+   PASS  mutants      2 of 2 items passed, 1196 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 484 s
+   FAIL  record       23 of 25 items passed, 0 s
+           fail eco_cells: 1436, recorded as 3207 (within 64.1)
+           fail excepted_endpoints: 6184, recorded as 6224 (within 0.02)
+   SIGNOFF FAIL abalone_tra-fix (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+The mutant check caught 28 of 30 (15 of 20 in control logic), and the four
+planted faults of the review's high findings were caught. An earlier run of
+the same layout had stopped in ``ir`` and ``gatesim``, because the cone
+search named a resubstitution gate and its output net alike and the
+netlist reader refused the netlist; the net now has a name of its own.
+
+10.2 Record runs
+----------------
+
+The table below gives the record runs (``--record``) that wrote the two
+revisions' figures to ``runs/signoff.csv``.
+
+=====================================  =========================  =========================
+Figure                                 abalone_tra-fix            abalone_tra-eco-fix
+=====================================  =========================  =========================
+verdict                                SIGNOFF PASS, 30 passed    SIGNOFF PASS, 30 passed
+ECO cells (sign-off count)             1,436                      1,424
+setup, slow corner                     +0.170 ns                  +0.114 ns
+hold, fast corner                      +0.024 ns                  +0.021 ns
+power, sign-off workload               72.94 mW                   73.81 mW
+mutants caught                         28 of 30, 15 of 20         28 of 30, 15 of 20
+=====================================  =========================  =========================
+
+Both runs list the record and the faults as not applicable, since a record
+run writes the figures and plants no fault.
+
+The worst path into the merges (R50), timed on the record run's slow-corner
+parasitics of the timing ECO's revision with its ``func`` constraints, runs
+from the aligner's ``select_q[1]`` through the data set end term to
+``gen_track[8].u_merge.interval_count[2]`` at +0.273 ns. This own query
+leaves out the sign-off's on-chip variation derate, so it reads higher
+than the sign-off would. The worst hold end of each revision lies on a
+scan link of old registers.
+
+10.3 Derivative and not run
+---------------------------
+
+The derivative was rebuilt from the same patch. ``signoff run
+signoff/abalone_tra_e6.toml --only slack,electrical`` first failed setup at
+-0.215 ns on the core reset into engine 2's clock gate, a path of some 6 ns
+of repeated wire that the flow's extraction read 0.385 ns faster. With the
+repair on extracted wires aimed 0.5 ns over the flow's slack it passed
+(+0.122 ns setup, +0.004 ns hold). The project's clock check then failed at
+the slow corner with 0.647 ns of skew against 0.6 ns (``make
+e6-clock-check``), and the derivative's release run was not made. The extra
+DRC deck and the strict antenna deck were not run on any release 1.4
+layout, and no clean ``make signoff`` was run.

@@ -710,40 +710,51 @@ testbench.
      - The aligner registers per track that the difference is 7; the
        merges' increment is gated by that register and the data set end,
        so every path into the merges starts at aligner registers.
-     - Sign-off setup at the slow corner of both patched revisions and the
-       derivative, with the worst path into the merges reported (*Sign-off
-       of the base, the ECO revision and the derivative*, section 10).
+     - Record runs of both patched revisions pass setup (+0.170 and
+       +0.114 ns); the worst path into the merges, from ``select_q[1]`` to
+       ``gen_track[8].u_merge.interval_count[2]``, reads +0.273 ns on the
+       sign-off's parasitics without its derate (*Sign-off of the base, the
+       ECO revision and the derivative*, section 10.2). The derivative's
+       slack run passes (+0.122 ns).
    * - R51
      - Open in release 1.3: survivor 102 of the mutant benches passes the
        rebuilt ``waiting_job`` case on the patched RTL.
      - medium
      - A kill by a stronger case in a bench that is not locked, or a proof
        that the mutant is equivalent on the patched RTL.
-     - See *Mutant benches*, the section of release 1.4.
+     - Open: the framer part of the proof is proved and the whole-block
+       guard is undecided at 3,000 s with two and six engines (*Surviving
+       mutant proofs*, section 8); the three bench runs stay listed in
+       signoff/pending.
    * - R52
      - Open in release 1.3: the timing ECO's patched configuration planted
        no fault, so its release run judged none.
      - medium
      - The configuration plants the base's four faults (R1, R2, R5, R10).
-     - The release run of ``abalone_tra-eco-fix`` (*Sign-off of the base,
-       the ECO revision and the derivative*, section 10).
+     - Open until the release run of ``abalone_tra-eco-fix``, which a
+       record run does not make; the base's release run of the same patch
+       caught 4 of 4 (*Sign-off of the base, the ECO revision and the
+       derivative*, section 10.1).
    * - R53
      - Open in release 1.3: the kit's extra DRC deck was never run on a GDS
        of the timing ECO's revision.
      - low
      - The deck runs on this release's final GDS of that revision.
-     - *Kit DRC rules beyond the main deck*, the section of release 1.4.
+     - Not run on a release 1.4 GDS yet; open.
    * - R54
      - Open in release 1.3: the strict antenna deck was not run on the
        final GDS of the release.
      - low
      - The deck runs on the three final GDS of this release.
-     - *Antennas at the macros: strict deck*, the section of release 1.4.
+     - Not run on a release 1.4 GDS yet; open.
    * - R55
      - Open in release 1.3: hold margins of +0.010 and +0.006 ns at the fast
        corner on scan inputs, below what the ECO's own timing read.
      - medium
      - The closing stage times both corners with the sign-off's
        parasitics.
-     - Sign-off hold of both patched revisions (*Sign-off of the base, the
-       ECO revision and the derivative*, section 10).
+     - Partly: the closing stage still times its own extraction. Scan
+       inputs of old registers under 0.08 ns get a delay cell, and the
+       record runs read hold at +0.024 and +0.021 ns (*Functional ECO
+       stages, first trials*, section 9; *Sign-off of the base, the ECO
+       revision and the derivative*, section 10).

@@ -827,3 +827,8 @@ the slow corner with 0.647 ns of skew against 0.6 ns (``make
 e6-clock-check``), and the derivative's release run was not made. The extra
 DRC deck and the strict antenna deck were not run on any release 1.4
 layout, and no clean ``make signoff`` was run.
+
+``.ci/run`` on a clean clone of commit b67e070 with an empty home passed
+27 of 27 steps in about 30 minutes and rebuilt the same layouts: DEF
+``ad0eb891`` (``abalone_tra-fix``) and ``5c27ffeb``
+(``abalone_tra-eco-fix``), derivative GDS ``960d32ca``.

@@ -28,7 +28,7 @@ Release 1.4 is in progress at the head. It redesigns the record-end patch for si
 | `abalone_tra-eco-fix` | 1,424 | +0.114 ns | +0.021 ns | record run SIGNOFF PASS, 30 passed | waits for a clean `make signoff` |
 | `abalone_tra_e6` | | +0.122 ns | +0.004 ns | `--only slack,electrical` pass; no release run | fails the project's clock check: skew 0.647 ns at the slow corner against 0.6 ns |
 
-Both patched revisions move no old cell, keep every port, pin, macro, clock-tree cell and flop with its chain order, rewire no untouched net, flush all 16 chains, and prove equal to the patched synthesis and, outside the changed cones, to release 1.2 (*Functional ECO stages, first trials*, section 9). The stall limit bench holds 13,348 cycles and loses 16 interval ends at 13,349, as the specification states (*Testbench of release 1.3*, section 6). Releases 1.0 to 1.3, their runs and their figures are in the *Abalone-TRA release record*.
+Both patched revisions move no old cell, keep every port, pin, macro, clock-tree cell and flop with its chain order, rewire no untouched net, flush all 16 chains, and prove equal to the patched synthesis and, outside the changed cones, to release 1.2 (*Functional ECO stages, first trials*, section 9). A clean clone of commit b67e070 rebuilt both layouts in `make ci` with the same DEF hashes (`ad0eb891` and `5c27ffeb`) and the derivative's GDS (`960d32ca`); CI passed 27 of 27 steps in about 30 minutes. The stall limit bench holds 13,348 cycles and loses 16 interval ends at 13,349, as the specification states (*Testbench of release 1.3*, section 6). Releases 1.0 to 1.3, their runs and their figures are in the *Abalone-TRA release record*.
 
 ## Targets and results
 

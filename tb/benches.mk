@@ -58,3 +58,51 @@ stall-limit-bench:
 	@$(call simulate,stall_limit_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/stall_limit_tb.sv,,$(STALL_LIMIT_LOG)) \
 	  || { grep -E '^(\[.*\] FAIL|FIGURE|BENCH)' $(STALL_LIMIT_LOG); false; }
 	@grep -E '^FIGURE' $(STALL_LIMIT_LOG)
+
+# c1_ready low for 13,189 cycles of data set 1 in a 12-interval record at
+# seven skews that span 128 cycles, low from the end of data set 0
+STALL_SKEW_LOG = $(SIM_LOGS)/stall_skew$(BENCH_VARIANT).log
+
+.PHONY: stall-skew-bench
+stall-skew-bench:
+	@mkdir -p $(SIM_LOGS)
+	@$(call simulate,stall_skew_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/stall_skew_tb.sv,,$(STALL_SKEW_LOG)) \
+	  || { grep -E '^(CASE|\[.*\] FAIL|FIGURE|BENCH)' $(STALL_SKEW_LOG); false; }
+	@grep -E '^(CASE|FIGURE)' $(STALL_SKEW_LOG)
+
+# One bit deleted early in interval 1 on every track at W 16 H 16 G 15,
+# W 8 H 8 G 0 and W 32 H 32 G 15, so that 16 displaced jobs decide every
+# codeword, with c1_ready high and with data set 0 held into the jobs
+DISPLACED_JOBS_LOG = $(SIM_LOGS)/displaced_jobs$(BENCH_VARIANT).log
+
+.PHONY: displaced-jobs-bench
+displaced-jobs-bench:
+	@mkdir -p $(SIM_LOGS)
+	@$(call simulate,displaced_jobs_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/displaced_jobs_tb.sv,,$(DISPLACED_JOBS_LOG)) \
+	  || { grep -E '^(CASE|\[.*\] FAIL|FIGURE|BENCH)' $(DISPLACED_JOBS_LOG); false; }
+	@grep -E '^(CASE|FIGURE)' $(DISPLACED_JOBS_LOG)
+
+# Missed marks after a loss, losses at a track's end, a leading track's
+# missed closing mark and sync marks while the record end waits, on the
+# patched copy. Each case runs alone, so an RTL assertion fails only its own
+# case, and a case passes only if its run also exits cleanly. Set
+# RECORD_CASES on the command line to run some of them.
+RECORD_CASES ?= loss_miss_track0 loss_miss_track4 loss_miss_track8 loss_miss_track12 loss_miss_first_bit \
+                closing_miss_losses resync_miss_losses \
+                leading_miss_track0_lead40 leading_miss_track6_lead64 leading_miss_track11_lead100 \
+                leading_miss_track15_lead52 \
+                waiting_marks_16 waiting_marks_24 waiting_marks_32 waiting_marks_mixed
+
+.PHONY: record-cases-bench
+record-cases-bench:
+	@mkdir -p $(SIM_LOGS)
+	@failed=""; \
+	for name in $(RECORD_CASES); do \
+	  log=$(SIM_LOGS)/record_cases_$${name}$(BENCH_VARIANT).log; \
+	  if $(call simulate,record_cases_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/record_cases_tb.sv,+case=$$name,$$log); then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL"; grep -E '^(\[.*\] FAIL|FAIL|ERROR|BENCH)' $$log | head -n 30; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "record-cases-bench failed:$$failed"; exit 1; fi

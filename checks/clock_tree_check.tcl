@@ -305,10 +305,12 @@ set summary [dict create]
 foreach clock {clk_core clk_ring} {
   set low  ""
   set high ""
+  set total 0.0
   set counts [dict create register 0 macro 0]
   dict for {pin at} [dict get $arrivals $clock] {
     lassign $at kind early late
     dict incr counts $kind
+    set total [expr {$total + $late}]
     if {$low eq "" || $early < [lindex $low 0]} {
       set low [list $early $pin]
     }
@@ -322,7 +324,8 @@ foreach clock {clk_core clk_ring} {
     set high {0.0 {}}
   }
   set skew [expr {[lindex $high 0] - [lindex $low 0]}]
-  dict set summary $clock [list $sinks [lindex $low 0] [lindex $high 0] $skew [lindex $low 1] [lindex $high 1]]
+  set mean [expr {$sinks ? $total / $sinks : 0.0}]
+  dict set summary $clock [list $sinks [lindex $low 0] [lindex $high 0] $skew [lindex $low 1] [lindex $high 1] $mean]
   puts [format "%-10s %8d %10d %8d %8.3f %8.3f %8.3f %10d" $clock $sinks \
     [dict get $counts register] [dict get $counts macro] [lindex $low 0] [lindex $high 0] $skew \
     [llength [dict get $unreached $clock]]]
@@ -339,13 +342,13 @@ dict for {clock pins} $arrivals {
 }
 close $listing
 
-lassign [dict get $summary clk_core] sinks low high skew low_pin high_pin
+lassign [dict get $summary clk_core] sinks low high skew low_pin high_pin mean
 set missing [dict get $unreached clk_core]
 set traced  [dict get $networks clk_core sinks]
 verdict reach_clk_core [expr {$sinks > 0 && $sinks == $traced && ![llength $missing]}] \
   "$sinks register and macro clock pins with a propagated rising arrival, [llength $missing] without[expr {[llength $missing] ? ", such as [lrange $missing 0 2]" : ""}], $traced sinks traced in the netlist"
 verdict insertion_clk_core [expr {$sinks > 0 && $high <= $INSERTION_LIMIT}] \
-  [format "largest %.3f ns at %s, limit %.1f ns" $high [expr {$sinks ? [pin_name $high_pin] : "no sink"}] $INSERTION_LIMIT]
+  [format "largest %.3f ns at %s, mean %.3f ns, limit %.1f ns" $high [expr {$sinks ? [pin_name $high_pin] : "no sink"}] $mean $INSERTION_LIMIT]
 verdict skew_clk_core [expr {$sinks > 0 && $skew <= $SKEW_LIMIT}] \
   [format "%.3f ns from %.3f to %.3f ns, limit %.1f ns" $skew $low $high $SKEW_LIMIT]
 

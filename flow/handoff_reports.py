@@ -224,15 +224,15 @@ def clock_section(path, layout, report, problems):
     verdict = re.search(r"^(PASS|FAIL) clock-check$", text, re.M)
     if not verdict:
         problems.append(f"{path}: no closing PASS or FAIL clock-check line")
-    lines.append(f"{'corner':<7} {'insertion':>10} {'skew':>7} {'earliest':>9}  latest sink")
+    lines.append(f"{'corner':<7} {'insertion':>10} {'skew':>7} {'earliest':>9} {'mean':>7}  latest sink")
     for corner in CLOCK_CORNERS:
-        insertion = re.search(rf"^{corner}\s+(?:PASS|FAIL) insertion_clk_core: largest (\S+) ns at (\S+),", text, re.M)
+        insertion = re.search(rf"^{corner}\s+(?:PASS|FAIL) insertion_clk_core: largest (\S+) ns at (\S+), mean (\S+) ns,", text, re.M)
         skew = re.search(rf"^{corner}\s+(?:PASS|FAIL) skew_clk_core: (\S+) ns from (\S+) to (\S+) ns,", text, re.M)
         if not insertion or not skew:
             problems.append(f"{path}: no insertion or skew line at the {corner} corner")
             continue
         lines.append(f"{corner:<7} {float(insertion.group(1)):10.3f} {float(skew.group(1)):7.3f} "
-                     f"{float(skew.group(2)):9.3f}  {insertion.group(2)}")
+                     f"{float(skew.group(2)):9.3f} {float(insertion.group(3)):7.3f}  {insertion.group(2)}")
     if verdict:
         lines.append(f"clock check: {verdict.group(1)}")
     latency = figure(report, "clock_latency_ns", problems)

@@ -34,26 +34,35 @@ test_mode     static      high only in test; bypasses the reset synchronizers
 
 The clock tree inside the block is built for an insertion delay of at most
 3.0 ns and a skew of at most 0.6 ns, to match the neighbouring blocks. Port
-budgets count from the mean clock arrival at the block's registers. The ECO
-leaves the tree as it is, so both revisions show the insertion delays of
-``clk_core`` below, from the clock-tree check of each routed layout
-(``make clock-check``, ``make eco-clock-check``). The chip's tree should
-reach ``clk_core`` at the block about that much earlier than at the
-neighbours' registers.
+budgets count from the mean clock arrival at the block's registers. The
+table below gives the arrival of ``clk_core`` at the registers and macros
+of each layout that the chip takes (section 8), from the clock-tree check
+of its routed layout (``make fix-clock-check``, ``eco-fix-clock-check``,
+``e6-clock-check``, rising edge, no derates) on a rebuild of release 1.3
+at commit b3c4217 whose DEF and GDS hashes equal the released ones. The
+sign-off report of each layout's release run, which times the clock on
+its own parasitics and with derates, gives a clock latency of 2.441, 2.439
+and 2.595 ns at the slow corner, about 0.1 ns above the check's. The chip's
+tree should reach ``clk_core`` at the block about the mean latency earlier
+than at the neighbours' registers.
 
-=======  ===================  ===================  =========
-Corner   Insertion, base      Insertion, ECO       Skew
-=======  ===================  ===================  =========
-slow     2.061 to 2.341 ns    2.062 to 2.344 ns    0.281 ns
-typical  1.390 to 1.605 ns    1.391 to 1.606 ns    0.215 ns
-fast     0.980 to 1.174 ns    0.983 to 1.175 ns    0.194 ns
-=======  ===================  ===================  =========
+=======================  =======  ==================  ============
+Layout                   Corner   Insertion           Mean latency
+=======================  =======  ==================  ============
+``abalone_tra-fix``      slow     2.192 to 2.618 ns   2.340 ns
+``abalone_tra-fix``      typical  1.468 to 1.787 ns   1.578 ns
+``abalone_tra-fix``      fast     1.041 to 1.314 ns   1.138 ns
+``abalone_tra-eco-fix``  slow     2.194 to 2.618 ns   2.339 ns
+``abalone_tra-eco-fix``  typical  1.464 to 1.791 ns   1.575 ns
+``abalone_tra-eco-fix``  fast     1.038 to 1.319 ns   1.135 ns
+``abalone_tra_e6``       slow     2.363 to 2.692 ns   2.488 ns
+``abalone_tra_e6``       typical  1.558 to 1.869 ns   1.660 ns
+``abalone_tra_e6``       fast     1.089 to 1.389 ns   1.179 ns
+=======================  =======  ==================  ============
 
-Release 1.1 put clock gates in front of most register groups, and the gates
-stand 0.5 to 1.0 ns earlier in the tree than their registers. Its
-insertion delays are therefore about 0.4 ns longer than release 1.0's
-(1.748 to 1.962 ns at the slow corner), and the chip's tree must allow for
-the new figures.
+The clock gates stand 0.5 to 1.0 ns earlier in the tree than their
+registers, so the insertion delays are about 0.4 ns longer than those of a
+tree without gates.
 
 3 Port budgets
 ==============
@@ -86,11 +95,13 @@ chip, which feeds the block from above. The static IR drop inside the block
 is held to 3% of the supply on each of VDD and VSS at the power of the
 sustained workload, so the chip's own drop adds to that.
 
-The sustained workload draws 71.88 mW in the base and 72.76 mW in the ECO
-at the typical corner (123.27 and 123.85 mW in release 1.0). Most registers
-sit behind clock gates that open only when their group loads, so the
-block's current follows its traffic: a run with recovery in every track
-drew 1% more than the workload in the project's own power script.
+The sustained workload draws 73.06 mW in ``abalone_tra-fix`` and
+73.90 mW in ``abalone_tra-eco-fix`` at the typical corner, in the power
+check of each layout's release run in release 1.3's ``make signoff``. Most
+registers sit behind clock gates that open only when their group loads, so
+the block's current follows its traffic: on release 1.2's base, a run with
+recovery in every track drew 1% more than the workload in the project's own
+power script.
 
 5 Pins
 ======
@@ -171,10 +182,11 @@ the south edge's east half in order). The ``ID`` register reads
 section 4).
 
 The outline is 3138.24 x 2241.54 um (7.034 mm2), with the supply pins on
-TopMetal1 and TopMetal2 left to the chip as in the base. The sustained
-workload draws 72.01 mW at the typical corner in the sign-off, about the
-base's, because the four added engines stay behind their clock gates while
-they have no job. The table below gives the derivative's views, which
+TopMetal1 and TopMetal2 left to the chip as in the base, and its clock
+arrival is given in section 2. The sustained workload draws 73.45 mW at the
+typical corner in the power check of its release run, about the base's,
+because the four added engines stay behind their clock gates while they
+have no job. The table below gives the derivative's views, which
 ``make e6-handoff`` writes to ``build/e6/handoff``.
 
 ==================================  =========================================
@@ -221,7 +233,10 @@ fix``                 inputs 3.85 ns, C1 outputs 4.0 ns, ``c1_ready``
 ====================  ======================================================
 
 A chip that takes a release 1.2 revision with the same budgets takes the
-matching release 1.3 revision in its place with no change at its edge.
+matching release 1.3 revision in its place with the same ports, pins and
+budgets. ``clk_core`` reaches the registers of every release 1.3 layout
+later than in release 1.2, so the chip's tree must be balanced again to the
+figures of section 2.
 
 *Ports and pins.* No port is added, removed or renamed, and every pin keeps
 its layer, shape and place (the sign-off's ``frozen`` check against the

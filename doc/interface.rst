@@ -96,10 +96,15 @@ is high, so C1 can see words of a record several thousand cycles after its
 closing mark. The record ends when the last word of its last data set
 enters the output stage, which holds up to three words. With ``c1_ready``
 high, a sync mark of the next record is found if its last bit reaches
-``det_data`` 3 or more cycles after the cycle in which the last word moves.
-If ``c1_ready`` is low while only the last three words of the record
-remain, the record ends without waiting for them, and they move once
-``c1_ready`` rises, ahead of every word of the next record.
+``det_data`` 3 or more cycles after the cycle in which the last word moves,
+and one that comes 0 to 2 cycles after it may start the next record or
+count as one found while the record end waits (``SYNC_WAITING``,
+specification, section 3.6). If ``c1_ready`` is low while only the last
+three words of the record remain, the record ends without waiting for them,
+in the cycle after the fourth-last word moves, and a sync mark is found if
+its last bit reaches ``det_data`` 6 or more cycles after that move. The
+last three words move once ``c1_ready`` rises, ahead of every word of the
+next record.
 
 In releases 1.0 to 1.2 a stall of more than 9,252 cycles in one data set
 could end the record at its closing mark, so that C1 saw none of its later
@@ -144,10 +149,11 @@ is being sent are dropped. A packet addressed to the node that ends before
 its seventh byte is dropped without a reply.
 
 The status is 02 (busy) when the core is in reset, or left it less than
-208 ns before the request's last byte: the core reports itself ready 16
-``clk_core`` cycles after its reset ends, and the report takes up to two
-``clk_ring`` cycles through the ring's synchronizer. Such an access has no
-effect. The status is 03 (refused) for an unmapped address, a write to a
+128 ns before the request's last byte. When the core left reset 128 to 208
+ns before the last byte, the status may be busy or not, depending on the
+phase of the two clocks: the core reports itself ready 16 ``clk_core``
+cycles after its reset ends, and the report takes up to two ``clk_ring``
+cycles through the ring's synchronizer. A busy access has no effect. The status is 03 (refused) for an unmapped address, a write to a
 read-only register, a write of a field outside its range (``H`` is checked
 against the ``W`` of the same write), or a write with an unused bit set.
 Such an access has no effect either, and the reply carries the register's
@@ -170,10 +176,13 @@ Address     Name                Access  Reset            Fields
 ``0x01``    ``LOSS``            RW      ``0x000F_0210``  ``W`` in 5:0 (4 to 32), ``H`` in 13:8
                                                          (1 to ``W``), ``G`` in 19:16 (0 to 15)
 ``0x02``    ``TRACK_ENABLE``    RW      ``0x0000_FFFF``  bit ``t`` enables track ``t``
-``0x03``    ``STATUS``          RO      0                15:0 tracks present in the record,
-                                                         16 record active, 17 record closing,
-                                                         31:24 engine ``e`` busy on bit
-                                                         ``24 + e``
+``0x03``    ``STATUS``          RO      0                15:0 track ``t`` present on bit ``t``
+                                                         (set at its join, cleared when it
+                                                         leaves the record or the record ends
+                                                         but not at its closing mark, 0 while
+                                                         no record is active), 16 record
+                                                         active, 17 record closing, 31:24
+                                                         engine ``e`` busy on bit ``24 + e``
 ``0x04``    ``CLEAR``           WO      .                bit 0 set: every counter to zero;
                                                          0 has no effect
 ``0x10+t``  ``LOSSES[t]``       RO      0                losses declared on track ``t``
@@ -246,6 +255,8 @@ Counter event and ``CLEAR`` in one cycle   the counter reads zero afterwards
 Settings write during a record             carried out at once; the loss decisions of
                                            intervals in progress may follow either value
 ``TRACK_ENABLE`` write during a record     takes effect at the next record
+``TRACK_ENABLE`` write that meets a        the record takes the old or the new value; the
+record's first sync mark                   track whose sync mark started it joins
 Ring access during or just after a core    answered busy, no effect (section 3.2)
 reset
 A core reset during a ring access          answered busy; a write may or may not have

@@ -243,10 +243,13 @@ The gap between two records is counted from the last bit of the latest
 closing mark of the first record to the last bit of the earliest sync mark
 of the next, both at ``det_data``. A sync mark is found when its last bit
 reaches ``det_data`` 3 or more cycles after the last word of the first
-record has moved at C1 with ``c1_ready`` high. The record end waits for
-the jobs of the last interval and then for its data set of 960 words, so
-the least gap depends on the recovery in the last interval. The table below
-gives the least gap measured on release 1.3's RTL at zero skew.
+record has moved at C1 with ``c1_ready`` high, and one that comes 0 to 2
+cycles after that move may start the next record or count as one found
+while the record end waits (below). The interface, section 2, gives the
+record end when ``c1_ready`` is low for the last words. The record end
+waits for the jobs of the last interval and then for its data set of 960
+words, so the least gap depends on the recovery in the last interval. The
+table below gives the least gap measured on release 1.3's RTL at zero skew.
 
 ==========================================  =======  ==================
 Last interval                               Engines  Least gap (cycles)
@@ -259,9 +262,10 @@ displaced
 ==========================================  =======  ==================
 
 Without a stall the job deadline bounds the gap. The last job ends at most
-1,792 cycles after the latest closing mark, the aligner starts the data set
-about 18 cycles later (section 9.1), and its 960 words take 959 more, so a
-gap of about 1,792 + 18 + 959 + 3 = 2,772 cycles suffices in every case.
+1,792 cycles after the latest closing mark, the data set's first word
+follows within the 100 cycles of section 7.1, and its 960 words take 959
+more, so a gap of about 1,792 + 100 + 959 + 3 = 2,854 cycles suffices in
+every case.
 
 After a stall the record end also waits for every data set still held.
 Once ``c1_ready`` is high again the aligner sends them at about 975 cycles
@@ -426,7 +430,13 @@ merge's flag word always lands before an engine's write to the same word.
 
 The aligner starts data set ``k`` once data set ``k - 1`` has been sent and
 every present track has finished interval ``k``: its forward pass has ended
-and its job, if any, has finished or been abandoned. It sends 960 words,
+and its job, if any, has finished or been abandoned. The first word of data
+set ``k`` is presented (``c1_valid`` high with ``c1_first``) at most 100
+cycles after the latest of three events: the last word of data set
+``k - 1`` entering the output stage (the interface, section 2), the last
+bit of interval ``k``'s latest mark at ``det_data``, and the end of interval
+``k``'s last job. Cycles in which ``c1_ready`` is low while words of data
+set ``k - 1`` wait add to this bound. The aligner sends 960 words,
 numbered ``j = 16w + 4q + g`` for ``w`` 0 to 59, ``q`` 0 to 3 and ``g`` 0 to
 3. Lane ``i`` of word ``j`` (``c1_data[16i+15:16i]`` and ``c1_erase[i]``)
 carries codeword ``c = 4w + q`` of track ``(4g + i + c) mod 16``. The track
@@ -443,9 +453,12 @@ flags hold. The writers of data set ``k + 2`` overwrite data set ``k``, so
 the aligner checks each track when it fetches row ``w``. The track's four
 byte pairs of that row are sent erased, and the overrun counter counts the
 row once, when the track has ended interval ``k + 2``, or when its merge has
-posted ``n`` data words of interval ``k + 2`` and ``n + 2 > w``. No row is
-overrun while ``c1_ready`` has been low for at most 100 cycles in total
-since the data set started, whatever the recovery. Without late jobs the
+posted ``n`` data words of interval ``k + 2`` and ``n + 2 > w``. Whatever
+the recovery, no row is overrun while ``c1_ready`` has been low for at most
+100 cycles in total since every present track finished interval ``j``,
+where data set ``j`` is the first of the data sets that were sent one
+straight after another up to data set ``k``, apart from the rows of a track
+that has lost an interval end (section 7.3). Without late jobs the
 allowance is about 1,900 cycles.
 
 In release 1.3 the second condition applies only while the track is still
@@ -463,12 +476,16 @@ track was six or seven intervals ahead without erasure (section 7.3).
 
 In release 1.3 the aligner keeps a backlog for each track, which counts the
 intervals that the track's merge has ended and that have not yet been sent,
-the data set being sent included. The backlog holds up to 7 intervals. A
+the data set being sent included. A data set counts as sent from the cycle
+in which its last word enters the output stage (the interface, section 2),
+and an interval end in that cycle is kept. The backlog holds up to 7
+intervals. A
 stall is held in full as long as each data set has been sent before any
 track ends the seventh interval after it, which comes 7 x 2,048 = 14,336
 cycles after that track ended the data set's own interval. A data set takes
 about 967 cycles with ``c1_ready`` high and, without jobs, starts 24 cycles
-after the latest mark. ``c1_ready`` may therefore stay low for up to 13,348
+after the latest mark, within the bound of section 7.1. ``c1_ready`` may
+therefore stay low for up to 13,348
 cycles in total while one data set is sent at zero skew, and for up to
 13,189 cycles with 128 cycles of skew, as measured. A data set that starts
 late because of its jobs leaves less by the delay. A stall that covers the
@@ -488,7 +505,10 @@ backlog holds 7                     ``BACKLOG_FULL``. The track's rows are
                                     sent erased and counted as overrun in
                                     every later data set of the record, and
                                     its part of the record ends one data set
-                                    early for each interval end lost.
+                                    early for each interval end lost. Its
+                                    later intervals count one lower for
+                                    each, so that after one loss data set
+                                    ``k`` waits for its interval ``k + 1``.
 A track has ended or left the       its backlog falls to zero as its data
 record                              sets are sent, and it stays absent for
                                     the rest of the record, however many data
@@ -606,7 +626,7 @@ engines run. The table below gives the figures measured on this release's
 RTL by ``make e6-full-drop-bench`` (six engines) and ``make
 full-drop-bench`` (two engines), in cycles after the latest mark. The first
 word is that of the dropped interval's data set, and its budget is the
-rounds' figure above plus 100 cycles for the aligner to start.
+rounds' figure above plus the 100 cycles of section 7.1.
 
 =======  ============  =============  ============  ==========  ============
 Engines  ``c1_ready``  Last job ends  Limit         First word  Budget

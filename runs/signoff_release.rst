@@ -832,3 +832,28 @@ layout, and no clean ``make signoff`` was run.
 27 of 27 steps in about 30 minutes and rebuilt the same layouts: DEF
 ``ad0eb891`` (``abalone_tra-fix``) and ``5c27ffeb``
 (``abalone_tra-eco-fix``), derivative GDS ``960d32ca``.
+
+10.4 Clock arrival of release 1.3's layouts
+-------------------------------------------
+
+The integration notes give the chip the mean clock arrival at three
+corners, which no report set of release 1.3 held. A clone of commit
+b3c4217 rebuilt the three layouts with the released hashes (DEF
+``588b723f`` and ``656f717d``, GDS ``8407599b``, ``c1be18bf`` and
+``eb6549ba``), and the clock check of the head, which adds the mean arrival
+of ``clk_core``'s sinks, ran on each (``make fix-clock-check``,
+``eco-fix-clock-check``, ``e6-clock-check``). Every corner passed.
+
+=======================  =======  =========  ======  =====
+Layout                   Corner   Insertion  Mean    Skew
+=======================  =======  =========  ======  =====
+``abalone_tra-fix``      slow     2.618      2.340   0.426
+``abalone_tra-fix``      typical  1.787      1.578   0.318
+``abalone_tra-fix``      fast     1.314      1.138   0.273
+``abalone_tra-eco-fix``  slow     2.618      2.339   0.423
+``abalone_tra-eco-fix``  typical  1.791      1.575   0.327
+``abalone_tra-eco-fix``  fast     1.319      1.135   0.281
+``abalone_tra_e6``       slow     2.692      2.488   0.330
+``abalone_tra_e6``       typical  1.869      1.660   0.311
+``abalone_tra_e6``       fast     1.389      1.179   0.301
+=======================  =======  =========  ======  =====

@@ -22,19 +22,19 @@ module stall_limit_tb;
   // Stall cases and what each must give; -1 leaves an item to the bench's
   // own count. From words 0 to 8 of data set 1 the first two reproduce the
   // stall table of the functional specification, with the last word counted
-  // at the rising edge that takes it. Data set 1 then ends 3 cycles before
-  // the interval ends at 13,348 cycles and 6 cycles after them at 13,349, so
-  // the last two stall from word 600, where 13,350 cycles end it in the
-  // cycle of the interval ends.
+  // at the rising edge that takes it. Data set 1 then ends in the cycle of
+  // the interval ends at 13,359 cycles and a cycle after them at 13,360. The
+  // last two stall from word 600, so that the data set ends at another point
+  // of the aligner's row fetch.
   localparam int CASES                 = 4;
   localparam int STALL_WORD    [CASES] = '{0, 0, 600, 600};
-  localparam int STALL_CYCLES  [CASES] = '{13348, 13349, 13350, 13351};
+  localparam int STALL_CYCLES  [CASES] = '{13359, 13360, 13359, 13360};
   localparam int SETS_SENT     [CASES] = '{12, 11, 12, 11};
-  localparam int OVERRUN_ROWS  [CASES] = '{8608, 9568, -1, -1};
+  localparam int OVERRUN_ROWS  [CASES] = '{8592, 9552, -1, -1};
   localparam int LOST_INTERVAL [CASES] = '{-1, LIMIT_END, -1, LIMIT_END};
   localparam int BACKLOG_FULL  [CASES] = '{0, 16, 0, 16};
-  localparam int LAST_WORD     [CASES] = '{3712, 2777, -1, -1};
-  localparam bit SAME_CYCLE    [CASES] = '{0, 0, 1, 0};
+  localparam int LAST_WORD     [CASES] = '{3638, 2662, -1, -1};
+  localparam bit SAME_CYCLE    [CASES] = '{1, 0, 1, 0};
 
   // ==========================================================================
   // Clocks, resets and the design

@@ -289,6 +289,13 @@ MUTANT_BENCH_E6_RUNS := e6_rtl_same_cycle e6_head_read_two \
                         e6_rtl_periodic_tail e6_return_next_bit34 \
                         e6_rtl_miss_parities e6_erase_load e6_rtl_waiting_job e6_post_load
 
+# The patched copy's engines read nothing back from the alignment buffers,
+# so these mutants of the read-back path have no code to plant in
+MUTANT_BENCH_READ_BACK := e6_head_read_two e6_back_group_bit1 e6_data_outstanding_hold e6_return_next_bit34
+ifneq ($(VARIANT),base)
+MUTANT_BENCH_E6_RUNS := $(filter-out $(MUTANT_BENCH_READ_BACK),$(MUTANT_BENCH_E6_RUNS))
+endif
+
 # Survivor 4: engine 2's writes wait behind read-backs of other engines, and
 # its first write misses the latency bound of an idle engine
 e6_rtl_same_cycle.bench          := load

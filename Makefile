@@ -23,20 +23,21 @@ LOAD_BENCH_SOURCES  = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_l
 RESET_BENCH_SOURCES = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/reset_traffic_tb.sv
 
 # The base of release 1.2 by default, from rtl/ and tb/ as released.
-# VARIANT=fix is the base's patched copy of release 1.3, which the
-# functional ECO takes its netlist from, and VARIANT=e6 builds the
-# six-engine derivative from the same patched copy into its own folder.
+# VARIANT=fix lays out the base's patched copy into its own folder, and
+# VARIANT=e6 builds the six-engine derivative from the same patched copy.
 VARIANT  ?= base
 FIX_SRC  := build/fix-src
 ifeq ($(VARIANT),base)
 BUILD       ?= build/flow
+CONFIG      := signoff/abalone_tra.toml
 SDC_NAME    := abalone_tra
 LEVEL       := abalone_tra
 RTL_DEFINES :=
 RTL_DIR     := rtl
 TB_DIR      := tb
 else ifeq ($(VARIANT),fix)
-BUILD       ?= build/fix-synth
+BUILD       ?= build/fix
+CONFIG      := signoff/abalone_tra_fix.toml
 SDC_NAME    := abalone_tra
 LEVEL       := abalone_tra
 RTL_DEFINES :=
@@ -44,6 +45,7 @@ RTL_DIR     := $(FIX_SRC)/rtl
 TB_DIR      := $(FIX_SRC)/tb
 else ifeq ($(VARIANT),e6)
 BUILD       ?= build/e6
+CONFIG      := signoff/abalone_tra_e6.toml
 SDC_NAME    := abalone_tra_e6
 LEVEL       := abalone_tra_e6
 RTL_DEFINES := TRA_ENGINE_COUNT=6
@@ -57,7 +59,7 @@ export FLOW_RESULTS := $(BUILD)
 LOGS     := $(BUILD)/logs
 STAMPS   := $(BUILD)/stamps
 REPORTS  := $(BUILD)/reports
-EARLY    := build/signoff-early
+EARLY    := build/signoff-early$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
 # The patched copy holds the released files and any that the patch adds
 FIX_PATCHES := eco/record_end_rtl.patch eco/record_end_tb.patch eco/six_engine_tb.patch
@@ -240,7 +242,7 @@ check: $(BUILD)/7_place.odb
 
 # Constraints and taps of the placed design against the sign-off limits
 early: $(BUILD)/7_place.odb
-	signoff run signoff/abalone_tra.toml --early $(BUILD)/7_place.def --out $(EARLY)
+	signoff run $(CONFIG) --early $(BUILD)/7_place.def --out $(EARLY)
 
 clean-flow:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v
@@ -328,29 +330,27 @@ signoff-fix-function: fix-source
 ci:
 	checks/ci.sh
 
-# Both release 1.2 databases rebuilt with their recorded hashes, the
-# functional ECO on each, the derivative from the patched copy, their
-# hand-off views, the project's own checks of what the sign-off command does
-# not measure, the command's release run of both patched revisions and the
-# derivative, and the report sets of the two patched revisions and the
-# derivative. Every part runs; the target fails when any of them fails or when a
-# verdict is not SIGNOFF PASS.
+# The patched base and its timing ECO, the derivative, their hand-off views,
+# the project's own checks of what the sign-off command does not measure,
+# the command's release run of the three layouts and their report sets.
+# Every part runs; the target fails when any of them fails or when a verdict
+# is not SIGNOFF PASS.
 SIGNOFF_LOGS  := build/signoff-make
 SIGNOFF_FLAGS ?= --release
-BASE_CHECKS   := final gds picture handoff check recovery-bench four-state clock-check scan-flush equiv \
-                 release-equiv gate-report mutant-benches mutant-proofs activity-power
-ECO_CHECKS    := eco eco-gate eco-equiv eco-clock-check eco-handoff eco-activity-power
-FIX_CHECKS    := release-databases fix-layout fix-gate fix-clock-check fix-scan-flush fix-equiv fix-equiv-frozen \
-                 fix-mutant-benches fix-stall-limit-bench fix-activity-power fix-handoff eco-fix-layout eco-fix-gate eco-fix-clock-check \
-                 eco-fix-scan-flush eco-fix-equiv eco-fix-equiv-frozen eco-fix-activity-power eco-fix-handoff
+FIX_CHECKS    := fix-final fix-gds fix-picture fix-handoff fix-check fix-recovery-bench fix-four-state \
+                 fix-clock-check fix-scan-flush fix-equiv fix-gate-report fix-mutant-benches fix-mutant-proofs \
+                 fix-stall-limit-bench fix-stall-skew-bench fix-displaced-jobs-bench fix-record-cases-bench \
+                 fix-reset-bench fix-activity-power
+ECO_FIX_CHECKS := fix-eco fix-eco-gate fix-eco-equiv fix-eco-clock-check fix-eco-handoff fix-eco-activity-power
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
-                 e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-clock-check e6-scan-flush \
+                 e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-stall-skew-bench \
+                 e6-displaced-jobs-bench e6-record-cases-bench e6-clock-check e6-scan-flush \
                  e6-gate-report e6-activity-power
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for target in $(BASE_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) $(E6_CHECKS); do \
+	for target in $(FIX_CHECKS) $(ECO_FIX_CHECKS) $(E6_CHECKS); do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
@@ -361,13 +361,13 @@ signoff:
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q "^SIGNOFF PASS " || failed="$$failed $$config"; \
 	done; \
-	for target in fix-handoff-reports eco-fix-handoff-reports e6-handoff-reports; do \
+	for target in fix-handoff-reports fix-eco-handoff-reports e6-handoff-reports; do \
 	  echo "== make $$target"; \
 	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
 	    && echo "   pass" || { echo "   FAIL, see $(SIGNOFF_LOGS)/$$target.log"; failed="$$failed $$target"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS for both patched revisions and the six-engine derivative, and every own check passed"
+	echo "make signoff: SIGNOFF PASS for the patched base, its timing ECO and the six-engine derivative, and every own check passed"
 
 # The six-engine derivative: each e6-TARGET is TARGET with VARIANT=e6, and
 # the checks that keep a folder of their own get the derivative's
@@ -378,9 +378,16 @@ E6_OVERRIDES := VARIANT=e6 SIM_LOGS=build/sim/e6 CLOCK_CHECK=build/clock_check/e
 e6-%: fix-source
 	@$(MAKE) --no-print-directory $(E6_OVERRIDES) $*
 
-# The base's patched copy: each fix-TARGET is TARGET on the RTL and benches
-# of release 1.3, in folders of its own
-FIX_OVERRIDES := VARIANT=fix SIM_LOGS=build/sim/fix MUTANT_BENCH_BUILD=build/mutant-benches/fix
+# The base's patched copy: each fix-TARGET is TARGET on its RTL, benches and
+# layout, and fix-eco-TARGET the timing ECO's TARGET on that layout, in
+# folders of their own
+FIX_OVERRIDES := VARIANT=fix SIM_LOGS=build/sim/fix MUTANT_BENCH_BUILD=build/mutant-benches/fix \
+                 CLOCK_CHECK=build/clock_check/fix SCAN_NETLIST=build/fix/final.v \
+                 SCAN_CHAINS=build/fix/reports/6_scan_chains.txt SCAN_BUILD=build/scan_flush/fix \
+                 EQUIV=build/equiv_fix EQUIV_NETLIST=build/fix/final.v \
+                 ECO_EQUIV=build/eco_equiv_fix ECO_EQUIV_FROZEN=build/fix/final.v ECO_EQUIV_NETLIST=build/eco-fix/final.v \
+                 BASE_SIGNOFF_REPORT=build/signoff/abalone_tra-fix/report.json \
+                 ECO_SIGNOFF_REPORT=build/signoff/abalone_tra-eco-fix/report.json
 
 fix-%: fix-source
 	@$(MAKE) --no-print-directory $(FIX_OVERRIDES) $*
@@ -424,7 +431,8 @@ drc-extra: $(DRC_RESULTS)/final.gds
 # Timing ECO on the frozen base
 # ----------------------------------------------------------------------------
 
-ECO          := build/eco
+# The timing ECO of the patched copy's layout keeps a folder of its own
+ECO          := $(if $(filter fix,$(VARIANT)),build/eco-fix,build/eco)
 ECO_LOGS     := $(ECO)/logs
 ECO_STAMPS   := $(ECO)/stamps
 ECO_SDC      := eco/abalone_tra_func.sdc eco/abalone_tra_shift.sdc
@@ -494,7 +502,7 @@ eco:        eco-gds pin-order eco-budgets
 # Clock-tree check of the ECO's layout, beside the base's
 .PHONY: eco-clock-check
 eco-clock-check: $(ECO)/final.odb
-	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=build/clock_check/eco
+	$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=$(ECO)/final.def CLOCK_CHECK=$(CLOCK_CHECK)/eco
 
 # Power of the ECO from the full-drop run's activity
 .PHONY: eco-activity-power
@@ -589,7 +597,7 @@ handoff-reports:
 
 eco-handoff-reports:
 	@mkdir -p $(ECO)/handoff
-	$(PYTHON_EXE) flow/handoff_reports.py --revision eco --results $(ECO) \
+	$(PYTHON_EXE) flow/handoff_reports.py --revision $(if $(filter fix,$(VARIANT)),eco-fix,eco) --results $(ECO) \
 	  --signoff $(ECO_SIGNOFF_REPORT) --clock-check $(ECO_CLOCK_SUMMARY) \
 	  --changes $(ECO)/reports/4_final.changes.txt \
 	  --out $(ECO)/handoff/abalone_tra_reports.txt
@@ -616,153 +624,3 @@ $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv) $(FIX_ADDED))): $(
 release-databases: build/flow/final.odb build/eco/final.odb
 	sha256sum -c eco/release_1_2.sha256
 
-# ----------------------------------------------------------------------------
-# Functional ECO of release 1.3 on both routed revisions
-# ----------------------------------------------------------------------------
-
-FIX_NETLIST := build/fix-synth/1_synth.v
-FIX_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-FIX_SCAN_MAP := sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-FIX_SETTINGS := eco/settings.tcl $(SETTINGS)
-
-ifneq ($(VARIANT),fix)
-$(FIX_NETLIST): fix-source
-	@$(MAKE) --no-print-directory $(FIX_OVERRIDES) synth
-endif
-
-# $(call fix_stage,REVISION,START,SDC,NAME,SCRIPT[,ENVIRONMENT])
-define fix_stage
-	@mkdir -p build/$(1)/logs
-	@echo "== $(1) $(4)"
-	@start=$$(date +%s); FLOW_RESULTS=build/$(1) ECO_BASE=$(2) ECO_SDC=$(3)_func.sdc $(6) \
-	  $(call route,$(5),build/$(1)/logs/$(4).log) > /dev/null \
-	  && echo "$$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(4).time \
-	  || { tail -n 20 build/$(1)/logs/$(4).log; false; }
-	@cat build/$(1)/logs/$(4).time
-endef
-
-# $(call fix_revision,REVISION,START,SDC): the stages of one revision, from
-# the routed database in START with the constraints SDC_func.sdc and
-# SDC_shift.sdc, into build/REVISION
-define fix_revision
-build/$(1)/stamps/%.sha256: FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $$(INPUTS_$(subst -,_,$(1))_$$*) | sha256sum > $$@.$$$$$$$$.new; \
-	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
-
-INPUTS_$(subst -,_,$(1))_cones := $(FIX_NETLIST) $(2)/final.v eco/cones.py eco/release_1_2.sha256
-build/$(1)/stamps/cones.sha256: $(FIX_NETLIST) $(2)/final.odb
-build/$(1)/cones.tcl: build/$(1)/stamps/cones.sha256
-	@mkdir -p build/$(1)/reports build/$(1)/logs
-	sha256sum -c eco/release_1_2.sha256
-	$(PYTHON_EXE) eco/cones.py --frozen $(2)/final.v --patched $(FIX_NETLIST) \
-	  $$(addprefix --liberty ,$(FIX_LIBS)) --scan-map $(FIX_SCAN_MAP) \
-	  --out build/$(1)/cones.json --report build/$(1)/reports/0_cones.txt > build/$(1)/logs/0_cones.log 2>&1 \
-	  || { cat build/$(1)/logs/0_cones.log; false; }
-	@cat build/$(1)/logs/0_cones.log
-
-INPUTS_$(subst -,_,$(1))_patch := build/$(1)/cones.tcl $(2)/final.odb $(2)/final.spef eco/fix_patch.tcl $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/patch.sha256: build/$(1)/cones.tcl
-build/$(1)/1_patch.odb: build/$(1)/stamps/patch.sha256
-	$$(call fix_stage,$(1),$(2),$(3),1_patch,eco/fix_patch.tcl)
-
-INPUTS_$(subst -,_,$(1))_repair := build/$(1)/1_patch.odb eco/fix_repair.tcl $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/repair.sha256: build/$(1)/1_patch.odb
-build/$(1)/2_repair.odb: build/$(1)/stamps/repair.sha256
-	$$(call fix_stage,$(1),$(2),$(3),2_repair,eco/fix_repair.tcl)
-
-INPUTS_$(subst -,_,$(1))_route := build/$(1)/2_repair.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/route.sha256: build/$(1)/2_repair.odb
-build/$(1)/3_route.odb: build/$(1)/stamps/route.sha256
-	$$(call fix_stage,$(1),$(2),$(3),3_route,eco/route.tcl)
-	$$(call fix_stage,$(1),$(2),$(3),3_splice,eco/splice.tcl)
-
-# Closing on the routed and extracted layout, and the route of the nets that
-# it touched
-INPUTS_$(subst -,_,$(1))_close := build/$(1)/3_route.odb $(2)/final.def eco/fix_close.tcl eco/scale_spef.py $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/close.sha256: build/$(1)/3_route.odb
-build/$(1)/4_close.odb: build/$(1)/stamps/close.sha256
-	$$(call fix_stage,$(1),$(2),$(3),4_close,eco/fix_close.tcl)
-
-INPUTS_$(subst -,_,$(1))_reroute := build/$(1)/4_close.odb eco/route.tcl eco/splice.tcl eco/held_nets.py $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/reroute.sha256: build/$(1)/4_close.odb
-build/$(1)/5_route.odb: build/$(1)/stamps/reroute.sha256
-	$$(call fix_stage,$(1),$(2),$(3),5_route,eco/route.tcl,ECO_ROUTE_FROM=4_close ECO_ROUTE_STEP=5)
-	$$(call fix_stage,$(1),$(2),$(3),5_splice,eco/splice.tcl,ECO_ROUTE_FROM=4_close ECO_ROUTE_STEP=5)
-
-# The final stage writes final.def and final.v beside final.odb; the chains
-# are traced on the DEF against the start's
-build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
-
-INPUTS_$(subst -,_,$(1))_final := build/$(1)/5_route.odb $(2)/final.def eco/final.tcl eco/scan_chains.py $(3)_func.sdc $(FIX_SETTINGS)
-build/$(1)/stamps/final.sha256: build/$(1)/5_route.odb
-build/$(1)/final.odb: build/$(1)/stamps/final.sha256
-	$$(call fix_stage,$(1),$(2),$(3),4_final,eco/final.tcl,ECO_FINAL_FROM=5_route)
-	$(PYTHON_EXE) eco/scan_chains.py --base $(2)/final.def --eco build/$(1)/final.def \
-	  --base-report build/flow/reports/6_scan_chains.txt --out build/$(1)/reports/6_scan_chains.txt \
-	  > build/$(1)/logs/scan_chains.log 2>&1 || { cat build/$(1)/logs/scan_chains.log; rm -f $$@; false; }
-	@tail -n 1 build/$(1)/logs/scan_chains.log
-
-INPUTS_$(subst -,_,$(1))_gds := build/$(1)/final.def flow/gds_merge.py flow/gds_kit_cells.py
-build/$(1)/stamps/gds.sha256: build/$(1)/final.odb
-build/$(1)/final.gds: build/$(1)/stamps/gds.sha256
-	$(PYTHON_EXE) flow/gds_merge.py --def build/$(1)/final.def --out $$@ > build/$(1)/logs/gds.log 2>&1 || (cat build/$(1)/logs/gds.log; false)
-	@grep -E '^(PASS|FAIL)' build/$(1)/logs/gds.log
-	@$(PYTHON_EXE) flow/gds_kit_cells.py --gds $$@ > build/$(1)/logs/gds_kit_cells.log 2>&1 || (cat build/$(1)/logs/gds_kit_cells.log; false)
-	@grep -E '^(moved|PASS|FAIL)' build/$(1)/logs/gds_kit_cells.log
-
-.PHONY: $(1)-layout $(1)-gate $(1)-clock-check $(1)-scan-flush $(1)-handoff $(1)-activity-power \
-        $(HANDOFF_CORNERS:%=$(1)-handoff-%) $(HANDOFF_MODES:%=$(1)-handoff-sdc-%)
-$(1)-layout: build/$(1)/final.gds build/$(1)/pin_order.csv
-	@cat build/$(1)/reports/4_final.changes.txt build/$(1)/reports/4_final.summary.txt
-
-# Router, antennas, slack, the count of changed cells and the wiring of
-# untouched nets, against the start database
-$(1)-gate: build/$(1)/final.odb
-	checks/eco_gate.sh build/$(1) $(2) signoff/pending abalone_tra-$(1)
-
-# The new logic cells of the cones charged to the register groups they feed
-.PHONY: $(1)-cone-shares
-$(1)-cone-shares: build/$(1)/cones.tcl eco/cone_shares.py
-	$(PYTHON_EXE) eco/cone_shares.py --cones build/$(1)/cones.json --out build/$(1)/reports/0_cone_shares.txt
-	@cat build/$(1)/reports/0_cone_shares.txt
-
-# The report set of the revision from its sign-off run, as for the release
-# 1.2 revisions
-.PHONY: $(1)-handoff-reports
-$(1)-handoff-reports:
-	@mkdir -p build/$(1)/handoff
-	$(PYTHON_EXE) flow/handoff_reports.py --revision $(1) --results build/$(1) \
-	  --signoff build/signoff/abalone_tra-$(1)/report.json --clock-check build/clock_check/$(1)/summary.txt \
-	  --changes build/$(1)/reports/4_final.changes.txt --out build/$(1)/handoff/abalone_tra_reports.txt
-
-$(1)-clock-check: build/$(1)/final.odb
-	$$(MAKE) --no-print-directory -j3 clock-check CLOCK_CHECK_DEF=build/$(1)/final.def CLOCK_CHECK=build/clock_check/$(1)
-
-$(1)-scan-flush: build/$(1)/final.odb
-	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=build/$(1)/final.v \
-	  SCAN_CHAINS=build/$(1)/reports/6_scan_chains.txt SCAN_BUILD=build/scan_flush/$(1)
-
-# The bench and RTL of the patched copy; the layout's settings are the base's,
-# since the ECO starts from the base's flow and has no settings file of its own
-$(1)-activity-power: build/$(1)/final.odb fix-source
-	$$(MAKE) --no-print-directory $(FIX_OVERRIDES) FLOW_VARIANT=base activity-power ACTIVITY_RESULTS=build/$(1)
-
-$(HANDOFF_CORNERS:%=$(1)-handoff-%): $(1)-handoff-%: build/$(1)/final.odb
-	$$(call handoff_session,build/$(1),$(3)_func.sdc,$$*,HANDOFF_CORNER=$$*)
-
-$(HANDOFF_MODES:%=$(1)-handoff-sdc-%): $(1)-handoff-sdc-%: build/$(1)/final.odb
-	$$(call handoff_session,build/$(1),$(3)_$$*.sdc,sdc_$$*,HANDOFF_MODE=$$*)
-
-$(1)-handoff: $(HANDOFF_CORNERS:%=$(1)-handoff-%) $(HANDOFF_MODES:%=$(1)-handoff-sdc-%) build/$(1)/final.gds build/$(1)/pin_order.csv
-	$$(call handoff_copy,build/$(1),abalone_tra)
-	cp build/$(1)/reports/4_final.changes.txt build/$(1)/handoff/abalone_tra_eco_cells.txt
-	cp build/$(1)/reports/eco_wires.txt build/$(1)/handoff/abalone_tra_eco_wiring.txt
-endef
-
-$(eval $(call fix_revision,fix,build/flow,constraints/abalone_tra))
-$(eval $(call fix_revision,eco-fix,build/eco,eco/abalone_tra))
-
-include tools/fix_equiv.mk

@@ -41,9 +41,9 @@ step mutant_proofs  make mutant-proofs
 
 # Six-engine derivative: its own benches, and its layout through detailed
 # routing and the GDS with the same gates as the base, then the patched
-# copy's function. It shares no build
-# folder with the base's layout and runs beside it; its counts and log come
-# back through build/ci/e6_group.*
+# copy's function and benches at two and six engines. It shares no build
+# folder with the other layouts and runs beside them; its counts and log
+# come back through build/ci/e6_group.*
 (
   passed=0
   failed=0
@@ -53,14 +53,16 @@ step mutant_proofs  make mutant-proofs
   step e6_flow     make e6-final e6-gds
   step e6_floorplan make e6-check
   step e6_layout   checks/layout_gate.sh build/e6 signoff/pending abalone_tra_e6
-  # Release 1.3: the patched copy's function through the sign-off command
   step fix_function make fix-source signoff-fix-function
-  step stall_limit  make fix-stall-limit-bench e6-stall-limit-bench
+  step stall_limit  make fix-stall-limit-bench e6-stall-limit-bench fix-stall-skew-bench e6-stall-skew-bench
+  step record_cases make fix-record-cases-bench e6-record-cases-bench
+  step displaced    make fix-displaced-jobs-bench e6-displaced-jobs-bench
   echo "$passed $failed ${failures[*]}" > build/ci/e6_group.result
 ) > build/ci/e6_group.out 2>&1 &
 e6_group=$!
 
-# Layout at full size through detailed routing and the GDS
+# Layout of the base of release 1.2 at full size through detailed routing
+# and the GDS
 step flow      make final gds picture
 step floorplan make check
 step early     make early
@@ -74,13 +76,18 @@ step eco       make eco
 step eco_gate  make eco-gate
 step eco_equiv make eco-equiv
 
-# Release 1.3: the functional ECO on both routed revisions through the GDS
-# with their gates and equivalence proofs (the patched copy's function runs in
-# the derivative's group)
-step fix_layout   make -j2 fix-layout eco-fix-layout
-step fix_gate     make fix-gate eco-fix-gate
-step fix_scan     make fix-scan-flush eco-fix-scan-flush
-step fix_equiv    make fix-equiv eco-fix-equiv fix-equiv-frozen eco-fix-equiv-frozen
+# The patched base through detailed routing and the GDS, then its timing
+# ECO, with the same gates
+step fix_flow      make fix-final fix-gds fix-picture
+step fix_floorplan make fix-check
+step fix_early     make fix-early
+step fix_layout    checks/layout_gate.sh build/fix signoff/pending abalone_tra-fix
+step fix_clocks    make fix-clock-check
+step fix_scan      make fix-scan-flush
+step fix_equiv     make fix-equiv
+step fix_eco       make fix-eco
+step fix_eco_gate  make fix-eco-gate
+step fix_eco_equiv make fix-eco-equiv
 
 # The derivative's group: a group that ends without its counts fails
 wait "$e6_group"

@@ -18,7 +18,7 @@ RUN_NAMES = {"base": "abalone_tra-base", "eco": "abalone_tra-eco", "e6": "abalon
              "fix": "abalone_tra-fix", "eco-fix": "abalone_tra-eco-fix"}
 LEVELS    = {"base": DESIGN, "eco": DESIGN, "e6": "abalone_tra_e6", "fix": DESIGN, "eco-fix": DESIGN}
 # Revisions made by an ECO on a routed database, whose set lists its changes
-ECO_REVISIONS = ("eco", "fix", "eco-fix")
+ECO_REVISIONS = ("eco", "eco-fix")
 MODES = ("func", "shift")
 CLOCK_CORNERS = ("slow", "typ", "fast")
 RULE = "-" * 76

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # abalone_tra_eco_fix.toml
-# Sign-off configuration of the timing ECO with the record-end ECO
+# Sign-off configuration of the patched base's timing ECO
 # ------------------------------------------------------------------------------
 
 include = "signoff/abalone_tra.limits.toml"
@@ -107,30 +107,24 @@ lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 # Files
 # ------------------------------------------------------------------------------
 
-# The netlist of the patched RTL stands for synthesis
+# The ECO changes no function, so the frozen netlist stands for synthesis
 [files]
-synth = "build/fix-synth/1_synth.v"
+synth = "build/fix/final.v"
 def   = "build/eco-fix/final.def"
 gds   = "build/eco-fix/final.gds"
 
 # ------------------------------------------------------------------------------
-# Start database of release 1.2
+# Frozen base
 # ------------------------------------------------------------------------------
 
-# Ports, pin shapes and order, the outline, the clock tree and TopMetal1 with
-# its vias stay as at the start. Logic and placement are left out, since the
-# changed cones are replaced and new cells take free sites. The clock tree
-# gains leaf buffers on parents of leaves whose registers arrive as those
-# around the new registers do, a copy of a parent's driver where the parents
-# around are full, and new registers on the leaves, which the exceptions
-# name.
+# Function, clock tree, placed cells, port names, pin order and outline stay,
+# and TopMetal1 with its vias holds only the power grid. Pin shapes, netlist
+# and base layers are left out: the pass-through pins move, and buffers are
+# added in the rows.
 [frozen]
-start  = "build/eco/final.def"
-keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+start  = "build/fix/final.def"
+keep   = ["logic", "clock_tree", "placement", "ports", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["eco_fix_clkbuf_*", "u_aligner.backlog_full*", "u_aligner.backlog_lost*", "u_event_serializer.*",
-          "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
-reason = "the record end's registers, their leaf buffers and copies of parent drivers are added to the clock tree"
 
 # ------------------------------------------------------------------------------
 # Size of the ECO
@@ -138,7 +132,7 @@ reason = "the record end's registers, their leaf buffers and copies of parent dr
 
 [[goal]]
 figure = "eco_cells"
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
+value  = "cells_added + cells_resized + cells_moved"
 max    = 1500
 
 # ------------------------------------------------------------------------------
@@ -157,8 +151,8 @@ extra_rules = false
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the ECO's registers join the chains beside their neighbours"
+stage  = "synthesis"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the frozen netlist holds the chains"
 
 # ------------------------------------------------------------------------------
 # Crossings

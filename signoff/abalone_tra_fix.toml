@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # abalone_tra_fix.toml
-# Sign-off configuration of the base with the record-end ECO
+# Sign-off configuration of the patched base
 # ------------------------------------------------------------------------------
 
 include = "signoff/abalone_tra.limits.toml"
@@ -81,39 +81,10 @@ lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 # Files
 # ------------------------------------------------------------------------------
 
-# The netlist of the patched RTL stands for synthesis
 [files]
-synth = "build/fix-synth/1_synth.v"
+synth = "build/fix/1_synth.v"
 def   = "build/fix/final.def"
 gds   = "build/fix/final.gds"
-
-# ------------------------------------------------------------------------------
-# Start database of release 1.2
-# ------------------------------------------------------------------------------
-
-# Ports, pin shapes and order, the outline, the clock tree and TopMetal1 with
-# its vias stay as at the start. Logic and placement are left out, since the
-# changed cones are replaced and new cells take free sites. The clock tree
-# gains leaf buffers on parents of leaves whose registers arrive as those
-# around the new registers do, a copy of a parent's driver where the parents
-# around are full, and new registers on the leaves, which the exceptions
-# name.
-[frozen]
-start  = "build/flow/final.def"
-keep   = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia1"]
-except = ["eco_fix_clkbuf_*", "u_aligner.backlog_full*", "u_aligner.backlog_lost*", "u_event_serializer.*",
-          "u_register_ring.u_counter_bank.backlog_full*", "u_register_ring.u_counter_bank.sync_waiting*"]
-reason = "the record end's registers, their leaf buffers and copies of parent drivers are added to the clock tree"
-
-# ------------------------------------------------------------------------------
-# Size of the ECO
-# ------------------------------------------------------------------------------
-
-[[goal]]
-figure = "eco_cells"
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 1500
 
 # ------------------------------------------------------------------------------
 # Decks
@@ -132,7 +103,7 @@ extra_rules = false
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the ECO's registers join the chains beside their neighbours"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
 # Crossings

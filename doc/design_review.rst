@@ -758,3 +758,58 @@ testbench.
        record runs read hold at +0.024 and +0.021 ns (*Functional ECO
        stages, first trials*, section 9; *Sign-off of the base, the ECO
        revision and the derivative*, section 10).
+   * - R56
+     - A missed mark decided in the cycle that cuts the next interval's
+       codeword 0, after a loss: the merge read the old interval's loss
+       for the new codeword 0 and sent it erased.
+     - high
+     - The merge's interval state read by a result belongs to that result's
+       interval.
+     - ``make fix-record-cases-bench`` and ``e6-record-cases-bench``, cases
+       ``loss_miss_track0`` to ``loss_miss_track12``, with the control
+       ``loss_miss_first_bit``; failed before the change.
+   * - R57
+     - A miss that ends or leaves a track still cut a codeword, and with
+       ``H`` = 1 a loss was counted after the track had ended.
+     - low
+     - No cut after such a miss, and a loss is declared only while the
+       track is active.
+     - The same benches, cases ``closing_miss_losses`` and
+       ``resync_miss_losses``.
+   * - R58
+     - At some skews up to 128 cycles a data set took up to 1,461 cycles
+       with ``c1_ready`` high, so a stall of 13,189 cycles lost interval
+       ends.
+     - high
+     - The aligner starts a row's reads once the previous row's are
+       granted, reads flag words once per pair of rows and queues one row.
+     - ``make fix-stall-skew-bench`` and ``e6-stall-skew-bench`` at seven
+       skews, among them the worst burst pattern found; the stall limit
+       bench holds 13,359 cycles at zero skew.
+   * - R59
+     - Displaced jobs at ``H`` near ``W`` read back most of the interval's
+       forward words, so two engines abandoned jobs and sent wrong pairs
+       clear, and six missed the first-word budget.
+     - high
+     - Engines recompute the forward result from their own track-buffer
+       words and read nothing back.
+     - ``make fix-displaced-jobs-bench`` and ``e6-displaced-jobs-bench`` at
+       three settings with ``c1_ready`` high and held.
+   * - R60
+     - A leading track's missed closing mark was taken as an ordinary miss,
+       so the record gained a data set of the idle pattern and the next
+       record was lost.
+     - high
+     - A missed mark stays provisional until codeword 16 of the next
+       interval, and a closing mark found by then ends the track at the
+       miss (specification, section 3.5).
+     - The record cases bench, cases ``leading_miss_*`` at four tracks and
+       leads of 40 to 100 cycles. Rows of data set ``N - 2`` may be erased
+       when ``c1_ready`` is held across such a miss (listed).
+   * - R61
+     - ``SYNC_WAITING`` dropped a second sync mark of one track within a
+       round of 16 cycles.
+     - low
+     - Sync marks are taken from four tracks a cycle in a round of 4.
+     - The record cases bench, cases ``waiting_marks_*``, with the RTL's
+       assertions on.

@@ -88,10 +88,10 @@ may change in any cycle, whether ``c1_valid`` is high or not. The order of
 words and lanes, erasure and overrun are given in the specification, section
 7. An erased lane carries zero data.
 
-In release 1.3 every data set of a record reaches C1 in order, however long
-``c1_ready`` stays low, and the record ends only after its last data set
+Every data set of a record reaches C1 in order, however long ``c1_ready``
+stays low, and the record ends only after its last data set
 (specification, sections 3.5 and 7.3). After a long stall the data sets
-still held follow one another at about 975 cycles each once ``c1_ready``
+still held follow one another at most 1,020 cycles apart once ``c1_ready``
 is high, so C1 can see words of a record several thousand cycles after its
 closing mark. The record ends when the last word of its last data set
 enters the output stage, which holds up to three words. With ``c1_ready``
@@ -201,19 +201,28 @@ Address     Name                Access  Reset            Fields
 
 Every counter holds 16 bits in bits 15 to 0 and stops at ``0xFFFF``. A read
 returns a snapshot taken in the core domain. A read of ``CLEAR`` returns zero.
+A loss declared in the provisional interval that follows a missed mark
+(specification, section 3.5) is counted in ``LOSSES[t]`` once the track has
+framed that interval's codeword 16, 136 or 137 cycles after the miss, and
+not at all if the interval is withdrawn.
 
 ``SYNC_WAITING`` counts one for each sync mark that a track finds after it
 has ended or left the record and before the record end (specification,
 section 3.6). ``BACKLOG_FULL`` counts one for each interval end that a track
 loses at a full backlog (specification, section 7.3). Both are cleared with
 the other counters by ``CLEAR``. The events of both are held for each
-track and taken one track a cycle, in a round of 16 cycles, so an event
-shows in its counter 3 to 18 cycles after the cycle in which it occurs
-(3 cycles in release 1.3), and the two can move that much apart from the
-other counters. A track's events of one kind lie at least an interval
-apart, so none is lost in the round. An event is discarded only when it
-reaches the counter in the cycle of a clear, so an event of up to 18 cycles
-before a ``CLEAR`` can be counted after it. A read while the record end
+track until its turn. Sync marks are taken from four tracks a cycle, one of
+each group of four, in a round of 4 cycles, so a mark shows in
+``SYNC_WAITING`` 3 to 6 cycles after the cycle in which it occurs. Two sync
+marks can share one bit at most, so a track finds them at least 7 cycles
+apart and none is lost in the round. Interval ends lost at a full backlog
+are taken one track a cycle, in a round of 16 cycles, so one shows in
+``BACKLOG_FULL`` 3 to 18 cycles after the cycle in which it occurs. A
+track's interval ends lie at least an interval apart, so none is lost in
+that round. Both counters can move that much apart from the other counters.
+An event is discarded only when it reaches the counter in the cycle of a
+clear, so a sync mark found up to 6 cycles, or an interval end lost up to
+18 cycles, before a ``CLEAR`` can be counted after it. A read while the record end
 waits returns the sync marks counted so far, and ``STATUS`` then still
 reads the record active and closing.
 

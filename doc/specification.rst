@@ -38,27 +38,24 @@ With more than two engines the design differs from the base as follows.
   fields. With two engines one job is granted a cycle.
 * Ports. Two jobs of one track buffer granted in the same cycle take port B
   for the older and port A for the younger.
-* Port A reads. An engine's read on port A goes straight to the track
-  buffer, without the cycle of the port's read queue, when that queue is
-  empty and no word of the track writers waits for the port.
 * Alignment-buffer order. Each alignment buffer serves forward writes
   first, then the aligner, then the engines. With two engines the
   lowest-numbered engine goes first. With more, the engines take turns on
-  each buffer, starting after the engine served last, and their read-backs
-  take turns in the same way on the single return bus.
+  each buffer, starting after the engine served last.
 * Held requests. Each engine holds up to three requests at the alignment
   buffers, against two in the base. While its oldest request waits, the
-  next one may go on another buffer if it is a write of the same job and
+  next one may go on another buffer if it belongs to the same job and
   no forward write, aligner read or other engine's oldest request takes
   that buffer in the cycle. Writes to any one address keep their order.
 
-Release 1.3 changes the end of a record after a long ``c1_ready`` stall
-and adds two counters. Both revisions of the base take the change as a
-functional ECO, ``abalone_tra-fix`` on the base layout and
-``abalone_tra-eco-fix`` on the layout of the timing ECO revision. The
-six-engine derivative is built from the changed RTL. A rule that differs
-between releases names the releases it applies to, and every other rule
-holds for releases 1.0 to 1.3.
+Release 1.4 changes the end of a record after a long ``c1_ready`` stall,
+adds two counters, and changes the merge, the handling of missed marks, the
+aligner's fetch, the engines' compare and the count of sync marks while a
+record end waits. Its RTL is laid out anew as ``abalone_tra-fix`` on the
+base's outline and pins, with its timing ECO ``abalone_tra-eco-fix``, and
+the six-engine derivative is built from it. This document specifies release
+1.4. Where an earlier release behaves otherwise, the section names it, and
+the *Abalone-TRA release record* gives the rest.
 
 2 Track format
 ==============
@@ -210,20 +207,42 @@ The first match in that window decides.
 
 After a found resync mark, the next interval starts at the found mark's
 first bit. After a missed mark, the next interval starts at ``P`` on the
-predicted framing, in sync. After a closing mark, found or missed while the
-record is closing (section 3.5), the track's record ends. A track whose
-marks are missed twice in a row leaves the record, and its later intervals
-are absent.
+predicted framing, in sync, unless section 3.5 ends the track's record at
+that mark. After a found closing mark, the track's record ends. A track
+whose marks are missed twice in a row leaves the record at the second miss,
+unless the record is closing at that miss, and its later intervals are
+absent.
 
 3.5 Record end
 --------------
 
-The record is closing once any track has found a closing mark. A track that
-misses its mark while the record is closing ends its record there, as if the
-closing mark had been found at ``P``, with the loss of a missed mark. A
-track that has ended or left the record then waits for the record end.
+The record is closing from the second cycle after the last bit of the
+first closing mark found on any track reaches ``det_data``. A track ends its
+record at a missed mark, as if the closing mark had been found at ``P`` with
+the loss of a missed mark, when the record is closing in the cycle in which
+bit ``P + 304`` of the track reaches ``det_data``. That bit is the last bit
+of codeword 16 of the next interval on the predicted framing, 136 or 137
+cycles after the miss (bit ``P + 31``) at full rate. Every closing mark
+found from before the miss to 134 cycles after it therefore ends the track,
+a miss and a closing mark a few cycles apart included, and within the skew
+of section 2.2 a lagging track finds the record's closing mark at least 14
+cycles before that limit. A miss that no closing mark follows in that time
+is an ordinary miss (section 3.4). A second miss in a row ends the track's
+record if the record is closing at the miss, and otherwise makes the track
+leave the record at once.
 
-In release 1.3 the record ends when every track has ended or left it, every
+From a first miss until the record is closing or bit ``P + 304`` arrives,
+the track's next interval is provisional. It is framed, decoded and written
+to the alignment buffers as any interval, and a loss declared in it is
+counted when bit ``P + 304`` arrives. If the record starts closing first,
+the interval is withdrawn: no further codeword is cut, its loss is not
+counted, it posts no job and no data set carries it. The words that it has
+already written count for the overrun of data set ``k - 2`` (section 7.2).
+If no track finds the record's closing mark, every track takes its missed
+closing mark as an ordinary miss and leaves the record at its next miss. A
+track that has ended or left the record waits for the record end.
+
+The record ends when every track has ended or left it, every
 job of the record has finished or been abandoned, and every data set of the
 record has been sent in order. The data sets run to the last interval of
 the track that holds the most intervals, and section 7.3 gives the one case
@@ -231,10 +250,6 @@ in which a track loses an interval. The record end therefore waits for
 ``c1_ready``, however long it stays low. A track searches for the next sync
 mark only after the record has ended, and a sync mark that it finds while it
 waits starts nothing (section 3.6).
-
-Releases 1.0 to 1.2 were specified with the same record end, but their
-aligner could end a record before its later data sets had been sent after
-a long stall (section 7.3).
 
 3.6 Gap between records
 -----------------------
@@ -268,12 +283,14 @@ more, so a gap of about 1,792 + 100 + 959 + 3 = 2,854 cycles suffices in
 every case.
 
 After a stall the record end also waits for every data set still held.
-Once ``c1_ready`` is high again the aligner sends them at about 975 cycles
-each, up to seven of them (section 7.3). The least gap after a stall is
-therefore the time for which ``c1_ready`` stays low after the closing mark,
-plus about 975 cycles for each data set still to be sent. With ``c1_ready``
-low from the first word of data set 1 of an eight-interval record to 100
-cycles after the latest closing mark, the least gap was 6,924 cycles.
+Once ``c1_ready`` is high again the aligner sends them back to back, one
+data set every 976 cycles at zero skew and at most every 1,020 cycles at
+any skew up to 128 cycles, up to seven of them (section 7.3). The least gap
+after a stall is therefore the time for which ``c1_ready`` stays low after
+the closing mark, plus up to 1,020 cycles for each data set still to be
+sent. With ``c1_ready`` low from the first word of data set 1 of an
+eight-interval record to 100 cycles after the latest closing mark, the
+least gap was 6,924 cycles on release 1.3's RTL.
 
 A record whose sync marks all come before the record end is lost whole.
 No track joins it, and each track that ended or left the previous record
@@ -297,12 +314,15 @@ was also 986 cycles on release 1.2's RTL.
 --------
 
 A job carries the track, the bit address of the found mark in the track's
-ring, ``L``, ``D``, whether it is displaced (section 4.2) and the interval's
-parity. Jobs are granted oldest first (lower track first when posted in the
-same cycle) to the lowest-numbered free engine, one a cycle with two engines
-and up to one for each free engine with more (section 1). An engine reads
-the track buffer on port B, or on port A when another engine holds port B.
-At most two jobs run on one track buffer.
+ring, ``L``, ``D``, whether it is displaced (section 4.2), the found mark's
+offset from ``P`` and the interval's parity. Jobs are granted oldest first
+(lower track first when posted in the same cycle) to the lowest-numbered
+free engine, one a cycle with two engines and up to one for each free engine
+with more (section 1). An engine reads the track buffer on port B, or on
+port A when another engine holds port B. At most two jobs run on one track
+buffer. A read on port A goes straight to the track buffer, without the
+cycle of the port's read queue, when that queue is empty and no word of the
+track writers waits for the port.
 
 4.2 Decoding
 ------------
@@ -325,6 +345,15 @@ displaced: the mark's offset proves a slip in the interval, so the forward
 results below ``L`` may be misframed too. The engine of a displaced job goes
 on below ``L``, in the order ``L - 1``, ``L - 2`` and down to 0, and decides
 each of these codewords as in the row ``L <= c <= D``.
+
+The forward result of a codeword at or below ``D`` is the forward decoder's
+result on the interval's predicted framing, whose codeword ``c`` starts at
+``P - 17(240 - c)``, ``M - P`` bits before the backward word. The engine
+takes it from the same track-buffer words and reads nothing back from the
+alignment buffers. A valid word and its byte pair correspond one to one, so
+the two results are valid and equal exactly when the backward word is valid
+and both words hold the same 17 bits. A displaced job reads one track-buffer
+word beyond the interval on the side of its offset.
 
 The engine keeps the validity of its last ``W`` backward results, in decode
 order. When the count of invalid ones reaches ``H`` at codeword ``e``, the
@@ -461,37 +490,40 @@ straight after another up to data set ``k``, apart from the rows of a track
 that has lost an interval end (section 7.3). Without late jobs the
 allowance is about 1,900 cycles.
 
-In release 1.3 the second condition applies only while the track is still
-in the record, because a track that has ended or left it writes nothing
-more. Rows that no later interval overwrote are therefore sent as written,
-those of data sets ``N - 2`` and ``N - 1`` of a record of ``N`` intervals
-included. Releases 1.0 to 1.2 applied it after the track's last interval
-as well. After a stall past the closing mark, rows 0 and 1 of data set
-``N - 2`` were then sent erased and counted although nothing had
-overwritten them. These releases also sent rows that were fetched while a
-track was six or seven intervals ahead without erasure (section 7.3).
+The second condition applies while the track is still in the record. A
+track that has ended or left the record writes nothing more, so rows that
+no later interval overwrote are sent as written, those of data sets
+``N - 2`` and ``N - 1`` of a record of ``N`` intervals included. For a
+track whose record ended at a missed mark, the condition goes on applying
+to the words that its withdrawn interval posted (section 3.5). These words
+reach rows of data set ``N - 2`` that the aligner has not yet fetched only
+after ``c1_ready`` has been low for more than 100 cycles, so without such a
+stall that data set is sent as written on the track too.
 
 7.3 Long stalls
 ---------------
 
-In release 1.3 the aligner keeps a backlog for each track, which counts the
+The aligner keeps a backlog for each track, which counts the
 intervals that the track's merge has ended and that have not yet been sent,
 the data set being sent included. A data set counts as sent from the cycle
 in which its last word enters the output stage (the interface, section 2),
 and an interval end in that cycle is kept. The backlog holds up to 7
-intervals. A
-stall is held in full as long as each data set has been sent before any
-track ends the seventh interval after it, which comes 7 x 2,048 = 14,336
-cycles after that track ended the data set's own interval. A data set takes
-about 967 cycles with ``c1_ready`` high and, without jobs, starts 24 cycles
+intervals. A stall is held in full as long as each data set has been sent
+before any track ends the seventh interval after it, which comes
+7 x 2,048 = 14,336 cycles after that track ended the data set's own
+interval. With ``c1_ready`` high, a data set takes at most 992 cycles from
+its first word to its last at any skew up to 128 cycles, and 960 cycles,
+one word a cycle, when no stall has held it or the data set before it. That
+figure was measured over 250 skew vectors at two and six engines, without
+losses or jobs, and is not proved. Without jobs a data set starts 24 cycles
 after the latest mark, within the bound of section 7.1. ``c1_ready`` may
-therefore stay low for up to 13,348
-cycles in total while one data set is sent at zero skew, and for up to
-13,189 cycles with 128 cycles of skew, as measured. A data set that starts
-late because of its jobs leaves less by the delay. A stall that covers the
-end of the record is held whatever its length when the record has at most
-seven intervals from the stalled data set on. The table below gives the
-outcome of a stall in release 1.3.
+therefore stay low for up to 13,359 cycles in total while one data set is
+sent at zero skew, and for up to 13,189 cycles with 128 cycles of skew (the
+least limit found over 60 skew vectors was 13,206 cycles). A data set that
+starts late because of its jobs leaves less by the delay. A stall that
+covers the end of the record is held whatever its length when the record
+has at most seven intervals from the stalled data set on. The table below
+gives the outcome of a stall.
 
 ==================================  ==========================================
 Case                                Outcome
@@ -515,11 +547,13 @@ record                              sets are sent, and it stays absent for
                                     sets follow
 ==================================  ==========================================
 
-The table below gives runs of the base's RTL of release 1.3. In each,
-``c1_ready`` goes low before the first word of the data set named, and the
-tracks have zero skew unless stated. No run sent a wrong byte pair with a
-clear flag. The six-engine derivative gave the same stall limit of 13,348
-cycles.
+The table below gives runs in which ``c1_ready`` goes low before the first
+word of the data set named, with zero skew unless stated. The first two rows
+are the stall limit bench on the current RTL (``make fix-stall-limit-bench``,
+``e6-stall-limit-bench``, with the same figures at six engines). The other
+rows were measured on release 1.3's RTL, whose data sets took up to 1,461
+cycles at some skews, and were not run again. No run sent a wrong byte pair
+with a clear flag.
 
 =======================  ========================  ====  ========  ============  =============
 Record                   ``c1_ready`` low          Sets  OVERRUNS  BACKLOG_FULL  Last word
@@ -527,8 +561,8 @@ Record                   ``c1_ready`` low          Sets  OVERRUNS  BACKLOG_FULL 
                                                                                  latest
                                                                                  closing mark
 =======================  ========================  ====  ========  ============  =============
-12 intervals             13,348 cycles in set 1    12    8,608     0             3,712
-12 intervals             13,349 cycles in set 1    11    9,568     16            2,777
+12 intervals             13,359 cycles in set 1    12    8,592     0             3,638
+12 intervals             13,360 cycles in set 1    11    9,552     16            2,662
 12 intervals, 128        13,300 cycles in set 1    12    9,328     12            3,759
 cycles of skew
 12 intervals             16,000 cycles in set 1    10    8,608     32            4,406
@@ -600,7 +634,9 @@ while the logic behind it is in reset.
 
 A job of a full interval (``L = 0``, or any displaced job) reads 128 words
 at one a cycle, which takes about 140 cycles on port B and about 156 on port
-A, where the writer takes 2 cycles in 16. A defect that drops all 16 tracks
+A, where the writer takes 2 cycles in 16. A displaced job reads one word
+more (section 4.2). No job reads the alignment buffers, so a job's time does
+not depend on ``D``, ``H`` or the other engines. A defect that drops all 16 tracks
 posts 16 jobs, two on each track buffer, so the jobs run in
 ``ceil(16 / ENGINE_COUNT)`` rounds whatever the track pairs. The table below
 gives the last job's end after the latest mark, counting 156 cycles a round.
@@ -631,34 +667,30 @@ rounds' figure above plus the 100 cycles of section 7.1.
 =======  ============  =============  ============  ==========  ============
 Engines  ``c1_ready``  Last job ends  Limit         First word  Budget
 =======  ============  =============  ============  ==========  ============
-6        high          468            468           486         568
-6        held          756            1,792         775         not checked
-2        high          1,314          1,248, miss   1,332       1,348
-2        held          1,482          1,792         1,500       not checked
+6        high          466            468           483         568
+6        held          594            1,792         649         not checked
+2        high          1,285          1,248, miss   1,302       1,348
+2        held          1,374          1,792         1,393       not checked
 =======  ============  =============  ============  ==========  ============
 
-The aligner's reads go ahead of the engines at the alignment buffers
-(section 1), so the jobs run longer while the previous data set is sent,
-and they are then held to the job deadline of 1,792 cycles rather than to
-the rounds. In the six-engine run 633 C1 words were sent while the jobs
-ran. The base with ``c1_ready`` high ends its last job 66 cycles past the
-1,248 cycles of the table above, because its two engines meet at the
-alignment buffers in fixed order. That figure is a listed miss of the base
-against the table. It stays within the job deadline, and the base's logic
-is kept as in release 1.1.
+The aligner's reads go ahead of the engines' writes at the alignment
+buffers (section 1), so the jobs run longer while the previous data set is
+sent, and they are then held to the job deadline of 1,792 cycles rather
+than to the rounds. In the six-engine run 594 C1 words were sent while the
+jobs ran. The base with ``c1_ready`` high ends its last job 37 cycles past
+the 1,248 cycles of the table above, because each of its eight rounds holds
+a job on port A of up to 160 cycles with its grant. That figure is a listed
+miss of the base against the table, and it stays within the job deadline.
 
 The four alignment buffers are single-port, so they give at most 4
 accesses a cycle. Forward writes take about 0.5 a cycle (64 words of each
-of 16 tracks every 2,048 cycles), and the aligner 1 a cycle while it
-streams (a row of 16 words every 16 cycles). An engine writes only the data
-words above ``D``, its flag words and its first word, and reads back the
-forward words that it compares (section 4.2). A displaced job comes to
-about 64 accesses, 0.46 a cycle over the job. Six engines on displaced jobs
-and the forward writes therefore ask for about 3.3 accesses a cycle, and
-about 4.3 with the aligner streaming, which is more than the buffers give.
-The six-engine runs of the table measured 2.85 accesses a cycle on average
-with ``c1_ready`` high, with a peak of 4 of 4, and 3.59 with the aligner
-streaming.
+of 16 tracks every 2,048 cycles), and the aligner 1.5 a cycle while it
+streams (24 words a row on average, a row every 16 cycles). An engine only
+writes: the data words above ``D``, its flag words and its first word,
+about 64 accesses for a job whose ``D`` is near 0 and about 5 for a
+displaced job whose ``D`` is 239. The six-engine runs of the table measured
+2.75 accesses a cycle on average with ``c1_ready`` high, with a peak of 4 of
+4, and 3.80 with the aligner streaming.
 
 The top-level testbench's run ``test=full_drop`` drops all 16 tracks with
 a burst early in an interval, so that every job covers the full interval,

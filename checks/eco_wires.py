@@ -14,8 +14,9 @@ from collections import Counter
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_LEF  = f"{FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 
-# A wire on the pin layers this close to a new or changed cell may have to
-# make way for its pins: one routing pitch, half a wire and its extension
+# A wire on the pin layers this close to a new or changed cell, or to a
+# moved port's pin, may have to make way for its pins: one routing pitch,
+# half a wire and its extension
 PIN_LAYERS = ("Metal1", "Metal2")
 MARGIN     = 600
 BUCKET     = 10000
@@ -170,10 +171,25 @@ def read_sizes(path):
     return sizes
 
 
-def near_cells(base, eco, cells, sizes, dbu):
-    """Untouched nets with base wiring on the pin layers near a changed cell."""
+def near_cells(base, eco, cells, ports, sizes, dbu):
+    """Untouched nets with base wiring on the pin layers near a changed cell
+    or a moved port's pin."""
     wired = {pin[0] for pins, _ in eco["NETS"].values() for pin in pins}
     buckets = {}
+    for name in ports:
+        entry = eco["PINS"][name]
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if not place:
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        for layer, *shape in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            if not layer.startswith(PIN_LAYERS):
+                continue
+            reach = max(abs(int(value)) for value in shape)
+            box = (x - reach - MARGIN, y - reach - MARGIN, x + reach + MARGIN, y + reach + MARGIN)
+            for column in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+                for row in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+                    buckets.setdefault((column, row), []).append(box)
     for name in cells & wired:
         master, place = eco["COMPONENTS"][name]
         width, height = (round(value * dbu) for value in sizes[master])
@@ -232,7 +248,7 @@ def main():
     touched, changed_cells, changed_ports = touched_nets(base, eco)
     try:
         sizes = read_sizes(args.cell_lef)
-        near = {name for name in near_cells(base, eco, changed_cells, sizes, eco["UNITS"]) - touched
+        near = {name for name in near_cells(base, eco, changed_cells, changed_ports, sizes, eco["UNITS"]) - touched
                 if name in eco["NETS"]}
     except (OSError, KeyError) as error:
         print(f"FAIL eco_wires: cell outlines: {error}")

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -211,6 +212,29 @@ def pin_buckets(path, names, cells):
     return buckets
 
 
+def port_buckets(path, patterns, buckets):
+    """Pin boxes of the ports that the ECO moves, grown by the margin."""
+    for entry in Def(path, "PINS").entries:
+        name = unescape(entry.split()[1])
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            continue
+        found = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        x, y, orient = int(found.group(1)), int(found.group(2)), found.group(3)
+        for layer, *box in re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            if layer not in PIN_LAYERS:
+                continue
+            x1, y1, x2, y2 = (int(value) for value in box)
+
+            # A turned pin is taken as the square that holds it in any turn
+            if orient != "N":
+                reach = max(abs(x1), abs(y1), abs(x2), abs(y2))
+                x1, y1, x2, y2 = -reach, -reach, reach, reach
+            grown = (x + x1 - PIN_MARGIN, y + y1 - PIN_MARGIN, x + x2 + PIN_MARGIN, y + y2 + PIN_MARGIN)
+            for column in range(grown[0] // BUCKET, grown[2] // BUCKET + 1):
+                for row in range(grown[1] // BUCKET, grown[3] // BUCKET + 1):
+                    buckets.setdefault((column, row), []).append(grown)
+
+
 def near_pins(boxes, buckets):
     for layer, x1, y1, x2, y2 in boxes:
         if layer.split(">")[0] not in PIN_LAYERS:
@@ -236,6 +260,8 @@ def hold(args):
     nets = Def(args.defin, "NETS")
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(nets.head)).group(1))
     buckets = pin_buckets(args.defin, cells, read_cells(args.cell_lef, dbu))
+    if args.ports:
+        port_buckets(args.defin, args.ports, buckets)
     kept, held, released = [], [], []
     wiring = {}
     ruled = 0
@@ -321,7 +347,7 @@ def hold(args):
             guides += 1
     if guides != len(kept):
         raise ValueError(f"{args.guides}: guides for {guides} of {len(kept)} nets to route")
-    print(f"held {len(held)} nets, released {len(released)} at pins of changed cells, "
+    print(f"held {len(held)} nets, released {len(released)} at pins of changed cells and moved ports, "
           f"{ruled} held with a non-default rule, {len(kept)} regular in all")
 
 
@@ -363,6 +389,7 @@ def main():
     hold_command.add_argument("--lef", required=True, help="technology LEF")
     hold_command.add_argument("--cell-lef", required=True, help="cell LEF")
     hold_command.add_argument("--cells", nargs="+", required=True, help="lists of changed cells")
+    hold_command.add_argument("--ports", nargs="*", default=[], help="patterns of the moved ports")
     hold_command.add_argument("--released", required=True, help="list of released nets")
     hold_command.add_argument("--guides", required=True, help="routing guides of the repair stage")
     hold_command.add_argument("--guides-out", required=True, help="guides of the nets to route")

@@ -17,11 +17,12 @@ set prefix $REPORTS_DIR/${step}_route
 # The router moves sound wires aside and bridges antennas on any regular
 # net, whatever its dont_touch flag. Every net that the repair stage left
 # alone is therefore read as special wiring, which the router keeps, unless
-# its Metal1 or Metal2 lies at a pin of a new cell. Such a net is released
-# so that the pin can be reached.
+# its Metal1 or Metal2 lies at a pin of a new cell or of a moved port. Such a
+# net is released so that the pin can be reached.
 puts [exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/$from.def \
   --touched $REPORTS_DIR/$from.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
   --cells $REPORTS_DIR/$from.added.txt $REPORTS_DIR/$from.resized.txt $REPORTS_DIR/$from.moved.txt \
+  --ports $ECO_MOVED_PORTS \
   --released $prefix.released.txt --guides $RESULTS_DIR/$from.guide \
   --guides-out $RESULTS_DIR/${step}_held.guide --out $RESULTS_DIR/${step}_held.def]
 

@@ -189,7 +189,7 @@ $(REPORTS)/final_gds.png: $(STAMPS)/gds_picture.sha256
 
 # README pictures: the floorplan at placement, the global route's congestion
 # and the routed layout; the derivative's carry its level in their names
-IMAGE_SUFFIX := $(if $(filter e6,$(VARIANT)),_e6)
+IMAGE_SUFFIX := $(if $(filter e6,$(VARIANT)),_e6,$(if $(filter fix,$(VARIANT)),_fix))
 doc-images: $(REPORTS)/floorplan.png $(REPORTS)/congestion.png $(REPORTS)/final.png
 	cp $(REPORTS)/floorplan.png doc/images/floorplan$(IMAGE_SUFFIX).png
 	cp $(REPORTS)/congestion.png doc/images/congestion$(IMAGE_SUFFIX).png

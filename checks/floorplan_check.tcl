@@ -47,7 +47,7 @@ proc um {value} {
 
 # Outline frozen at RTL freeze, and the utilization that it leaves
 switch $FLOW_VARIANT {
-  base {
+  base - fix {
     set frozen_width      2783.52
     set frozen_height     1988.28
     set utilization_range {61.0 63.0}

@@ -257,10 +257,10 @@ SIM_RTL     := $(RTL) \
                $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(TB_DIR)/models/sg13g2_slgcp_1.sv
+               $(TB_DIR)/models/sg13g2_slgcp_1.sv $(TB_DIR)/models/sg13g2_mux2_1.sv
 SIM_LOGS    := build/sim
 RING_RTL    := $(addprefix $(RTL_DIR)/,tra_pkg.sv sync_cell.sv reset_sync.sv ring_node.sv ring_bridge.sv \
-               register_file.sv counter_bank.sv register_ring.sv clock_gate.sv) $(TB_DIR)/models/sg13g2_slgcp_1.sv
+               register_file.sv counter_bank.sv register_ring.sv clock_gate.sv) $(TB_DIR)/models/sg13g2_slgcp_1.sv $(TB_DIR)/models/sg13g2_mux2_1.sv
 
 .PHONY: recovery-bench ring-bench four-state bench-all bench-random defect-stats signoff-function signoff-fix-function signoff ci
 

@@ -573,10 +573,40 @@ flow's timing. With the untouched wires fixed, the new wires lie closer to
 the path's nets and its clock branches, so holding does not restore the
 21 ps. The sign-off command was not run on the held ECO of release 1.0.
 
-10 Six-engine derivative
+10 Patched base
+===============
+
+The RTL of release 1.4 (``rtl/`` with ``eco/record_end_rtl.patch``) changes
+the aligner, the engines, the framers and the merges by well over the 1,500
+cells that an ECO on the routed base may change, so it is laid out anew as
+``abalone_tra-fix`` with the base's scripts and settings
+(``flow/settings_fix.tcl`` only names the level). The outline, the pins,
+the macro places and the power grid come out as the base's, and the
+floorplan check holds the layout to the same frozen outline and the same
+utilization range: the patched netlist fills 62.79% of the core at the
+floorplan. The timing ECO of section 9 runs unchanged on this layout as
+``abalone_tra-eco-fix``. Its route stage releases a held net whose Metal1
+or Metal2 lies at a moved port's pin, as it does at a pin of a new cell,
+because on this layout a held wire ran over the new pin of
+``pass_out_data[16]``. The table below gives the flow's figures of both
+layouts (``make fix-final fix-gds``, ``make fix-eco``).
+
+==============================  ===================  ======================
+Figure                          ``abalone_tra-fix``  ``abalone_tra-eco-fix``
+==============================  ===================  ======================
+Setup slack, slow corner (ns)   +0.232               +0.176
+Hold slack (ns)                 +0.094               +0.090
+Gcell edges into the reserve    166, each with free  held route
+                                tracks
+Router violations               0                    0
+Cells changed by the ECO                             195 added, none moved
+Untouched nets rewired                               0
+==============================  ===================  ======================
+
+11 Six-engine derivative
 ========================
 
-10.1 Outline and macros
+11.1 Outline and macros
 -----------------------
 
 ``abalone_tra_e6`` is the same RTL built with six engines, laid out on its
@@ -624,7 +654,7 @@ the north-east, in the order of the data flow. The trials that led to this
 floorplan, among them engines fenced in the open centre and channels kept
 free of logic, are recorded in "Floorplan of the six-engine derivative".
 
-10.2 Pins and grid
+11.2 Pins and grid
 ------------------
 
 The pins follow the base's rules, except that the pass-through outputs take
@@ -632,7 +662,7 @@ the south edge's east half in order, from x = 1588.80 um (``pass_out_data[0]``)
 to 1921.44 um (``pass_out_valid``), as in the ECO revision. The power grid
 is the base's, on Metal5 and TopMetal1.
 
-10.3 Clocks and routing
+11.3 Clocks and routing
 -----------------------
 
 The clock tree check of the final layout (``make e6-clock-check``) gave the

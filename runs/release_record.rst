@@ -99,7 +99,7 @@ frozen with it. Its floorplan was judged at global route over thirteen
 trials and keeps the base's macro arrangement, with the track-buffer
 column 160 um from the west edge and the front ends beside it in the open
 centre (*Floorplan of the six-engine derivative*, and *Abalone-TRA
-physical design*, section 10). The findings of the derivative's review
+physical design*, section 11). The findings of the derivative's review
 (R25 to R29) and the open items of release 1.1 (R30 to R35) are closed or
 recorded in the *Abalone-TRA design review*.
 

@@ -169,13 +169,33 @@ dict for {corner pair} $pairs {
 
 set top $top_free
 set pair_edges {}
+set align_channels {}
 foreach {upper lower} $align_buffers {
   set upper_y [snap [expr {$top - $gap - $ab_height}] 0.42]
   set lower_y [snap [expr {$upper_y - $channel - $ab_height}] 0.42]
   put_macro $upper $ab_x $upper_y R0
   put_macro $lower $ab_x $lower_y MX
   lappend pair_edges [expr {$upper_y + $ab_height}] $lower_y
+  lappend align_channels [expr {$lower_y + $ab_height}] $upper_y
   set top $lower_y
+}
+
+# Alignment-buffer channels at a capped density between their pin bands. The
+# bands along the pin edges keep the read capture and write port registers,
+# and the cap keeps the writer's queues and selects west of the column, so
+# that the channel mouths carry the ports' own wires.
+if {$ALIGN_CHANNEL_DENSITY > 0} {
+  lassign $MACRO_PLACE_HALO halo_x halo_y
+  foreach {channel_bottom channel_top} $align_channels {
+    set band_bottom [expr {$channel_bottom + $halo_y + $ALIGN_PORT_BAND}]
+    set band_top    [expr {$channel_top - $halo_y - $ALIGN_PORT_BAND}]
+    if {$band_top <= $band_bottom} {
+      error "alignment-buffer channel leaves no room between its pin bands"
+    }
+    set capped [odb::dbBlockage_create $block [expr {round($ab_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+      [expr {round(($ab_x + $ab_width) * $dbu)}] [expr {round($band_top * $dbu)}]]
+    $capped setMaxDensity $ALIGN_CHANNEL_DENSITY
+  }
 }
 
 # No cells between the alignment-buffer pairs. Logic placed there draws the

@@ -83,9 +83,47 @@ foreach macro [$block getInsts] {
 }
 puts "capture registers moved to their macro pins: [llength $captured]"
 
+# Write port registers of the alignment buffers go beside their pins too, in
+# the third row out, clear of the capture row and of the diodes that the
+# global route stage puts in the second. Left to the placer, some stood on
+# the far side of their buffer, and the clock leaves that they shared with
+# the capture registers ran round the macro, which made them the latest
+# sinks of the tree.
+set ported {}
+if {$ALIGN_PORT_REGISTERS} {
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $ALIGN_BUFFER} {
+      continue
+    }
+    set frame [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$frame yMax] + $clear + 2 * $row + $row / 2}]
+      } else {
+        set y [expr {[$frame yMin] - $clear - 3 * $row + $row / 2}]
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set inst [$driver getInst]
+        if {[$driver isOutputSignal] && [[$inst getMaster] isSequential] && $inst ni $captured} {
+          set width [[$inst getMaster] getWidth]
+          $inst setLocation [expr {$x - $width / 2}] [expr {$y - $row / 2}]
+          $inst setPlacementStatus FIRM
+          lappend ported $inst
+        }
+      }
+    }
+  }
+  puts "write port registers moved to their macro pins: [llength $ported]"
+}
+
 global_placement -incremental {*}$options
 
-foreach inst $captured {
+foreach inst [concat $captured $ported] {
   $inst setPlacementStatus PLACED
 }
 

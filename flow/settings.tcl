@@ -71,6 +71,11 @@ set MACRO_GCELL_OFFSET      -1
 # Half of the south edge that takes the pass-through outputs
 set PASS_OUT_HALF           west
 
+# Density cap in percent over the middle of each alignment-buffer channel,
+# between pin bands of the given height; 0 leaves the channels open
+set ALIGN_CHANNEL_DENSITY   0
+set ALIGN_PORT_BAND         30.0
+
 set IO_PLACER_H             Metal3
 set IO_PLACER_V             Metal2
 set PIN_MIN_PITCH           2.52
@@ -115,6 +120,10 @@ set GPL_TIMING_DRIVEN       1
 set GPL_ROUTABILITY_DRIVEN  0
 set TIE_SEPARATION          2.0
 set SETUP_SLACK_MARGIN      0.0
+
+# Alignment-buffer write port registers placed at their pins, as the read
+# capture registers always are
+set ALIGN_PORT_REGISTERS    0
 
 # Data slew ceiling for every repair, well under the cells' own limits. The
 # sign-off's slow corner reads 12% more wire capacitance than the flow, and

@@ -28,10 +28,22 @@ set PASS_OUT_HALF           east
 # and their buses to the engines overflowed the channels' mouths.
 set FRONT_END_WIDTH         160.0
 
+# The aligner's fetch, queued and output banks (some 3,300 flops) stand
+# between the alignment buffers and the C1 pins. In a 200 um strip they ran
+# the whole height of the die, and their wires overflowed the strip's
+# vertical tracks; 400 um holds them beside the alignment-buffer column.
+set C1_STAGE_WIDTH          400.0
+
 # The east macros' west edges stand half a gcell into their gcells: at 1.4
 # or 1.9 um in, the gcell under an alignment buffer's corner kept three to
 # five vertical tracks for six or seven wires to the buffer's pins
 set MACRO_GCELL_OFFSET      3.84
+
+# The alignment-buffer channels filled with the writer's held queues and
+# selects, and some 3,000 nets crossed the lower channel's west mouth, where
+# the two buffers' write ports need about 200
+set ALIGN_CHANNEL_DENSITY   20
+set ALIGN_PORT_BAND         40.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -46,6 +58,10 @@ set SETUP_SLACK_MARGIN      0.15
 # engines' clock gates through some 6 ns of repeated wire, which the
 # sign-off's slow corner read 0.385 ns slower than the flow's extraction
 set FINAL_SETUP_MARGIN      0.5
+
+# Write port registers at their alignment-buffer pins, so that each
+# channel's clock leaves stay inside it
+set ALIGN_PORT_REGISTERS    1
 
 # Placement swells cells where the global route crowds, so that the mouths
 # of the track-buffer channels keep room for the read and job buses

@@ -257,6 +257,13 @@ def hold(args):
     for path in args.cells:
         cells |= {unescape(name) for name in open(path).read().split()}
     widths = read_widths(args.lef)
+
+    # Held clock wires stand wider in the router's view, so that new wires
+    # keep off their neighbouring tracks. The splice keeps their own wiring.
+    clock_widths = dict(widths)
+    for guard in args.clock_guard:
+        layer, extra = guard.split(":")
+        clock_widths[layer] = widths[layer] + float(extra)
     nets = Def(args.defin, "NETS")
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", "\n".join(nets.head)).group(1))
     buckets = pin_buckets(args.defin, cells, read_cells(args.cell_lef, dbu))
@@ -280,10 +287,11 @@ def hold(args):
         text = " ".join(entry.split()).rstrip(";").strip()
         head, _, rest = text.partition(" + ")
         paths, boxes, options = [], [], []
+        net_widths = clock_widths if re.search(r"\+\s+USE\s+CLOCK\b", entry) else widths
         for part in re.split(r"\s\+\s(?=[A-Z])", " + " + rest)[1:]:
             words = part.split()
             if words and words[0] in WIRE_KEYS:
-                paths += special_paths(" ".join(words[1:]), widths, dbu, boxes)
+                paths += special_paths(" ".join(words[1:]), net_widths, dbu, boxes)
             elif words and words[0] == "USE":
                 options.append(part)
         if near_pins(boxes, buckets):
@@ -390,6 +398,7 @@ def main():
     hold_command.add_argument("--cell-lef", required=True, help="cell LEF")
     hold_command.add_argument("--cells", nargs="+", required=True, help="lists of changed cells")
     hold_command.add_argument("--ports", nargs="*", default=[], help="patterns of the moved ports")
+    hold_command.add_argument("--clock-guard", nargs="*", default=[], help="LAYER:UM added to held clock wires")
     hold_command.add_argument("--released", required=True, help="list of released nets")
     hold_command.add_argument("--guides", required=True, help="routing guides of the repair stage")
     hold_command.add_argument("--guides-out", required=True, help="guides of the nets to route")

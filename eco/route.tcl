@@ -22,7 +22,7 @@ set prefix $REPORTS_DIR/${step}_route
 puts [exec $PYTHON eco/held_nets.py hold --def $RESULTS_DIR/$from.def \
   --touched $REPORTS_DIR/$from.touched.txt --lef $TECH_LEF --cell-lef $SC_LEF \
   --cells $REPORTS_DIR/$from.added.txt $REPORTS_DIR/$from.resized.txt $REPORTS_DIR/$from.moved.txt \
-  --ports $ECO_MOVED_PORTS \
+  --ports $ECO_MOVED_PORTS --clock-guard {*}$ECO_CLOCK_GUARD \
   --released $prefix.released.txt --guides $RESULTS_DIR/$from.guide \
   --guides-out $RESULTS_DIR/${step}_held.guide --out $RESULTS_DIR/${step}_held.def]
 

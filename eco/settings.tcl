@@ -27,6 +27,12 @@ set ECO_NAME_PREFIX         eco_
 # ----------------------------------------------------------------------------
 
 set ECO_HOLD_MARGIN         0.05
+
+# Width in um added to held clock wires in the route's view, by layer
+# (LAYER:UM); a variant's own settings may set it first
+if {![info exists ECO_CLOCK_GUARD]} {
+  set ECO_CLOCK_GUARD       {}
+}
 # The functional ECO's setup repair aims above zero: its new paths cross the
 # die on long wires, and the sign-off times the slow corner with 1.12 times
 # the nominal capacitance, which read one such path 0.72 ns slower than this

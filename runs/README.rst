@@ -206,6 +206,26 @@ synthesized netlist. DRC is the router's count of violations.
      - 0
      - 1.57
 
+   * - release 1.4 patched base, laid out anew
+     - b0b91bb, patched copy
+     - final, extracted
+     - +0.232
+     - 0.00
+     - +0.094
+     - 166 into the reserve, each with free tracks
+     - 0
+     - 1.61
+
+   * - release 1.4 timing ECO on the patched base, clock wires guarded
+     - 2cf0875, ECO constraints
+     - ECO final, extracted
+     - +0.233
+     - 0.00
+     - +0.082
+     - incremental, 0 over tracks
+     - 0
+     - 1.61
+
 The crossbar run read -0.323 ns (TNS -1.68 ns) at global route, because the
 global router's wires are longer than the placer's estimate. The overflow
 count is of the global router's edges over their reduced capacity, with at

@@ -44,50 +44,49 @@ abalone_tra-eco,timed_endpoints,82436
 abalone_tra-eco,wire_length_um,8.72593e+06
 abalone_tra-eco-fix,bench_cycles,29161
 abalone_tra-eco-fix,bench_data_set_period_cycles,2063
-abalone_tra-eco-fix,bench_full_drop_latency_linear,1088
-abalone_tra-eco-fix,bench_full_drop_latency_random,965
-abalone_tra-eco-fix,bench_full_drop_latency_zero,1256
-abalone_tra-eco-fix,bench_least_gap_full_drop,2168
-abalone_tra-eco-fix,bench_missed_mark_latency,22
+abalone_tra-eco-fix,bench_full_drop_latency_linear,1081
+abalone_tra-eco-fix,bench_full_drop_latency_random,963
+abalone_tra-eco-fix,bench_full_drop_latency_zero,1224
+abalone_tra-eco-fix,bench_least_gap_full_drop,2157
+abalone_tra-eco-fix,bench_missed_mark_latency,21
 abalone_tra-eco-fix,bench_pairs_per_kcycle,1875
-abalone_tra-eco-fix,cell_area_um2,2.20689e+06
+abalone_tra-eco-fix,cell_area_um2,2.24097e+06
 abalone_tra-eco-fix,core_area_um2,5.43166e+06
 abalone_tra-eco-fix,die_area_um2,5.53442e+06
 abalone_tra-eco-fix,die_aspect_ratio,1.39996
-abalone_tra-eco-fix,eco_cells,1424
-abalone_tra-eco-fix,excepted_endpoints,6184
+abalone_tra-eco-fix,eco_cells,195
+abalone_tra-eco-fix,excepted_endpoints,6142
 abalone_tra-eco-fix,exceptions,16
-abalone_tra-eco-fix,hold_slack_ns,0.020658
+abalone_tra-eco-fix,hold_slack_ns,0.063739
 abalone_tra-eco-fix,max_delays_ns,8
 abalone_tra-eco-fix,period_ns,8
-abalone_tra-eco-fix,power_mw,73.8149
-abalone_tra-eco-fix,setup_slack_ns,0.113802
-abalone_tra-eco-fix,synth_cells,93572
-abalone_tra-eco-fix,timed_endpoints,83048
-abalone_tra-eco-fix,wire_length_um,8.92302e+06
+abalone_tra-eco-fix,power_mw,72.3161
+abalone_tra-eco-fix,setup_slack_ns,0.219799
+abalone_tra-eco-fix,synth_cells,134282
+abalone_tra-eco-fix,timed_endpoints,84916
+abalone_tra-eco-fix,wire_length_um,8.72345e+06
 abalone_tra-fix,bench_cycles,29161
 abalone_tra-fix,bench_data_set_period_cycles,2063
-abalone_tra-fix,bench_full_drop_latency_linear,1088
-abalone_tra-fix,bench_full_drop_latency_random,965
-abalone_tra-fix,bench_full_drop_latency_zero,1256
-abalone_tra-fix,bench_least_gap_full_drop,2168
-abalone_tra-fix,bench_missed_mark_latency,22
+abalone_tra-fix,bench_full_drop_latency_linear,1081
+abalone_tra-fix,bench_full_drop_latency_random,963
+abalone_tra-fix,bench_full_drop_latency_zero,1224
+abalone_tra-fix,bench_least_gap_full_drop,2157
+abalone_tra-fix,bench_missed_mark_latency,21
 abalone_tra-fix,bench_pairs_per_kcycle,1875
-abalone_tra-fix,cell_area_um2,2.20509e+06
+abalone_tra-fix,cell_area_um2,2.23918e+06
 abalone_tra-fix,core_area_um2,5.43166e+06
 abalone_tra-fix,die_area_um2,5.53442e+06
 abalone_tra-fix,die_aspect_ratio,1.39996
-abalone_tra-fix,eco_cells,1436
-abalone_tra-fix,excepted_endpoints,6184
+abalone_tra-fix,excepted_endpoints,6142
 abalone_tra-fix,exceptions,16
-abalone_tra-fix,hold_slack_ns,0.024268
+abalone_tra-fix,hold_slack_ns,0.063739
 abalone_tra-fix,max_delays_ns,8
 abalone_tra-fix,period_ns,8
-abalone_tra-fix,power_mw,72.9379
-abalone_tra-fix,setup_slack_ns,0.170434
-abalone_tra-fix,synth_cells,93572
-abalone_tra-fix,timed_endpoints,83048
-abalone_tra-fix,wire_length_um,8.8445e+06
+abalone_tra-fix,power_mw,71.546
+abalone_tra-fix,setup_slack_ns,0.217443
+abalone_tra-fix,synth_cells,94199
+abalone_tra-fix,timed_endpoints,84916
+abalone_tra-fix,wire_length_um,8.65107e+06
 abalone_tra_e6,bench_cycles,29161
 abalone_tra_e6,bench_data_set_period_cycles,2063
 abalone_tra_e6,bench_full_drop_latency_linear,355

@@ -90,6 +90,80 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
+# Channel taps
+#
+# Over a memory only horizontal Metal5 is free, so a clock wire between two
+# channels of a macro column runs round the column's end, which the tree
+# builder does not foresee. Sinks inside a channel are moved onto a tap buffer
+# at the channel's mouth towards the die centre, so that each channel's tree
+# is entered from its end and no branch of the tree crosses a macro.
+if {$CLOCK_CHANNEL_TAPS} {
+  set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set macros   {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+
+  # Each channel runs from a macro's top to the next macro above it that
+  # overlaps it in x, or to the die edge
+  set channels {}
+  foreach frame $macros {
+    set top [$die yMax]
+    foreach other $macros {
+      if {[$other yMin] >= [$frame yMax] && [$other xMin] < [$frame xMax] && [$other xMax] > [$frame xMin]} {
+        set top [expr {min($top, [$other yMin])}]
+      }
+    }
+    lappend channels [list [$frame xMin] [$frame yMax] [$frame xMax] $top]
+    set bottom [$die yMin]
+    foreach other $macros {
+      if {[$other yMax] <= [$frame yMin] && [$other xMin] < [$frame xMax] && [$other xMax] > [$frame xMin]} {
+        set bottom [expr {max($bottom, [$other yMax])}]
+      }
+    }
+    if {$bottom == [$die yMin]} {
+      lappend channels [list [$frame xMin] $bottom [$frame xMax] [$frame yMin]]
+    }
+  }
+
+  set root_net [[$root findITerm X] getNet]
+  set tapped   0
+  set index    0
+  foreach channel [lsort -unique $channels] {
+    lassign $channel x_min y_min x_max y_max
+    set pins {}
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+    }
+    if {[llength $pins] < $CTS_CLUSTER_SIZE} {
+      continue
+    }
+    set gap [expr {round($CLOCK_TAP_GAP * $dbu)}]
+    set x [expr {($x_min + $x_max) / 2 > $centre_x ? $x_min - $gap : $x_max + $gap}]
+    set y [expr {($y_min + $y_max) / 2}]
+    set tap [insert_buffer -buffer_cell $CTS_ROOT_BUF -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clk_core_tap_$index -net_name clk_core_channel_$index]
+    set_dont_touch $tap
+    puts [format "clock tap %s at (%.1f, %.1f): %d sinks in channel x %.1f to %.1f, y %.1f to %.1f" \
+      [get_full_name $tap] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $pins] \
+      [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+      [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}]]
+    incr tapped [llength $pins]
+    incr index
+  }
+  puts "$tapped clock sinks moved onto $index channel taps"
+}
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------

@@ -167,6 +167,11 @@ set MACRO_LEAF_STRENGTH     8
 set CLOCK_ROUTING_LAYERS    Metal4-Metal5
 set CLOCK_WIRE_LAYERS       {Metal5 Metal4}
 
+# Tap buffers at the channel mouths of macro columns, each taking the clock
+# sinks of its channel; 0 leaves every sink to the tree builder
+set CLOCK_CHANNEL_TAPS      0
+set CLOCK_TAP_GAP           10.0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

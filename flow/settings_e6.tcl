@@ -68,6 +68,16 @@ set ALIGN_PORT_REGISTERS    1
 set GPL_ROUTABILITY_DRIVEN  1
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Branches of the tree crossed the alignment-buffer column, whose memories
+# leave only horizontal Metal5 free, and ran round its ends: up to 1.2 mm
+# more wire than planned, which made the lower channel's registers the
+# latest sinks after routing
+set CLOCK_CHANNEL_TAPS      1
+
+# ----------------------------------------------------------------------------
 # Global route estimate
 # ----------------------------------------------------------------------------
 

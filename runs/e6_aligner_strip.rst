@@ -104,3 +104,62 @@ edges lie beside the middle track-buffer pair in the front-end strip and
 at the east mouth of the south-west pair's channel.
 
 The sign-off command was not run on this layout.
+
+4 Clock tree across the alignment-buffer column
+===============================================
+
+A placement of the same netlist with one more reset bypass mux failed the
+clock check at the slow corner, with the largest insertion delay 3.032 ns
+at ``u_align_writer.ram_write_data[13]`` and a skew of 0.529 ns, while the
+tree builder's estimate had the latest sink at 2.484 ns. The late sinks
+were the writer's write port registers, its held-queue entries and capture
+registers of alignment buffers 2 and 3, all in the lower channel and in
+the strip under alignment buffer 3.
+
+The memories block Metal1 to Metal4, so only horizontal Metal5 passes over
+the alignment-buffer column, and a clock wire from one channel to the next
+has to run round an end of the column. The tree builder planned such
+branches as straight wires. The path to ``ram_write_data[13]`` crossed
+alignment buffer 3 three times, and the routed net of ``clkbuf_1_1_0`` was
+2,765 um long for a span of 1,548 um, that of ``clkbuf_12_10__f`` 1,235 um
+for 502 um. Its two stages across the macro took 0.18 and 0.14 ns longer
+in the check's extraction than in the tree's estimate, and delay buffers
+that balanced the estimate put the branch later still.
+
+The tree stage now moves the clock sinks inside every channel of a macro
+column onto a tap buffer at the channel's end towards the die centre,
+before the tree is built (``CLOCK_CHANNEL_TAPS`` 1 in the derivative's
+settings, 0 in the base's). Each channel's tree is then entered from its
+mouth on horizontal wires. Eight taps took 1,816 sinks, and the longest
+detour of a routed clock net, now inside a gated branch of a held queue,
+fell from 1,217 to 669 um. The base and the patched base do not set the
+taps, and the patched base's floorplan, global placement and placement
+DEFs kept their sha256 with and without the change (``7_place.def``
+``b6452ca8``).
+
+The table below gives the figures before and after the change, the clock
+figures at the slow corner.
+
+============================  ==========  ==========  =======
+Figure                        Before      After       Limit
+============================  ==========  ==========  =======
+Tree estimate, latest (ns)    2.484       2.188
+Insertion delay (ns)          3.032       2.534       3.0
+Mean insertion delay (ns)     2.676       2.271
+Skew (ns)                     0.529       0.380       0.6
+Macro local skew (ns)         0.141       0.156       0.2
+Macro clock slew (ns)         0.074       0.188       0.2
+Reserve edges                 not kept    156
+Final setup slack (ns)        +0.066      +0.122      0
+Final hold slack (ns)         +0.067      +0.090      0
+============================  ==========  ==========  =======
+
+At the typical corner the insertion delay is 1.707 ns with 0.260 ns of
+skew, and at the fast corner 1.254 ns with 0.212 ns. Detailed routing
+ended with no violation, the global route gate passed with 200 edges over
+the adjusted capacity, all with free tracks, and the floorplan check and
+the layout gate pass. The final GDS has sha256 ``08a4b4ad``.
+
+The clock slew at the B port of track buffer 6 rose to 0.188 ns, close to
+its limit, because that pin now hangs on a leaf of the tapped channel
+below it. The sign-off command was not run on this layout.

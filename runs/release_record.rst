@@ -710,22 +710,20 @@ The table below gives the make targets.
      - the sign-off command's function checks; its early run on the placed
        design
 
-   * - ``fix-source``, ``release-databases``, ``fix-layout``,
-       ``eco-fix-layout``
-     - release 1.3: the patched copy in ``build/fix-src``; both release 1.2
-       databases checked by their DEF hashes; the functional ECO of each
-       revision in ``build/fix`` and ``build/eco-fix`` (cones, patch,
-       repair, route, closing, second route, final views, GDS, pin order)
+   * - ``fix-source``, ``release-databases``
+     - the patched copy in ``build/fix-src``; both release 1.2 databases
+       checked by their DEF hashes
 
-   * - ``fix-gate``, ``fix-clock-check``, ``fix-scan-flush``, ``fix-equiv``,
-       ``fix-equiv-frozen``, ``fix-handoff``, ``fix-mutant-benches``,
-       ``fix-cone-shares``, ``signoff-fix-function``
-     - release 1.3's checks of ``abalone_tra-fix`` (and ``eco-fix-*`` for
-       ``abalone_tra-eco-fix``): ECO gate, clock, scan, proofs against the
-       patched synthesis and against release 1.2 outside the changed cones,
-       views with the ECO's cell and wiring reports, bench mutants, the
-       cones' new cells by the registers they feed, the sign-off command's
-       function checks
+   * - ``fix-TARGET``, ``fix-eco``, ``fix-eco-TARGET``
+     - release 1.4: any base target on the patched copy, its layout in
+       ``build/fix`` and its timing ECO in ``build/eco-fix`` (for example
+       ``fix-final``, ``fix-gds``, ``fix-clock-check``, ``fix-scan-flush``,
+       ``fix-equiv``, ``fix-handoff``, ``fix-eco-gate``, ``fix-eco-equiv``,
+       ``fix-eco-clock-check``, ``fix-eco-handoff``); the record, stall,
+       stall-at-skew and displaced-job benches as ``fix-`` and ``e6-``
+       targets. Release 1.3's functional ECO (``fix-layout``,
+       ``eco-fix-layout`` and their gates, proofs and cone shares) runs at
+       commit 29aadd4.
 
    * - ``cell-growth``
      - cells added after synthesis by kind, and the share of the crossbar's

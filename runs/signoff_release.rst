@@ -857,3 +857,67 @@ Layout                   Corner   Insertion  Mean    Skew
 ``abalone_tra_e6``       typical  1.869      1.660   0.311
 ``abalone_tra_e6``       fast     1.389      1.179   0.301
 =======================  =======  =========  ======  =====
+
+11 Release 1.4 layouts laid out anew
+====================================
+
+The mended RTL of release 1.4 (*Release 1.4: six defects of the patched
+RTL*) is laid out anew as ``abalone_tra-fix`` on the base's floorplan, and
+the timing ECO runs on that layout as ``abalone_tra-eco-fix``. Each took a
+whole record run of the sign-off command in the working checkout.
+
+11.1 First runs
+---------------
+
+The first record run of ``abalone_tra-fix`` failed on ``crossings`` alone:
+
+::
+
+  FAIL  crossings    7 of 8 items passed, 160 s
+        fail reset/rst_core_n: rst_core_n reaches gen_engine[0].u_gate.u_cell.GATE,
+        which is no flip-flop, ... and 2716 more
+
+Synthesis had built the reset synchronizer's test bypass with a consensus
+term, ``(rst_core_n & stage_2) | (!test_mode & stage_2) | ...``, through
+which the pin reached 2,882 endpoints in functional mode, clock gate
+enables among them. Release 1.2's base has a plain mux there and passes.
+The patched copy's synchronizer now instantiates the bypass as a library
+mux, and crossings pass 8 of 8. The first timing ECO on the new layout left
+one short at the new pin of ``pass_out_data[16]``, under a held Metal2 wire
+of an untouched net; the route stage now releases held nets at moved ports'
+pins as at pins of new cells. Its clock check then failed at the slow
+corner on macro local skew, 0.206 ns at track buffer 2's port A against
+0.2 ns: the ECO's new wires ran beside clock trunks, whose extracted
+capacitance rose by up to 30% with unchanged wiring (``clknet_6_0__f`` from
+0.179 to 0.234 pF). Held clock wires now stand 0.42 um wider on Metal4 and
+Metal5 in the route's view, and the check passes with 0.140 ns.
+
+11.2 Record runs
+----------------
+
+The table below gives both record runs, at commit 4ffb391's layouts (GDS
+``534078e9`` and ``a61a6156``).
+
+=====================================  ====================  =======================
+Figure                                 ``abalone_tra-fix``   ``abalone_tra-eco-fix``
+=====================================  ====================  =======================
+Verdict                                SIGNOFF PASS, 29      SIGNOFF PASS, 30
+                                       passed                passed
+Setup, func, slow corner               +0.217 ns             +0.220 ns
+Setup, shift, slow corner              +2.433 ns             +2.433 ns
+Hold, fast corner                      +0.064 ns             +0.064 ns
+Power, sign-off workload               71.55 mW              72.32 mW
+Static IR drop, worst rail             0.123%                0.120%
+Clock latency, skew (sign-off)         2.527, 0.289 ns       2.528, 0.289 ns
+Mutants caught (all, control)          27 of 30, 14 of 20    27 of 30, 14 of 20
+ECO cells                                                    195
+=====================================  ====================  =======================
+
+The worst setup path of both is a track buffer's read into its capture
+register (``gen_track_buffer[2].u_ram.u_macro/A_DOUT[0]`` to
+``a_capture[0]``), and the worst hold a scan input at the fast corner
+(``u_read_crossbar.gen_buffer[0].queue[0][1]`` to
+``gen_track[6].u_framer.post_job[25]/SCD``). Survivors of the mutant draw
+on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108 and 109) have no new
+bench. No release run was made, so the review's four faults were not
+planted, and no clean ``make signoff`` ran.

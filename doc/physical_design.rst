@@ -665,22 +665,33 @@ is the base's, on Metal5 and TopMetal1.
 11.3 Clocks and routing
 -----------------------
 
-The clock tree check of the final layout (``make e6-clock-check``) gave the
-figures in the table below for ``clk_core``.
+Over a memory only Metal5 is free, so a clock branch between two channels
+of a macro column runs round the column's end, which the tree builder does
+not foresee. Before the tree is built, the sinks inside each channel of a
+macro column hang on a tap buffer at the channel's mouth towards the die
+centre (``CLOCK_CHANNEL_TAPS``), so that each channel's tree is entered from
+its end. The aligner's fetch, queued and output banks stand in a C1 strip
+400 um wide beside the alignment-buffer column, the alignment-buffer
+channels are capped at 20% density between 40 um pin bands, and the write
+port registers stand at their pins as the capture registers do
+(*Six-engine derivative: aligner strip and port rows*). The clock tree
+check of the final layout (``make e6-clock-check``) gave the figures in the
+table below for ``clk_core``.
 
 ==========================  ========  ========  ========  =======
 Figure                      Slow      Typical   Fast      Limit
 ==========================  ========  ========  ========  =======
-Insertion delay (ns)        2.296     1.609     1.225     3.0
-Skew (ns)                   0.310     0.262     0.267     0.6
-Macro local skew (ns)       0.119     0.109     0.098     0.2
-Macro clock slew (ns)       0.081     0.054     0.038     0.2
+Insertion delay (ns)        2.534     1.707     1.254     3.0
+Skew (ns)                   0.380     0.260     0.212     0.6
+Macro local skew (ns)       0.156     0.124     0.100     0.2
+Macro clock slew (ns)       0.188     0.129     0.090     0.2
 ==========================  ========  ========  ========  =======
 
-Global routing leaves 111 gcell edges into the reserve, each of which the
+Global routing leaves 156 gcell edges into the reserve, each of which the
 router counts with free tracks, and detailed routing ends with no
 violation. Repair in the derivative aims at 0.15 ns over the flow's setup
-slack, because the sign-off's slow corner, with 12% more wire capacitance,
-read the dispatcher's grant paths to the six engines' job registers 0.13 ns
-slower than the flow. The flow's final figures are +0.313 ns of setup slack
-at the slow corner and +0.105 ns of hold slack.
+slack, and the repair on extracted wires 0.5 ns over it, because the
+sign-off's slow corner, with 12% more wire capacitance, read the grant
+paths and the core reset into the engines' clock gates slower than the
+flow. The flow's final figures are +0.122 ns of setup slack at the slow
+corner and +0.090 ns of hold slack.

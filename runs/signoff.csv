@@ -89,23 +89,23 @@ abalone_tra-fix,timed_endpoints,84916
 abalone_tra-fix,wire_length_um,8.65107e+06
 abalone_tra_e6,bench_cycles,29161
 abalone_tra_e6,bench_data_set_period_cycles,2063
-abalone_tra_e6,bench_full_drop_latency_linear,355
-abalone_tra_e6,bench_full_drop_latency_random,329
-abalone_tra_e6,bench_full_drop_latency_zero,451
-abalone_tra_e6,bench_least_gap_full_drop,1408
-abalone_tra_e6,bench_missed_mark_latency,22
+abalone_tra_e6,bench_full_drop_latency_linear,354
+abalone_tra_e6,bench_full_drop_latency_random,327
+abalone_tra_e6,bench_full_drop_latency_zero,449
+abalone_tra_e6,bench_least_gap_full_drop,1410
+abalone_tra_e6,bench_missed_mark_latency,21
 abalone_tra_e6,bench_pairs_per_kcycle,1875
-abalone_tra_e6,cell_area_um2,3.38512e+06
+abalone_tra_e6,cell_area_um2,3.3205e+06
 abalone_tra_e6,core_area_um2,6.91858e+06
 abalone_tra_e6,die_area_um2,7.03449e+06
 abalone_tra_e6,die_aspect_ratio,1.40004
-abalone_tra_e6,excepted_endpoints,6680
+abalone_tra_e6,excepted_endpoints,6400
 abalone_tra_e6,exceptions,16
-abalone_tra_e6,hold_slack_ns,0.085603
+abalone_tra_e6,hold_slack_ns,0.060247
 abalone_tra_e6,max_delays_ns,8
 abalone_tra_e6,period_ns,8
-abalone_tra_e6,power_mw,73.4481
-abalone_tra_e6,setup_slack_ns,0.132396
-abalone_tra_e6,synth_cells,162393
-abalone_tra_e6,timed_endpoints,112322
-abalone_tra_e6,wire_length_um,1.35118e+07
+abalone_tra_e6,power_mw,71.7393
+abalone_tra_e6,setup_slack_ns,0.063142
+abalone_tra_e6,synth_cells,159766
+abalone_tra_e6,timed_endpoints,109412
+abalone_tra_e6,wire_length_um,1.43289e+07

@@ -895,23 +895,32 @@ Metal5 in the route's view, and the check passes with 0.140 ns.
 11.2 Record runs
 ----------------
 
-The table below gives both record runs, at commit 4ffb391's layouts (GDS
-``534078e9`` and ``a61a6156``).
+The table below gives the record runs, on the layouts with GDS
+``534078e9``, ``a61a6156`` and, for the derivative after its channel taps,
+``08a4b4ad``.
 
-=====================================  ====================  =======================
-Figure                                 ``abalone_tra-fix``   ``abalone_tra-eco-fix``
-=====================================  ====================  =======================
-Verdict                                SIGNOFF PASS, 29      SIGNOFF PASS, 30
-                                       passed                passed
-Setup, func, slow corner               +0.217 ns             +0.220 ns
-Setup, shift, slow corner              +2.433 ns             +2.433 ns
-Hold, fast corner                      +0.064 ns             +0.064 ns
-Power, sign-off workload               71.55 mW              72.32 mW
-Static IR drop, worst rail             0.123%                0.120%
-Clock latency, skew (sign-off)         2.527, 0.289 ns       2.528, 0.289 ns
-Mutants caught (all, control)          27 of 30, 14 of 20    27 of 30, 14 of 20
+=====================================  ====================  =======================  =======================
+Figure                                 ``abalone_tra-fix``   ``abalone_tra-eco-fix``  ``abalone_tra_e6``
+=====================================  ====================  =======================  =======================
+Verdict                                SIGNOFF PASS, 29      SIGNOFF PASS, 30         SIGNOFF FAIL on
+                                       passed                passed                   mutants alone, 28
+                                                                                      passed
+Setup, func, slow corner               +0.217 ns             +0.220 ns                +0.063 ns
+Setup, shift, slow corner              +2.433 ns             +2.433 ns                +1.183 ns
+Hold, fast corner                      +0.064 ns             +0.064 ns                +0.060 ns
+Power, sign-off workload               71.55 mW              72.32 mW                 71.74 mW
+Static IR drop, worst rail             0.123%                0.120%                   0.090%
+Clock latency, skew (sign-off)         2.527, 0.289 ns       2.528, 0.289 ns          2.373, 0.446 ns
+Mutants caught (all, control)          27 of 30, 14 of 20    27 of 30, 14 of 20       25 of 30, 16 of 20
 ECO cells                                                    195
-=====================================  ====================  =======================
+=====================================  ====================  =======================  =======================
+
+The derivative's draw caught 25 of 30 against its bar of 85%. Survivor 6
+sits in logic new to this release (the dispatcher's one-word raise of a
+negative-offset job on engine position 5), and 11, 27, 30 and 31 have no
+bench of their own on this RTL; the item is listed in signoff/pending. The
+derivative's worst setup path is alignment buffer 0's read into its
+capture register, +0.063 ns.
 
 The worst setup path of both is a track buffer's read into its capture
 register (``gen_track_buffer[2].u_ram.u_macro/A_DOUT[0]`` to

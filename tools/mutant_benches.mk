@@ -28,6 +28,11 @@ framing.sources  = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/framing_cases
 framing.pass    := ^BENCH PASS
 framing.fail    := ^BENCH FAIL
 
+displaced.top   := displaced_jobs_tb
+displaced.sources = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/displaced_jobs_tb.sv
+displaced.pass  := ^BENCH PASS
+displaced.fail  := ^BENCH FAIL
+
 load.top        := recovery_load_tb
 load.sources     = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_load_tb.sv
 load.pass       := ^BENCH PASS

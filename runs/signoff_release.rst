@@ -917,8 +917,10 @@ ECO cells                                                    195
 
 The derivative's draw caught 25 of 30 against its bar of 85%. Survivor 6
 sits in logic new to this release (the dispatcher's one-word raise of a
-negative-offset job on engine position 5), and 11, 27, 30 and 31 have no
-bench of their own on this RTL; the item is listed in signoff/pending. The
+negative-offset job on grant position 5), which the displaced-job bench
+kills (``make fix-mutant-bench-e6_dispatcher_raise``), and 11, 27, 30 and
+31 have no bench of their own on this RTL; the item is listed in
+signoff/pending. The
 derivative's worst setup path is alignment buffer 0's read into its
 capture register, +0.063 ns.
 

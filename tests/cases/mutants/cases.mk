@@ -290,11 +290,26 @@ MUTANT_BENCH_E6_RUNS := e6_rtl_same_cycle e6_head_read_two \
                         e6_rtl_miss_parities e6_erase_load e6_rtl_waiting_job e6_post_load
 
 # The patched copy's engines read nothing back from the alignment buffers,
-# so these mutants of the read-back path have no code to plant in
+# so these mutants of the read-back path have no code to plant in. The
+# displaced-job bench and the raise of a negative-offset job exist only in
+# the patched copy.
 MUTANT_BENCH_READ_BACK := e6_head_read_two e6_back_group_bit1 e6_data_outstanding_hold e6_return_next_bit34
-ifneq ($(VARIANT),base)
-MUTANT_BENCH_E6_RUNS := $(filter-out $(MUTANT_BENCH_READ_BACK),$(MUTANT_BENCH_E6_RUNS))
+MUTANT_BENCH_PATCHED   := e6_rtl_displaced e6_dispatcher_raise
+ifneq ($(filter-out base,$(VARIANT)),)
+MUTANT_BENCH_E6_RUNS := $(filter-out $(MUTANT_BENCH_READ_BACK),$(MUTANT_BENCH_E6_RUNS)) $(MUTANT_BENCH_PATCHED)
 endif
+
+# Survivor 6 of release 1.4: sixteen displaced jobs with a negative offset,
+# some granted on position 5 after the writer has moved on
+e6_rtl_displaced.bench           := displaced
+e6_rtl_displaced.test            := all
+e6_rtl_displaced.defines         := $(MUTANT_BENCH_E6)
+e6_rtl_displaced.expect          := pass
+e6_dispatcher_raise.bench        := displaced
+e6_dispatcher_raise.patch        := dispatcher_raise_position5
+e6_dispatcher_raise.test         := all
+e6_dispatcher_raise.defines      := $(MUTANT_BENCH_E6)
+e6_dispatcher_raise.expect       := fail
 
 # Survivor 4: engine 2's writes wait behind read-backs of other engines, and
 # its first write misses the latency bound of an idle engine

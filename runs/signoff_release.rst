@@ -932,3 +932,7 @@ register (``gen_track_buffer[2].u_ram.u_macro/A_DOUT[0]`` to
 on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108 and 109) have no new
 bench. No release run was made, so the review's four faults were not
 planted, and no clean ``make signoff`` ran.
+
+``.ci/run`` on a clean clone of commit b0403ce with an empty home passed 35
+of 35 steps in about 35 minutes and rebuilt the three layouts with the GDS
+hashes above (``534078e9``, ``a61a6156``, ``08a4b4ad``).

@@ -14,7 +14,7 @@ Release 1.3 is declared at commit b3c4217, and its layouts stay the ones that a 
 
 Release 1.4 is in progress at the head and is not declared, because no clean `make signoff` has run on it yet. It keeps release 1.3's record end after a long `c1_ready` stall and mends six defects of its RTL: the merge's interval state after a missed mark, a loss counted after a track ends, the stall limit at skews up to 128 cycles, displaced jobs at high `H`, a leading track's missed closing mark, and sync marks lost from `SYNC_WAITING` (*Release 1.4: six defects of the patched RTL*). The mends change well over the 1,500 cells that an ECO on release 1.2's routed databases may change, so the base is laid out anew from the patched RTL, and the timing ECO runs on that layout. The functional ECO's scripts (`eco/cones.py`, `eco/fix_*.tcl`, `eco/cut_cones.py`, `eco/cone_shares.py`, `eco/scan_chains.py`, `tools/fix_equiv.mk`) stay in the tree outside the build and CI, and run at commit 29aadd4 (`make fix-layout eco-fix-layout`).
 
-The table below gives the head's three layouts and the whole record run of the sign-off command on each, made in the working checkout on the layouts whose GDS hashes the table gives (*Sign-off of the base, the ECO revision and the derivative*, section 11). The two revisions of the base are signed off by those runs; the derivative is not. A clean clone of commit 4485d4e rebuilt both revisions in `make ci` with the same hashes.
+The table below gives the head's three layouts and the whole record run of the sign-off command on each, made in the working checkout on the layouts whose GDS hashes the table gives (*Sign-off of the base, the ECO revision and the derivative*, section 11). The two revisions of the base are signed off by those runs; the derivative is not. `.ci/run` on a clean clone of commit b0403ce with an empty home passed 35 of 35 steps in about 35 minutes and rebuilt all three layouts with the same GDS hashes.
 
 | Layout | Built by | GDS sha256 | Record run |
 |---|---|---|---|

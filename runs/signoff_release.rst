@@ -918,9 +918,11 @@ ECO cells                                                    195
 The derivative's draw caught 25 of 30 against its bar of 85%. Survivor 6
 sits in logic new to this release (the dispatcher's one-word raise of a
 negative-offset job on grant position 5), which the displaced-job bench
-kills (``make fix-mutant-bench-e6_dispatcher_raise``), and 11, 27, 30 and
-31 have no bench of their own on this RTL; the item is listed in
-signoff/pending. The
+kills (``make fix-mutant-bench-e6_dispatcher_raise``). The runs
+``erased_bit13`` and ``e6_erase_top_bit5`` kill 11 and 30 on the patched
+copy, 27 is release 1.2's survivor 7, which rests on reasoning, and 31 (the
+dispatcher's sibling-first choice of a track-buffer port) has no bench. The
+item is listed in signoff/pending. The
 derivative's worst setup path is alignment buffer 0's read into its
 capture register, +0.063 ns.
 

@@ -101,7 +101,7 @@ Any target of the base runs on the patched copy as `fix-TARGET` and on the deriv
 `tb/pending` is empty, and `signoff/pending` holds the items that a release run cannot leave open.
 
 - Release 1.4 has had no clean `make signoff` and no release run of any layout, so the review's four faults were not planted in its layouts and it is not declared.
-- The derivative's record run fails the mutant check alone: 25 of 30 caught against 85% (survivors 6, 11, 27, 30, 31), so the derivative is not signed off. Survivor 6, in logic new to release 1.4, is killed by the displaced-job bench (`make fix-mutant-bench-e6_dispatcher_raise`), which the sign-off does not count. Survivors of the base's draw on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108, 109) have no new bench either; that check passes its bars with 27 of 30 and 14 of 20. The bench mutant of survivor 102 survives the `waiting_job` case, and its whole-block proof is undecided at 3,000 s (*Surviving mutant proofs*, section 8).
+- The derivative's record run fails the mutant check alone: 25 of 30 caught against 85% (survivors 6, 11, 27, 30, 31), so the derivative is not signed off. The patched copy's mutant runs kill 6 (new in release 1.4), 11 and 30 (`make fix-mutant-benches`), 27 rests on reasoning as release 1.2's survivor 7 did, and 31 has no bench; the sign-off counts only the locked bench. Survivors of the base's draw on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108, 109) have no new bench either; that check passes its bars with 27 of 30 and 14 of 20. The bench mutant of survivor 102 survives the `waiting_job` case, and its whole-block proof is undecided at 3,000 s (*Surviving mutant proofs*, section 8).
 - The 992-cycle bound of a data set at any skew, on which the stall limits rest, is measured over 250 skew vectors without losses or jobs, not proved. The stall table's later rows and the least gaps of the specification, section 3.6, were measured on release 1.3's RTL and not run again.
 - A track whose record ends at a missed mark may have rows of data set `N - 2` sent erased when `c1_ready` is held for more than about 100 cycles across the miss.
 - With the reset loss settings and a one-bit deletion in codeword 0, the design erased 1 to 3 codewords above a small `D` that the reference model sends clear. Seen in a probe, not followed further.

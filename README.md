@@ -45,7 +45,7 @@ The figures below are those of the head's layouts. Sign-off figures come from th
 | Equivalence | final netlist equal to the RTL | EQUIVALENT | EQUIVALENT to `abalone_tra-fix` | sign-off `equiv`, `rtl` | `make fix-equiv`, `fix-eco-equiv`, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 14 of 20 | 27 of 30, 14 of 20 | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
 | Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | 1,875 | 1,875 | sign-off `bench` |
-| Cells, synthesized | about 96,000; derivative about 161,000 | 94,199 | 94,199 | 159,766 | sign-off `size` |
+| Cells, synthesized | about 96,000; derivative about 161,000 | 94,199 | as `abalone_tra-fix` | 159,766 | sign-off `size` |
 | Die area | release 1.2's outline; derivative at most 7,035,000 um2 | 5,534,417 um2 | 5,534,417 um2 | 7,034,490 um2 | sign-off `placement` |
 | Stall held in full, 12 intervals | 13,189 cycles at any skew up to 128 cycles | 13,359 at zero skew; 13,189 at seven skews | | the same | `make fix-`/`e6-stall-limit-bench`, `stall-skew-bench` |
 | Displaced jobs at H = W, first word | 1,348 (two engines), 568 (six) cycles | 1,293 | | 477 | `make fix-`/`e6-displaced-jobs-bench` |

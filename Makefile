@@ -341,7 +341,8 @@ FIX_CHECKS    := fix-final fix-gds fix-picture fix-handoff fix-check fix-recover
                  fix-clock-check fix-scan-flush fix-equiv fix-gate-report fix-mutant-benches fix-mutant-proofs \
                  fix-stall-limit-bench fix-stall-skew-bench fix-displaced-jobs-bench fix-record-cases-bench \
                  fix-reset-bench fix-activity-power
-ECO_FIX_CHECKS := fix-eco fix-eco-gate fix-eco-equiv fix-eco-clock-check fix-eco-handoff fix-eco-activity-power
+ECO_FIX_CHECKS := fix-eco fix-eco-gate fix-eco-equiv fix-eco-clock-check fix-eco-scan-flush fix-eco-handoff \
+                  fix-eco-activity-power
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
                  e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-stall-skew-bench \
                  e6-displaced-jobs-bench e6-record-cases-bench e6-clock-check e6-scan-flush \
@@ -508,6 +509,12 @@ eco-clock-check: $(ECO)/final.odb
 .PHONY: eco-activity-power
 eco-activity-power: $(ECO)/final.odb
 	$(MAKE) --no-print-directory activity-power ACTIVITY_RESULTS=$(ECO)
+
+# Scan flush of the ECO's netlist. The ECO keeps every flop and its chain
+# order, so the base's chain table describes its chains.
+.PHONY: eco-scan-flush
+eco-scan-flush: $(ECO)/final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO)/final.v SCAN_BUILD=$(SCAN_BUILD)/eco
 
 # Router, antennas, slack at both corners, the count of changed cells and
 # the wiring of untouched nets

@@ -91,9 +91,9 @@ words and lanes, erasure and overrun are given in the specification, section
 Every data set of a record reaches C1 in order, however long ``c1_ready``
 stays low, and the record ends only after its last data set
 (specification, sections 3.5 and 7.3). After a long stall the data sets
-still held follow one another at most 1,020 cycles apart once ``c1_ready``
-is high, so C1 can see words of a record several thousand cycles after its
-closing mark. The record ends when the last word of its last data set
+still held follow one another back to back once ``c1_ready`` is high, each
+within the time that the specification, section 7.3, gives, so C1 can see
+words of a record several thousand cycles after its closing mark. The record ends when the last word of its last data set
 enters the output stage, which holds up to three words. With ``c1_ready``
 high, a sync mark of the next record is found if its last bit reaches
 ``det_data`` 3 or more cycles after the cycle in which the last word moves,

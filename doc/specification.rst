@@ -283,12 +283,11 @@ more, so a gap of about 1,792 + 100 + 959 + 3 = 2,854 cycles suffices in
 every case.
 
 After a stall the record end also waits for every data set still held.
-Once ``c1_ready`` is high again the aligner sends them back to back, one
-data set every 976 cycles at zero skew and at most every 1,020 cycles at
-any skew up to 128 cycles, up to seven of them (section 7.3). The least gap
-after a stall is therefore the time for which ``c1_ready`` stays low after
-the closing mark, plus up to 1,020 cycles for each data set still to be
-sent. With ``c1_ready`` low from the first word of data set 1 of an
+Once ``c1_ready`` is high again the aligner sends them back to back, up
+to seven of them, each within the time that section 7.3 gives for one data
+set. The least gap after a stall is therefore the time for which
+``c1_ready`` stays low after the closing mark, plus that time for each data
+set still to be sent. With ``c1_ready`` low from the first word of data set 1 of an
 eight-interval record to 100 cycles after the latest closing mark, the
 least gap was 6,924 cycles on release 1.3's RTL.
 

@@ -104,6 +104,7 @@ track_framer_post_load_read.method   := netlists
 track_framer_post_load_guard.patch   := track_framer_post_load_unit
 track_framer_post_load_guard.top     := track_framer_read_guard
 track_framer_post_load_guard.sources := rtl/tra_pkg.sv tests/cases/mutants/clock_gate_open.sv tests/cases/mutants/sram_free.sv \
+                                        tb/models/sg13g2_mux2_1.sv \
                                         rtl/abalone_tra.sv rtl/align_buffer_ram.sv rtl/align_writer.sv rtl/aligner.sv \
                                         rtl/codeword_decoder.sv rtl/counter_bank.sv rtl/event_serializer.sv \
                                         rtl/forward_decoder.sv rtl/pass_through.sv rtl/read_crossbar.sv \

@@ -264,15 +264,19 @@ while the record end waits (below). The interface, section 2, gives the
 record end when ``c1_ready`` is low for the last words. The record end
 waits for the jobs of the last interval and then for its data set of 960
 words, so the least gap depends on the recovery in the last interval. The
-table below gives the least gap measured on release 1.3's RTL at zero skew.
+table below gives the least gap at zero skew, with a next record of one
+interval (``make fix-record-figures-bench``, ``e6-record-figures-bench``).
+In every case the least gap came 3 cycles after the last word of the first
+record moved, and at one cycle less the next record was lost whole and
+``SYNC_WAITING`` counted 16.
 
 ==========================================  =======  ==================
 Last interval                               Engines  Least gap (cycles)
 ==========================================  =======  ==================
-no loss                                     2 or 6   986
-all 16 tracks dropped, every mark           2        2,267
+no loss                                     2 or 6   985
+all 16 tracks dropped, every mark           2        2,264
 displaced
-all 16 tracks dropped, every mark           6        1,455
+all 16 tracks dropped, every mark           6        1,445
 displaced
 ==========================================  =======  ==================
 
@@ -289,7 +293,7 @@ set. The least gap after a stall is therefore the time for which
 ``c1_ready`` stays low after the closing mark, plus that time for each data
 set still to be sent. With ``c1_ready`` low from the first word of data set 1 of an
 eight-interval record to 100 cycles after the latest closing mark, the
-least gap was 6,924 cycles on release 1.3's RTL.
+least gap was 6,919 cycles at two and six engines.
 
 A record whose sync marks all come before the record end is lost whole.
 No track joins it, and each track that ended or left the previous record
@@ -304,7 +308,7 @@ nothing while the record end waits.
 
 In releases 1.0 to 1.2 the framers ignored such sync marks in the same way,
 without counting them. The least gap without a loss in the last interval
-was also 986 cycles on release 1.2's RTL.
+was 986 cycles on release 1.2's RTL.
 
 4 Backward recovery
 ===================
@@ -532,27 +536,30 @@ track ends the seventh interval     order, rows that a later interval
 after it                            overwrote erased and counted as overrun
                                     (section 7.2) and the others as written
 A track ends an interval while its  the interval end is lost and counted in
-backlog holds 7                     ``BACKLOG_FULL``. The track's rows are
+backlog holds 7                     ``BACKLOG_FULL``. The track's part of
+                                    the record ends one data set early for
+                                    each interval end lost, and its rows are
                                     sent erased and counted as overrun in
-                                    every later data set of the record, and
-                                    its part of the record ends one data set
-                                    early for each interval end lost. Its
-                                    later intervals count one lower for
-                                    each, so that after one loss data set
-                                    ``k`` waits for its interval ``k + 1``.
+                                    every later data set of that part. In
+                                    the data sets after it the track is
+                                    absent, and its lanes are sent erased
+                                    and not counted. Its later intervals
+                                    count one lower for each loss, so that
+                                    after one loss data set ``k`` waits for
+                                    its interval ``k + 1``.
 A track has ended or left the       its backlog falls to zero as its data
 record                              sets are sent, and it stays absent for
                                     the rest of the record, however many data
                                     sets follow
 ==================================  ==========================================
 
-The table below gives runs in which ``c1_ready`` goes low before the first
-word of the data set named, with zero skew unless stated. The first two rows
-are the stall limit bench on the current RTL (``make fix-stall-limit-bench``,
-``e6-stall-limit-bench``, with the same figures at six engines). The other
-rows were measured on release 1.3's RTL, whose data sets took up to 1,461
-cycles at some skews, and were not run again. No run sent a wrong byte pair
-with a clear flag.
+The table below gives runs in which ``c1_ready`` goes low in the first
+cycle that word 0 of the data set named is presented, with zero skew unless
+stated. The first two rows are the stall limit bench (``make
+fix-stall-limit-bench``, ``e6-stall-limit-bench``) and the others the record
+figures bench (``make fix-record-figures-bench``,
+``e6-record-figures-bench``), with the same figures at two and six engines.
+No run sent a wrong byte pair with a clear flag.
 
 =======================  ========================  ====  ========  ============  =============
 Record                   ``c1_ready`` low          Sets  OVERRUNS  BACKLOG_FULL  Last word
@@ -562,18 +569,21 @@ Record                   ``c1_ready`` low          Sets  OVERRUNS  BACKLOG_FULL 
 =======================  ========================  ====  ========  ============  =============
 12 intervals             13,359 cycles in set 1    12    8,592     0             3,638
 12 intervals             13,360 cycles in set 1    11    9,552     16            2,662
-12 intervals, 128        13,300 cycles in set 1    12    9,328     12            3,759
+12 intervals, 128        13,300 cycles in set 1    12    8,952     6             3,580
 cycles of skew
-12 intervals             16,000 cycles in set 1    10    8,608     32            4,406
-8 intervals              12,000 cycles in set 0    8     5,728     0             5,518
-8 intervals              14,000 cycles in set 0    7     6,688     16            6,511
-8 intervals              set 1 to 100 cycles       8     4,768     0             6,921
+12 intervals             16,000 cycles in set 1    10    8,592     32            4,310
+8 intervals              12,000 cycles in set 0    8     5,712     0             5,484
+8 intervals              14,000 cycles in set 0    7     6,672     16            6,502
+8 intervals              set 1 to 100 cycles       8     4,752     0             6,916
                          after the closing mark
 =======================  ========================  ====  ========  ============  =============
 
-In the skewed run 12 tracks lost an interval end, and the other 4 kept the
-record at 12 data sets, so the last two data sets carried the 12 tracks'
-lanes erased.
+In the skewed run the tracks were late by 25, 2, 0, 125, 115, 128, 90,
+68, 80, 18, 124, 34, 105, 67, 84 and 90 cycles (tracks 0 to 15). The six
+tracks late by 67 cycles or less (0, 1, 2, 9, 11 and 13) each lost an
+interval end, and the other ten kept the record at 12 data sets, so the
+six tracks' lanes were counted as overrun up to data set 10 and sent erased
+as absent in data set 11.
 
 Releases 1.0 to 1.2 compared each track's interval count with the data set
 number modulo 8 and took a track as finished only while it was at most four

@@ -79,8 +79,17 @@ commit 29aadd4 with ``make fix-layout eco-fix-layout``.
 * The 992-cycle bound of a data set at any skew is measured over 250 skew
   vectors without losses or jobs, not proved.
 * The rows of the stall table of the specification beyond the first two,
-  the least gaps of section 3.6 and the 6,924-cycle example were not run
-  again on the changed RTL.
+  the least gaps of section 3.6 and the example after a stall were first
+  left at release 1.3's figures. The record figures bench (``make
+  fix-record-figures-bench``, ``e6-record-figures-bench``) now measures
+  them on this RTL and fails when one changes. Least gaps moved by 1 to 10
+  cycles (985, 2,264, 1,445 and 6,919 cycles). In the skewed stall row six
+  tracks lost an interval end where twelve did on release 1.3's RTL, and the
+  other rows' overrun counts fell by 16 rows each. The bench takes
+  ``c1_ready`` low in the first cycle that word 0 of the named data set is
+  presented, which reproduces the first two rows, so part of that
+  difference may come from the older runs' start point, which was not
+  recorded.
 * A track whose record ends at a missed mark may have rows of data set
   ``N - 2`` sent erased and counted as overrun when ``c1_ready`` is held
   for more than about 100 cycles across the miss, because its withdrawn

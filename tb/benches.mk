@@ -106,3 +106,24 @@ record-cases-bench:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "record-cases-bench failed:$$failed"; exit 1; fi
+
+# Rows of the long-stall table and the least gaps between records, each
+# case in a run of its own. Set RECORD_FIGURES on the command line to run
+# some of them.
+RECORD_FIGURES ?= stall_skew_13300 stall_16000 stall_set0_12000 stall_set0_14000 stall_to_close \
+                  gap_clean gap_full_drop gap_stall
+
+.PHONY: record-figures-bench
+record-figures-bench:
+	@mkdir -p $(SIM_LOGS)
+	@failed=""; \
+	for name in $(RECORD_FIGURES); do \
+	  log=$(SIM_LOGS)/record_figures_$${name}$(BENCH_VARIANT).log; \
+	  if $(call simulate,record_figures_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/record_figures_tb.sv,+case=$$name,$$log); then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL"; grep -E '^(\[.*\] FAIL|ERROR|BENCH)' $$log | head -n 30; failed="$$failed $$name"; \
+	  fi; \
+	  grep -E '^FIGURE' $$log || true; \
+	done; \
+	if [ -n "$$failed" ]; then echo "record-figures-bench failed:$$failed"; exit 1; fi

@@ -110,6 +110,9 @@ hand-off level names      derivative's hand-off LEF, whose            exit 1: ``
 floorplan check           derivative's placed DEF with the            exit 1: ``pin_sides: 133 misplaced, such as
                           pass-through outputs judged against the     pass_out_data[0] in the east half of the
                           base's west half                            south edge``
+record figures bench      expected figures changed by one: backlog    BENCH FAIL: ``backlog_full 6, expected 7`` at
+                          full 7 in the skewed stall row, least gap   two engines and ``least_gap 1445, expected
+                          1,446 after the six-engine full drop        1446`` at six
 ========================  ==========================================  ==============================================
 
 The second row was a real fault of the floorplan script, not a planted one.
@@ -122,7 +125,7 @@ keeps a passing request within its head's job was not seen failing. A copy
 without the writer's job comparison passed both load tests, so no run held
 a write of an engine's next job, free to go on another buffer, behind a
 waiting request of its last job.
-=======
+
 The second kit cell comparison row is the merge of release 1.1 itself,
 which shrank the pin box inside its old extent and so moved its west edge
 by 4 nm. The merge now moves each x edge to the nearest grid line, 1 nm.

@@ -340,12 +340,13 @@ SIGNOFF_FLAGS ?= --release
 FIX_CHECKS    := fix-final fix-gds fix-picture fix-handoff fix-check fix-recovery-bench fix-four-state \
                  fix-clock-check fix-scan-flush fix-equiv fix-gate-report fix-mutant-benches fix-mutant-proofs \
                  fix-stall-limit-bench fix-stall-skew-bench fix-displaced-jobs-bench fix-record-cases-bench \
-                 fix-record-figures-bench fix-reset-bench fix-activity-power
+                 fix-record-figures-bench fix-derivative-cases-bench fix-reset-bench fix-activity-power
 ECO_FIX_CHECKS := fix-eco fix-eco-gate fix-eco-equiv fix-eco-clock-check fix-eco-scan-flush fix-eco-handoff \
                   fix-eco-activity-power
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
                  e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-stall-skew-bench \
-                 e6-displaced-jobs-bench e6-record-cases-bench e6-record-figures-bench e6-clock-check e6-scan-flush \
+                 e6-displaced-jobs-bench e6-record-cases-bench e6-record-figures-bench e6-derivative-cases-bench \
+                 e6-clock-check e6-scan-flush \
                  e6-gate-report e6-activity-power
 
 signoff:

@@ -127,3 +127,26 @@ record-figures-bench:
 	  grep -E '^FIGURE' $$log || true; \
 	done; \
 	if [ -n "$$failed" ]; then echo "record-figures-bench failed:$$failed"; exit 1; fi
+
+# ERASED past 8,192 on every track, waves of 16 jobs of both offset signs
+# whose engines trip inside a burst, with c1_ready high and with the
+# previous data set held into the jobs, the two jobs of each track buffer
+# granted in one cycle, the odd track's the older, and two missed marks on
+# every track, one in each parity. Each case runs alone; set
+# DERIVATIVE_CASES on the command line to run some of them.
+DERIVATIVE_CASES ?= erased_counts engine_waves engine_waves_held pair_order missed_marks
+
+.PHONY: derivative-cases-bench
+derivative-cases-bench:
+	@mkdir -p $(SIM_LOGS)
+	@failed=""; \
+	for name in $(DERIVATIVE_CASES); do \
+	  log=$(SIM_LOGS)/derivative_cases_$${name}$(BENCH_VARIANT).log; \
+	  start=$$(date +%s); \
+	  if $(call simulate,derivative_cases_tb,$(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/derivative_cases_tb.sv,+case=$$name,$$log); then \
+	    echo "$$name: pass, $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "$$name: FAIL"; grep -E '^(\[.*\] FAIL|FAIL|BENCH)' $$log | head -n 30; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "derivative-cases-bench failed:$$failed"; exit 1; fi

@@ -33,6 +33,11 @@ displaced.sources = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/displaced_jo
 displaced.pass  := ^BENCH PASS
 displaced.fail  := ^BENCH FAIL
 
+derivative.top     := derivative_cases_tb
+derivative.sources  = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/derivative_cases_tb.sv
+derivative.pass    := ^BENCH PASS
+derivative.fail    := ^BENCH FAIL
+
 load.top        := recovery_load_tb
 load.sources     = $(SIM_RTL) $(TB_DIR)/tra_model_pkg.sv $(TB_DIR)/recovery_load_tb.sv
 load.pass       := ^BENCH PASS

@@ -295,7 +295,11 @@ MUTANT_BENCH_E6_RUNS := e6_rtl_same_cycle e6_head_read_two \
 # displaced-job bench and the raise of a negative-offset job exist only in
 # the patched copy.
 MUTANT_BENCH_READ_BACK := e6_head_read_two e6_back_group_bit1 e6_data_outstanding_hold e6_return_next_bit34
-MUTANT_BENCH_PATCHED   := e6_rtl_displaced e6_dispatcher_raise
+MUTANT_BENCH_DERIVATIVE := e6_rtl_derivative_erased e6_derivative_erased_bit13 \
+                           e6_rtl_derivative_waves e6_derivative_raise e6_derivative_erase_top \
+                           e6_rtl_derivative_pair e6_derivative_sibling_first \
+                           e6_rtl_derivative_misses e6_derivative_pending_erase
+MUTANT_BENCH_PATCHED   := e6_rtl_displaced e6_dispatcher_raise $(MUTANT_BENCH_DERIVATIVE)
 ifneq ($(filter-out base,$(VARIANT)),)
 MUTANT_BENCH_E6_RUNS := $(filter-out $(MUTANT_BENCH_READ_BACK),$(MUTANT_BENCH_E6_RUNS)) $(MUTANT_BENCH_PATCHED)
 endif
@@ -311,6 +315,66 @@ e6_dispatcher_raise.patch        := dispatcher_raise_position5
 e6_dispatcher_raise.test         := all
 e6_dispatcher_raise.defines      := $(MUTANT_BENCH_E6)
 e6_dispatcher_raise.expect       := fail
+
+# Survivors 11, 6, 30 and 31 and control 94 of release 1.4 at the ports
+# alone: every ERASED counter past 8,192 in a long record, waves of 16 jobs
+# whose engines trip inside a burst, with most marks a bit early and some
+# granted on position 5 after the writer has moved on, two jobs of each
+# track buffer in turn granted in one cycle with the odd track's the older,
+# and two missed marks on every track, one in each parity
+e6_rtl_derivative_erased.bench       := derivative
+e6_rtl_derivative_erased.test        := erased_counts
+e6_rtl_derivative_erased.plusargs    := +case=erased_counts
+e6_rtl_derivative_erased.defines     := $(MUTANT_BENCH_E6)
+e6_rtl_derivative_erased.expect      := pass
+e6_derivative_erased_bit13.bench     := derivative
+e6_derivative_erased_bit13.patch     := counter_bank_erased_bit13
+e6_derivative_erased_bit13.test      := erased_counts
+e6_derivative_erased_bit13.plusargs  := +case=erased_counts
+e6_derivative_erased_bit13.defines   := $(MUTANT_BENCH_E6)
+e6_derivative_erased_bit13.expect    := fail
+
+e6_rtl_derivative_waves.bench        := derivative
+e6_rtl_derivative_waves.test         := engine_waves
+e6_rtl_derivative_waves.plusargs     := +case=engine_waves
+e6_rtl_derivative_waves.defines      := $(MUTANT_BENCH_E6)
+e6_rtl_derivative_waves.expect       := pass
+e6_derivative_raise.bench            := derivative
+e6_derivative_raise.patch            := dispatcher_raise_position5
+e6_derivative_raise.test             := engine_waves
+e6_derivative_raise.plusargs         := +case=engine_waves
+e6_derivative_raise.defines          := $(MUTANT_BENCH_E6)
+e6_derivative_raise.expect           := fail
+e6_derivative_erase_top.bench        := derivative
+e6_derivative_erase_top.patch        := engine_erase_top_bit5
+e6_derivative_erase_top.test         := engine_waves
+e6_derivative_erase_top.plusargs     := +case=engine_waves
+e6_derivative_erase_top.defines      := $(MUTANT_BENCH_E6)
+e6_derivative_erase_top.expect       := fail
+
+e6_rtl_derivative_pair.bench         := derivative
+e6_rtl_derivative_pair.test          := pair_order
+e6_rtl_derivative_pair.plusargs      := +case=pair_order
+e6_rtl_derivative_pair.defines       := $(MUTANT_BENCH_E6)
+e6_rtl_derivative_pair.expect        := pass
+e6_derivative_sibling_first.bench    := derivative
+e6_derivative_sibling_first.patch    := dispatcher_sibling_first
+e6_derivative_sibling_first.test     := pair_order
+e6_derivative_sibling_first.plusargs := +case=pair_order
+e6_derivative_sibling_first.defines  := $(MUTANT_BENCH_E6)
+e6_derivative_sibling_first.expect   := fail
+
+e6_rtl_derivative_misses.bench       := derivative
+e6_rtl_derivative_misses.test        := missed_marks
+e6_rtl_derivative_misses.plusargs    := +case=missed_marks
+e6_rtl_derivative_misses.defines     := $(MUTANT_BENCH_E6)
+e6_rtl_derivative_misses.expect      := pass
+e6_derivative_pending_erase.bench    := derivative
+e6_derivative_pending_erase.patch    := track_merge_pending_erase
+e6_derivative_pending_erase.test     := missed_marks
+e6_derivative_pending_erase.plusargs := +case=missed_marks
+e6_derivative_pending_erase.defines  := $(MUTANT_BENCH_E6)
+e6_derivative_pending_erase.expect   := fail
 
 # Survivor 4: engine 2's writes wait behind read-backs of other engines, and
 # its first write misses the latency bound of an idle engine
@@ -359,9 +423,11 @@ e6_return_next_bit34.test        := periodic_tail
 e6_return_next_bit34.defines     := $(MUTANT_BENCH_E6)
 e6_return_next_bit34.expect      := fail
 
-# Survivor 7 (dispatcher_even_older.patch) changes only which port of a
-# track buffer each of two jobs takes, and no bench run kills it; the patch
-# is kept to repeat the runs by hand
+# Survivor 7 (dispatcher_even_older.patch), survivor 27 of release 1.4,
+# changes only which port of a track buffer each of two jobs takes, and no
+# bench run kills it. In the pair case it swaps the ports of the two jobs
+# of each buffer with the same data, and moves the later job's end by a few
+# cycles. The patch is kept to repeat the runs by hand.
 
 # Controls 95 and 105, the base's survivors 94 and 102, at six engines
 e6_rtl_miss_parities.bench       := framing

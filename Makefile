@@ -346,8 +346,7 @@ ECO_FIX_CHECKS := fix-eco fix-eco-gate fix-eco-equiv fix-eco-clock-check fix-eco
 E6_CHECKS     := e6-final e6-gds e6-picture e6-handoff e6-check e6-recovery-bench e6-four-state \
                  e6-same-cycle-bench e6-full-drop-bench e6-reset-bench e6-stall-limit-bench e6-stall-skew-bench \
                  e6-displaced-jobs-bench e6-record-cases-bench e6-record-figures-bench e6-derivative-cases-bench \
-                 e6-clock-check e6-scan-flush \
-                 e6-gate-report e6-activity-power
+                 e6-clock-check e6-scan-flush e6-gate-report e6-activity-power
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -57,6 +57,7 @@ step mutant_proofs  make mutant-proofs
   step stall_limit  make fix-stall-limit-bench e6-stall-limit-bench fix-stall-skew-bench e6-stall-skew-bench
   step record_cases make fix-record-cases-bench e6-record-cases-bench
   step record_figures make fix-record-figures-bench e6-record-figures-bench
+  step derivative_cases make fix-derivative-cases-bench e6-derivative-cases-bench
   step displaced    make fix-displaced-jobs-bench e6-displaced-jobs-bench
   echo "$passed $failed ${failures[*]}" > build/ci/e6_group.result
 ) > build/ci/e6_group.out 2>&1 &

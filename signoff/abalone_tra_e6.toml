@@ -65,6 +65,21 @@ input_ns  = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
 # ------------------------------------------------------------------------------
+# Benches beyond the locked one
+# ------------------------------------------------------------------------------
+
+# Cases of the derivative at the ports alone: every ERASED counter past
+# 8,192, waves of jobs on every engine and grant position, the two jobs of
+# each track buffer granted in one cycle with the odd track's the older,
+# and missed marks of both parities on every track. A release run counts
+# the locked bench alone.
+[[extra_bench]]
+top      = "derivative_cases_tb"
+files    = ["build/fix-src/tb/tra_model_pkg.sv", "build/fix-src/tb/derivative_cases_tb.sv"]
+plusargs = ["+case=erased_counts", "+case=engine_waves", "+case=engine_waves_held", "+case=pair_order",
+            "+case=missed_marks"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

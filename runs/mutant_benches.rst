@@ -436,3 +436,92 @@ reasoning, which was not proved.
   top-level testbench.
 * The engine-copy patches add a parameter that the RTL does not have. They
   are argued to plant the check's mutant in that copy alone.
+
+7 Derivative's draw on release 1.4's RTL
+========================================
+
+The derivative's record run on release 1.4's RTL caught 25 of 30 mutants of
+the whole draw and 16 of 20 in control logic with the locked top-level
+testbench, against a bar of 26 of 30. The table below lists the survivors
+of the whole draw. Paths are those of the patched copy.
+
+======  ===================================  ==========================================  ===============================
+Number  Place                                Mutant                                      Answer
+======  ===================================  ==========================================  ===============================
+6       ``recovery_dispatcher.sv:728``       ``raise`` stuck at 0 on grant position 5    killed, ``engine_waves``
+11      ``counter_bank.sv:51``               bit 13 of the ``erased`` sum stuck at 0     killed, ``erased_counts``
+27      ``recovery_dispatcher.sv:305``       ``even_older`` stuck at 1                   reasoning only (6.3)
+30      ``recovery_engine.sv:758``           ``erase_top[5]`` stuck at 1, engine 4       killed, ``engine_waves``
+31      ``recovery_dispatcher.sv:308``       the sibling term of ``sibling_first``       killed, ``pair_order``
+                                             stuck at 0
+======  ===================================  ==========================================  ===============================
+
+7.1 Seeds of the locked bench
+-----------------------------
+
+The sign-off's mutant build of that run holds every drawn mutant behind a
+run-time switch. Its bench binary ran each of the locked bench's twelve
+runs at seeds 1 to 6 with each of survivors 6, 11, 27, 30 and 31 switched
+on, 360 runs, and the same 72 runs with no mutant. Every run passed, so no
+seed of the locked bench's runs reaches these mutants. The runs were made by
+hand from the run's own command lines (``mutants/runs/NUMBER.log.cmd`` with
+``+seed=N``), and no script of them is kept.
+
+7.2 Derivative cases bench
+--------------------------
+
+``tb/derivative_cases_tb.sv`` drives the block at its ports alone, judges
+every C1 word against the reference model and reads every counter over the
+ring. Its five runs take about 13 s together in the sign-off.
+
+* ``erased_counts``: a 36-interval record at ``W`` 32 and ``H`` 32 in which
+  one codeword in 32 is valid, with track 15 disabled, so that every
+  ``ERASED`` counter passes 8,192 before it is read (8,368 to 8,640).
+* ``engine_waves`` and ``engine_waves_held``: in two intervals every track
+  posts a job, most after a one-bit deletion and some after an insertion,
+  with bursts that trip each engine so that the erased top falls between
+  64 and 95 or 128 and 159. The second run holds the previous data set into
+  the jobs. The first word is held to 156 cycles for each round of jobs
+  plus 100 (the specification, section 9.1) with ``c1_ready`` high.
+* ``pair_order``: four long jobs hold engines 0 to 3 while two short jobs on
+  engines 4 and 5 end in the same cycle, and the odd track of a buffer posts
+  before the even one, so that both jobs of the buffer are granted in one
+  cycle with the odd track's the older. The case runs over all eight track
+  buffers. A temporary copy of the bench that read the grants inside the
+  block confirmed the situation; it was not kept.
+* ``missed_marks``: every track misses two marks three intervals apart, so
+  that erasures fall once in each alignment-buffer parity.
+
+Each survivor's mutant, planted by patch in the patched copy, fails its run
+(``make fix-mutant-benches``, runs ``e6_derivative_*``), and each run passes
+on the RTL (``e6_rtl_derivative_*``). ``e6_derivative_erased_bit13`` failed
+with ``ERASED[15]`` reading 448 against 8,640. The whole target gave 37 of
+40 runs as expected, the three misses being survivor 102's runs.
+
+The derivative's sign-off configuration names the bench as an extra bench.
+A run of ``signoff run signoff/abalone_tra_e6.toml --only
+lock,design,bench,mutants`` with it caught 29 of 30 and 17 of 20, with
+control 94 also caught by ``missed_marks``:
+
+::
+
+  PASS  bench        16 of 16 items passed, 302 s
+  FAIL  mutants      2 of 3 items passed, 1304 s
+          fail pending/all: nothing fails under the pending row abalone_tra_e6:mutants:all: remove the row
+
+The pending row was then removed. A first run of that kind caught 28 of 30,
+since the pair case then covered one track buffer and the drawn mutant sits
+in another's copy of the logic.
+
+7.3 Not met
+-----------
+
+A release run counts the locked bench alone, so the derivative's release
+figure stays at 25 of 30, which is listed in ``signoff/pending``. Survivor 27
+changes only which port each of two jobs of a buffer takes, as release 1.2's
+survivor 7 did (6.3). In ``pair_order`` it moved the later job's end by 3
+cycles with the same data, and no stated bound is that tight. Controls 92
+and 93 are the base's proof cases, and control 104 is the base's survivor
+102 in track 2's framer, which stays open on reasoning (*Surviving mutant
+proofs*, section 8). ``ERASED`` saturation at 0xFFFF, about 273 intervals
+away, was not reached.

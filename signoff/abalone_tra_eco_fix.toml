@@ -203,7 +203,7 @@ release = true
 
 # Finding R2: no displaced job, so misframed words below L leave clear
 [[fault]]
-patch   = "tests/cases/faults/displaced_rule_removed.patch"
+patch   = "tests/cases/faults/displaced_rule_removed_patched.patch"
 fails   = "bench:run/test=slips,seed=1"
 build   = "make fix-source"
 release = true

@@ -438,6 +438,15 @@ mutant-benches`` on the copy patched at e6f7c5e printed ``mutant-benches:
 30 of 33 runs as expected``, the three runs of the mutant still passing, and
 ``make mutant-proofs`` on the base still proves its four cases.
 
+Once the reset synchronizer's test bypass became a library mux cell, both
+guard cases stopped at elaboration (``unknown module 'sg13g2_mux2_1'``) and
+the target printed NOT PROVED for each in 0 s, which a clean ``make
+signoff`` showed. The cases now read the cell's simulation model. Run again
+on the release 1.4 RTL (``make fix-mutant-proof-CASE`` at commit b57e328),
+the guards were again stopped by the limit with no counterexample and no
+proof: 3,006 s at frame 34 with two engines and 3,009 s at frame 68 with
+six.
+
 The table below gives the state of the survivor before and after these
 runs.
 

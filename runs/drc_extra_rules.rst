@@ -224,3 +224,36 @@ reported twice. No marker lies in the block's own cells, wiring or grid, in
 the cells and wires that the functional ECO added, or in the derivative's
 rebuilt layout. They are left as drawn,
 for the reason of section 6.
+
+9 Release 1.4
+=============
+
+The extra deck ran alone (``checks/drc_extra.py --deck extra --threads 4``)
+on copies of the final GDS of ``abalone_tra-eco-fix`` (``a61a6156``) and
+``abalone_tra-fix`` (``534078e9``) of release 1.4, the layouts that the
+release's sign-off runs read, both started at 11:03 in one session, each in
+its own KLayout session, beside other runs. The derivative's GDS was not
+run.
+
+.. code-block:: text
+
+   abalone_tra-eco-fix, GDS a61a6156
+   run time  9656 s
+   rules     272
+   markers   4
+     M2.c1                                   4
+   FAIL drc_extra: 4 markers on 1 rules, 9656 s
+
+   abalone_tra-fix, GDS 534078e9
+   run time  9543 s
+   rules     272
+   markers   4
+     M2.c1                                   4
+   FAIL drc_extra: 4 markers on 1 rules, 9543 s
+
+The four markers of each GDS are the four of release 1.1 (section 6): rule
+M2.c1 in the kit's cell ``RM_IHPSG13_2P_ROWDEC7`` of the two-port SRAM, at
+the same two boxes in the cell's own coordinates, each reported twice. No
+marker lies in the block's own cells, wiring or grid, or in the cells and
+wires that the timing ECO added. They are left as drawn, for the reason of
+section 6.

@@ -191,3 +191,22 @@ abalone_tra-fix       ``8407599b``     0        2,318 s
 abalone_tra-eco-fix   ``c1be18bf``     0        2,165 s
 abalone_tra_e6        ``eb6549ba``     0        4,969 s
 ====================  ===============  =======  ========
+
+Release 1.4
+===========
+
+``checks/antenna_strict.py --gds GDS --def DEF --out
+build/antenna_strict/REV --threads 4`` on copies of the final GDS and DEF of
+the three layouts of release 1.4, the layouts that the release's sign-off
+runs read, one after another beside other runs:
+
+====================  ===============  =======  ========
+Layout                GDS sha256       Markers  Run time
+====================  ===============  =======  ========
+abalone_tra-fix       ``534078e9``     0        2,334 s
+abalone_tra-eco-fix   ``a61a6156``     0        1,954 s
+abalone_tra_e6        ``08a4b4ad``     0        3,375 s
+====================  ===============  =======  ========
+
+Each run ended with ``PASS antenna_strict: 0 markers, none above 1.10 times
+its limit``.

@@ -46,7 +46,9 @@ items that release 1.2 left open, and the ECO's size.
 
 Findings R47 to R50 came from the plan of release 1.4, which redesigns the
 record-end patch for the ECO's size with the same function. Rows R51 to
-R55 take up the items that release 1.3 left open.
+R55 take up the items that release 1.3 left open, rows R56 to R61 the six
+defects of the patched RTL, and rows R62 to R64 what release 1.4's own
+sign-off runs found.
 
 2 Findings
 ==========
@@ -723,9 +725,9 @@ testbench.
      - A kill by a stronger case in a bench that is not locked, or a proof
        that the mutant is equivalent on the patched RTL.
      - Open: the framer part of the proof is proved and the whole-block
-       guard is undecided at 3,000 s with two and six engines (*Surviving
-       mutant proofs*, section 8); the three bench runs stay listed in
-       signoff/pending.
+       guard is undecided at 3,000 s with two and six engines on release
+       1.4's RTL (*Surviving mutant proofs*, section 8.3); the three bench
+       runs stay listed in signoff/pending.
    * - R52
      - Open in release 1.3: the timing ECO's patched configuration planted
        no fault, so its release run judged none.
@@ -740,24 +742,28 @@ testbench.
        of the timing ECO's revision.
      - low
      - The deck runs on this release's final GDS of that revision.
-     - Not run on a release 1.4 GDS yet; open.
+     - Run on release 1.4's GDS of ``abalone_tra-eco-fix`` and
+       ``abalone_tra-fix``: 4 markers each, all of rule M2.c1 in the kit's
+       two-port SRAM cell, none in the block's own layout (*Kit DRC
+       rules beyond the main deck*, section 9). The markers are left as drawn.
    * - R54
      - Open in release 1.3: the strict antenna deck was not run on the
        final GDS of the release.
      - low
      - The deck runs on the three final GDS of this release.
-     - Not run on a release 1.4 GDS yet; open.
+     - Run on the three final GDS of release 1.4: no marker on any
+       (*Antennas at the macros: strict deck*, release 1.4).
    * - R55
      - Open in release 1.3: hold margins of +0.010 and +0.006 ns at the fast
        corner on scan inputs, below what the ECO's own timing read.
      - medium
      - The closing stage times both corners with the sign-off's
        parasitics.
-     - Partly: the closing stage still times its own extraction. Scan
-       inputs of old registers under 0.08 ns get a delay cell, and the
-       record runs read hold at +0.024 and +0.021 ns (*Functional ECO
-       stages, first trials*, section 9; *Sign-off of the base, the ECO
-       revision and the derivative*, section 10).
+     - Closed with release 1.4's layouts, which are laid out anew with no
+       functional ECO: their release runs read hold at +0.064 ns at the
+       fast corner in both revisions (*Sign-off of the base, the ECO
+       revision and the derivative*, section 12). The flow's final repair
+       still times its own extraction, not the sign-off's parasitics.
    * - R56
      - A missed mark decided in the cycle that cuts the next interval's
        codeword 0, after a loss: the merge read the old interval's loss
@@ -813,3 +819,34 @@ testbench.
      - Sync marks are taken from four tracks a cycle in a round of 4.
      - The record cases bench, cases ``waiting_marks_*``, with the RTL's
        assertions on.
+   * - R62
+     - The derivative's locked-bench mutant check on release 1.4's RTL
+       caught 25 of 30 against 26: no run saturates a counter past 8,192,
+       loads all six engines with jobs of both offset signs, or grants both
+       jobs of a track buffer in one cycle.
+     - medium
+     - A port-level bench of the derivative's cases, named in its
+       sign-off configuration as an extra bench.
+     - ``make fix-``/``e6-derivative-cases-bench`` and mutant runs
+       ``e6_derivative_*``; a sign-off mutant run with the bench caught 29
+       of 30 and 17 of 20. A release run counts the locked bench alone, so
+       the release figure stays at 25 of 30 and is listed (*Mutant bench
+       runs*, section 7).
+   * - R63
+     - The release run of ``abalone_tra-fix`` could not build planted fault
+       R2: its patch changes a framer line that the mended record-end patch
+       holds as context, so the record-end patch no longer applied.
+     - medium
+     - The patched copies plant R2 by a patch of the record-end patch
+       (``displaced_rule_removed_patched.patch``).
+     - The locked bench's ``slips`` run and five others fail on it at two
+       and six engines; release runs of release 1.4 (*Sign-off of the base,
+       the ECO revision and the derivative*, section 12).
+   * - R64
+     - The whole-block guard proofs of survivor 102 stopped at elaboration
+       once the reset synchronizer's bypass became a library mux, and
+       reported NOT PROVED in 0 s.
+     - low
+     - The cases read the mux cell's simulation model.
+     - ``make fix-mutant-proof-track_framer_post_load_guard`` and
+       ``..._e6``: undecided at the 3,000 s limit, as before the change.

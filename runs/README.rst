@@ -265,11 +265,13 @@ which the whole sign-off run passed.
   ``stash_low`` mutant and on a copy whose abandoned job erases nothing.
 * ``signoff_release.rst``: the recorded and release sign-off runs of both
   revisions, the ECO's figures against the base's, and ``make signoff``
-  from a clean checkout (release 1.3's in section 9).
-* ``reports_1_3/``: the report sets of release 1.3's three layouts from
-  their release runs in one ``make signoff`` (written by
-  ``flow/handoff_reports.py``; ``signoff_release.rst``, section 9.4).
-* ``release_record.rst``: releases 1.0 to 1.3, their verdicts and figures.
+  from a clean checkout (release 1.3's in section 9, release 1.4's in
+  section 12).
+* ``reports_1_3/`` and ``reports_1_4/``: the report sets of the three
+  layouts of releases 1.3 and 1.4 from their release runs in one ``make
+  signoff`` (written by ``flow/handoff_reports.py``; ``signoff_release.rst``,
+  sections 9.4 and 12.5).
+* ``release_record.rst``: releases 1.0 to 1.4, their verdicts and figures.
 * ``reset_tree.rst``: the core reset as a balanced buffer tree, with the
   recovery paths before and after.
 * ``decap_cells.rst``: decap cells placed with the fill before detailed

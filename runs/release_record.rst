@@ -49,11 +49,17 @@ layouts and the verdicts of their release runs, with the run records in
        and SIGNOFF PASS
      - ``make signoff`` on a clean clone of 3b3bc64, whose layouts equal
        those of b3c4217 (section 9)
+   * - 1.4
+     - b5b06ea
+     - ``abalone_tra-fix``, ``abalone_tra-eco-fix``, ``abalone_tra_e6``
+     - @RR14@
+     - ``make signoff`` on a clean clone of b5b06ea (section 12)
 
 The base's RTL freeze is commit 3fb1373 for release 1.0 and commit
 3e9113b from release 1.1 on. The derivative's RTL freeze is commit
-023aa3d. Release 1.3 leaves ``rtl/`` and ``tb/`` as released and applies
-its change as patches in ``eco/`` to a copy.
+023aa3d. Releases 1.3 and 1.4 leave ``rtl/`` and ``tb/`` as released and
+apply their change as patches in ``eco/`` to a copy. Release 1.4 lays the
+patched base out anew, so its layouts share no database with release 1.2.
 
 Releases 1.0 and 1.1 still build from their commits, but their sign-off
 lock check compares each checkout with the locked limits as they stand

@@ -733,10 +733,9 @@ testbench.
        no fault, so its release run judged none.
      - medium
      - The configuration plants the base's four faults (R1, R2, R5, R10).
-     - Open until the release run of ``abalone_tra-eco-fix``, which a
-       record run does not make; the base's release run of the same patch
-       caught 4 of 4 (*Sign-off of the base, the ECO revision and the
-       derivative*, section 10.1).
+     - The release run of ``abalone_tra-eco-fix`` in release 1.4's ``make
+       signoff`` caught 4 of 4 (*Sign-off of the base, the ECO revision and
+       the derivative*, section 12.3).
    * - R53
      - Open in release 1.3: the kit's extra DRC deck was never run on a GDS
        of the timing ECO's revision.

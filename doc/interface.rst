@@ -73,10 +73,10 @@ the south edge, in the same order from ``pass_out_data[0]`` in the west to
 positions along the edges differ, and its hand-off views carry its own
 pin order. Its views name the level ``abalone_tra_e6``.
 
-Release 1.3 keeps the ports above on both levels. The two revisions of the
-base that carry its record end are named ``abalone_tra-fix`` and
-``abalone_tra-eco-fix``, and the derivative of release 1.3 is built from the
-same RTL as they are.
+Releases 1.3 and 1.4 keep the ports above on both levels. The two
+revisions of the base that carry their record end are named
+``abalone_tra-fix`` and ``abalone_tra-eco-fix``, and the derivative of each
+release is built from the same RTL as they are.
 
 2 C1 output
 ===========

@@ -37,27 +37,26 @@ The clock tree inside the block is built for an insertion delay of at most
 budgets count from the mean clock arrival at the block's registers. The
 table below gives the arrival of ``clk_core`` at the registers and macros
 of each layout that the chip takes (section 8), from the clock-tree check
-of its routed layout (``make fix-clock-check``, ``eco-fix-clock-check``,
-``e6-clock-check``, rising edge, no derates) on a rebuild of release 1.3
-at commit b3c4217 whose DEF and GDS hashes equal the released ones. The
-sign-off report of each layout's release run, which times the clock on
-its own parasitics and with derates, gives a clock latency of 2.441, 2.439
-and 2.595 ns at the slow corner, about 0.1 ns above the check's. The chip's
-tree should reach ``clk_core`` at the block about the mean latency earlier
-than at the neighbours' registers.
+of its routed layout (``make fix-clock-check``, ``fix-eco-clock-check``,
+``e6-clock-check``, rising edge, no derates) in release 1.4's ``make
+signoff``. The sign-off report of each layout's release run, which times
+the clock on its own parasitics and with derates, gives a clock latency of
+2.527, 2.528 and 2.373 ns at the slow corner. The chip's tree should reach ``clk_core`` at
+the block about the mean latency earlier than at the neighbours'
+registers.
 
 =======================  =======  ==================  ============
 Layout                   Corner   Insertion           Mean latency
 =======================  =======  ==================  ============
-``abalone_tra-fix``      slow     2.192 to 2.618 ns   2.340 ns
-``abalone_tra-fix``      typical  1.468 to 1.787 ns   1.578 ns
-``abalone_tra-fix``      fast     1.041 to 1.314 ns   1.138 ns
-``abalone_tra-eco-fix``  slow     2.194 to 2.618 ns   2.339 ns
-``abalone_tra-eco-fix``  typical  1.464 to 1.791 ns   1.575 ns
-``abalone_tra-eco-fix``  fast     1.038 to 1.319 ns   1.135 ns
-``abalone_tra_e6``       slow     2.363 to 2.692 ns   2.488 ns
-``abalone_tra_e6``       typical  1.558 to 1.869 ns   1.660 ns
-``abalone_tra_e6``       fast     1.089 to 1.389 ns   1.179 ns
+``abalone_tra-fix``      slow     2.317 to 2.568 ns   2.430 ns
+``abalone_tra-fix``      typical  1.555 to 1.797 ns   1.655 ns
+``abalone_tra-fix``      fast     1.120 to 1.357 ns   1.207 ns
+``abalone_tra-eco-fix``  slow     2.317 to 2.570 ns   2.431 ns
+``abalone_tra-eco-fix``  typical  1.555 to 1.797 ns   1.655 ns
+``abalone_tra-eco-fix``  fast     1.120 to 1.357 ns   1.207 ns
+``abalone_tra_e6``       slow     2.154 to 2.534 ns   2.271 ns
+``abalone_tra_e6``       typical  1.447 to 1.707 ns   1.543 ns
+``abalone_tra_e6``       fast     1.042 to 1.254 ns   1.123 ns
 =======================  =======  ==================  ============
 
 The clock gates stand 0.5 to 1.0 ns earlier in the tree than their
@@ -95,9 +94,9 @@ chip, which feeds the block from above. The static IR drop inside the block
 is held to 3% of the supply on each of VDD and VSS at the power of the
 sustained workload, so the chip's own drop adds to that.
 
-The sustained workload draws 73.06 mW in ``abalone_tra-fix`` and
-73.90 mW in ``abalone_tra-eco-fix`` at the typical corner, in the power
-check of each layout's release run in release 1.3's ``make signoff``. Most
+The sustained workload draws 71.55 mW in ``abalone_tra-fix`` and
+72.32 mW in ``abalone_tra-eco-fix`` at the typical corner, in the power
+check of each layout's release run in release 1.4's ``make signoff``. Most
 registers sit behind clock gates that open only when their group loads, so
 the block's current follows its traffic: on release 1.2's base, a run with
 recovery in every track drew 1% more than the workload in the project's own
@@ -183,7 +182,7 @@ section 4).
 
 The outline is 3138.24 x 2241.54 um (7.034 mm2), with the supply pins on
 TopMetal1 and TopMetal2 left to the chip as in the base, and its clock
-arrival is given in section 2. The sustained workload draws 73.45 mW at the
+arrival is given in section 2. The sustained workload draws 71.74 mW at the
 typical corner in the power check of its release run, about the base's,
 because the four added engines stay behind their clock gates while they
 have no job. The table below gives the derivative's views, which
@@ -209,14 +208,18 @@ netlist module, the SPEF design and the SDC's ``current_design``.
 statements were renamed and no other word of the old name is left. The
 views' limits of section 6 hold for the derivative too.
 
-8 Release 1.3 revisions
+8 Release 1.4 revisions
 =======================
 
-Release 1.3 fixes the record end after a long ``c1_ready`` stall
-(specification, sections 3.5, 3.6 and 7.3). The fix is made as a functional
-ECO on the routed databases of release 1.2, so the two revisions keep their
-outlines, ports, pins, macros, power grid, clock tree and every old register
-in its scan chain and place; the derivative is rebuilt from the patched RTL.
+Release 1.4 keeps the record end of release 1.3 and mends six defects of
+its RTL: the merge's interval state after a missed mark, a loss counted
+after a track ends, the stall limit at skew, displaced jobs at high ``H``, a
+leading track's missed closing mark, and sync marks lost from
+``SYNC_WAITING`` (specification, sections 3.4 to 3.6, 4, 7.3 and 9.1). The
+mends change far more cells than a functional ECO may, so the base is laid
+out anew from the mended RTL on release 1.2's outline, pins, macro places
+and floorplan, the timing ECO runs on that layout, and the derivative is
+rebuilt from the same RTL.
 
 ====================  ======================================================
 Revision              Take it where
@@ -228,54 +231,40 @@ Revision              Take it where
 fix``                 inputs 3.85 ns, C1 outputs 4.0 ns, ``c1_ready``
                       3.2 ns) and its pass-through pins on the south
                       edge's east half
-``abalone_tra_e6``    the drive needs six engines (section 7); it carries
-                      the same record end
+``abalone_tra_e6``    the drive needs six engines (section 7)
 ====================  ======================================================
 
-A chip that takes a release 1.2 revision with the same budgets takes the
-matching release 1.3 revision in its place with the same ports, pins and
-budgets. ``clk_core`` reaches the registers of every release 1.3 layout
-later than in release 1.2, so the chip's tree must be balanced again to the
-figures of section 2.
+A chip that takes a release 1.3 revision takes the matching release 1.4
+revision in its place with the same ports, pins and budgets.
 
-*Ports and pins.* No port is added, removed or renamed, and every pin keeps
-its layer, shape and place (the sign-off's ``frozen`` check against the
-release 1.2 database, and ``checks/pin_order.py``). The port budgets of
-each revision are those of its release 1.2 counterpart.
+*Ports and pins.* No port is added, removed or renamed. Every pin of both
+revisions has the layer, shape and place of its release 1.2 and 1.3
+counterpart (the pin order tables of the two layouts are equal row for
+row), and the port budgets are unchanged.
 
-*Registers.* Two read-only counters are new in the register map (the
-interface, section 4): ``SYNC_WAITING`` at ``0x45`` and ``BACKLOG_FULL`` at
-``0x46``, both 16 bits, reset 0, cleared by ``CLEAR``. A read of
-``SYNC_WAITING`` while the record end waits returns the sync marks counted
-so far. The record end now waits for every data set of the record, so after
-a long stall ``DATA_SETS`` counts every data set, ``OVERRUNS`` counts only
-rows that a later interval overwrote, and the least gap between records of
-section 3.6 of the specification applies: a record that starts sooner is
-lost and counted in ``SYNC_WAITING``.
+*Registers.* The register map is that of release 1.3. ``SYNC_WAITING``
+counts every sync mark that a track finds while the record end waits, up to
+four tracks' marks a cycle (the interface, section 4).
 
-*Clock and scan.* The ECO adds 122 registers on the core clock, each on a
-leaf whose registers arrive as those around it do, with new leaf buffers
-where the leaves are full; the clock check passes at three corners on both
-revisions (insertion at most 3.0 ns, skew at most 0.6 ns). Each new
-register enters the scan chain of its nearest neighbour, just ahead of it,
-so each of the 16 chains is longer by the registers that joined it and
-keeps its old registers in order; a test program that loads the chains
+*Clock and scan.* The clock tree is built anew, so ``clk_core`` reaches the
+registers at the figures of section 2, and the chip's tree must be balanced
+again to them. The 15 chains on ``clk_core`` hold 1,265 flops each and the
+chain on ``clk_ring`` 104 in both revisions of the base. A test program
 takes the chain lengths and orders from the hand-off's netlist.
 
-*Views.* ``make fix-handoff`` and ``make eco-fix-handoff`` write the views
-of section 6 to ``build/fix/handoff`` and ``build/eco-fix/handoff``, with the
-ECO's cell report (``abalone_tra_eco_cells.txt``: cells added, moved and
-removed by kind) and its wiring report (``abalone_tra_eco_wiring.txt``:
-nets rerouted, and the untouched nets, none of which is rewired). The views'
-limits of section 6 hold for both.
+*Views.* ``make fix-handoff``, ``fix-eco-handoff`` and ``e6-handoff`` write
+the views of sections 6 and 7 to ``build/fix/handoff``,
+``build/eco-fix/handoff`` and ``build/e6/handoff``. ``make signoff`` adds
+each layout's report set from its release run, and the timing ECO's set
+lists the cells that the ECO changed, by kind. The views' limits of
+section 6 hold for all three.
 
-*Sign-off state.* The derivative of release 1.3 is signed off (SIGNOFF PASS
-in the release run of one clean ``make signoff``). ``abalone_tra-fix`` and
-``abalone_tra-eco-fix`` pass every check of their release runs but the
-ECO size goal (3,207 and 3,212 cells changed against 1,500), so they are
-handed off unsigned: their timing, clock, equivalence, routing, DRC, LVS,
-IR and frozen-edge checks passed, and the goal concerns how much of the
-layout the ECO changed, not the block's function or timing. A chip that
-needs a signed-off revision with the fixed record end takes the derivative
-where its size and six engines fit, or waits for a patched revision with a
-smaller ECO.
+*Sign-off state.* ``abalone_tra-fix`` and ``abalone_tra-eco-fix`` are
+signed off (SIGNOFF PASS in the release runs of one clean ``make
+signoff``). The derivative's release run passes every check but the mutant
+bar, which a release run judges by the locked top-level testbench alone
+(25 of 30 caught against 26), so the derivative of release 1.4 is handed
+off unsigned. Its timing, clock, equivalence, routing, DRC, LVS and IR
+checks passed. A chip that needs a signed-off six-engine block takes
+release 1.3's derivative, without the six mends, until a release run
+passes.

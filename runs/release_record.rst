@@ -52,7 +52,7 @@ layouts and the verdicts of their release runs, with the run records in
    * - 1.4
      - b5b06ea
      - ``abalone_tra-fix``, ``abalone_tra-eco-fix``, ``abalone_tra_e6``
-     - @RR14@
+     - SIGNOFF PASS, SIGNOFF PASS, and SIGNOFF FAIL on the mutant bar alone
      - ``make signoff`` on a clean clone of b5b06ea (section 12)
 
 The base's RTL freeze is commit 3fb1373 for release 1.0 and commit

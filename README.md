@@ -10,25 +10,25 @@ The picture shows the routed `abalone_tra-fix` of the table below (written by `m
 
 ## Status
 
-Release 1.3 is declared at commit b3c4217, and its layouts stay the ones that a chip takes (*Abalone-TRA integration notes*, section 8). Its figures are in the *Abalone-TRA release record*, section 4.
+Release 1.4 is declared at commit b5b06ea. One clean `make signoff` in a clone of that commit rebuilt the three layouts below and ran every own check and the sign-off command's release run of each (*Sign-off of the base, the ECO revision and the derivative*, section 12). It ended "not signed off" on three items, all listed: two own checks of survivor 102 (its mutant runs and its undecided proofs) and the derivative's release run. Both revisions of the base pass their release runs with SIGNOFF PASS. The derivative's release run fails the mutant bar alone, because a release run counts only the locked top-level testbench, which catches 25 of 30 of the derivative's drawn mutants against 26. With the derivative cases bench as an extra bench, a sign-off mutant run catches 29 of 30 and 17 of 20. Three attempts at the release figure have missed it, so it stays listed (*Mutant bench runs*, section 7), and a chip that needs six engines takes the derivative unsigned or release 1.3's signed-off derivative without the six mends.
 
-Release 1.4 is in progress at the head and is not declared, because no clean `make signoff` has run on it yet. It keeps release 1.3's record end after a long `c1_ready` stall and mends six defects of its RTL: the merge's interval state after a missed mark, a loss counted after a track ends, the stall limit at skews up to 128 cycles, displaced jobs at high `H`, a leading track's missed closing mark, and sync marks lost from `SYNC_WAITING` (*Release 1.4: six defects of the patched RTL*). The mends change well over the 1,500 cells that an ECO on release 1.2's routed databases may change, so the base is laid out anew from the patched RTL, and the timing ECO runs on that layout. The functional ECO's scripts (`eco/cones.py`, `eco/fix_*.tcl`, `eco/cut_cones.py`, `eco/cone_shares.py`, `eco/scan_chains.py`, `tools/fix_equiv.mk`) stay in the tree outside the build and CI, and run at commit 29aadd4 (`make fix-layout eco-fix-layout`).
+Release 1.4 keeps release 1.3's record end after a long `c1_ready` stall and mends six defects of its RTL: the merge's interval state after a missed mark, a loss counted after a track ends, the stall limit at skews up to 128 cycles, displaced jobs at high `H`, a leading track's missed closing mark, and sync marks lost from `SYNC_WAITING` (*Release 1.4: six defects of the patched RTL*). The mends change far more than the 1,500 cells that an ECO on release 1.2's routed databases may change, so the base is laid out anew from the patched RTL, and the timing ECO runs on that layout. The functional ECO's scripts (`eco/cones.py`, `eco/fix_*.tcl`, `eco/cut_cones.py`, `eco/cone_shares.py`, `eco/scan_chains.py`, `tools/fix_equiv.mk`) stay in the tree outside the build and CI, and run at commit 29aadd4 (`make fix-layout eco-fix-layout`).
 
-The table below gives the head's three layouts and the whole record run of the sign-off command on each, made in the working checkout on the layouts whose GDS hashes the table gives (*Sign-off of the base, the ECO revision and the derivative*, section 11). The two revisions of the base are signed off by those runs; the derivative is not. `.ci/run` on a clean clone of commit b0403ce with an empty home passed 35 of 35 steps in about 35 minutes and rebuilt all three layouts with the same GDS hashes.
-
-| Layout | Built by | GDS sha256 | Record run |
+| Layout | Built by | GDS sha256 | Release run |
 |---|---|---|---|
-| `abalone_tra-fix` | `make fix-final fix-gds` | `534078e9` | SIGNOFF PASS, 29 passed |
-| `abalone_tra-eco-fix` | `make fix-eco` | `a61a6156` | SIGNOFF PASS, 30 passed |
-| `abalone_tra_e6` | `make e6-final e6-gds` | `08a4b4ad` | SIGNOFF FAIL on mutants alone (25 of 30 against 85%), listed; 28 passed |
+| `abalone_tra-fix` | `make fix-final fix-gds` | `534078e9` | SIGNOFF PASS, 30 passed |
+| `abalone_tra-eco-fix` | `make fix-eco` | `a61a6156` | SIGNOFF PASS, 31 passed |
+| `abalone_tra_e6` | `make e6-final e6-gds` | `08a4b4ad` | SIGNOFF FAIL on the mutant bar alone (25 of 30 by the locked bench against 26), 29 passed; listed |
+
+Commits after b5b06ea change documents only. `.ci/run` on a clean clone of b5b06ea with an empty home passed 37 of 37 steps in about 35 minutes and rebuilt the three layouts with the GDS hashes above.
 
 ## Targets and results
 
-The figures below are those of the head's layouts. Sign-off figures come from the record runs of the table above, and the others from the named make targets on the same layouts in the working checkout (*Release 1.4: six defects of the patched RTL*, *Sign-off of the base, the ECO revision and the derivative*, section 11).
+The figures below are those of the release runs and own checks of that `make signoff`, unless the run column names another.
 
 | Figure | Target | `abalone_tra-fix` | `abalone_tra-eco-fix` | `abalone_tra_e6` | Run |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | record run PASS, 29 passed | record run PASS, 30 passed | SIGNOFF FAIL on mutants alone (25 of 30 against 85%), listed; 28 passed | sign-off record runs |
+| Sign-off | SIGNOFF PASS | release run PASS, 30 passed | release run PASS, 31 passed | release run FAIL on mutants alone, 29 passed (listed) | sign-off release runs |
 | Setup, func, slow corner, 5% OCV, 230 ps | 8 ns, slack >= 0 | +0.217 ns | +0.220 ns | +0.063 ns | sign-off `slack` |
 | Setup, shift, slow corner | slack >= 0 | +2.433 ns | +2.433 ns | +1.183 ns | sign-off `slack` |
 | Hold, 50 ps, fast corner | slack >= 0 | +0.064 ns | +0.064 ns | +0.060 ns | sign-off `slack` |
@@ -39,15 +39,18 @@ The figures below are those of the head's layouts. Sign-off figures come from th
 | Router violations, antennas, wiring faults | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | layout gate, `make fix-eco-gate` |
 | ECO size | at most 1,500 cells added, resized or moved | | 195 added | | sign-off `goals`, ECO gate |
 | Untouched nets rewired by the ECO | none | | 0 | | ECO gate |
-| DRC, LVS | clean, no waiver | pass (main rules) | pass (main rules) | pass (main rules) | sign-off `drc`, `lvs` |
-| Kit DRC with extra rules, strict antenna deck | clean | not run | not run | not run | |
-| Scan, 16 chains | flushed | flushed | not run | flushed | `make fix-scan-flush`, `e6-scan-flush` |
+| DRC, LVS | clean, no waiver | pass | pass | pass | sign-off `drc`, `lvs` |
+| Kit DRC with extra rules | clean | 4 markers of M2.c1 inside the kit's SRAM cell | the same 4 markers | not run | `checks/drc_extra.py --deck extra` |
+| Strict antenna deck | no marker over 1.1 times its limit | 0 markers | 0 markers | 0 markers | `checks/antenna_strict.py` |
+| Scan, 16 chains | flushed | flushed | flushed | flushed | `make fix-scan-flush`, `fix-eco-scan-flush`, `e6-scan-flush` |
 | Equivalence | final netlist equal to the RTL | EQUIVALENT | EQUIVALENT to `abalone_tra-fix` | sign-off `equiv`, `rtl` | `make fix-equiv`, `fix-eco-equiv`, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 14 of 20 | 27 of 30, 14 of 20 | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
+| Planted faults caught | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 | sign-off `faults` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 14 of 20 | 27 of 30, 14 of 20 | 25 of 30 (locked bench), 16 of 20; 29 and 17 with the extra bench | sign-off `mutants` |
 | Throughput at C1 | 1,875 byte pairs per 1,000 cycles | 1,875 | 1,875 | 1,875 | sign-off `bench` |
 | Cells, synthesized | about 96,000; derivative about 161,000 | 94,199 | as `abalone_tra-fix` | 159,766 | sign-off `size` |
 | Die area | release 1.2's outline; derivative at most 7,035,000 um2 | 5,534,417 um2 | 5,534,417 um2 | 7,034,490 um2 | sign-off `placement` |
 | Stall held in full, 12 intervals | 13,189 cycles at any skew up to 128 cycles | 13,359 at zero skew; 13,189 at seven skews | | the same | `make fix-`/`e6-stall-limit-bench`, `stall-skew-bench` |
+| Least gap between records, no loss | as the specification, section 3.6, states | 985 cycles | | 985 cycles | `make fix-`/`e6-record-figures-bench` |
 | Displaced jobs at H = W, first word | 1,348 (two engines), 568 (six) cycles | 1,293 | | 477 | `make fix-`/`e6-displaced-jobs-bench` |
 | Recovery latency, six jobs posted in one cycle | at most 11 cycles | | | 11 | `make e6-same-cycle-bench` |
 | Full drop, every mark displaced | six engines: last job 468, first word 568 cycles | last job 1,285 (1,248 listed miss) | | 466, 483 | `make fix-`/`e6-full-drop-bench` |
@@ -91,23 +94,24 @@ Any target of the base runs on the patched copy as `fix-TARGET` and on the deriv
 | `doc/integration.rst` | clocks, port budgets, power, pins, views, and which layout the chip takes |
 | `doc/design_review.rst` | review findings and what covers them |
 | `runs/rtl_defects_1_4.rst` | release 1.4's six defects, their mends and benches |
-| `runs/release_record.rst` | releases 1.0 to 1.3 with their runs and figures, make targets |
+| `runs/release_record.rst` | releases 1.0 to 1.4 with their runs, figures of releases 1.0 to 1.3, make targets |
+| `runs/signoff_release.rst` | sign-off runs of every release, release 1.4's in section 12 |
 | `runs/README.rst` | table of runs and records |
-| `runs/reports_1_3/` | report sets of release 1.3's three layouts from their release runs |
+| `runs/reports_1_4/` | report sets of release 1.4's three layouts from their release runs |
 | `tools/README.rst` | tool versions and the tool of each step |
 
 ## Open items
 
 `tb/pending` is empty, and `signoff/pending` holds the items that a release run cannot leave open.
 
-- Release 1.4 has had no clean `make signoff` and no release run of any layout, so the review's four faults were not planted in its layouts and it is not declared.
-- The derivative's record run fails the mutant check alone: 25 of 30 caught against 85% (survivors 6, 11, 27, 30, 31), so the derivative is not signed off. The patched copy's mutant runs kill 6 (new in release 1.4), 11 and 30 (`make fix-mutant-benches`), 27 rests on reasoning as release 1.2's survivor 7 did, and 31 has no bench; the sign-off counts only the locked bench. Survivors of the base's draw on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108, 109) have no new bench either; that check passes its bars with 27 of 30 and 14 of 20. The bench mutant of survivor 102 survives the `waiting_job` case, and its whole-block proof is undecided at 3,000 s (*Surviving mutant proofs*, section 8).
-- The 992-cycle bound of a data set at any skew, on which the stall limits rest, is measured over 250 skew vectors without losses or jobs, not proved. The stall table's later rows and the least gaps of the specification, section 3.6, were measured on release 1.3's RTL and not run again.
+- The derivative's release run fails the mutant bar alone: 25 of 30 caught by the locked testbench against 26 (survivors 6, 11, 27, 30, 31). The derivative cases bench catches 6, 11, 30 and 31 through the ports and counts in the sign-off's mutant check as an extra bench (29 of 30, 17 of 20), but not at a release. Survivor 27 changes only which port of a track buffer a job takes and rests on reasoning. Listed in `signoff/pending` after three attempts.
+- Survivor 102 of the patched copy's mutant runs passes the `waiting_job` case, and its whole-block proof is undecided at 3,000 s with two and six engines (*Surviving mutant proofs*, section 8). In the release `make signoff` the two guard proofs were stopped by hand, since they had just run to that limit. Survivors of the base's draw on the changed RTL (8, 11, 33, 92, 93, 94, 102, 108, 109) have no new bench; that check passes its bars.
+- The 992-cycle bound of a data set at any skew, on which the stall limits rest, is measured over 250 skew vectors without losses or jobs, not proved.
 - A track whose record ends at a missed mark may have rows of data set `N - 2` sent erased when `c1_ready` is held for more than about 100 cycles across the miss.
 - With the reset loss settings and a one-bit deletion in codeword 0, the design erased 1 to 3 codewords above a small `D` that the reference model sends clear. Seen in a probe, not followed further.
 - The base's full drop ends its last job 1,285 cycles after the latest mark, against the rounds' 1,248 (`make fix-full-drop-bench` fails), within the 1,792-cycle deadline.
 - The reference model loses an interval end that follows a data set end by 4 cycles or less, and takes a leading track's missed closing mark as an ordinary miss, so the stall limit and record case benches place those outcomes themselves. The model is locked.
-- The kit's extra DRC deck and the strict antenna deck were not run on release 1.4's layouts, the eco-fix layout's scan chains were not flushed, and no hand-off views or report sets of release 1.4 were written.
+- The kit's extra DRC deck finds 4 markers of rule M2.c1 inside the kit's two-port SRAM cell on both revisions of the base, left as drawn; it was not run on the derivative's GDS.
 - The sign-off command cannot hold the timing ECO's port budgets in `func`, where the locked entries for `det_*` and `c1_*` match first and bind. `make eco-budgets` fails unless both modes carry 3.85 ns at `det_*`, 4.0 ns at the C1 outputs and 3.2 ns at `c1_ready`.
 - On the reference model, 11.6% of bursts of 17 to 400 bits and 7.3% of bursts followed by a slip leave a wrong pair with a clear flag. These figures were not measured on the RTL.
 - The job deadline is reached only by the engine cases bench, never by the top-level bench. Overrun rows are checked only as correct or erased. Tracks count intervals modulo 8, so skew is limited to 128 cycles.
